@@ -1,0 +1,432 @@
+.. ============================================================================
+.. specification.rst
+.. Design specification of roi_preselector
+.. ============================================================================
+
+=======================================
+ROI Hit Preselector: Specification
+=======================================
+
+1 Design
+========
+
+The region-of-interest hit preselector sits in the readout concentrator of a
+pixel track trigger and serves eight front-end chips. It keeps the recent
+hits of every chip, and when the trigger names a crossing together with up to
+N eta-phi windows, it sends the hits of that crossing that fall inside the
+windows up the readout link. The ports, formats and registers are given in
+the interface document. This document gives the design behind them.
+
+Eight streams deliver 16-bit compressed words on clk_half. Each stream's
+decoder expands a word into at most one 32-bit hit, and each pair of streams
+is interleaved into one of four lanes. A lane keeps the hits of its two
+streams in two rings of one 512 x 32 SRAM. For each event a stream reads
+its hits of the event's crossing, a module map turns module-local rows and
+columns into global eta and phi, and four compare rows (one per lane) test
+each hit against the N windows of its event in one core cycle. A crossbar
+writes accepted hits into N eight-deep seed queues, and the event packer
+drains the queues into 64-bit words on clk_quarter.
+
+The main figures follow from the clocks and are listed below.
+
+=========================== ================ ==========================================
+Figure                      Value            Derivation
+=========================== ================ ==========================================
+Input peak                  300 Mwords/s     8 streams x 37.5 MHz
+Match rate                  300 Mhits/s      4 lanes x 75 MHz, one hit per lane and cycle
+Uplink capacity             37.5 Mhits/s     2 slots x 18.75 MHz, one eighth of the input
+Hit buffer span             512 core cycles  256 entries per stream at one word per two cycles
+Sustained compare rate      3,937 per kcycle 4 lanes x 126 hits per 128 cycles at 63 hits per crossing
+Latency                     10 or 11 cycles  section 5; the limit is 12
+Windows N                   16               parameter ``WINDOWS``, 12 to 24 accepted
+=========================== ================ ==========================================
+
+A lane receives 126 hit words and two header words per 128 core cycles at
+the input peak with one crossing header per 64 words. It reads one hit per
+cycle, so it keeps up and has two spare cycles per crossing, one of which
+carries the lane's end-of-event marker.
+
+2 Units
+=======
+
+Every unit is one module in one file. The units are listed in the next
+table, grouped as the data flows.
+
+===================== ======================== ===== ==================================================
+Unit                  Clock                    Count Contents
+===================== ======================== ===== ==================================================
+``clock_reset``       clk_core, clk_ring       1     dividers, clock muxes, reset synchronizers, stamp counter
+``hit_decoder``       clk_half                 8     port register, word decode, crossing and module state
+``hit_interleaver``   clk_half to clk_core     4     one ring write per core cycle, alternating the pair
+``hit_buffer``        clk_core                 4     512 x 32 SRAM as two rings, pointers, crossing records
+``lane_reader``       clk_core                 4     per-stream event sequencing, ring reads, losses, silence
+``module_map``        clk_core                 1     two 256 x 32 SRAM copies, four lookups a cycle, ring access
+``coordinate``        clk_core                 4     global eta and phi
+``seed_loader``       clk_core                 1     seed port, table writes, slot descriptors
+``window_table``      clk_core                 1     256 x 32 SRAM
+``window_loader``     clk_core                 1     two window banks in flops
+``window_compare``    clk_core                 1     4 x N range comparators, match buffers
+``seed_crossbar``     clk_core                 1     lane heads to queues, all-or-nothing multicast
+``seed_queue``        clk_core, gated          N     eight entries, oldest entry of an event taken anywhere
+``event_packer``      clk_core gated, clk_quarter 1  slots, words, uplink register
+``ring_interface``    clk_ring to clk_core     1     ring node, request handshake, reset handshake
+``control_registers`` clk_core                 1     stream enables, counters, module map access
+===================== ======================== ===== ==================================================
+
+The SRAMs, clock gates, clock muxes and synchronizers sit behind the
+wrappers ``sram_512x32``, ``sram_256x32``, ``clock_gate``, ``clock_mux``,
+``sync_bit`` and ``reset_sync``. The top ``roi_preselector`` holds the units
+and no logic of its own apart from tying ``scan_out`` low until the chains
+are stitched.
+
+3 Memories
+==========
+
+All seven macros are the kit's dual-port OpenRAM macros, with port 0
+read-write and port 1 read-only. Their timing views are typical only, so
+their arcs are derated by 10% at every corner, and figures that rest on
+them are estimates. Read data appears after the falling edge, so each SRAM
+output is registered at the next rising edge with no logic in front, or
+feeds another SRAM's address directly.
+
+==================================== ================================== ========== ========================= =================
+Instance                             Macro                              Size (um)  Port 0                    Port 1
+==================================== ================================== ========== ========================= =================
+``g_lane[l].u_hit_buffer.u_sram``    sky130_sram_2kbyte_1rw1r_32x512_8  683.1 x 416.5 interleaver write      lane read
+``u_module_map.u_copy_a``            sky130_sram_1kbyte_1rw1r_32x256_8  479.8 x 397.5 lane 0 lookup, ring access lane 1 lookup
+``u_module_map.u_copy_b``            sky130_sram_1kbyte_1rw1r_32x256_8  479.8 x 397.5 lane 2 lookup, ring write lane 3 lookup
+``u_window_table.u_sram``            sky130_sram_1kbyte_1rw1r_32x256_8  479.8 x 397.5 seed loader write       window loader read
+==================================== ================================== ========== ========================= =================
+
+Each wrapper holds one macro as ``u_macro``. The macro area is 1.710 mm2.
+
+A ring entry holds the hit with its crossing tag replaced by an eight-bit
+capture stamp (section 6.3). The tag of every entry is known from the
+ring's crossing records, so it is not stored twice.
+
+4 Clocks, resets and modes
+==========================
+
+4.1 Clocks
+----------
+
+The SDC clocks are listed in the next table. Setup uncertainty is 3% of the
+period and hold uncertainty 50 ps.
+
+================= ============================== ========== =========== ===========================
+Clock             Source                         Period (ns) Setup unc. Sinks
+================= ============================== ========== =========== ===========================
+clk_core          port ``clk_core``              13.333     0.40        all core logic and SRAMs
+clk_half          half divider, at its mux output 26.667    0.80        hit port registers, decoders
+clk_half_out      port ``clk_half_out``          26.667     0.80        deserializers
+clk_quarter       quarter divider, at its mux output 53.333  1.60        uplink register
+clk_quarter_out   port ``clk_quarter_out``       53.333     1.60        serializer
+clk_ring          port ``clk_ring``              100.0      3.00        ring node
+scan_clk          port ``clk_core`` in shift     40.0       1.20        every flop
+================= ============================== ========== =========== ===========================
+
+4.2 Dividers
+------------
+
+Both dividers are flops clocked by clk_core at the clock pin. They count
+through the states (half, quarter) = 00, 11, 01, 10 and back to 00, so both
+clocks rise together on every fourth core edge and clk_half rises again two
+edges later. Each drives a ``clock_mux`` whose other input is clk_core; in
+test mode the muxes pass clk_core. The generated clocks are defined at the
+mux outputs.
+
+The dividers have no asynchronous reset. The core reset reaches them
+through a ``sync_bit``, and while it is asserted they advance until the state
+is 00 and then hold it. Both clocks therefore stop low at the end of a full
+clk_quarter period and a reset never cuts a pulse short. Any state outside
+the four above, as after power-up, goes to 00 at the next edge.
+
+Two core-domain strobes tell the logic where the divided edges fall.
+``half_edge`` is high in a core cycle that ends with a rising edge of
+clk_half, and ``quarter_edge`` in one that ends with a rising edge of
+clk_quarter. ``stamp`` is an eight-bit counter that advances every core
+cycle.
+
+4.3 Resets
+----------
+
+Each reset is asserted asynchronously and released through a
+``reset_sync`` in each domain it serves: rst_core_n in the clk_core,
+clk_half and clk_quarter domains, and rst_ring_n in the clk_ring domain. In
+test mode each ``reset_sync`` output follows its reset pin, so shifting never
+resets a chain. The effect of each reset alone is given in the interface
+document.
+
+4.4 Register handshake across clk_ring and clk_core
+---------------------------------------------------
+
+A ring access crosses by a toggle handshake with held data. The ring side
+holds operation, address and write data, then flips ``request``. The core
+side sees the flip through four ``sync_bit`` stages, performs the access,
+holds the read data and flips ``acknowledge``, which the ring side sees
+through four stages. The held address and data are never reset.
+
+Each side also tells the other of its own reset. A side's ``in_reset`` flag
+is set by its reset and cleared only after the other side has seen it (the
+other side's copy, returned through two stages). The other side sees the
+flag through two stages. While it sees the flag it clears its own toggle and
+ignores the handshake. The side that was reset ignores the handshake until
+the returned copy has fallen again. The reset indication always arrives two
+stages ahead of the toggle that the reset cleared, so the cleared toggle is
+never taken as a request or an acknowledge. A reset of either side thus
+loses at most the access in flight, and never creates or repeats one.
+
+4.5 Modes
+---------
+
+The modes are ``func`` (test_mode 0, scan_en 0) and ``shift`` (test_mode 1,
+scan_en 1, scan_clk at 40 ns on port clk_core). Eight scan chains use
+``scan_in`` and ``scan_out``. Clock gates are sky130_fd_sc_hd__sdlclkp cells
+with scan_en on their test enable. A chain that passes between clock trees
+gets a lockup latch, and no chain ends on the first stage of a
+synchronizer.
+
+5 Pipeline
+==========
+
+The table below counts rising clk_core edges from the edge at which a hit's
+port register captures it, for the first (A) and second (B) stream of a
+lane, when the lane has no backlog.
+
+============================================== ========= ===================================
+Stage                                          Edge A, B Register
+============================================== ========= ===================================
+Port register (clk_half)                       0         ``hit_decoder`` port register and stamp
+Decoder register (clk_half)                    2         32-bit hit, header and module state
+Interleaver register                           3, 4      ring write word
+Ring write (SRAM port 0 captures)              4, 5      ring entry, write pointer moves
+Ring read (SRAM port 1 captures address)       5, 6      read decision from pointers and records
+Read data registered, module map lookup issued 6, 7      hit register; map address taken from SRAM output
+Module map data registered                     7, 8      map entry
+Global coordinates                             8, 9      eta and phi, hit fields, stamp
+Match buffer write                             9, 10     match vector of N bits
+Queue write                                    10, 11    seed queues
+============================================== ========= ===================================
+
+A lane issues a read only when its match buffer (six entries) can take
+everything in flight, so nothing between the ring read and the match buffer
+ever holds. A full queue, a module map access or a wait for windows
+becomes a skipped read at the ring.
+
+6 Units
+=======
+
+6.1 Decoder
+-----------
+
+The port register captures ``hit_data`` and ``hit_valid`` of its stream and
+the ``stamp`` on every clk_half edge. The decoder register holds the
+32-bit hit, a hit strobe, a header strobe with its tag, and the word strobe
+used for silence detection. A hit word before the first crossing header
+after reset or after the stream is enabled is dropped.
+
+6.2 Interleaver
+---------------
+
+In the core cycle after a clk_half edge the interleaver takes both decoder
+outputs of its pair, registers stream A's and holds stream B's, and
+registers stream B's one cycle later. A ring write word is a hit or a
+crossing header (tag only) with its stream bit.
+
+6.3 Hit buffer
+--------------
+
+Each stream has a ring of 256 entries (address bit 8 is the stream) with a
+write pointer, a read pointer and up to eight crossing records. A record
+holds a crossing tag and the write pointer at its header. The ring entry
+is the hit with the stamp in bits 31:24.
+
+The record at the head is the crossing of the hit under the read pointer.
+It leaves as soon as the read pointer has reached the start of the next
+record. A new header with eight records present drops the head crossing:
+the read pointer jumps to the next record's start and a loss is counted for
+the dropped tag. A full ring (255 entries) drops its oldest entry on a
+write, unless a read frees one in the same cycle.
+
+6.4 Lane reader
+---------------
+
+Each stream of the lane has its own event number, two bits that count
+events in order. Event k is ready for the stream when the window bank k mod
+2 holds event k and (k - packer event) mod 4 is 0 or 1. The stream
+compares the head record's tag h with its event's tag T:
+
+* h older than T: with a next record, skip to it in one cycle; without one,
+  skip every entry written so far.
+* h equal to T: entries before the next record's start, or before the
+  write pointer, are readable.
+* h newer than T, or h equal to T with no entry left and a next record
+  present: the stream has finished the event.
+* a disabled or silent stream has finished every event.
+
+When both streams have finished event k, the lane sends an end marker for
+k down the pipeline in a cycle without a read, carrying the OR of both
+streams' loss flags for k. Each cycle the lane reads at most one entry, from
+the stream that did not read last when both can, and only when its match
+buffer has room for everything in flight and no module map access is due.
+
+6.5 Module map and coordinate unit
+----------------------------------
+
+Lane l looks up the module field taken straight from its ring's read data.
+Lanes 0 and 1 use copy A, lanes 2 and 3 copy B. A ring access takes port 0
+of both copies in one cycle, after one cycle in which no lane issues a read.
+Reads are served from copy A. The coordinate unit adds the bases to row and
+column modulo 256.
+
+6.6 Seed loader, window table and window loader
+-----------------------------------------------
+
+The seed loader writes window i of the event in slot d at address
+d x S + i, and marks the slot's descriptor complete after the last window.
+Each descriptor holds the tag, the window count (at most N), the stale flag
+and the event number. The window loader reads complete events in order, one
+window per cycle, into bank k mod 2 once that bank is free, then frees the
+slot. A bank is free after every lane's end marker of its event has passed
+the match buffer write.
+
+6.7 Window compare and match buffers
+------------------------------------
+
+Each lane's hit is compared with the N windows of the bank that its event
+bit names. Window i of an event with fewer than i+1 windows never matches.
+The match vector, the hit fields, the stamp and the event bit go into the
+lane's six-entry match buffer. End markers pass through the same buffer.
+
+6.8 Crossbar and seed queues
+----------------------------
+
+Each lane offers the oldest entry of the packer's current event from its
+match buffer, or else its oldest entry. A marker is taken at once and
+reported to the packer. A hit with an empty match vector is taken and
+dropped. A hit is written into every queue of its match vector when, for
+each such queue, the hits offered by lower lanes to that queue, plus one,
+fit the queue's free places. For a hit of the next event the free places
+are at most four less the queue's entries of the next event. A queue entry
+holds the hit fields and the event bit. Each queue has its own clock gate,
+enabled in cycles with a write or a take.
+
+6.9 Event packer
+----------------
+
+The packer works through events in order. It opens event k when k's
+windows are loaded, latches the tag, the stale flag and the loss seen so
+far, and emits the header. It then takes one hit per core cycle, round
+robin from the seed after the last one taken, while the slot pair is not
+full. Event k closes when every lane's marker of k has been reported and no
+queue holds an entry of k. The closing slot carries the OR of the markers'
+loss flags and the stale flag.
+
+The slot pair moves to the output word on the core edge that is also a
+rising clk_quarter edge. The uplink register on clk_quarter captures the
+output word at the next clk_quarter edge, so it never sees a word change.
+The packer's own clock gate is enabled while an event is open or a word is
+waiting.
+
+6.10 Ring node and registers
+----------------------------
+
+The ring node delays every byte by 12 clk_ring cycles in a shift register
+and rewrites the bytes of a packet for this block as the reply leaves. The
+access takes about seven clk_ring cycles, inside the delay. The control
+registers answer a request in at most three core cycles.
+
+7 Floorplan
+===========
+
+The die is a 3:2 rectangle sized for 46% utilization, where utilization is
+the area of standard cells (taps and ties included, fill and decap
+excluded) plus macros over the core area. At about 0.43 mm2 of standard
+cells the core is near 2,650 x 1,760 um. The outline is measured again at
+RTL freeze and then held.
+
+Data flows from west to east and the regions follow it. The table gives
+coordinates in um from the core's south-west corner.
+
+================== ========================================= ========================================
+Region             Place                                     Contents
+================== ========================================= ========================================
+Hit input strip    x 0 to 140, full height                   port registers and decoders, streams 0 to 7 from south to north
+Hit buffers        x 140 to 1,607, y 413 to 1,347, 2 x 2     lanes 0 and 1 below at R0, lanes 2 and 3 above at MX
+South strip        y 0 to 413, west of x 1,607                interleavers of lanes 0 and 1, clock and reset roots, scan ports
+North strip        y 1,347 to 1,760, west of x 1,607          interleavers of lanes 2 and 3
+Window table       x 1,667 to 2,147, y 50 to 448, R0          seed loader below it beside the seed pins
+Module map         x 1,667 to 2,147, A y 508 to 906 (R0), B y 966 to 1,363 (MX)
+Match core         x 2,207 to 2,650                            window banks, compare, crossbar, queues
+Packer             east edge, mid height                      uplink register beside the uplink pins
+Ring               north edge, above copy B                   ring node and control registers
+================== ========================================= ========================================
+
+Macros lie on the manufacturing grid, at least 14 um from the core edge,
+at least 60 um apart, in R0 or MX. Every channel that carries pins is at
+least 60 um wide and has soft placement blockages at its mouths. Signals
+route on met1 to met4. The power grid uses met1 rails, met4 vertical and
+met5 horizontal straps, and a met5 grid over each SRAM's met4 supply pins.
+It is fed at the ends of the met5 straps on the west and east edges.
+
+8 Clock structure
+=================
+
+The clock pin, its input buffer, both dividers and their muxes sit together
+at the south-west corner. The divided trees start one flop and one mux
+later than clk_core (about 1.3 ns at the slow corner). clk_core is built to
+about 3.3 ns and the divided trees to about 3.7 ns, so every half-to-core
+and core-to-quarter path sees about 0.4 ns of skew. Each exported clock
+leaves from a leaf of its tree beside its port registers. The trunk runs in
+the south strip on met2 and met3 with double width and spacing. clk_ring has
+its own small tree in the north.
+
+The targets are an insertion delay of 3.5 ns for clk_core and 4.0 ns for
+the divided clocks, a skew of 0.6 ns within each domain and at both ends of
+every clk_core to divided-clock path, and 0.5 ns between each exported clock
+and its port registers.
+
+9 Budgets
+=========
+
+The budgets below are derived from the clocks and the macro views.
+
+=================================== ===============================================================
+Budget                              Figure
+=================================== ===============================================================
+Compare                             one core cycle from the coordinate registers to the match buffer
+SRAM read to register               half a period less the macro's delay and 10% derate, about 5.5 ns
+Half to core, core to quarter       one core period by the default edge relationship
+Uplink load at the workload         at most 28 hits, 2 overhead slots per 32 slots of a crossing
+Placed setup slack before freeze    within 0.67 ns (5% of the period) of zero at the slow corner
+Static IR drop                      3% per rail at the typical corner, each SRAM at 8 mW
+=================================== ===============================================================
+
+10 Verification
+===============
+
+The testbench is written from this specification and the interface
+document. It checks every uplink word against a transaction-level reference
+model, reads the counters over the ring, and prints ``FIGURE
+hits_per_kcycle`` for the sustained workload and ``FIGURE latency_cycles``
+in every run. Its runs are listed in the next table.
+
+======================== ==========================================================================
+Run                      Content
+======================== ==========================================================================
+``smoke``                a few events with hits inside and outside windows
+``workload``             every stream at its peak word rate, one header per 64 words, every crossing
+                         triggered, at most 28 accepted copies per crossing; power activity
+``offset``               paired streams that change crossing on different words with unequal counts
+``sparse``               one crossing in ten triggered at the input peak
+``overrun``              ring overrun and dropped crossings, loss flags on the right events
+``queues``               multicast bursts into one queue, full queues and lane stalls
+``seeds``                full window table at N, events with no windows, late, out-of-order and wrapping tags
+``streams``              disabled and silent streams
+``registers``            ring register access and module map writes during traffic
+``reset_core``           core reset alone in mid-traffic after an odd number of ring accesses
+``reset_ring``           ring reset alone in mid-traffic, ring access in the first cycle after release
+``random``               long random traffic
+======================== ==========================================================================
+
+The shift-mode chain flush is a separate simulation script.
