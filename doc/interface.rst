@@ -403,14 +403,18 @@ section 5.2). A lookup in a later cycle sees the new entry.
 7.4 Register access and resets
 ------------------------------
 
-An access for this block starts when byte 2 (read) or byte 6 (write) has
-arrived, and completes in the core domain within eight clk_ring cycles. Its
-reply carries done. An access that is not completed in time, because the
-core was in reset or entered reset, is reported with error set and done
-clear, and its effect is undefined. An access never happens twice, and no
-access happens that the ring did not ask for. While an access is still
-outstanding, a further access for this block is not started and is
-answered with error.
+An access for this block starts when byte 2 (read) or byte 7 (write) has
+arrived, so a cut write is never performed, and completes in the core domain
+within eight clk_ring cycles. Its reply carries done. While the previous
+access is still completing, or the handshake is still recovering from a
+reset of either side, the start is tried again on each following byte, up
+to byte 7 for a read and for two cycles for a write. An access that cannot
+start in that time, or is not completed before its data or status byte
+leaves, because the core was in reset or entered reset, is answered with
+error set and done clear, and its effect is undefined. A read answered with
+error leaves its data bytes as they arrived. An access never happens twice,
+and no access happens that the ring did not ask for. ``ring_out_data`` is 0
+while ``ring_out_valid`` is low.
 
 The core side ignores requests from the moment it sees a ring reset until
 the ring side has seen the end of it, and the ring side does the same for a

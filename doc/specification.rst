@@ -210,7 +210,10 @@ Queue write                                    10, 11    seed queues
 
 A lane issues a read only when its match buffer (six entries) can take
 everything in flight, so nothing between the ring read and the match buffer
-ever holds. A full queue, a module map access or a wait for windows
+ever holds. A read or marker for an event other than the packer's current
+one leaves one place free, because hits of the next event that the queues
+hold back could otherwise fill the buffer ahead of the current event's
+hits from the lane's other stream, and the block would stop. A full queue, a module map access or a wait for windows
 becomes a skipped read at the ring.
 
 6 Units
@@ -333,8 +336,9 @@ waiting.
 
 The ring node delays every byte by 12 clk_ring cycles in a shift register
 and rewrites the bytes of a packet for this block as the reply leaves. The
-access takes about seven clk_ring cycles, inside the delay. The control
-registers answer a request in at most three core cycles.
+access takes at most seven clk_ring cycles, inside the delay. The control
+registers answer one core cycle after a request, and six cycles after it
+for a module map entry.
 
 7 Floorplan
 ===========

@@ -1,0 +1,20 @@
+// ============================================================================
+// clock_mux.sv
+// Two-input clock multiplexer cell
+// ============================================================================
+
+module clock_mux (
+  input  logic clk0,
+  input  logic clk1,
+  input  logic select,
+  output logic clk_out
+);
+
+  sky130_fd_sc_hd__mux2_2 u_cell (
+    .A0 (clk0),
+    .A1 (clk1),
+    .S  (select),
+    .X  (clk_out)
+  );
+
+endmodule

@@ -1,0 +1,307 @@
+// ============================================================================
+// hit_buffer.sv
+// Two stream rings with crossing records and losses
+// ============================================================================
+
+module hit_buffer (
+  input  logic            clk,
+  input  logic            rst_n,
+
+  // Ring writes
+  input  logic            write_valid,
+  input  logic            write_header,
+  input  logic            write_stream,
+  input  logic [31:0]     write_data,
+
+  // Reader commands
+  input  logic            read_enable,
+  input  logic            read_stream,
+  input  logic [1:0]      skip_next,
+  input  logic [1:0]      skip_all,
+  input  logic [1:0]      finish,
+  input  logic [1:0][7:0] event_tag,
+
+  // Head crossing of each stream, compared with the crossing of each bank
+  output logic [1:0]      head_valid,
+  output logic [1:0][1:0] head_same,
+  output logic [1:0][1:0] head_older,
+  output logic [1:0]      head_next,
+  output logic [1:0]      head_avail,
+  output logic [1:0]      event_loss,
+  output logic [31:0]     read_data,
+
+  // Loss reports, chained through the lanes
+  input  logic [1:0][7:0] bank_tag,
+  input  logic [1:0]      bank_loss_in,
+  output logic [1:0]      bank_loss_out,
+  input  logic [3:0]      loss_inc_in,
+  output logic [3:0]      loss_inc_out
+);
+
+  localparam int RECORDS = 8;
+
+  logic [1:0][7:0] stream_write_ptr;
+  logic [1:0][7:0] stream_read_ptr;
+  logic [1:0]      loss_now;
+  logic [1:0][1:0] bank_hit;
+
+  // ==========================================================================
+  // Stream rings
+  // ==========================================================================
+
+  for (genvar s = 0; s < 2; s++) begin : g_stream
+
+    logic [7:0] write_ptr;
+    logic [7:0] read_ptr;
+    logic [7:0] record_tag   [RECORDS];
+    logic [7:0] record_start [RECORDS];
+    logic [3:0] record_count;
+    logic [7:0] newest_tag;
+
+    logic       is_stream_write;
+    logic       push;
+    logic       hit_write;
+    logic       read_here;
+    logic       has_next;
+    logic [7:0] end_ptr;
+    logic       avail;
+    logic [7:0] read_ptr_inc;
+    logic       last;
+    logic       full;
+    logic       far;
+    logic       empty_pop;
+    logic       drop;
+    logic       pop;
+    logic       overwrite;
+
+    // Head status
+    assign has_next     = (record_count >= 4'd2);
+    assign end_ptr      = has_next ? record_start[1] : write_ptr;
+    assign avail        = (read_ptr != end_ptr);
+    assign read_ptr_inc = read_ptr + 8'd1;
+    assign last         = has_next & (read_ptr_inc == record_start[1]);
+    assign full         = ((write_ptr + 8'd1) == read_ptr);
+    assign far          = has_next & ((newest_tag - record_tag[0]) >= 8'd128);
+
+    assign head_valid[s] = (record_count != 4'd0);
+    assign head_next[s]  = has_next;
+    assign head_avail[s] = avail;
+
+    // Actions this cycle
+    assign is_stream_write = write_valid & (write_stream == s[0]);
+    assign push            = is_stream_write & write_header;
+    assign hit_write       = is_stream_write & ~write_header;
+    assign read_here       = read_enable & (read_stream == s[0]);
+
+    // A head crossing with no entry left and a later record leaves one
+    // cycle after its last read, so the pop never waits for the read choice.
+    // A crossing that is dropped while its last entry is read loses nothing.
+    assign empty_pop  = has_next & ~avail;
+    assign drop       = ((push & (record_count == RECORDS[3:0])) | far) & avail & ~skip_next[s];
+    assign pop        = skip_next[s] | empty_pop | drop;
+    assign overwrite  = hit_write & full & ~(read_here | ((skip_next[s] | skip_all[s]) & avail) | drop);
+
+    assign loss_now[s] = (drop & ~(read_here & last)) | overwrite;
+
+    // Pointers
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        write_ptr <= 8'd0;
+        read_ptr  <= 8'd0;
+      end else begin
+        if (hit_write) begin
+          write_ptr <= write_ptr + 8'd1;
+        end
+        if (overwrite) begin
+          read_ptr <= read_ptr_inc;
+        end else if (skip_next[s] || drop) begin
+          read_ptr <= record_start[1];
+        end else if (read_here) begin
+          read_ptr <= read_ptr_inc;
+        end else if (skip_all[s]) begin
+          read_ptr <= write_ptr;
+        end
+      end
+    end
+
+    assign stream_write_ptr[s] = write_ptr;
+    assign stream_read_ptr[s]  = read_ptr;
+
+    // Crossing records, head at index 0
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        for (int i = 0; i < RECORDS; i++) begin
+          record_tag[i]   <= 8'd0;
+          record_start[i] <= 8'd0;
+        end
+        record_count <= 4'd0;
+        newest_tag   <= 8'd0;
+      end else begin
+        for (int i = 0; i < RECORDS; i++) begin
+          if (push && (pop ? (record_count == 4'(i + 1)) : (record_count == 4'(i)))) begin
+            record_tag[i]   <= write_data[7:0];
+            record_start[i] <= write_ptr;
+          end else if (pop && (i < RECORDS - 1)) begin
+            record_tag[i]   <= record_tag[(i + 1) % RECORDS];
+            record_start[i] <= record_start[(i + 1) % RECORDS];
+          end
+        end
+        record_count <= record_count + {3'd0, push} - {3'd0, pop};
+        if (push) begin
+          newest_tag <= write_data[7:0];
+        end
+      end
+    end
+
+    // ------------------------------------------------------------------------
+    // Head tag against the bank tags
+    // ------------------------------------------------------------------------
+
+    // The comparison is made with the head of the next cycle and registered,
+    // so the read choice starts from flops. It matches the reader's bank
+    // copy, which is one cycle old as well.
+    logic [7:0] next_head_tag;
+
+    assign next_head_tag = pop ? record_tag[1] : ((record_count == 4'd0) ? write_data[7:0] : record_tag[0]);
+
+    for (genvar b = 0; b < 2; b++) begin : g_compare
+      logic [7:0] distance;
+      logic       same;
+      logic       older;
+
+      assign distance = next_head_tag - bank_tag[b];
+
+      always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          same  <= 1'b0;
+          older <= 1'b0;
+        end else begin
+          same  <= (distance == 8'd0);
+          older <= distance[7];
+        end
+      end
+
+      assign head_same[s][b]  = same;
+      assign head_older[s][b] = older;
+    end
+
+    // ------------------------------------------------------------------------
+    // Loss range
+    // ------------------------------------------------------------------------
+
+    logic       loss_valid;
+    logic [7:0] loss_oldest;
+    logic [7:0] loss_newest;
+    logic [7:0] loss_tag;
+    logic       pending;
+    logic [7:0] pending_tag;
+    logic [7:0] loss_span;
+    logic [7:0] event_offset;
+    logic       clear;
+    logic [7:0] tag_ahead;
+    logic       tag_newer;
+    logic [7:0] wide_newest;
+    logic [7:0] wide_oldest;
+    logic [7:0] kept_oldest;
+
+    // Behind an empty head crossing the only loss is an overwrite, which
+    // removes an entry of the next crossing.
+    assign loss_tag = empty_pop ? record_tag[1] : record_tag[0];
+
+    // The range takes a loss one cycle after it happens, so the pending
+    // loss is checked on its own against the event's crossing.
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        pending     <= 1'b0;
+        pending_tag <= 8'd0;
+      end else begin
+        pending     <= loss_now[s];
+        pending_tag <= loss_tag;
+      end
+    end
+
+    assign loss_span     = loss_newest - loss_oldest;
+    assign event_offset  = event_tag[s] - loss_oldest;
+    assign event_loss[s] = (loss_valid & (event_offset <= loss_span)) | (pending & (pending_tag == event_tag[s]));
+    assign clear         = finish[s] & loss_valid & ((event_tag[s] - loss_newest) < 8'd128);
+
+    // A tag newer than the range's newest extends it upwards even when it
+    // lies 128 beyond the oldest, which the clamp below then moves up.
+    assign tag_ahead   = pending_tag - loss_newest;
+    assign tag_newer   = (tag_ahead != 8'd0) & ~tag_ahead[7];
+    assign wide_newest = tag_newer ? pending_tag : loss_newest;
+    assign wide_oldest = (~tag_newer & ((pending_tag - loss_oldest) >= 8'd128)) ? pending_tag : loss_oldest;
+    assign kept_oldest = ((wide_newest - wide_oldest) >= 8'd128) ? (wide_newest - 8'd127) : wide_oldest;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        loss_valid  <= 1'b0;
+        loss_oldest <= 8'd0;
+        loss_newest <= 8'd0;
+      end else if (pending) begin
+        loss_valid <= 1'b1;
+        if (!loss_valid || clear) begin
+          loss_oldest <= pending_tag;
+          loss_newest <= pending_tag;
+        end else begin
+          loss_oldest <= kept_oldest;
+          loss_newest <= wide_newest;
+        end
+      end else if (clear) begin
+        loss_valid <= 1'b0;
+      end
+    end
+
+    // Window bank tags inside the range
+    for (genvar b = 0; b < 2; b++) begin : g_bank
+      logic [7:0] bank_offset;
+      assign bank_offset    = bank_tag[b] - loss_oldest;
+      assign bank_hit[b][s] = loss_valid & (bank_offset <= loss_span);
+    end
+
+  end
+
+  // ==========================================================================
+  // Loss reports
+  // ==========================================================================
+
+  logic [1:0] lane_bank_loss;
+  logic [1:0] lane_loss_count;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lane_bank_loss  <= 2'b00;
+      lane_loss_count <= 2'd0;
+    end else begin
+      lane_bank_loss[0] <= |bank_hit[0];
+      lane_bank_loss[1] <= |bank_hit[1];
+      lane_loss_count   <= {1'b0, loss_now[0]} + {1'b0, loss_now[1]};
+    end
+  end
+
+  assign bank_loss_out = bank_loss_in | lane_bank_loss;
+  assign loss_inc_out  = loss_inc_in + {2'd0, lane_loss_count};
+
+  // ==========================================================================
+  // Ring memory
+  // ==========================================================================
+
+  // Port 0 takes the interleaver's hits, port 1 the lane's reads. Address
+  // bit 8 selects the stream.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [31:0] write_port_data;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  sram_512x32 u_sram (
+    .clk       (clk),
+    .p0_enable (write_valid & ~write_header),
+    .p0_write  (1'b1),
+    .p0_addr   ({write_stream, stream_write_ptr[write_stream]}),
+    .p0_wdata  (write_data),
+    .p0_rdata  (write_port_data),
+    .p1_enable (read_enable),
+    .p1_addr   ({read_stream, stream_read_ptr[read_stream]}),
+    .p1_rdata  (read_data)
+  );
+
+endmodule

@@ -1,0 +1,105 @@
+// ============================================================================
+// seed_crossbar.sv
+// Lane heads to seed queues, all-or-nothing multicast
+// ============================================================================
+
+module seed_crossbar #(
+  parameter int WINDOWS = 16
+) (
+  input  logic                         clk,
+  input  logic                         rst_n,
+
+  input  logic [3:0]                   head_valid,
+  input  logic [3:0]                   head_marker,
+  input  logic [3:0]                   head_event,
+  input  logic [3:0]                   head_next_event,
+  input  logic [3:0]                   head_loss,
+  input  logic [3:0]                   head_any,
+  input  logic [3:0][WINDOWS-1:0]      head_match,
+  input  logic [3:0][7:0]              head_stamp,
+  input  logic [7:0]                   stamp,
+
+  input  logic [WINDOWS-1:0][3:0]      queue_room_current,
+  input  logic [WINDOWS-1:0][3:0]      queue_room_next,
+  output logic [WINDOWS-1:0][3:0]      queue_offer,
+  output logic [WINDOWS-1:0][3:0]      queue_write,
+  output logic [3:0]                   head_take,
+
+  output logic [3:0]                   marker_valid,
+  output logic [3:0]                   marker_event,
+  output logic [3:0]                   marker_loss,
+
+  output logic [2:0]                   accepted_inc,
+  output logic [3:0]                   lat_valid,
+  output logic [3:0][7:0]              lat_cycles
+);
+
+  // Offers of the lanes below a lane
+  function automatic logic [1:0] count_lower(logic [3:0] offers, int lane);
+    logic [1:0] count;
+    count = 2'd0;
+    for (int other = 0; other < lane; other++)
+      count = count + 2'(offers[other]);
+    return count;
+  endfunction
+
+  logic [3:0] head_hit;
+  logic [3:0] accept;
+
+  assign head_hit = head_valid & ~head_marker;
+
+  // ==========================================================================
+  // Fit and accept
+  // ==========================================================================
+
+  // A hit fits a queue when the offers of the lower lanes to that queue,
+  // plus one, fit its room, whether or not those lower hits are written.
+  for (genvar lane = 0; lane < 4; lane++) begin : g_lane
+    logic [WINDOWS-1:0] fit;
+
+    for (genvar seed = 0; seed < WINDOWS; seed++) begin : g_seed
+      logic [1:0] lower;
+      logic [3:0] room;
+
+      assign queue_offer[seed][lane] = head_hit[lane] & head_match[lane][seed];
+      assign lower                   = count_lower(queue_offer[seed], lane);
+      assign room                    = head_next_event[lane] ? queue_room_next[seed] : queue_room_current[seed];
+      assign fit[seed]               = room[lower];
+      assign queue_write[seed][lane] = accept[lane] & head_match[lane][seed];
+    end
+
+    assign accept[lane] = head_hit[lane] & head_any[lane] & (&(fit | ~head_match[lane]));
+  end
+
+  // Markers and empty match vectors leave at once
+  assign head_take    = head_valid & (head_marker | ~head_any | accept);
+
+  assign marker_valid = head_valid & head_marker;
+  assign marker_event = head_event;
+  assign marker_loss  = head_loss;
+
+  // ==========================================================================
+  // Counter strobes
+  // ==========================================================================
+
+  // Registered, so the counters see them one cycle after the queue write
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      accepted_inc <= 3'd0;
+      lat_valid    <= 4'd0;
+    end else begin
+      accepted_inc <= 3'(accept[0]) + 3'(accept[1]) + 3'(accept[2]) + 3'(accept[3]);
+      lat_valid    <= accept;
+    end
+  end
+
+  for (genvar lane = 0; lane < 4; lane++) begin : g_latency
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n)
+        lat_cycles[lane] <= 8'd0;
+      else
+        lat_cycles[lane] <= stamp - head_stamp[lane];
+    end
+  end
+
+endmodule

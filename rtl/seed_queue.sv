@@ -1,0 +1,226 @@
+// ============================================================================
+// seed_queue.sv
+// Eight-entry seed queue with per-event oldest take
+// ============================================================================
+
+module seed_queue (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             scan_en,
+
+  input  logic [3:0][23:0] lane_hit,
+  input  logic [3:0]       lane_event,
+  input  logic [3:0]       offer,
+  input  logic [3:0]       write,
+
+  input  logic             take,
+  input  logic             event_closed,
+
+  output logic [3:0]       room_current,
+  output logic [3:0]       room_next,
+  output logic             holds_current,
+  output logic [23:0]      head_hit
+);
+
+  localparam int PLACES = 8;
+  localparam int PAIRS  = PLACES * (PLACES - 1) / 2;
+
+  // Bit of the age matrix for places low < high, set when low is older
+  function automatic int pair_index(int low, int high);
+    return low * (2 * PLACES - low - 1) / 2 + (high - low - 1);
+  endfunction
+
+  // Oldest of the given places
+  function automatic logic [PLACES-1:0] oldest(logic [PLACES-1:0] members, logic [PAIRS-1:0] older);
+    logic [PLACES-1:0] result;
+    for (int place = 0; place < PLACES; place++) begin
+      logic younger;
+      younger = 1'b0;
+      for (int other = 0; other < PLACES; other++) begin
+        if (other < place)
+          younger |= members[other] &  older[pair_index(other, place)];
+        else if (other > place)
+          younger |= members[other] & ~older[pair_index(place, other)];
+      end
+      result[place] = members[place] & ~younger;
+    end
+    return result;
+  endfunction
+
+  // Set bits below a position
+  function automatic logic [3:0] count_below(logic [PLACES-1:0] bits, int position);
+    logic [3:0] count;
+    count = 4'd0;
+    for (int place = 0; place < position; place++)
+      count = count + 4'(bits[place]);
+    return count;
+  endfunction
+
+  // Bit m is set when at least m of the four bits are set
+  function automatic logic [4:0] half_least(logic [3:0] bits);
+    logic [4:0] least;
+    least[0] = 1'b1;
+    least[1] = |bits;
+    least[2] = (bits[0] & bits[1]) | (bits[0] & bits[2]) | (bits[0] & bits[3])
+             | (bits[1] & bits[2]) | (bits[1] & bits[3]) | (bits[2] & bits[3]);
+    least[3] = (bits[0] & bits[1] & bits[2]) | (bits[0] & bits[1] & bits[3])
+             | (bits[0] & bits[2] & bits[3]) | (bits[1] & bits[2] & bits[3]);
+    least[4] = &bits;
+    return least;
+  endfunction
+
+  // Bit m - 1 is set when at least m of the eight bits are set, m = 1 to 4
+  function automatic logic [3:0] at_least(logic [7:0] bits);
+    logic [4:0] low;
+    logic [4:0] high;
+    logic [3:0] least;
+    low  = half_least(bits[3:0]);
+    high = half_least(bits[7:4]);
+    for (int count = 1; count < 5; count++) begin
+      least[count - 1] = 1'b0;
+      for (int part = 0; part <= count; part++)
+        least[count - 1] |= low[part] & high[count - part];
+    end
+    return least;
+  endfunction
+
+  // ==========================================================================
+  // Clock gate
+  // ==========================================================================
+
+  // Enabled by the offers rather than the writes, because the write
+  // decision arrives too late in the cycle for the gate's latch.
+  logic gclk;
+
+  clock_gate u_clock_gate (
+    .clk     (clk),
+    .enable  ((|offer) | take | event_closed),
+    .scan_en (scan_en),
+    .gclk    (gclk)
+  );
+
+  // ==========================================================================
+  // Entries
+  // ==========================================================================
+
+  // The packer's event bit is copied here and toggled at every close, to
+  // keep the packer's own register free of a fanout to every queue.
+  logic                current_event;
+  logic [PLACES-1:0]   entry_valid;
+  logic [PLACES-1:0]   entry_event;
+  logic [23:0]         entry_hit [PLACES];
+  logic [PAIRS-1:0]    entry_older;
+
+  // ==========================================================================
+  // Write places
+  // ==========================================================================
+
+  // Lane l writes the free place whose rank among the free places equals
+  // the number of lower lanes offering to this queue. The crossbar's fit
+  // rule keeps that rank below the number of free places.
+  logic [1:0]          lane_rank [4];
+  logic [PLACES-1:0]   place_load;
+  logic [PLACES-1:0]   place_write;
+  logic [PLACES-1:0]   place_event;
+  logic [23:0]         place_hit [PLACES];
+
+  for (genvar lane = 0; lane < 4; lane++) begin : g_lane
+    assign lane_rank[lane] = 2'(count_below({4'd0, offer}, lane));
+  end
+
+  for (genvar place = 0; place < PLACES; place++) begin : g_place
+    logic [3:0] free_order;
+    logic [3:0] source;
+
+    assign free_order = count_below(~entry_valid, place);
+
+    for (genvar lane = 0; lane < 4; lane++) begin : g_source
+      assign source[lane] = offer[lane] & ~entry_valid[place] & (free_order == {2'd0, lane_rank[lane]});
+    end
+
+    assign place_load[place]  = |source;
+    assign place_write[place] = |(source & write);
+    assign place_event[place] = |(source & lane_event);
+    assign place_hit[place]   = (lane_hit[0] & {24{source[0]}}) | (lane_hit[1] & {24{source[1]}})
+                              | (lane_hit[2] & {24{source[2]}}) | (lane_hit[3] & {24{source[3]}});
+  end
+
+  // ==========================================================================
+  // Take
+  // ==========================================================================
+
+  logic [PLACES-1:0] current_place;
+  logic [PLACES-1:0] oldest_place;
+
+  assign current_place = entry_valid & ~(entry_event ^ {PLACES{current_event}});
+  assign oldest_place  = oldest(current_place, entry_older);
+  assign holds_current = |current_place;
+
+  // The packer reads a hit in the cycle after its take, from the place
+  // that was taken. That place can be loaded again at the end of that
+  // cycle at the earliest, so its fields are still intact.
+  logic [PLACES-1:0] taken_place;
+
+  always_comb begin
+    head_hit = '0;
+    for (int place = 0; place < PLACES; place++)
+      head_hit |= entry_hit[place] & {24{taken_place[place]}};
+  end
+
+  // ==========================================================================
+  // Room
+  // ==========================================================================
+
+  // The counts per event are taken from the entry flags as thresholds
+  // (at least m of eight), so no counter sits behind the late write
+  // decision and the room is ready early in the next cycle.
+  logic [3:0] free_least;
+  logic [3:0] next_least;
+
+  assign free_least = at_least(~entry_valid);
+  assign next_least = at_least(entry_valid & (entry_event ^ {PLACES{current_event}}));
+
+  // Bit k is set when k + 1 places are free. Entries of the event after
+  // the packer's one may take at most four places.
+  for (genvar rank = 0; rank < 4; rank++) begin : g_room
+    assign room_current[rank] = free_least[rank];
+    assign room_next[rank]    = free_least[rank] & ~next_least[3 - rank];
+  end
+
+  // ==========================================================================
+  // State
+  // ==========================================================================
+
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      current_event <= 1'b0;
+      entry_valid   <= '0;
+      taken_place   <= '0;
+    end else begin
+      current_event <= current_event ^ event_closed;
+      entry_valid   <= (entry_valid & ~(oldest_place & {PLACES{take}})) | place_write;
+      taken_place   <= oldest_place & {PLACES{take}};
+    end
+  end
+
+  // Fields and age are loaded for every offer into a free place, and only
+  // the valid flag waits for the write decision. A place loaded but not
+  // written stays free. A new entry is younger than every entry present
+  // and than the entries written in the same cycle into lower places,
+  // which come from lower lanes.
+  always_ff @(posedge gclk) begin
+    for (int place = 0; place < PLACES; place++) begin
+      if (place_load[place]) begin
+        entry_event[place] <= place_event[place];
+        entry_hit[place]   <= place_hit[place];
+        for (int other = 0; other < PLACES; other++) begin
+          if (other < place)
+            entry_older[pair_index(other, place)] <= 1'b1;
+          else if (other > place)
+            entry_older[pair_index(place, other)] <= ~entry_valid[other];
+        end
+      end
+    end
+  end
+
+endmodule

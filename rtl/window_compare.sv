@@ -1,0 +1,276 @@
+// ============================================================================
+// window_compare.sv
+// Range comparators and match buffers of the four lanes
+// ============================================================================
+
+module window_compare #(
+  parameter int WINDOWS = 16
+) (
+  input  logic                             clk,
+  input  logic                             rst_n,
+
+  input  logic [3:0]                       tok_valid,
+  input  logic [3:0]                       tok_marker,
+  input  logic [3:0]                       tok_event,
+  input  logic [3:0]                       tok_loss,
+  input  logic [3:0][23:0]                 tok_hit,
+  input  logic [3:0][7:0]                  tok_stamp,
+  input  logic [3:0][7:0]                  tok_eta,
+  input  logic [3:0][7:0]                  tok_phi,
+
+  input  logic [1:0][WINDOWS-1:0][31:0]    bank_window,
+  input  logic [1:0][WINDOWS-1:0]          bank_enable,
+  input  logic [1:0][WINDOWS-1:0]          bank_wrap,
+
+  input  logic                             event_closed,
+  input  logic [3:0]                       head_take,
+
+  output logic [3:0]                       head_valid,
+  output logic [3:0]                       head_marker,
+  output logic [3:0]                       head_event,
+  output logic [3:0]                       head_next_event,
+  output logic [3:0]                       head_loss,
+  output logic [3:0]                       head_any,
+  output logic [3:0][WINDOWS-1:0]          head_match,
+  output logic [3:0][23:0]                 head_hit,
+  output logic [3:0][7:0]                  head_stamp,
+
+  output logic [3:0][2:0]                  match_count,
+  output logic [2:0]                       compared_inc
+);
+
+  localparam int PLACES = 6;
+  localparam int PAIRS  = PLACES * (PLACES - 1) / 2;
+
+  // Bit of the age matrix for places low < high, set when low is older
+  function automatic int pair_index(int low, int high);
+    return low * (2 * PLACES - low - 1) / 2 + (high - low - 1);
+  endfunction
+
+  // Oldest of the given places
+  function automatic logic [PLACES-1:0] oldest(logic [PLACES-1:0] members, logic [PAIRS-1:0] older);
+    logic [PLACES-1:0] result;
+    for (int place = 0; place < PLACES; place++) begin
+      logic younger;
+      younger = 1'b0;
+      for (int other = 0; other < PLACES; other++) begin
+        if (other < place)
+          younger |= members[other] &  older[pair_index(other, place)];
+        else if (other > place)
+          younger |= members[other] & ~older[pair_index(place, other)];
+      end
+      result[place] = members[place] & ~younger;
+    end
+    return result;
+  endfunction
+
+  logic [3:0] tok_compared;
+
+  assign tok_compared = tok_valid & ~tok_marker;
+  assign compared_inc = 3'(tok_compared[0]) + 3'(tok_compared[1]) + 3'(tok_compared[2]) + 3'(tok_compared[3]);
+
+  for (genvar lane = 0; lane < 4; lane++) begin : g_lane
+
+    // ========================================================================
+    // Comparators
+    // ========================================================================
+
+    logic [WINDOWS-1:0] match;
+    logic               match_any;
+
+    for (genvar window = 0; window < WINDOWS; window++) begin : g_window
+      logic [31:0] bounds;
+      logic        enable;
+      logic        wrap;
+      logic        eta_inside;
+      logic        phi_above;
+      logic        phi_below;
+
+      assign bounds        = tok_event[lane] ? bank_window[1][window] : bank_window[0][window];
+      assign enable        = tok_event[lane] ? bank_enable[1][window] : bank_enable[0][window];
+      assign wrap          = tok_event[lane] ? bank_wrap[1][window]   : bank_wrap[0][window];
+      assign eta_inside    = (tok_eta[lane] >= bounds[31:24]) & (tok_eta[lane] <= bounds[23:16]);
+      assign phi_above     = (tok_phi[lane] >= bounds[15:8]);
+      assign phi_below     = (tok_phi[lane] <= bounds[7:0]);
+      assign match[window] = enable & eta_inside & (wrap ? (phi_above | phi_below) : (phi_above & phi_below));
+    end
+
+    assign match_any = ~tok_marker[lane] & (|match);
+
+    // ========================================================================
+    // Match buffer
+    // ========================================================================
+
+    logic                current_event;
+    logic [PLACES-1:0]   entry_valid;
+    logic [PLACES-1:0]   entry_marker;
+    logic [PLACES-1:0]   entry_event;
+    logic [PLACES-1:0]   entry_loss;
+    logic [PLACES-1:0]   entry_any;
+    logic [WINDOWS-1:0]  entry_match [PLACES];
+    logic [23:0]         entry_hit   [PLACES];
+    logic [7:0]          entry_stamp [PLACES];
+    logic [PAIRS-1:0]    entry_older;
+
+    logic [PLACES-1:0]   first_even;
+    logic [PLACES-1:0]   first_odd;
+    logic [PLACES-1:0]   first_current;
+    logic [PLACES-1:0]   first_other;
+    logic                holds_current;
+    logic [PLACES-1:0]   head_place;
+    logic [PLACES-1:0]   insert_place;
+
+    // First free place
+    always_comb begin
+      logic found;
+      found        = 1'b0;
+      insert_place = '0;
+      for (int place = 0; place < PLACES; place++) begin
+        if (~entry_valid[place] & ~found) begin
+          insert_place[place] = tok_valid[lane];
+          found               = 1'b1;
+        end
+      end
+    end
+
+    // The oldest entry of each event is kept as a registered one-hot, so
+    // the crossbar sees its head after a single select level. The packer's
+    // event bit is copied in every lane to keep its fanout local.
+    assign first_current = current_event ? first_odd : first_even;
+    assign first_other   = current_event ? first_even : first_odd;
+    assign holds_current = |first_current;
+    assign head_place    = holds_current ? first_current : first_other;
+
+    // Oldest entry of each event after this cycle's take and insert. The
+    // match vector and flags of that entry are kept in registers as well,
+    // because they start the crossbar decision.
+    localparam int FRONT = WINDOWS + 2;
+
+    logic [PLACES-1:0] even_next;
+    logic [PLACES-1:0] odd_next;
+    logic [FRONT-1:0]  front_even;
+    logic [FRONT-1:0]  front_odd;
+    logic [FRONT-1:0]  front_even_next;
+    logic [FRONT-1:0]  front_odd_next;
+    logic [FRONT-1:0]  front_insert;
+    logic [FRONT-1:0]  front_entry [PLACES];
+
+    assign front_insert = {match_any, tok_marker[lane], match};
+
+    for (genvar place = 0; place < PLACES; place++) begin : g_front
+      assign front_entry[place] = {entry_any[place], entry_marker[place], entry_match[place]};
+    end
+
+    logic [PLACES-1:0] even_second;
+    logic [PLACES-1:0] odd_second;
+
+    assign even_second = oldest(entry_valid & ~entry_event & ~first_even, entry_older);
+    assign odd_second  = oldest(entry_valid &  entry_event & ~first_odd, entry_older);
+
+    always_comb begin
+      logic [PLACES-1:0] even_insert;
+      logic [PLACES-1:0] odd_insert;
+      even_insert = insert_place & {PLACES{~tok_event[lane]}};
+      odd_insert  = insert_place & {PLACES{ tok_event[lane]}};
+      if (head_take[lane] & ~head_event[lane])
+        even_next = (|even_second) ? even_second : even_insert;
+      else
+        even_next = (|first_even) ? first_even : even_insert;
+      if (head_take[lane] & head_event[lane])
+        odd_next = (|odd_second) ? odd_second : odd_insert;
+      else
+        odd_next = (|first_odd) ? first_odd : odd_insert;
+    end
+
+    always_comb begin
+      logic [FRONT-1:0] even_second_front;
+      logic [FRONT-1:0] odd_second_front;
+      even_second_front = '0;
+      odd_second_front  = '0;
+      for (int place = 0; place < PLACES; place++) begin
+        even_second_front |= front_entry[place] & {FRONT{even_second[place]}};
+        odd_second_front  |= front_entry[place] & {FRONT{odd_second[place]}};
+      end
+      if (head_take[lane] & ~head_event[lane])
+        front_even_next = (|even_second) ? even_second_front : front_insert;
+      else
+        front_even_next = (|first_even) ? front_even : front_insert;
+      if (head_take[lane] & head_event[lane])
+        front_odd_next = (|odd_second) ? odd_second_front : front_insert;
+      else
+        front_odd_next = (|first_odd) ? front_odd : front_insert;
+    end
+
+    // Head outputs
+    logic [23:0]        head_hit_lane;
+    logic [7:0]         head_stamp_lane;
+
+    always_comb begin
+      head_hit_lane   = '0;
+      head_stamp_lane = '0;
+      for (int place = 0; place < PLACES; place++) begin
+        head_hit_lane   |= entry_hit[place]   & {24{head_place[place]}};
+        head_stamp_lane |= entry_stamp[place] & {8{head_place[place]}};
+      end
+    end
+
+    logic [FRONT-1:0] head_front;
+
+    assign head_front = head_event[lane] ? front_odd : front_even;
+
+    assign head_valid[lane]      = |entry_valid;
+    assign head_marker[lane]     = head_front[WINDOWS];
+    assign head_event[lane]      = holds_current ? current_event : ~current_event;
+    assign head_next_event[lane] = ~holds_current;
+    assign head_loss[lane]       = |(head_place & entry_loss);
+    assign head_any[lane]        = head_front[WINDOWS + 1];
+    assign head_match[lane]      = head_front[WINDOWS-1:0];
+    assign head_hit[lane]        = head_hit_lane;
+    assign head_stamp[lane]      = head_stamp_lane;
+
+    // Entry state
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        current_event     <= 1'b0;
+        entry_valid       <= '0;
+        first_even        <= '0;
+        first_odd         <= '0;
+        front_even        <= '0;
+        front_odd         <= '0;
+        match_count[lane] <= 3'd0;
+      end else begin
+        current_event     <= current_event ^ event_closed;
+        entry_valid       <= (entry_valid & ~(head_place & {PLACES{head_take[lane]}})) | insert_place;
+        first_even        <= even_next;
+        first_odd         <= odd_next;
+        front_even        <= front_even_next;
+        front_odd         <= front_odd_next;
+        match_count[lane] <= match_count[lane] + 3'(tok_valid[lane]) - 3'(head_take[lane]);
+      end
+    end
+
+    // Entry fields and age, written only on insert. A new entry is younger
+    // than every entry present.
+    always_ff @(posedge clk) begin
+      for (int place = 0; place < PLACES; place++) begin
+        if (insert_place[place]) begin
+          entry_marker[place] <= tok_marker[lane];
+          entry_event[place]  <= tok_event[lane];
+          entry_loss[place]   <= tok_loss[lane];
+          entry_any[place]    <= match_any;
+          entry_match[place]  <= match;
+          entry_hit[place]    <= tok_hit[lane];
+          entry_stamp[place]  <= tok_stamp[lane];
+          for (int other = 0; other < PLACES; other++) begin
+            if (other < place)
+              entry_older[pair_index(other, place)] <= 1'b1;
+            else if (other > place)
+              entry_older[pair_index(place, other)] <= ~entry_valid[other];
+          end
+        end
+      end
+    end
+
+  end
+
+endmodule
