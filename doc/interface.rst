@@ -325,8 +325,9 @@ Bits not named in the table are 0.
 
 An event is sent as its header in the first slot of a new word, its hits,
 and its closing slot. The hits are taken one at a time, round robin in seed
-order: after a hit of seed i, the next hit comes from the first seed after
-i, wrapping from N-1 to 0, that holds a hit of the event. A word is sent
+order. The first hit of an event comes from the lowest seed that holds a
+hit of the event. After a hit of seed i, the next hit comes from the first
+seed after i, wrapping from N-1 to 0, that holds a hit of the event. A word is sent
 when both slots are filled. A closing slot that falls in the first slot is
 sent with an empty second slot. An event with no windows, or with no hit
 inside its windows, is sent as a header and a closing slot.

@@ -208,12 +208,15 @@ Match buffer write                             9, 10     match vector of N bits
 Queue write                                    10, 11    seed queues
 ============================================== ========= ===================================
 
-A lane issues a read only when its match buffer (six entries) can take
+A lane issues a read only when its match buffer (seven entries) can take
 everything in flight, so nothing between the ring read and the match buffer
 ever holds. A read or marker for an event other than the packer's current
 one leaves one place free, because hits of the next event that the queues
 hold back could otherwise fill the buffer ahead of the current event's
-hits from the lane's other stream, and the block would stop. A full queue, a module map access or a wait for windows
+hits from the lane's other stream, and the block would stop. Four tokens
+are in flight between the ring read and the buffer, and one entry is in
+the buffer at full rate, so seven places let both kinds of read go on at
+one per cycle. A full queue, a module map access or a wait for windows
 becomes a skipped read at the ring.
 
 6 Units
@@ -299,7 +302,7 @@ the match buffer write.
 Each lane's hit is compared with the N windows of the bank that its event
 bit names. Window i of an event with fewer than i+1 windows never matches.
 The match vector, the hit fields, the stamp and the event bit go into the
-lane's six-entry match buffer. End markers pass through the same buffer.
+lane's seven-entry match buffer. End markers pass through the same buffer.
 
 6.8 Crossbar and seed queues
 ----------------------------

@@ -43,7 +43,7 @@ module lane_reader (
   output logic [31:0]     pipe_data
 );
 
-  localparam logic [2:0] BUFFER_ROOM = 3'd5;
+  localparam logic [2:0] BUFFER_ROOM = 3'd6;
 
   // ==========================================================================
   // Bank and enable copies
@@ -166,7 +166,7 @@ module lane_reader (
   logic       last_stream;
 
   // Tokens between the read address and the match buffer are counted
-  // against its six places.
+  // against its seven places.
   assign room      = ({1'b0, match_count} + {1'b0, in_flight}) <= {1'b0, BUFFER_ROOM};
   assign room_next = ({1'b0, match_count} + {1'b0, in_flight}) <= {1'b0, BUFFER_ROOM - 3'd1};
 

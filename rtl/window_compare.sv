@@ -39,7 +39,7 @@ module window_compare #(
   output logic [2:0]                       compared_inc
 );
 
-  localparam int PLACES = 6;
+  localparam int PLACES = 7;
   localparam int PAIRS  = PLACES * (PLACES - 1) / 2;
 
   // Bit of the age matrix for places low < high, set when low is older
