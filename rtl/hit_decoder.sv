@@ -9,7 +9,6 @@ module hit_decoder (
 
   input  logic [15:0] hit_word,
   input  logic        hit_word_valid,
-  input  logic [7:0]  stamp,
   input  logic        stream_enable,
 
   output logic [31:0] dec_data,
@@ -24,7 +23,6 @@ module hit_decoder (
 
   logic [15:0] port_word;
   logic        port_valid;
-  logic [7:0]  port_stamp;
 
   always_ff @(posedge clk_half or negedge rst_n) begin
     if (!rst_n) begin
@@ -35,8 +33,7 @@ module hit_decoder (
   end
 
   always_ff @(posedge clk_half) begin
-    port_word  <= hit_word;
-    port_stamp <= stamp;
+    port_word <= hit_word;
   end
 
   // ==========================================================================
@@ -85,12 +82,13 @@ module hit_decoder (
     end
   end
 
-  // A header carries its tag in bits 7:0, a hit is the ring entry itself.
+  // A header carries its tag in bits 7:0. The interleaver adds the capture
+  // stamp to a hit in bits 31:24.
   always_ff @(posedge clk_half) begin
     if (accept && is_crossing) begin
       dec_data <= {24'd0, port_word[7:0]};
     end else if (accept && is_hit) begin
-      dec_data <= {port_stamp, module_id, port_word[14:9], port_word[8:3], 1'b0, port_word[2:0]};
+      dec_data <= {8'd0, module_id, port_word[14:9], port_word[8:3], 1'b0, port_word[2:0]};
     end
   end
 

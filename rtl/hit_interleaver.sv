@@ -7,6 +7,7 @@ module hit_interleaver (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        half_edge,
+  input  logic [7:0]  stamp,
 
   input  logic [31:0] a_data,
   input  logic        a_hit,
@@ -68,10 +69,17 @@ module hit_interleaver (
   // Data
   // ==========================================================================
 
+  // Both words were captured at their port three core edges before this
+  // one. The stamp is taken here, in the core domain, because a clk_half
+  // register sampling the core counter on a shared edge races in simulation.
+  logic [7:0] capture_stamp;
+
+  assign capture_stamp = stamp - 8'd3;
+
   always_ff @(posedge clk) begin
     if (take) begin
-      write_data <= a_data;
-      hold_data  <= b_data;
+      write_data <= {capture_stamp, a_data[23:0]};
+      hold_data  <= {capture_stamp, b_data[23:0]};
     end else begin
       write_data <= hold_data;
     end

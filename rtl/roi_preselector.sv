@@ -4,7 +4,7 @@
 // ============================================================================
 
 module roi_preselector #(
-  parameter int WINDOWS = 16
+  parameter int WINDOWS = 12
 ) (
   input  logic         clk_core,
   input  logic         rst_core_n,
@@ -162,7 +162,6 @@ module roi_preselector #(
       .rst_n          (rst_half_sync_n),
       .hit_word       (hit_data[32*l +: 16]),
       .hit_word_valid (hit_valid[2*l]),
-      .stamp          (stamp),
       .stream_enable  (stream_enable[2*l]),
       .dec_data       (dec_data[0]),
       .dec_hit        (dec_hit[0]),
@@ -175,7 +174,6 @@ module roi_preselector #(
       .rst_n          (rst_half_sync_n),
       .hit_word       (hit_data[32*l+16 +: 16]),
       .hit_word_valid (hit_valid[2*l+1]),
-      .stamp          (stamp),
       .stream_enable  (stream_enable[2*l+1]),
       .dec_data       (dec_data[1]),
       .dec_hit        (dec_hit[1]),
@@ -187,6 +185,7 @@ module roi_preselector #(
       .clk          (clk_core),
       .rst_n        (rst_core_sync_n),
       .half_edge    (half_edge),
+      .stamp        (stamp),
       .a_data       (dec_data[0]),
       .a_hit        (dec_hit[0]),
       .a_header     (dec_header[0]),
