@@ -78,21 +78,27 @@ module window_compare #(
     logic [WINDOWS-1:0] match;
     logic               match_any;
 
+    // Each hit is compared with both banks and the result is chosen by its
+    // event bit. Choosing the bounds first would put the event bit on every
+    // bound bit of the lane, a fanout that spans the whole compare array.
     for (genvar window = 0; window < WINDOWS; window++) begin : g_window
-      logic [31:0] bounds;
-      logic        enable;
-      logic        wrap;
-      logic        eta_inside;
-      logic        phi_above;
-      logic        phi_below;
+      logic [1:0] bank_match;
 
-      assign bounds        = tok_event[lane] ? bank_window[1][window] : bank_window[0][window];
-      assign enable        = tok_event[lane] ? bank_enable[1][window] : bank_enable[0][window];
-      assign wrap          = tok_event[lane] ? bank_wrap[1][window]   : bank_wrap[0][window];
-      assign eta_inside    = (tok_eta[lane] >= bounds[31:24]) & (tok_eta[lane] <= bounds[23:16]);
-      assign phi_above     = (tok_phi[lane] >= bounds[15:8]);
-      assign phi_below     = (tok_phi[lane] <= bounds[7:0]);
-      assign match[window] = enable & eta_inside & (wrap ? (phi_above | phi_below) : (phi_above & phi_below));
+      for (genvar bank = 0; bank < 2; bank++) begin : g_bank
+        logic [31:0] bounds;
+        logic        eta_inside;
+        logic        phi_above;
+        logic        phi_below;
+
+        assign bounds           = bank_window[bank][window];
+        assign eta_inside       = (tok_eta[lane] >= bounds[31:24]) & (tok_eta[lane] <= bounds[23:16]);
+        assign phi_above        = (tok_phi[lane] >= bounds[15:8]);
+        assign phi_below        = (tok_phi[lane] <= bounds[7:0]);
+        assign bank_match[bank] = bank_enable[bank][window] & eta_inside
+                                & (bank_wrap[bank][window] ? (phi_above | phi_below) : (phi_above & phi_below));
+      end
+
+      assign match[window] = tok_event[lane] ? bank_match[1] : bank_match[0];
     end
 
     assign match_any = ~tok_marker[lane] & (|match);
