@@ -266,11 +266,12 @@ The rules below decide every case in which requests meet.
 5. The window loader loads E+2 into E's bank only after every lane has
    passed the end of E through the compare stage.
 6. A seed queue takes up to four hits in one core cycle, in lane order.
-   Entries of the event after the packer's current one may take at most
-   four places of a queue, so the current event can always use the rest. A
-   hit is written into all the queues it lies in, or into none. A lane
-   whose hit is not written keeps it and tries again in the next cycle. The
-   other lanes go on.
+   The hit of lane l is written only into queues with at least l + 1 free
+   places, whatever the lower lanes offer. Entries of the event after the
+   packer's current one may take at most four places of a queue, so the
+   current event can always use the rest. A hit is written into all the
+   queues it lies in, or into none. A lane whose hit is not written keeps
+   it and tries again in the next cycle. The other lanes go on.
 7. Within a queue, the packer takes the oldest entry of its current event.
    Entries of one event leave a queue in the order in which they came.
 8. A module map write, and a module map read from the ring, take one core
@@ -294,7 +295,8 @@ that the range never spans 128 tags or more.
 A hit reaches its seed queue at most 12 core cycles after the rising
 ``clk_core`` edge at which its port register captured it, when its event's
 windows are loaded at capture and its lane carries no backlog. A backlog is
-left by a full queue, a module map access, a wait for windows, or a stream
+left by a queue with fewer than l + 1 free places for lane l, a module map
+access, a wait for windows, or a stream
 that was silent. The delivered design writes the queue 10 core cycles after
 capture for the first stream of a lane and 11 for the second.
 

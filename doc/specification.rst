@@ -310,10 +310,10 @@ lane's seven-entry match buffer. End markers pass through the same buffer.
 Each lane offers the oldest entry of the packer's current event from its
 match buffer, or else its oldest entry. A marker is taken at once and
 reported to the packer. A hit with an empty match vector is taken and
-dropped. A hit is written into every queue of its match vector when, for
-each such queue, the hits offered by lower lanes to that queue, plus one,
-fit the queue's free places. For a hit of the next event the free places
-are at most four less the queue's entries of the next event. A queue entry
+dropped. The hit of lane l is written into every queue of its match vector
+when each such queue has at least l + 1 free places, so lower lanes always
+fit whatever they offer. For a hit of the next event the free places are
+at most four less the queue's entries of the next event. A queue entry
 holds the hit fields and the event bit. Each queue has its own clock gate,
 enabled in cycles with a write or a take.
 
