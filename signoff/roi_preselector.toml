@@ -12,9 +12,9 @@ patience = 4
 # ==============================================================================
 
 [files]
-synth = "build/roi_preselector/results/1_synth.v"
-odb   = "build/roi_preselector/results/6_final.odb"
-gds   = "build/roi_preselector/results/6_final.gds"
+synth = "build/orfs/results/sky130hd/roi_preselector/base/1_2_yosys.v"
+odb   = "build/orfs/results/sky130hd/roi_preselector/base/6_final.odb"
+gds   = "build/orfs/results/sky130hd/roi_preselector/base/6_final.gds"
 
 # ==============================================================================
 # Modes

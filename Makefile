@@ -1,0 +1,236 @@
+# ============================================================================
+# Makefile
+# Build, implementation and check targets of roi_preselector
+# ============================================================================
+
+SHELL        := /usr/bin/env bash
+.SHELLFLAGS  := -eo pipefail -c
+.DEFAULT_GOAL := place
+
+PROJECT_DIR  := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+BUILD_DIR    ?= $(PROJECT_DIR)/build
+RTL_DIR      ?= $(PROJECT_DIR)/rtl
+FLOW_VARIANT ?= base
+FLOW_HOME    ?= /opt/orfs/flow
+PDK_ROOT     ?= /opt/pdk
+CONFIG       := $(PROJECT_DIR)/flow/config.mk
+PLATFORM     := sky130hd
+DESIGN       := roi_preselector
+
+WORK_DIR     := $(BUILD_DIR)/orfs
+VIEWS_DIR    := $(BUILD_DIR)/views
+STAMP_DIR    := $(BUILD_DIR)/stamps/$(FLOW_VARIANT)
+RESULTS_DIR  := $(WORK_DIR)/results/$(PLATFORM)/$(DESIGN)/$(FLOW_VARIANT)
+REPORTS_DIR  := $(WORK_DIR)/reports/$(PLATFORM)/$(DESIGN)/$(FLOW_VARIANT)
+LOG_DIR      := $(WORK_DIR)/logs/$(PLATFORM)/$(DESIGN)/$(FLOW_VARIANT)
+STAGE_TIMES  := $(REPORTS_DIR)/stage_times.txt
+
+# A variant may start from another variant's netlist and may source a script
+# of its own at the end of the floorplan stage (test cases do both).
+SYNTH_ODB           ?= $(RESULTS_DIR)/1_synth.odb
+FLOORPLAN_OVERRIDES ?=
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CONFIG) \
+       WORK_HOME=$(WORK_DIR) FLOW_VARIANT=$(FLOW_VARIANT) BUILD_DIR=$(BUILD_DIR) \
+       RTL_DIR=$(RTL_DIR) VIEWS_DIR=$(VIEWS_DIR) SYNTH_ODB=$(SYNTH_ODB) \
+       FLOORPLAN_OVERRIDES=$(FLOORPLAN_OVERRIDES)
+
+FLOW_SCRIPTS := $(PROJECT_DIR)/flow/scripts
+FLOORPLAN_SCRIPTS := $(addprefix $(FLOW_SCRIPTS)/,load.tcl floorplan.tcl scan.tcl macros.tcl pins.tcl taps.tcl pdn.tcl)
+RTL_FILES     = $(sort $(wildcard $(RTL_DIR)/*.sv))
+
+.PHONY: FORCE
+
+# The flow settings, read here too so that each stage stamp holds the values
+# of its own settings only
+include $(CONFIG)
+
+SYNTH_SETTINGS        := DESIGN_NAME PLATFORM VERILOG_FILES SDC_FILE ADDITIONAL_LEFS ADDITIONAL_LIBS \
+                         SYNTH_HDL_FRONTEND SYNTH_HIERARCHICAL SYNTH_ARGS ABC_AREA ABC_CLOCK_PERIOD_IN_PS
+FLOORPLAN_SETTINGS    := CORNERS SLOW_LIB_FILES FAST_LIB_FILES FLOW_SDC_FILE DIE_AREA CORE_AREA \
+                         MACRO_HALO CHANNEL_MOUTH TAP_DISTANCE TIE_SEPARATION MIN_ROUTING_LAYER \
+                         MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER
+GLOBAL_PLACE_SETTINGS := PLACE_DENSITY GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN CELL_PAD_GLOBAL PORT_BUFFER
+PLACE_SETTINGS        := CELL_PAD_DETAIL SCAN_ENABLE_TILE SLEW_MARGIN CAP_MARGIN PLACE_REPAIR_TIMING \
+                         SETUP_SLACK_MARGIN MAX_UTILIZATION
+settings = $(foreach name,$(1),'$(name)=$($(name))')
+
+SRAM_LEFS := $(foreach macro,$(SRAM_MACROS),$(VIEWS_DIR)/$(macro).lef)
+SRAM_LIBS := $(foreach macro,$(SRAM_MACROS),$(VIEWS_DIR)/$(macro)_TT_1p8V_25C.lib)
+
+# ============================================================================
+# Stage stamps
+# ============================================================================
+
+# A stamp holds the hash of a stage's input files and settings. It is
+# rewritten only when that hash changes, so make reruns a stage on a change of
+# content and never on a change of date alone.
+define write_stamp
+	@mkdir -p $(dir $@)
+	@{ for file in $(1); do printf '%s ' "$${file##*/}"; sha256sum < "$$file"; done; \
+	   printf '%s\n' $(2); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "$(notdir $@): inputs changed"; fi
+endef
+
+# Runs one stage and records its wall time
+define run_stage
+	@mkdir -p $(REPORTS_DIR)
+	@start=$$(date +%s); \
+	$(1); \
+	echo "$(2) $$(( $$(date +%s) - start )) s" >> $(STAGE_TIMES)
+endef
+
+$(STAMP_DIR)/views.hash: FORCE
+	$(call write_stamp,$(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(macro).lef $(SRAM_DIR)/lib/$(macro)_TT_1p8V_25C.lib),'$(LEF_EDIT)' '$(LIB_EDIT)')
+
+$(STAMP_DIR)/synth.hash: $(STAMP_DIR)/views.hash FORCE
+	$(call write_stamp,$< $(RTL_FILES) $(PROJECT_DIR)/constraints/func.sdc $(FLOW_SCRIPTS)/cell_count.tcl,$(call settings,$(SYNTH_SETTINGS)))
+
+$(STAMP_DIR)/floorplan.hash: $(STAMP_DIR)/synth.hash FORCE
+	$(call write_stamp,$< $(FLOORPLAN_SCRIPTS) $(FLOORPLAN_OVERRIDES),$(call settings,$(FLOORPLAN_SETTINGS) SYNTH_ODB))
+
+$(STAMP_DIR)/global_place.hash: $(STAMP_DIR)/floorplan.hash FORCE
+	$(call write_stamp,$< $(FLOW_SCRIPTS)/global_place.tcl $(FLOW_SCRIPTS)/stage_checks.tcl,$(call settings,$(GLOBAL_PLACE_SETTINGS)))
+
+$(STAMP_DIR)/place.hash: $(STAMP_DIR)/global_place.hash FORCE
+	$(call write_stamp,$< $(FLOW_SCRIPTS)/detail_place.tcl $(FLOW_SCRIPTS)/scan_enable.tcl,$(call settings,$(PLACE_SETTINGS)))
+
+# ============================================================================
+# Run-time views
+# ============================================================================
+
+# Copies of the SRAM LEFs with antenna gate area on every input pin, so that
+# antenna repair protects the nets into the macros
+LEF_EDIT := /DIRECTION INPUT/ { print; print "      ANTENNAGATEAREA 0.06 ;"; next } { print }
+
+$(VIEWS_DIR)/%.lef: $(STAMP_DIR)/views.hash
+	@mkdir -p $(@D)
+	awk '$(LEF_EDIT)' $(SRAM_DIR)/lef/$*.lef > $@
+
+# Copies of the SRAM Liberty views without the 0.04 ns input slew limit,
+# which stops repair at the slow corner
+LIB_EDIT := /max_transition *: *0\.04 *;/d
+
+$(VIEWS_DIR)/%_TT_1p8V_25C.lib: $(STAMP_DIR)/views.hash
+	@mkdir -p $(@D)
+	sed '$(LIB_EDIT)' $(SRAM_DIR)/lib/$*_TT_1p8V_25C.lib > $@
+
+.PHONY: views
+views: $(SRAM_LEFS) $(SRAM_LIBS)
+
+# ============================================================================
+# Synthesis
+# ============================================================================
+
+$(RESULTS_DIR)/1_synth.odb: $(STAMP_DIR)/synth.hash | views
+	@rm -f $(RESULTS_DIR)/1_*
+	$(call run_stage,$(ORFS) do-yosys-canonicalize do-yosys do-1_synth,synth)
+	$(ORFS) run RUN_SCRIPT=$(FLOW_SCRIPTS)/cell_count.tcl RUN_LOG_NAME_STEM=1_3_cell_count
+	@touch $@
+
+.PHONY: synth
+synth: $(RESULTS_DIR)/1_synth.odb
+
+# ============================================================================
+# Floorplan
+# ============================================================================
+
+$(RESULTS_DIR)/2_floorplan.odb: $(STAMP_DIR)/floorplan.hash | $(SYNTH_ODB)
+	@rm -f $(RESULTS_DIR)/2_*
+	$(call run_stage,$(ORFS) run RUN_SCRIPT=$(FLOW_SCRIPTS)/floorplan.tcl RUN_LOG_NAME_STEM=2_floorplan,floorplan)
+	@touch $@
+
+.PHONY: floorplan
+floorplan: $(RESULTS_DIR)/2_floorplan.odb
+
+# ============================================================================
+# Placement
+# ============================================================================
+
+$(RESULTS_DIR)/3_3_place_gp.odb: $(STAMP_DIR)/global_place.hash | $(RESULTS_DIR)/2_floorplan.odb
+	@rm -f $(RESULTS_DIR)/3_*
+	$(call run_stage,$(ORFS) run RUN_SCRIPT=$(FLOW_SCRIPTS)/global_place.tcl RUN_LOG_NAME_STEM=3_3_place_gp,global_place)
+	@touch $@
+
+$(RESULTS_DIR)/3_place.odb: $(STAMP_DIR)/place.hash | $(RESULTS_DIR)/3_3_place_gp.odb
+	@rm -f $(RESULTS_DIR)/3_4_* $(RESULTS_DIR)/3_5_* $(RESULTS_DIR)/3_place.*
+	$(call run_stage,$(ORFS) run RUN_SCRIPT=$(FLOW_SCRIPTS)/detail_place.tcl RUN_LOG_NAME_STEM=3_5_place_dp,detail_place)
+	@touch $@
+
+.PHONY: global_place place
+global_place: $(RESULTS_DIR)/3_3_place_gp.odb
+place: $(RESULTS_DIR)/3_place.odb
+
+# ============================================================================
+# Checks
+# ============================================================================
+
+# Floorplan targets on the first placement
+CHECK_ODB ?= $(RESULTS_DIR)/3_3_place_gp.odb
+
+.PHONY: check-floorplan
+check-floorplan: $(CHECK_ODB)
+	$(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan \
+	    CHECK_ODB=$(CHECK_ODB)
+
+# The check must reject a floorplan that breaks its rules. The case starts
+# from this variant's netlist, moves macros and pins by a script of its own
+# and asks for signals on met5, and the check runs on its floorplan.
+BAD_CASE     := $(PROJECT_DIR)/tests/cases/floorplan_bad.tcl
+BAD_LOG      := $(BUILD_DIR)/check_floorplan_bad.log
+BAD_SETTINGS := FLOW_VARIANT=floorplan_bad FLOORPLAN_OVERRIDES=$(BAD_CASE) MAX_ROUTING_LAYER=met5 \
+                SYNTH_ODB=$(RESULTS_DIR)/1_synth.odb
+
+.PHONY: check-floorplan-bad
+check-floorplan-bad: $(RESULTS_DIR)/1_synth.odb
+	$(MAKE) --no-print-directory floorplan $(BAD_SETTINGS)
+	@if $(MAKE) --no-print-directory check-floorplan $(BAD_SETTINGS) \
+	        CHECK_ODB=$(WORK_DIR)/results/$(PLATFORM)/$(DESIGN)/floorplan_bad/2_floorplan.odb > $(BAD_LOG) 2>&1; then \
+	    echo "check-floorplan-bad: the check passed a floorplan that breaks its rules"; exit 1; \
+	fi
+	@if ! grep -q '^FLOORPLAN CHECK FAILED' $(BAD_LOG); then \
+	    tail -20 $(BAD_LOG); \
+	    echo "check-floorplan-bad: the run stopped before the check judged the floorplan"; exit 1; \
+	fi
+	@grep '^FAIL' $(BAD_LOG)
+	@echo "check-floorplan-bad: the check failed as expected"
+
+# ============================================================================
+# Sign-off
+# ============================================================================
+
+SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+
+# Design description, testbench and mutants on the RTL
+.PHONY: bench
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants
+
+# Constraints and taps in every mode and corner on the first placement
+.PHONY: early
+early: $(RESULTS_DIR)/3_3_place_gp.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS_DIR)/3_3_place_gp.odb
+
+# ============================================================================
+# CI and pictures
+# ============================================================================
+
+.PHONY: ci-flow
+ci-flow: global_place check-floorplan check-floorplan-bad
+
+# The test command of the repository
+.PHONY: ci
+ci: bench ci-flow early
+
+PICTURE_ODB ?= $(RESULTS_DIR)/3_place.odb
+PICTURE_PNG ?= $(PROJECT_DIR)/doc/images/placed.png
+
+.PHONY: picture
+picture: $(PICTURE_ODB)
+	@mkdir -p $(dir $(PICTURE_PNG))
+	PICTURE_ODB=$(PICTURE_ODB) PICTURE_PNG=$(PICTURE_PNG) \
+	    openroad -python -exit -no_init -no_splash $(FLOW_SCRIPTS)/layout_picture.py
+
+.PHONY: clean-flow
+clean-flow:
+	rm -rf $(WORK_DIR)/*/$(PLATFORM)/$(DESIGN)/$(FLOW_VARIANT) $(STAMP_DIR)

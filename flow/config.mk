@@ -1,0 +1,99 @@
+# ============================================================================
+# config.mk
+# Flow settings of roi_preselector by stage
+# ============================================================================
+
+PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+BUILD_DIR   ?= $(PROJECT_DIR)/build
+RTL_DIR     ?= $(PROJECT_DIR)/rtl
+VIEWS_DIR   ?= $(BUILD_DIR)/views
+
+# ============================================================================
+# Design and machine
+# ============================================================================
+
+export DESIGN_NAME      = roi_preselector
+export DESIGN_NICKNAME  = roi_preselector
+export PLATFORM         = sky130hd
+export NUM_CORES        = 8
+export FLOW_SCRIPTS     = $(PROJECT_DIR)/flow/scripts
+export FLOW_SDC_FILE    = $(PROJECT_DIR)/constraints/func.sdc
+
+# ============================================================================
+# Views
+# ============================================================================
+
+# The SRAMs have typical views only. Both corners read run-time copies that
+# lack the 0.04 ns input slew limit and carry antenna gate area on inputs.
+SRAM_MACROS            = sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
+SRAM_DIR               = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+SC_LIB_DIR             = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+
+export ADDITIONAL_LEFS = $(foreach macro,$(SRAM_MACROS),$(VIEWS_DIR)/$(macro).lef)
+export ADDITIONAL_LIBS = $(foreach macro,$(SRAM_MACROS),$(VIEWS_DIR)/$(macro)_TT_1p8V_25C.lib)
+export ADDITIONAL_GDS  = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/gds/$(macro).gds)
+
+export CORNERS         = slow fast
+export SLOW_LIB_FILES  = $(SC_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES  = $(SC_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(ADDITIONAL_LIBS)
+
+# ============================================================================
+# Synthesis
+# ============================================================================
+
+export VERILOG_FILES          = $(sort $(wildcard $(RTL_DIR)/*.sv))
+export SDC_FILE               = $(FLOW_SDC_FILE)
+# Hierarchical synthesis keeps equal registers of the four lanes apart, so
+# no merged flop drives logic across the die. The area script of ABC with no
+# adder map gave 1.46 times the cells of the speed script, above the cell
+# ceiling, so the speed script maps with the platform's adders.
+export SYNTH_HDL_FRONTEND     = slang
+export SYNTH_HIERARCHICAL     = 1
+export SYNTH_ARGS             = -noabc
+export ABC_AREA               = 0
+export ABC_CLOCK_PERIOD_IN_PS = 13333
+
+# ============================================================================
+# Floorplan
+# ============================================================================
+
+# The die is 2,808 x 1,872 um (3:2). Cells and macros took 2.381 mm2 at
+# the first placement of the 12-window netlist, so a core of 5.156 mm2 gives
+# 46.2%. The core keeps a margin of about 10 um and snaps to whole sites and
+# rows.
+export DIE_AREA        = 0 0 2808 1872
+export CORE_AREA       = 10.12 10.88 2797.88 1860.48
+export MACRO_HALO      = 7.0
+export CHANNEL_MOUTH   = 20.0
+export TAP_DISTANCE    = 14
+export TIE_SEPARATION  = 5
+
+# The floorplan check holds the first placement to 46% within 2 points.
+export UTILIZATION_TARGET    = 46.0
+export UTILIZATION_TOLERANCE = 2.0
+
+export MIN_ROUTING_LAYER     = met1
+export MAX_ROUTING_LAYER     = met4
+export MIN_CLK_ROUTING_LAYER = met3
+
+# ============================================================================
+# Placement
+# ============================================================================
+
+# The routability mode counts every tile over an SRAM as overflowed, since
+# the macros block met1 to met4, and then iterates without gain. The timing
+# mode repairs the whole design twice on the way (about ten minutes each at
+# this size), so the placer runs on wire length and repair follows it.
+export PLACE_DENSITY          = 0.60
+export GPL_TIMING_DRIVEN      = 0
+export GPL_ROUTABILITY_DRIVEN = 0
+export CELL_PAD_GLOBAL        = 1
+export PORT_BUFFER            = sky130_fd_sc_hd__buf_4
+
+export SCAN_ENABLE_TILE       = 150
+export SLEW_MARGIN            = 10
+export CAP_MARGIN             = 10
+export CELL_PAD_DETAIL        = 0
+export PLACE_REPAIR_TIMING    = 1
+export SETUP_SLACK_MARGIN     = 0.0
+export MAX_UTILIZATION        = 70

@@ -1,0 +1,63 @@
+# ============================================================================
+# load.tcl
+# Views, database and constraints for a flow stage
+# ============================================================================
+
+proc stage_file {name} {
+    return [file join $::env(RESULTS_DIR) $name]
+}
+
+proc read_views {} {
+    define_corners {*}$::env(CORNERS)
+    foreach corner $::env(CORNERS) {
+        foreach library $::env([string toupper $corner]_LIB_FILES) {
+            read_liberty -corner $corner $library
+        }
+    }
+}
+
+# Every object query in the SDC must match, so that a renamed register or
+# port stops the stage instead of dropping a constraint.
+proc read_constraints {sdc_file} {
+    set queries {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
+    foreach query $queries {
+        rename ::$query ::loose_$query
+        proc ::$query {args} [string map [list QUERY $query] {
+            set found [::loose_QUERY {*}$args]
+            if {![llength $found] && "-quiet" ni $args} {
+                error "constraint query matches nothing: QUERY $args"
+            }
+            return $found
+        }]
+    }
+    set failed [catch {read_sdc $sdc_file} message]
+    foreach query $queries {
+        rename ::$query {}
+        rename ::loose_$query ::$query
+    }
+    if {$failed} {
+        error $message
+    }
+}
+
+proc set_layers {} {
+    source $::env(PLATFORM_DIR)/setRC.tcl
+    if {![llength [[ord::get_db_block] getTrackGrids]]} {
+        return
+    }
+    set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+    set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+}
+
+proc load_stage {database} {
+    read_views
+    read_db $database
+    read_constraints $::env(FLOW_SDC_FILE)
+    set_layers
+    set_dont_use $::env(DONT_USE_CELLS)
+}
+
+proc save_stage {name} {
+    write_db [stage_file $name.odb]
+    puts "saved [stage_file $name.odb]"
+}

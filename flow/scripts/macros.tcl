@@ -1,0 +1,99 @@
+# ============================================================================
+# macros.tcl
+# SRAM placement and channel mouth blockages
+# ============================================================================
+
+set block  [ord::get_db_block]
+set core   [$block getCoreArea]
+set core_x [ord::dbu_to_microns [$core xMin]]
+set core_y [ord::dbu_to_microns [$core yMin]]
+
+proc sram_named {pattern} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [string map {\\ {}} [$inst getName]]
+        if {[[$inst getMaster] isBlock] && [string match $pattern $name]} {
+            lappend found $inst
+        }
+    }
+    if {[llength $found] != 1} {
+        error "macro pattern $pattern matches [llength $found] SRAMs"
+    }
+    return [lindex $found 0]
+}
+
+# ============================================================================
+# Floorplan table
+# ============================================================================
+
+# Positions count from the core's south-west corner. Pins along an SRAM edge
+# that lies a few um above a global routing tile line (6.9 um, 15 met2
+# tracks) crowd that tile and overflow, so every top edge is set about
+# 1.15 um above a tile line. The read ports of the hit buffers face the
+# middle channel and the window table's read data faces north.
+#   instance                      x (um)     y (um)    orientation
+set sram_places {
+    *g_lane?0?.u_hit_buffer*      140.00     456.93    R0
+    *g_lane?1?.u_hit_buffer*      923.10     456.93    R0
+    *g_lane?2?.u_hit_buffer*      140.00     974.43    MX
+    *g_lane?3?.u_hit_buffer*      923.10     974.43    MX
+    *u_window_table*             1667.00      55.07    R0
+    *u_module_map*u_copy_a*      1667.00     558.77    R0
+    *u_module_map*u_copy_b*      1667.00    1021.07    MX
+}
+
+foreach {pattern x y orientation} $sram_places {
+    set sram [sram_named $pattern]
+    place_macro -macro_name [$sram getName] -orientation $orientation -exact \
+        -location [list [expr {$core_x + $x}] [expr {$core_y + $y}]]
+    $sram setPlacementStatus LOCKED
+}
+
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && ![$inst isFixed]} {
+        error "macro [$inst getName] is not in the floorplan table"
+    }
+}
+
+# ============================================================================
+# Channel mouths
+# ============================================================================
+
+# A soft blockage across each end of every channel between two macros keeps
+# the placer from packing logic where the channel's wires leave it.
+set mouth       [ord::microns_to_dbu $::env(CHANNEL_MOUTH)]
+set widest      [ord::microns_to_dbu 150.0]
+set macro_boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+}
+
+set mouths 0
+foreach first $macro_boxes {
+    foreach second $macro_boxes {
+        lassign $first  ax0 ay0 ax1 ay1
+        lassign $second bx0 by0 bx1 by1
+        set x0 [expr {max($ax0, $bx0)}]
+        set x1 [expr {min($ax1, $bx1)}]
+        set y0 [expr {max($ay0, $by0)}]
+        set y1 [expr {min($ay1, $by1)}]
+        if {$by0 > $ay1 && $by0 - $ay1 <= $widest && $x1 > $x0} {
+            set ends [list [list $x0 $ay1 [expr {min($x0 + $mouth, $x1)}] $by0] \
+                           [list [expr {max($x1 - $mouth, $x0)}] $ay1 $x1 $by0]]
+        } elseif {$bx0 > $ax1 && $bx0 - $ax1 <= $widest && $y1 > $y0} {
+            set ends [list [list $ax1 $y0 $bx0 [expr {min($y0 + $mouth, $y1)}]] \
+                           [list $ax1 [expr {max($y1 - $mouth, $y0)}] $bx0 $y1]]
+        } else {
+            continue
+        }
+        foreach end $ends {
+            set blockage [odb::dbBlockage_create $block {*}$end]
+            $blockage setSoft
+            incr mouths
+        }
+    }
+}
+puts "channel mouth blockages: $mouths"
