@@ -38,7 +38,20 @@
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=smoke"]
+    "plusargs": [
+      "+test=smoke",
+      "+test=workload",
+      "+test=offset",
+      "+test=sparse",
+      "+test=overrun",
+      "+test=queues",
+      "+test=seeds",
+      "+test=streams",
+      "+test=registers",
+      "+test=reset_core",
+      "+test=reset_ring",
+      "+test=random"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "tb/roi_model.sv",

@@ -11,7 +11,7 @@ The block ``roi_preselector`` takes eight hit streams from the front-end
 deserializers, windows from the trigger interface and register accesses from
 the register ring. It returns selected hits on the uplink to the serializer.
 Everything seen at the ports and through the registers is defined here. The
-parameter ``WINDOWS`` (N below) is the number of windows per event, 16 in the
+parameter ``WINDOWS`` (N below) is the number of windows per event, 12 in the
 delivered configuration.
 
 1 Ports
@@ -209,7 +209,7 @@ beyond the first N are taken and discarded.
 ---------------
 
 The window table holds 256 windows in slots of S = 2^ceil(log2 N) windows,
-so it holds 256/S events (16 events for N = 16). One slot is taken by each
+so it holds 256/S events (16 events for N = 12 or 16). One slot is taken by each
 start word and freed when the window loader has read the event. With every
 slot taken, ``seed_ready`` stays low until a slot is freed.
 
@@ -266,12 +266,13 @@ The rules below decide every case in which requests meet.
 5. The window loader loads E+2 into E's bank only after every lane has
    passed the end of E through the compare stage.
 6. A seed queue takes up to four hits in one core cycle, in lane order.
-   The hit of lane l is written only into queues with at least l + 1 free
-   places, whatever the lower lanes offer. Entries of the event after the
-   packer's current one may take at most four places of a queue, so the
-   current event can always use the rest. A hit is written into all the
-   queues it lies in, or into none. A lane whose hit is not written keeps
-   it and tries again in the next cycle. The other lanes go on.
+   The hit of lane l fits a queue when the hits that the lower lanes offer
+   to that queue, plus one, fit its free places, whether or not those lower
+   hits are written. Entries of the event after the packer's current one
+   may take at most four places of a queue, so the current event can always
+   use the rest. A hit is written into all the queues it lies in, or into
+   none. A lane whose hit is not written keeps it and tries again in the
+   next cycle. The other lanes go on.
 7. Within a queue, the packer takes the oldest entry of its current event.
    Entries of one event leave a queue in the order in which they came.
 8. A module map write, and a module map read from the ring, take one core
@@ -295,8 +296,7 @@ that the range never spans 128 tags or more.
 A hit reaches its seed queue at most 12 core cycles after the rising
 ``clk_core`` edge at which its port register captured it, when its event's
 windows are loaded at capture and its lane carries no backlog. A backlog is
-left by a queue with fewer than l + 1 free places for lane l, a module map
-access, a wait for windows, or a stream
+left by a full queue, a module map access, a wait for windows, or a stream
 that was silent. The delivered design writes the queue 10 core cycles after
 capture for the first stream of a lane and 11 for the second.
 

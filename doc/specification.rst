@@ -38,7 +38,7 @@ Uplink capacity             37.5 Mhits/s     2 slots x 18.75 MHz, one eighth of 
 Hit buffer span             512 core cycles  256 entries per stream at one word per two cycles
 Sustained compare rate      3,937 per kcycle 4 lanes x 126 hits per 128 cycles at 63 hits per crossing
 Latency                     10 or 11 cycles  section 5; the limit is 12
-Windows N                   16               parameter ``WINDOWS``, 12 to 24 accepted
+Windows N                   12               parameter ``WINDOWS``, nearest the cell estimate
 =========================== ================ ==========================================
 
 A lane receives 126 hit words and two header words per 128 core cycles at
@@ -310,10 +310,10 @@ lane's seven-entry match buffer. End markers pass through the same buffer.
 Each lane offers the oldest entry of the packer's current event from its
 match buffer, or else its oldest entry. A marker is taken at once and
 reported to the packer. A hit with an empty match vector is taken and
-dropped. The hit of lane l is written into every queue of its match vector
-when each such queue has at least l + 1 free places, so lower lanes always
-fit whatever they offer. For a hit of the next event the free places are
-at most four less the queue's entries of the next event. A queue entry
+dropped. A hit is written into every queue of its match vector when, for
+each such queue, the hits offered by lower lanes to that queue, plus one,
+fit the queue's free places. For a hit of the next event the free places
+are at most four less the queue's entries of the next event. A queue entry
 holds the hit fields and the event bit. Each queue has its own clock gate,
 enabled in cycles with a write or a take.
 

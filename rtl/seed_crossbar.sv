@@ -34,6 +34,15 @@ module seed_crossbar #(
   output logic [3:0][7:0]              lat_cycles
 );
 
+  // Offers of the lanes below a lane
+  function automatic logic [1:0] count_lower(logic [3:0] offers, int lane);
+    logic [1:0] count;
+    count = 2'd0;
+    for (int other = 0; other < lane; other++)
+      count = count + 2'(offers[other]);
+    return count;
+  endfunction
+
   logic [3:0] head_hit;
   logic [3:0] accept;
 
@@ -43,16 +52,19 @@ module seed_crossbar #(
   // Fit and accept
   // ==========================================================================
 
-  // Lane l's hit fits a queue that has at least l + 1 free places, so the
-  // lower lanes always have room whatever they offer. Counting the lower
-  // lanes' actual offers was the longest path of the block.
+  // A hit fits a queue when the offers of the lower lanes to that queue,
+  // plus one, fit its room, whether or not those lower hits are written.
   for (genvar lane = 0; lane < 4; lane++) begin : g_lane
     logic [WINDOWS-1:0] fit;
 
     for (genvar seed = 0; seed < WINDOWS; seed++) begin : g_seed
+      logic [1:0] lower;
+      logic [3:0] room;
+
       assign queue_offer[seed][lane] = head_hit[lane] & head_match[lane][seed];
-      assign fit[seed]               = head_next_event[lane] ? queue_room_next[seed][lane]
-                                                             : queue_room_current[seed][lane];
+      assign lower                   = count_lower(queue_offer[seed], lane);
+      assign room                    = head_next_event[lane] ? queue_room_next[seed] : queue_room_current[seed];
+      assign fit[seed]               = room[lower];
       assign queue_write[seed][lane] = accept[lane] & head_match[lane][seed];
     end
 

@@ -1,0 +1,2519 @@
+// ============================================================================
+// roi_preselector_tb.sv
+// Self-checking top-level testbench of the preselector
+// ============================================================================
+
+`timescale 1ns/1ps
+
+module roi_preselector_tb;
+  import roi_model_pkg::*;
+
+  // ==========================================================================
+  // Design under test
+  // ==========================================================================
+
+  logic [127:0] hit_data;
+  logic [7:0]   hit_valid;
+  wire          clk_half_out;
+  logic         clk_core;
+  logic         rst_core_n;
+  logic         scan_en;
+  logic         test_mode;
+  logic [7:0]   scan_in;
+  wire  [7:0]   scan_out;
+  logic [31:0]  seed_data;
+  logic         seed_valid;
+  wire          seed_ready;
+  wire  [63:0]  up_data;
+  wire          up_valid;
+  wire          clk_quarter_out;
+  logic         clk_ring;
+  logic         rst_ring_n;
+  logic [7:0]   ring_in_data;
+  logic         ring_in_valid;
+  wire  [7:0]   ring_out_data;
+  wire          ring_out_valid;
+
+  roi_preselector dut (
+    .clk_core        (clk_core),
+    .rst_core_n      (rst_core_n),
+    .clk_ring        (clk_ring),
+    .rst_ring_n      (rst_ring_n),
+    .test_mode       (test_mode),
+    .scan_en         (scan_en),
+    .scan_in         (scan_in),
+    .scan_out        (scan_out),
+    .hit_data        (hit_data),
+    .hit_valid       (hit_valid),
+    .clk_half_out    (clk_half_out),
+    .seed_data       (seed_data),
+    .seed_valid      (seed_valid),
+    .seed_ready      (seed_ready),
+    .up_data         (up_data),
+    .up_valid        (up_valid),
+    .clk_quarter_out (clk_quarter_out),
+    .ring_in_data    (ring_in_data),
+    .ring_in_valid   (ring_in_valid),
+    .ring_out_data   (ring_out_data),
+    .ring_out_valid  (ring_out_valid)
+  );
+
+  // ==========================================================================
+  // Run settings
+  // ==========================================================================
+
+  localparam real RING_PERIOD   = 100.0;
+  localparam real HIT_DELAY     = 3.0;
+  localparam real SEED_DELAY    = 1.0;
+  localparam real RING_DELAY_NS = 10.0;
+  localparam int  RING_LATENCY  = 12;
+  localparam int  MAX_ERRORS    = 25;
+
+  real          core_period = 13.333;
+  string        test_name   = "smoke";
+  int unsigned  test_seed   = 1;
+  random_source rng;
+  random_source fill;
+  roi_model     model;
+
+  function automatic void read_period();
+    string text;
+    if ($value$plusargs("period_ns=%s", text)) core_period = text.atoreal();
+  endfunction
+
+  // ==========================================================================
+  // Clocks
+  // ==========================================================================
+
+  longint core_cycle = 0;
+
+  initial begin
+    read_period();
+    clk_core = 1'b0;
+    #(core_period);
+    forever begin
+      #(core_period / 2.0);
+      clk_core = ~clk_core;
+    end
+  end
+
+  initial begin
+    clk_ring = 1'b0;
+    #(23.0);
+    forever begin
+      #(RING_PERIOD / 2.0);
+      clk_ring = ~clk_ring;
+    end
+  end
+
+  always @(posedge clk_core) core_cycle++;
+
+  // ==========================================================================
+  // Errors
+  // ==========================================================================
+
+  int error_count = 0;
+
+  function automatic void fail(string text);
+    error_count++;
+    if (error_count <= MAX_ERRORS) $display("ERROR at %0t ps, core cycle %0d: %s", $time, core_cycle, text);
+  endfunction
+
+  function automatic void note(string text);
+    $display("NOTE  at %0t ps, core cycle %0d: %s", $time, core_cycle, text);
+  endfunction
+
+  function automatic void drain_model();
+    while (model.errors.size() > 0) fail(model.errors.pop_front());
+  endfunction
+
+  function automatic void finish_run();
+    drain_model();
+    if (error_count == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL: %0d errors in test %s", error_count, test_name);
+    $finish;
+  endfunction
+
+  function automatic void give_up(string text);
+    fail(text);
+    finish_run();
+  endfunction
+
+  // ==========================================================================
+  // Reset bookkeeping
+  // ==========================================================================
+
+  int      core_resets = 0;
+  realtime core_release_time = 0;
+  bit      core_restart_pending = 0;
+  longint  half_edges = 0;
+  longint  half_edges_at_release = 0;
+  int      core_low_edges = 0;
+
+  always @(posedge clk_core) begin
+    if (!rst_core_n) core_low_edges++;
+    else core_low_edges = 0;
+  end
+
+  // ==========================================================================
+  // Hit streams
+  // ==========================================================================
+
+  int          stream_queue[STREAMS][$];
+  int          stage[STREAMS][$];
+  logic [15:0] driven_word[STREAMS] = '{default: '0};
+  bit          driven_valid[STREAMS] = '{default: 0};
+  int          headers_driven[STREAMS] = '{default: 0};
+
+  // Words are captured on the rising clk_half_out edge after the one they
+  // follow, as from the deserializers.
+  always @(posedge clk_half_out) begin
+    half_edges++;
+    for (int s = 0; s < STREAMS; s++) begin
+      if (!driven_valid[s]) continue;
+      if (!rst_core_n) continue;
+      if (half_edges - half_edges_at_release <= 2 && core_resets > 1)
+        fail($sformatf("bench drove stream %0d in the first clk_half cycles after a reset", s));
+      model.capture_word(s, driven_word[s], core_cycle);
+    end
+    #(HIT_DELAY);
+    for (int s = 0; s < STREAMS; s++) begin
+      int item;
+      item = (stream_queue[s].size() > 0) ? stream_queue[s].pop_front() : -1;
+      driven_valid[s] = item >= 0;
+      if (item >= 0) begin
+        driven_word[s] = 16'(item);
+        if (item[15:14] == 2'b11) headers_driven[s]++;
+      end else begin
+        driven_word[s] = 16'(fill.next());
+      end
+      hit_data[16*s +: 16] = driven_word[s];
+      hit_valid[s] = driven_valid[s];
+    end
+  end
+
+  function automatic bit streams_idle();
+    for (int s = 0; s < STREAMS; s++) if (stream_queue[s].size() > 0 || driven_valid[s]) return 0;
+    return 1;
+  endfunction
+
+  // ==========================================================================
+  // Seed port
+  // ==========================================================================
+
+  event_record seed_queue[$];
+  event_record seed_current;
+  int          seed_index = 0;
+  bit          seed_ready_sample = 0;
+  int          seed_sample_resets = 0;
+  int          start_words_taken = 0;
+
+  always @(negedge clk_core) begin
+    seed_ready_sample = seed_ready;
+    seed_sample_resets = core_resets;
+    if (core_low_edges >= 1 && !rst_core_n && seed_ready !== 1'b0)
+      fail("seed_ready is high while the core reset is asserted");
+  end
+
+  always @(posedge clk_core) begin
+    if (seed_valid && seed_current != null) begin
+      if (seed_ready_sample && rst_core_n && seed_sample_resets == core_resets) begin
+        if (seed_index == 0) begin
+          model.event_taken(seed_current);
+          start_words_taken++;
+          for (int s = 0; s < STREAMS; s++)
+            if (model.streams[s].enabled && stream_queue[s].size() == 0 && rst_core_n
+                && core_cycle - model.streams[s].last_word_cycle > SILENT_CYCLES - 60)
+              note($sformatf("event %02h taken while stream %0d is silent", seed_current.tag, s));
+        end
+        seed_index++;
+        if (seed_index > seed_current.count) seed_current = null;
+      end
+    end
+    #(SEED_DELAY);
+    if (seed_current == null && seed_queue.size() > 0) begin
+      seed_current = seed_queue.pop_front();
+      seed_index = 0;
+    end
+    if (seed_current != null) begin
+      seed_valid = 1'b1;
+      seed_data = (seed_index == 0) ? seed_current.start_word() : seed_current.windows[seed_index - 1];
+    end else begin
+      seed_valid = 1'b0;
+      seed_data = fill.next();
+    end
+  end
+
+  function automatic bit seeds_idle();
+    return seed_queue.size() == 0 && seed_current == null;
+  endfunction
+
+  // ==========================================================================
+  // Uplink
+  // ==========================================================================
+
+  bit          uplink_armed = 0;
+  longint      uplink_words = 0;
+
+  initial begin
+    logic        sample_valid;
+    logic [63:0] sample_data;
+    int          sample_resets;
+    forever begin
+      @(negedge clk_quarter_out);
+      if (!uplink_armed) continue;
+      sample_valid = up_valid;
+      sample_data = up_data;
+      sample_resets = core_resets;
+      @(posedge clk_quarter_out);
+      if (!uplink_armed || sample_resets != core_resets || !rst_core_n) continue;
+      if (sample_valid === 1'b1) begin
+        uplink_words++;
+        model.uplink_word(sample_data);
+        drain_model();
+      end else if (sample_valid !== 1'b0) begin
+        fail("up_valid is unknown after reset");
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Exported clocks
+  // ==========================================================================
+
+  bit      clocks_armed = 0;
+  realtime half_rise = 0, half_fall = 0, quarter_rise = 0, quarter_fall = 0;
+  bit      half_seen = 0, quarter_seen = 0;
+  realtime restart_half = 0, restart_quarter = 0;
+  realtime core_assert_time = 0;
+  longint  phase_checks = 0;
+
+  always @(posedge clk_half_out) begin
+    if (clocks_armed && half_seen && $realtime - half_fall < core_period - 0.05)
+      fail($sformatf("clk_half_out low phase of %0.3f ns", $realtime - half_fall));
+    if (core_restart_pending && restart_half == 0) restart_half = $realtime;
+    if (clocks_armed && !rst_core_n && $realtime - core_assert_time > 7.5 * core_period)
+      fail("clk_half_out still rises long after the core reset was asserted");
+    half_rise = $realtime;
+    half_seen = 1;
+  end
+
+  always @(negedge clk_half_out) begin
+    if (clocks_armed && half_seen) begin
+      phase_checks++;
+      if ($realtime - half_rise < core_period - 0.05 || $realtime - half_rise > core_period + 0.05)
+        fail($sformatf("clk_half_out high phase of %0.3f ns", $realtime - half_rise));
+    end
+    half_fall = $realtime;
+  end
+
+  longint quarter_edges = 0;
+
+  always @(posedge clk_quarter_out) begin
+    quarter_edges++;
+    if (clocks_armed && quarter_seen && $realtime - quarter_fall < 2.0 * core_period - 0.05)
+      fail($sformatf("clk_quarter_out low phase of %0.3f ns", $realtime - quarter_fall));
+    if (core_restart_pending && restart_quarter == 0) restart_quarter = $realtime;
+    if (clocks_armed && !rst_core_n && $realtime - core_assert_time > 7.5 * core_period)
+      fail("clk_quarter_out still rises long after the core reset was asserted");
+    quarter_rise = $realtime;
+    quarter_seen = 1;
+  end
+
+  always @(negedge clk_quarter_out) begin
+    if (clocks_armed && quarter_seen) begin
+      phase_checks++;
+      if ($realtime - quarter_rise < 2.0 * core_period - 0.05 || $realtime - quarter_rise > 2.0 * core_period + 0.05)
+        fail($sformatf("clk_quarter_out high phase of %0.3f ns", $realtime - quarter_rise));
+    end
+    quarter_fall = $realtime;
+  end
+
+  // ==========================================================================
+  // Register ring
+  // ==========================================================================
+
+  ring_packet  ring_drive_packet[$];
+  int          ring_drive_index[$];
+  ring_packet  ring_driven_packet;
+  int          ring_driven_index = -1;
+  bit          ring_driven_valid = 0;
+  logic [7:0]  ring_driven_byte = '0;
+  longint      ring_cycle = 0;
+  int          ring_release_edges = 0;
+  bit          ring_armed = 0;
+  bit          ring_forced = 0;
+
+  bit          predicted_valid[16] = '{default: 0};
+  logic [7:0]  predicted_byte[16] = '{default: '0};
+  logic [7:0]  predicted_care[16] = '{default: '0};
+  ring_packet  predicted_packet[16];
+  int          predicted_index[16] = '{default: 0};
+  longint      predicted_edge[16] = '{default: -1};
+
+  ring_packet  frame_packet;
+  int          frame_count = 0;
+  longint      frame_edges[8] = '{default: 0};
+  logic [7:0]  frame_bytes[8] = '{default: '0};
+
+  ring_packet  ring_in_flight[$];
+  int          block_accesses = 0;
+
+  always @(posedge clk_ring) begin
+    ring_cycle++;
+    if (rst_ring_n) ring_release_edges++;
+    else ring_release_edges = 0;
+    ring_capture();
+    #(RING_DELAY_NS);
+    ring_drive_next();
+  end
+
+  function automatic void ring_drive_next();
+    ring_packet packet;
+    int         index;
+    if (ring_forced) return;
+    if (ring_drive_packet.size() == 0) begin
+      packet = null;
+      index = -1;
+    end else begin
+      packet = ring_drive_packet.pop_front();
+      index = ring_drive_index.pop_front();
+    end
+    ring_driven_packet = packet;
+    ring_driven_index = index;
+    ring_driven_valid = packet != null;
+    if (packet != null) begin
+      ring_driven_byte = packet.bytes[index];
+      if (index == 0) begin
+        packet.reset_count_at_start = core_resets;
+        packet.core_reset_seen = !rst_core_n;
+        if (packet.for_block) ring_in_flight.push_back(packet);
+      end
+    end else begin
+      ring_driven_byte = 8'(fill.next());
+    end
+    ring_in_data = ring_driven_byte;
+    ring_in_valid = ring_driven_valid;
+  endfunction
+
+  // The ring node is modelled byte by byte: bytes are taken from the third
+  // edge after the ring reset is released and leave twelve cycles later.
+  function automatic void ring_capture();
+    int idx;
+    idx = int'(ring_cycle % 16);
+    predicted_edge[idx] = ring_cycle;
+    predicted_valid[idx] = 0;
+    predicted_byte[idx] = 8'h00;
+    predicted_care[idx] = 8'hFF;
+    predicted_packet[idx] = null;
+    predicted_index[idx] = 0;
+    if (ring_release_edges < 3) begin
+      if (ring_driven_valid && ring_driven_packet != null) ring_driven_packet.dropped = 1;
+      frame_count = 0;
+      return;
+    end
+    if (!ring_driven_valid) begin
+      frame_count = 0;
+      return;
+    end
+    if (frame_count == 8) frame_count = 0;
+    if (frame_count == 0) frame_packet = ring_driven_packet;
+    if (ring_driven_packet != frame_packet || ring_driven_index != frame_count)
+      fail("bench ring framing out of step with its packets");
+    predicted_valid[idx] = 1;
+    predicted_byte[idx] = ring_driven_byte;
+    frame_edges[frame_count] = ring_cycle;
+    frame_bytes[frame_count] = ring_driven_byte;
+    frame_count++;
+    if (frame_count == 3 && frame_packet != null) frame_packet.access_core_cycle = core_cycle;
+    if (frame_count == 8) ring_frame_complete();
+  endfunction
+
+  function automatic void ring_frame_complete();
+    logic [1:0] operation;
+    logic [5:0] hop;
+    int         first;
+    operation = frame_bytes[0][7:6];
+    hop = frame_bytes[0][5:0];
+    first = int'(frame_edges[0] % 16);
+    if (operation != 2'b01 && operation != 2'b10) return;
+    if (hop != 0) begin
+      predicted_byte[first] = {operation, hop - 6'd1};
+      return;
+    end
+    predicted_byte[first] = 8'hC0;
+    for (int i = 0; i < 8; i++) begin
+      int at;
+      at = int'(frame_edges[i] % 16);
+      if (i >= 3) predicted_care[at] = 8'h00;
+      predicted_packet[at] = frame_packet;
+      predicted_index[at] = i;
+    end
+  endfunction
+
+  always @(negedge clk_ring) begin
+    int     idx;
+    longint edge_number;
+    edge_number = ring_cycle - (RING_LATENCY - 1);
+    idx = int'(edge_number % 16);
+    if (ring_armed && edge_number > 0 && predicted_edge[idx] == edge_number) begin
+      if (ring_out_valid !== predicted_valid[idx]) begin
+        fail($sformatf("ring_out_valid %b, expected %b for the byte taken at ring edge %0d",
+                       ring_out_valid, predicted_valid[idx], edge_number));
+      end else if (predicted_valid[idx]) begin
+        if (((ring_out_data ^ predicted_byte[idx]) & predicted_care[idx]) != 8'h00)
+          fail($sformatf("ring_out_data %02h, expected %02h for the byte taken at ring edge %0d",
+                         ring_out_data, predicted_byte[idx], edge_number));
+        if (predicted_packet[idx] != null) begin
+          predicted_packet[idx].reply[predicted_index[idx]] = ring_out_data;
+          if (predicted_index[idx] == 7) ring_reply_complete(predicted_packet[idx]);
+        end
+      end
+    end
+  end
+
+  always @(negedge rst_ring_n) begin
+    for (int i = 0; i < 16; i++) begin
+      predicted_valid[i] = 0;
+      predicted_packet[i] = null;
+    end
+    frame_count = 0;
+    foreach (ring_in_flight[i]) if (!ring_in_flight[i].replied) ring_in_flight[i].lost = 1;
+    ring_in_flight.delete();
+    block_accesses = 0;
+  end
+
+  function automatic void ring_reply_complete(ring_packet packet);
+    status_rule_t rule;
+    logic [7:0]   status;
+    packet.replied = 1;
+    foreach (ring_in_flight[i]) begin
+      if (ring_in_flight[i] == packet) begin
+        ring_in_flight.delete(i);
+        break;
+      end
+    end
+    status = packet.reply[7];
+    rule = packet.status_rule;
+    if (packet.core_reset_seen || packet.reset_count_at_start != core_resets || !rst_core_n) begin
+      packet.core_reset_seen = 1;
+      if (rule == STATUS_DONE) rule = STATUS_EITHER;
+    end
+    case (rule)
+      STATUS_DONE:  if (status != 8'h01) fail($sformatf("ring reply to %s of %04h has status %02h, expected done",
+                                                         packet.operation() == 2'b01 ? "write" : "read", packet.address(), status));
+      STATUS_ERROR: if (status != 8'h02) fail($sformatf("ring reply to access of %04h has status %02h, expected error", packet.address(), status));
+      default:      if (status != 8'h01 && status != 8'h02) fail($sformatf("ring reply to access of %04h has status %02h", packet.address(), status));
+    endcase
+    if (status == 8'h02 && packet.operation() == 2'b10 && packet.data_returned() != packet.data_sent())
+      fail($sformatf("ring reply to read of %04h has error and data %08h, its data bytes came as %08h",
+                     packet.address(), packet.data_returned(), packet.data_sent()));
+    if (status == 8'h01) begin
+      block_accesses++;
+      if (packet.operation() == 2'b01 && packet.data_returned() != packet.data_sent())
+        fail($sformatf("ring reply to write of %04h carries %08h, %08h was written", packet.address(), packet.data_returned(), packet.data_sent()));
+    end
+  endfunction
+
+  // Queue a packet, cut to length bytes, followed by gap idle cycles
+  function automatic void ring_send(ring_packet packet, int gap = 0);
+    for (int i = 0; i < packet.length; i++) begin
+      ring_drive_packet.push_back(packet);
+      ring_drive_index.push_back(i);
+    end
+    for (int i = 0; i < gap; i++) begin
+      ring_drive_packet.push_back(null);
+      ring_drive_index.push_back(-1);
+    end
+  endfunction
+
+  function automatic ring_packet make_packet(logic [1:0] operation, logic [5:0] hop, logic [15:0] address,
+                                             logic [31:0] data, int length = 8);
+    ring_packet packet;
+    packet = new(operation, hop, address, data);
+    packet.length = length;
+    packet.for_block = (operation == 2'b01 || operation == 2'b10) && hop == 0 && length == 8;
+    return packet;
+  endfunction
+
+  function automatic void register_written(logic [15:0] address, logic [31:0] data);
+    if (address < 16'h0100) model.map_entry[address[7:0]] = data;
+    else if (address == ADDRESS_ENABLE) model.set_enables(data[7:0]);
+  endfunction
+
+  // ==========================================================================
+  // Stimulus planning
+  // ==========================================================================
+
+  class planned_hit;
+    logic [7:0] eta;
+    logic [7:0] phi;
+    int         stream;
+    int         order;
+  endclass
+
+  planned_hit  plan[int][$];
+  int          plan_seen[int];
+  logic [7:0]  plan_module[STREAMS] = '{default: '0};
+  bit          vary_ignored = 0;
+
+  // Upper five module bits of each module set. The low three bits are chosen
+  // so that the stream is the XOR of the module's three bit groups, which
+  // lets every module bit take both values on every stream.
+  localparam int         MODULE_SETS = 8;
+  localparam logic [4:0] MODULE_UPPER[MODULE_SETS] = '{5'h00, 5'h1F, 5'h01, 5'h0B, 5'h14, 5'h0E, 5'h13, 5'h18};
+
+  function automatic logic [7:0] module_of(int s, int set);
+    logic [4:0] upper;
+    upper = MODULE_UPPER[set % MODULE_SETS];
+    return {upper, 3'(s) ^ upper[2:0] ^ {1'b0, upper[4:3]}};
+  endfunction
+
+  function automatic logic [5:0] ignored_bits();
+    return vary_ignored ? 6'(rng.next()) : 6'd0;
+  endfunction
+
+  function automatic void push_idle(int s, int cycles);
+    repeat (cycles) stage[s].push_back(-1);
+  endfunction
+
+  function automatic void push_module(int s, logic [7:0] module_id);
+    stage[s].push_back(int'(module_word(module_id, ignored_bits())));
+    plan_module[s] = module_id;
+  endfunction
+
+  function automatic void push_header(int s, int crossing);
+    stage[s].push_back(int'(crossing_word(8'(crossing), ignored_bits())));
+  endfunction
+
+  function automatic void push_hit(int s, int crossing, logic [5:0] row, logic [5:0] column, logic [2:0] size);
+    planned_hit  item;
+    logic [15:0] word;
+    logic [31:0] entry;
+    word = hit_word(row, column, size);
+    stage[s].push_back(int'(word));
+    entry = model.map_entry[plan_module[s]];
+    item = new();
+    item.eta = entry[31:24] + 8'(row);
+    item.phi = entry[23:16] + 8'(column);
+    item.stream = s;
+    item.order = plan_seen.exists(crossing * STREAMS + s) ? plan_seen[crossing * STREAMS + s] : 0;
+    plan_seen[crossing * STREAMS + s] = item.order + 1;
+    plan[crossing].push_back(item);
+  endfunction
+
+  function automatic void push_random_hit(int s, int crossing);
+    push_hit(s, crossing, 6'(rng.next()), 6'(rng.next()), 3'(rng.next()));
+  endfunction
+
+  // Hits of one crossing with idle cycles between them, idle_percent of the cycles
+  function automatic void push_hits(int s, int crossing, int count, int idle_percent = 0);
+    for (int i = 0; i < count; i++) begin
+      while (idle_percent > 0 && rng.chance(idle_percent)) push_idle(s, 1);
+      push_random_hit(s, crossing);
+    end
+  endfunction
+
+  // A hit that lies in none of the given windows
+  function automatic void push_outside_hit(int s, int crossing, event_record item);
+    logic [31:0] entry;
+    logic [5:0]  row;
+    logic [5:0]  column;
+    bit          covered;
+    entry = model.map_entry[plan_module[s]];
+    for (int attempt = 0; attempt < 200; attempt++) begin
+      row = 6'(rng.next());
+      column = 6'(rng.next());
+      covered = 0;
+      for (int w = 0; w < item.count && w < WINDOWS; w++)
+        if (in_window(entry[31:24] + 8'(row), entry[23:16] + 8'(column), item.windows[w])) covered = 1;
+      if (!covered) break;
+    end
+    push_hit(s, crossing, row, column, 3'(rng.next()));
+  endfunction
+
+  // A hit that lies in the given window, where the stream's module reaches it
+  function automatic bit push_inside_hit(int s, int crossing, logic [31:0] window);
+    logic [31:0] entry;
+    logic [7:0]  eta;
+    logic [7:0]  phi;
+    logic [7:0]  row;
+    logic [7:0]  column;
+    entry = model.map_entry[plan_module[s]];
+    if (window[31:24] > window[23:16]) return 0;
+    for (int attempt = 0; attempt < 400; attempt++) begin
+      eta = 8'(rng.range(int'(window[31:24]), int'(window[23:16])));
+      if (window[15:8] <= window[7:0]) phi = 8'(rng.range(int'(window[15:8]), int'(window[7:0])));
+      else phi = window[15:8] + 8'(rng.range(0, 255 - int'(window[15:8]) + int'(window[7:0]) + 1));
+      row = eta - entry[31:24];
+      column = phi - entry[23:16];
+      if (row < 8'd64 && column < 8'd64 && in_window(eta, phi, window)) begin
+        push_hit(s, crossing, row[5:0], column[5:0], 3'(rng.next()));
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  // The window that covers the 64 x 64 patch of a stream's module, clipped in eta
+  function automatic logic [31:0] patch_window(int s);
+    logic [31:0] entry;
+    logic [7:0]  eta_high;
+    entry = model.map_entry[plan_module[s]];
+    eta_high = (entry[31:24] > 8'd192) ? 8'd255 : entry[31:24] + 8'd63;
+    return {entry[31:24], eta_high, entry[23:16], entry[23:16] + 8'd63};
+  endfunction
+
+  // Pad the staged streams to one length, so that their next headers line up
+  function automatic void align_stage(logic [7:0] mask = 8'hFF);
+    int longest;
+    longest = 0;
+    for (int s = 0; s < STREAMS; s++) if (mask[s] && stage[s].size() > longest) longest = stage[s].size();
+    for (int s = 0; s < STREAMS; s++) if (mask[s]) push_idle(s, longest - stage[s].size());
+  endfunction
+
+  function automatic void release_stage();
+    for (int s = 0; s < STREAMS; s++) begin
+      foreach (stage[s][i]) stream_queue[s].push_back(stage[s][i]);
+      stage[s].delete();
+    end
+  endfunction
+
+  // ==========================================================================
+  // Windows and events
+  // ==========================================================================
+
+  localparam logic [31:0] WINDOW_NONE = 32'hC840_0000;
+  localparam logic [31:0] WINDOW_ALL  = 32'h00FF_00FF;
+
+  function automatic logic [31:0] window_around(logic [7:0] eta, logic [7:0] phi, bit wrap);
+    logic [7:0] eta_low, eta_high, phi_low, phi_high;
+    int         reach;
+    reach = rng.range(0, 1);
+    eta_low = (eta >= 8'(reach)) ? eta - 8'(reach) : 8'd0;
+    eta_high = (eta <= 8'(255 - reach)) ? eta + 8'(reach) : 8'd255;
+    if (!wrap) begin
+      reach = rng.range(0, 2);
+      phi_low = (phi >= 8'(reach)) ? phi - 8'(reach) : 8'd0;
+      phi_high = (phi <= 8'(255 - reach)) ? phi + 8'(reach) : 8'd255;
+    end else if (phi < 8'd128) begin
+      phi_low = 8'(rng.range(240, 255));
+      phi_high = phi + 8'(rng.range(0, 1));
+    end else begin
+      phi_low = phi - 8'(rng.range(0, 1));
+      phi_high = 8'(rng.range(0, 6));
+    end
+    return {eta_low, eta_high, phi_low, phi_high};
+  endfunction
+
+  function automatic int copies_of(event_record item, int crossing);
+    int         total;
+    planned_hit pool[$];
+    total = 0;
+    if (!plan.exists(crossing)) return 0;
+    pool = plan[crossing];
+    foreach (pool[i])
+      for (int w = 0; w < item.count && w < WINDOWS; w++)
+        if (in_window(pool[i].eta, pool[i].phi, item.windows[w])) total++;
+    return total;
+  endfunction
+
+  // Windows placed around planned hits of the crossing, trimmed to a copy limit
+  function automatic event_record plan_event(int crossing, int copies_limit, int window_count = WINDOWS);
+    event_record item;
+    planned_hit  target;
+    int          pool;
+    int          kind;
+    item = new(8'(crossing), window_count);
+    pool = plan.exists(crossing) ? plan[crossing].size() : 0;
+    for (int w = 0; w < window_count; w++) begin
+      kind = rng.range(0, 99);
+      if (w >= WINDOWS) begin
+        item.windows.push_back(rng.chance(50) ? WINDOW_ALL : 32'(rng.next()));
+      end else if (pool == 0 || kind >= 95) begin
+        item.windows.push_back(WINDOW_NONE | 32'(rng.range(0, 65535)));
+      end else if (kind < 70 || w == 0) begin
+        target = plan[crossing][rng.range(0, pool - 1)];
+        item.windows.push_back(window_around(target.eta, target.phi, 0));
+      end else if (kind < 82) begin
+        item.windows.push_back(item.windows[rng.range(0, w - 1)]);
+      end else begin
+        target = plan[crossing][rng.range(0, pool - 1)];
+        item.windows.push_back(window_around(target.eta, target.phi, 1));
+      end
+    end
+    for (int w = ((window_count < WINDOWS) ? window_count : WINDOWS) - 1; w >= 0 && copies_of(item, crossing) > copies_limit; w--)
+      item.windows[w] = WINDOW_NONE;
+    item.start_spare = vary_ignored ? 19'(rng.next()) : 19'd0;
+    return item;
+  endfunction
+
+  function automatic void push_event(event_record item);
+    seed_queue.push_back(item);
+  endfunction
+
+  // ==========================================================================
+  // Resets
+  // ==========================================================================
+
+  function automatic void core_release();
+    rst_core_n = 1'b1;
+    core_release_time = $realtime;
+    restart_half = 0;
+    restart_quarter = 0;
+    core_restart_pending = 1;
+    half_edges_at_release = half_edges;
+    model.restart_silence(core_cycle);
+  endfunction
+
+  // ==========================================================================
+  // Run state
+  // ==========================================================================
+
+  localparam int WORKLOAD_CROSSINGS    = 70;
+  localparam int INTERLEAVED_CROSSINGS = 128;
+
+  // Map entries outside every module set, for writes that traffic never sees
+  localparam logic [7:0] SPARE_ENTRIES[5] = '{8'h11, 8'h15, 8'h16, 8'h17, 8'h18};
+
+  longint          latency_worst = -1;
+  int              latency_phases = 0;
+  longint unsigned accepted_at_clear = 0;
+  logic [31:0]     pattern[256] = '{default: '0};
+
+  // ==========================================================================
+  // Timed steps and tests
+  // ==========================================================================
+
+  // The steps live in a class so that Verilator compiles each once instead
+  // of inlining it into every caller.
+  class bench_steps;
+
+    // ========================================================================
+    // Exported clock restart
+    // ========================================================================
+
+    // Both clocks restart together two to three core cycles after release
+    task check_restart();
+      realtime delay;
+      int      waited;
+      waited = 0;
+      while ((restart_half == 0 || restart_quarter == 0) && waited < 20) begin
+        @(posedge clk_core);
+        waited++;
+      end
+      #(0.1);
+      if (restart_half == 0 || restart_quarter == 0) begin
+        fail("the exported clocks did not restart after the core reset");
+      end else begin
+        delay = restart_half - core_release_time;
+        if (restart_half != restart_quarter)
+          fail($sformatf("clk_half_out restarted at %0t and clk_quarter_out at %0t", restart_half, restart_quarter));
+        if (delay < 2.0 * core_period - 0.05 || delay > 3.0 * core_period + 0.05)
+          fail($sformatf("the exported clocks restarted %0.3f ns after the core reset was released", delay));
+      end
+      core_restart_pending = 0;
+    endtask
+
+    // ========================================================================
+    // Ring accesses
+    // ========================================================================
+
+    task ring_wait(ring_packet packet, int limit = 200);
+      int waited;
+      waited = 0;
+      while (!packet.finished() && waited < limit) begin
+        @(posedge clk_ring);
+        waited++;
+      end
+      if (!packet.finished()) fail($sformatf("no ring reply to the access of %04h", packet.address()));
+    endtask
+
+    task ring_write(logic [15:0] address, logic [31:0] data, status_rule_t rule = STATUS_DONE);
+      ring_packet packet;
+      packet = make_packet(2'b01, 6'd0, address, data);
+      packet.status_rule = rule;
+      ring_send(packet, 5);
+      ring_wait(packet);
+      if (packet.replied && packet.reply[7] == 8'h01) register_written(address, data);
+    endtask
+
+    // Writes back to back, so that each waits on its bytes for the one before
+    task ring_write_burst(logic [15:0] addresses[$], logic [31:0] values[$]);
+      ring_packet packets[$];
+      foreach (addresses[i]) begin
+        packets.push_back(make_packet(2'b01, 6'd0, addresses[i], values[i]));
+        ring_send(packets[i], 0);
+      end
+      foreach (packets[i]) begin
+        ring_wait(packets[i]);
+        if (packets[i].replied && packets[i].reply[7] == 8'h01) register_written(addresses[i], values[i]);
+      end
+    endtask
+
+    task ring_read(logic [15:0] address, output logic [31:0] data, input status_rule_t rule = STATUS_DONE);
+      ring_packet packet;
+      packet = make_packet(2'b10, 6'd0, address, 32'(fill.next()));
+      packet.status_rule = rule;
+      ring_send(packet, 1);
+      ring_wait(packet);
+      data = packet.replied ? packet.data_returned() : 32'hDEAD_BEEF;
+    endtask
+
+    task ring_read_packet(logic [15:0] address, output ring_packet packet);
+      packet = make_packet(2'b10, 6'd0, address, 32'(fill.next()));
+      ring_send(packet, 1);
+      ring_wait(packet);
+    endtask
+
+    task expect_register(logic [15:0] address, logic [31:0] expected, string where);
+      logic [31:0] value;
+      ring_read(address, value);
+      if (value !== expected) fail($sformatf("%s: register %04h reads %08h, expected %08h", where, address, value, expected));
+    endtask
+
+    // Make the number of completed accesses odd, so that the handshake toggles are high
+    task odd_accesses();
+      logic [31:0] value;
+      if (block_accesses % 2 == 0) ring_read(ADDRESS_IDENTITY, value);
+    endtask
+
+    // ========================================================================
+    // Waits
+    // ========================================================================
+
+    // A module header on every enabled stream ends its silence before events are pushed
+    task refresh_streams();
+      for (int s = 0; s < STREAMS; s++)
+        if (model.streams[s].enabled) stream_queue[s].push_back(int'(module_word(plan_module[s], ignored_bits())));
+      wait_cycles(8);
+    endtask
+
+    task wait_cycles(int cycles);
+      repeat (cycles) @(posedge clk_core);
+    endtask
+
+    task wait_streams_idle(int limit = 200000);
+      int waited;
+      waited = 0;
+      while (!streams_idle() && waited < limit) begin
+        @(posedge clk_core);
+        waited++;
+      end
+      if (!streams_idle()) give_up("stream words were still waiting at the end of a phase");
+      wait_cycles(2);
+    endtask
+
+    task wait_header_driven(int s, int count, int limit = 200000);
+      int waited;
+      waited = 0;
+      while (headers_driven[s] < count && waited < limit) begin
+        @(posedge clk_core);
+        waited++;
+      end
+    endtask
+
+    // Every event pushed so far has been sent on the uplink
+    task wait_events_closed(string where, int limit = 60000);
+      int waited;
+      waited = 0;
+      while ((!seeds_idle() || model.open_events() > 0) && waited < limit) begin
+        @(posedge clk_core);
+        waited++;
+      end
+      drain_model();
+      if (!seeds_idle() || model.open_events() > 0) begin
+        if (model.open_events() > 0)
+          note($sformatf("oldest open event %0d, tag %02h: header %s, %0d hit slots so far, %0d uplink words in all",
+                         model.taken[0].number, model.taken[0].tag, model.taken[0].opened ? "sent" : "not sent",
+                         model.taken[0].observed.size(), uplink_words));
+        give_up($sformatf("%s: %0d events still open and %0d waiting at the seed port after %0d cycles",
+                          where, model.open_events(), seed_queue.size() + (seed_current != null), limit));
+      end
+    endtask
+
+    // ========================================================================
+    // Resets
+    // ========================================================================
+
+    // Assert the core reset at a given offset after a rising clk_quarter_out
+    // edge, and offer a start word while it is asserted
+    task core_reset_pulse(real offset, int cycles, int offered_tag);
+      core_reset_assert(offset, offered_tag);
+      repeat (cycles) @(posedge clk_core);
+      #(0.31 * core_period);
+      core_release();
+    endtask
+
+    task core_reset_assert(real offset, int offered_tag);
+      @(posedge clk_quarter_out);
+      #(offset);
+      core_reset_now(offered_tag);
+    endtask
+
+    function void core_reset_now(int offered_tag);
+      event_record offered;
+      rst_core_n = 1'b0;
+      core_resets++;
+      core_assert_time = $realtime;
+      model.core_reset();
+      seed_queue.delete();
+      seed_current = null;
+      block_accesses = 0;
+      for (int s = 0; s < STREAMS; s++) stream_queue[s].delete();
+      if (offered_tag >= 0) begin
+        offered = new(8'(offered_tag), 2);
+        offered.windows.push_back(WINDOW_NONE);
+        offered.windows.push_back(WINDOW_NONE);
+        push_event(offered);
+      end
+    endfunction
+
+    // A write and a read sent while the core reset is held cannot start. Both
+    // are answered with error, the read returns its data bytes as they came,
+    // and the map entry keeps its value.
+    task access_in_core_reset(logic [15:0] address, string where);
+      ring_packet  write_packet;
+      ring_packet  read_packet;
+      logic [31:0] kept;
+      kept = model.map_entry[address[7:0]];
+      core_reset_assert(0.5 * core_period, -1);
+      repeat (4) @(posedge clk_ring);
+      write_packet = make_packet(2'b01, 6'd0, address, ~kept);
+      write_packet.status_rule = STATUS_ERROR;
+      read_packet = make_packet(2'b10, 6'd0, address, 32'(fill.next()));
+      read_packet.status_rule = STATUS_ERROR;
+      ring_send(write_packet, 0);
+      ring_send(read_packet, 0);
+      ring_wait(write_packet);
+      ring_wait(read_packet);
+      repeat (3) @(posedge clk_ring);
+      @(posedge clk_core);
+      #(0.31 * core_period);
+      core_release();
+      check_restart();
+      expect_register(address, kept, where);
+      expect_register(ADDRESS_ENABLE, 32'h0000_00FF, where);
+    endtask
+
+    // Assert the ring reset some nanoseconds after a rising clk_ring edge
+    task ring_reset_assert(real offset = 20.0);
+      @(posedge clk_ring);
+      #(offset);
+      rst_ring_n = 1'b0;
+    endtask
+
+    // Release so that the third rising edge after release is the first that takes a byte
+    task ring_reset_release(int cycles);
+      repeat (cycles) @(posedge clk_ring);
+      #(30.0);
+      rst_ring_n = 1'b1;
+    endtask
+
+    // Both reset pins stay high for a few cycles of every clock before they
+    // fall. Every synchronizer output then rises first, so the assertion makes
+    // a falling edge on it whatever the flops started with.
+    task initial_reset();
+      repeat (6) @(posedge clk_ring);
+      #(20.0);
+      rst_core_n = 1'b0;
+      rst_ring_n = 1'b0;
+      core_resets = 1;
+      core_assert_time = $realtime;
+      release_both();
+    endtask
+
+    // Release the ring reset, then the core reset, and arm the monitors
+    task release_both();
+      repeat (12) @(posedge clk_ring);
+      ring_armed = 1;
+      repeat (2) @(posedge clk_ring);
+      #(30.0);
+      rst_ring_n = 1'b1;
+      @(posedge clk_core);
+      #(0.4 * core_period);
+      core_release();
+      check_restart();
+      uplink_armed = 1;
+      clocks_armed = 1;
+      wait_cycles(8);
+    endtask
+
+    // ========================================================================
+    // Register checks
+    // ========================================================================
+
+    task latency_clear();
+      ring_write(ADDRESS_LATENCY, 32'(rng.next()));
+      accepted_at_clear = model.accepted;
+    endtask
+
+    // Close a phase that meets the latency rule
+    task latency_read(string where);
+      logic [31:0] value;
+      ring_read(ADDRESS_LATENCY, value);
+      latency_phases++;
+      if (longint'(value) > latency_worst) latency_worst = longint'(value);
+      if (value > 32'd12)
+        fail($sformatf("%s: max_latency reads %0d core cycles, the limit is 12", where, value));
+      if (model.accepted > accepted_at_clear && value < 32'd10)
+        fail($sformatf("%s: max_latency reads %0d core cycles, no hit can reach its queue in under 10", where, value));
+      if (model.accepted == accepted_at_clear)
+        fail($sformatf("%s: no hit was accepted in the latency phase", where));
+      note($sformatf("%s: max_latency %0d core cycles over %0d accepted hits", where, value, model.accepted - accepted_at_clear));
+    endtask
+
+    task check_counters(string where);
+      logic [31:0] value;
+      drain_model();
+      if (model.compared_exact) begin
+        ring_read(ADDRESS_COMPARED, value);
+        if (value != 32'(model.compared)) fail($sformatf("%s: compared_hits %0d, expected %0d", where, value, model.compared));
+      end
+      ring_read(ADDRESS_ACCEPTED, value);
+      if (value != 32'(model.accepted)) fail($sformatf("%s: accepted_hits %0d, expected %0d", where, value, model.accepted));
+      ring_read(ADDRESS_EVENTS, value);
+      if (value != 32'(model.closed_events)) fail($sformatf("%s: event_count %0d, expected %0d", where, value, model.closed_events));
+      ring_read(ADDRESS_LOSSES, value);
+      if (model.losses_exact && value != 32'(model.losses))
+        fail($sformatf("%s: loss_count %0d, expected %0d", where, value, model.losses));
+      if (!model.losses_exact && longint'(value) < longint'(model.losses))
+        fail($sformatf("%s: loss_count %0d, at least %0d expected", where, value, model.losses));
+    endtask
+
+    task check_silent(string where);
+      logic [31:0] value;
+      logic [7:0]  expected;
+      logic [7:0]  care;
+      ring_read(ADDRESS_SILENT, value);
+      expected = model.silent_expected(core_cycle, care);
+      if (value[31:8] != 0 || ((value[7:0] ^ expected) & care) != 0)
+        fail($sformatf("%s: stream_silent %08h, expected %02h in bits %02h", where, value, expected, care));
+    endtask
+
+    // ========================================================================
+    // Common steps
+    // ========================================================================
+
+    // Module map entries of every module set, and the identification and
+    // enable registers
+    task setup();
+      logic [15:0] addresses[$];
+      logic [31:0] values[$];
+      initial_reset();
+      expect_register(ADDRESS_IDENTITY, IDENTITY_VALUE, "after reset");
+      expect_register(ADDRESS_ENABLE, 32'h0000_00FF, "after reset");
+      for (int set = 0; set < MODULE_SETS; set++) begin
+        for (int s = 0; s < STREAMS; s++) begin
+          addresses.push_back(16'(module_of(s, set)));
+          values.push_back(32'(rng.next()));
+        end
+      end
+      ring_write_burst(addresses, values);
+      for (int s = 0; s < STREAMS; s++) plan_module[s] = module_of(s, 0);
+    endtask
+
+    // Module header and first crossing header on every stream of the mask
+    task wake_streams(int crossing, logic [7:0] mask = 8'hFF);
+      for (int s = 0; s < STREAMS; s++) begin
+        if (!mask[s]) continue;
+        push_module(s, module_of(s, crossing % MODULE_SETS));
+        push_header(s, crossing);
+      end
+      release_stage();
+      wait_streams_idle();
+    endtask
+
+    // Crossings with an event each, its windows loaded ahead of the hits. The
+    // header of first has been sent.
+    task moderate_phase(int first, int count, int hits_low, int hits_high, int idle_percent,
+                        int copies_limit, logic [7:0] mask = 8'hFF);
+      event_record items[$];
+      for (int c = first; c < first + count; c++) begin
+        for (int s = 0; s < STREAMS; s++) if (mask[s]) push_hits(s, c, rng.range(hits_low, hits_high), idle_percent);
+        align_stage(mask);
+        for (int s = 0; s < STREAMS; s++) if (mask[s]) push_header(s, c + 1);
+        items.push_back(plan_event(c, copies_limit));
+      end
+      refresh_streams();
+      foreach (items[i]) push_event(items[i]);
+      wait_cycles(120);
+      release_stage();
+    endtask
+
+    // The events drain while every enabled stream sends a module header
+    // every 100 clk_half cycles, so that none falls silent
+    task wait_events_awake(string where);
+      int waited;
+      waited = 0;
+      while ((!seeds_idle() || model.open_events() > 0) && waited < 60000) begin
+        for (int s = 0; s < STREAMS; s++) begin
+          if (model.streams[s].enabled && stream_queue[s].size() == 0) begin
+            repeat (100) stream_queue[s].push_back(-1);
+            stream_queue[s].push_back(int'(module_word(plan_module[s], ignored_bits())));
+          end
+        end
+        @(posedge clk_core);
+        waited++;
+      end
+      wait_events_closed(where, 10);
+      wait_streams_idle();
+    endtask
+
+    // Streams end their last crossing and the events drain
+    task finish_phase(string where, int limit = 60000);
+      wait_streams_idle();
+      wait_events_closed(where, limit);
+    endtask
+
+    task final_checks(string where);
+      wait_cycles(640);
+      check_counters(where);
+      check_silent(where);
+      expect_register(ADDRESS_IDENTITY, IDENTITY_VALUE, where);
+    endtask
+
+    // Quiet lanes, latency cleared, then crossings with their windows loaded ahead
+    task clean_phase(int first, int count, int hits, int idle_percent, int copies_limit, string where);
+      event_record items[$];
+      wake_streams(first);
+      for (int c = first; c < first + count; c++) begin
+        for (int s = 0; s < STREAMS; s++) push_hits(s, c, hits, idle_percent);
+        align_stage();
+        for (int s = 0; s < STREAMS; s++) push_header(s, c + 1);
+        items.push_back(plan_event(c, copies_limit));
+      end
+      foreach (items[i]) push_event(items[i]);
+      latency_clear();
+      release_stage();
+      finish_phase(where);
+      latency_read(where);
+    endtask
+
+    // ========================================================================
+    // Test: smoke
+    // ========================================================================
+
+    task test_smoke();
+      longint half_before;
+      longint quarter_before;
+      setup();
+      clean_phase(10, 6, 24, 40, 20, "smoke");
+      final_checks("smoke end");
+
+      test_mode_check();
+
+      // Functional mode again after a reset of both domains
+      clean_phase(20, 3, 20, 30, 16, "smoke after test mode");
+      final_checks("smoke after test mode");
+    endtask
+
+    // In test mode both exported clocks follow clk_core and every reset
+    // synchronizer passes its pin, so a release acts at the next clk_core
+    // edge. The ring carries an empty packet byte (operation 00, hop count
+    // 42), which leaves unchanged twelve clock cycles after it is taken.
+    task test_mode_check();
+      longint half_before;
+      longint quarter_before;
+      int     edges;
+      clocks_armed = 0;
+      uplink_armed = 0;
+      ring_armed = 0;
+      ring_forced = 1;
+      @(negedge clk_core);
+      test_mode = 1'b1;
+      ring_in_data = 8'h2A;
+      ring_in_valid = 1'b1;
+      @(negedge clk_core);
+      half_before = half_edges;
+      quarter_before = quarter_edges;
+      repeat (8) @(negedge clk_core);
+      if (half_edges - half_before != 8 || quarter_edges - quarter_before != 8)
+        fail($sformatf("test mode: clk_half_out rose %0d and clk_quarter_out %0d times in 8 core cycles",
+                       half_edges - half_before, quarter_edges - quarter_before));
+
+      // Both resets, released in the middle of a core cycle
+      core_reset_now(-1);
+      rst_ring_n = 1'b0;
+      repeat (4) @(negedge clk_core);
+      if (seed_ready !== 1'b0) fail("test mode: seed_ready is not low in the core reset");
+      if (ring_out_valid !== 1'b0 || ring_out_data !== 8'h00) fail("test mode: the ring output is not idle in the ring reset");
+      rst_core_n = 1'b1;
+      rst_ring_n = 1'b1;
+      @(negedge clk_core);
+      if (seed_ready !== 1'b1) fail("test mode: seed_ready is low one core cycle after the core reset was released");
+      edges = 1;
+      while (ring_out_valid !== 1'b1 && edges < 20) begin
+        if (ring_out_data !== 8'h00) fail($sformatf("test mode: ring_out_data is %02h while ring_out_valid is low", ring_out_data));
+        @(negedge clk_core);
+        edges++;
+      end
+      if (edges != 12)
+        fail($sformatf("test mode: the first ring byte after the ring reset left %0d clock edges after release, 12 expected", edges));
+      if (ring_out_data !== 8'h2A) fail($sformatf("test mode: ring_out_data is %02h, 2A was sent", ring_out_data));
+
+      // Back to functional mode with both resets asserted
+      core_reset_now(-1);
+      rst_ring_n = 1'b0;
+      ring_in_valid = 1'b0;
+      ring_forced = 0;
+      @(negedge clk_core);
+      test_mode = 1'b0;
+      release_both();
+    endtask
+
+    // ========================================================================
+    // Test: workload
+    // ========================================================================
+
+    task test_workload();
+      event_record items[$];
+      ring_packet  first_read;
+      ring_packet  last_read;
+      longint      hits;
+      longint      cycles;
+      setup();
+      wake_streams(1);
+      for (int c = 1; c <= WORKLOAD_CROSSINGS; c++) begin
+        for (int s = 0; s < STREAMS; s++) begin
+          push_hits(s, c, 63, 0);
+          push_header(s, c + 1);
+        end
+        items.push_back(plan_event(c, 26));
+      end
+      foreach (items[i]) push_event(items[i]);
+      latency_clear();
+      release_stage();
+
+      // Measured window between two reads of compared_hits
+      wait_header_driven(0, 7);
+      ring_read_packet(ADDRESS_COMPARED, first_read);
+      wait_header_driven(0, WORKLOAD_CROSSINGS - 3);
+      ring_read_packet(ADDRESS_COMPARED, last_read);
+      if (!first_read.replied || !last_read.replied || first_read.reply[7] != 8'h01 || last_read.reply[7] != 8'h01) begin
+        fail("workload: compared_hits could not be read");
+      end else begin
+        hits = longint'(last_read.data_returned() - first_read.data_returned());
+        cycles = last_read.access_core_cycle - first_read.access_core_cycle;
+        $display("FIGURE hits_per_kcycle %0.1f", real'(hits) * 1000.0 / real'(cycles));
+        note($sformatf("workload: %0d hits compared in %0d core cycles", hits, cycles));
+      end
+
+      finish_phase("workload");
+      latency_read("workload");
+      final_checks("workload end");
+    endtask
+
+    // ========================================================================
+    // Test: offset
+    // ========================================================================
+
+    task test_offset();
+      event_record items[$];
+      int          lag[STREAMS];
+      int          length;
+      logic [31:0] value;
+      setup();
+
+      // Drift. Stream B of lanes 0 and 1 changes crossing 10 words after
+      // stream A, of lane 2 37 words after, and of lane 3 20 words before,
+      // and lanes 2 and 3 alternate crossings of 53 and 73 hits in opposite
+      // phase. The streams of the block then drift almost a crossing apart,
+      // and a stream waits for the windows of E+2 until every lane has
+      // finished E. Such a wait leaves a backlog, which the latency limit
+      // exempts, so this part checks the uplink and progress only.
+      wake_streams(1);
+      lag = '{0, 10, 0, 10, 0, 37, 20, 0};
+      for (int s = 0; s < STREAMS; s++) begin
+        push_hits(s, 1, 63 + lag[s], 0);
+        push_header(s, 2);
+      end
+      for (int c = 2; c <= 24; c++) begin
+        for (int s = 0; s < STREAMS; s++) begin
+          length = 63;
+          if (s >= 4) length = ((c % 2 == 0) == (s % 2 == 0)) ? 73 : 53;
+          push_hits(s, c, length, 0);
+          push_header(s, c + 1);
+        end
+      end
+      for (int c = 1; c <= 24; c++) items.push_back(plan_event(c, 24));
+      foreach (items[i]) push_event(items[i]);
+      latency_clear();
+      release_stage();
+      finish_phase("offset drift");
+      ring_read(ADDRESS_LATENCY, value);
+      note($sformatf("offset drift: max_latency %0d core cycles, not judged", value));
+
+      // Lag. The two streams of every lane change crossing 10 words apart,
+      // with 63 hits each and every crossing triggered ahead of its hits.
+      items.delete();
+      wake_streams(40);
+      for (int s = 1; s < STREAMS; s += 2) push_idle(s, 10);
+      for (int c = 40; c < 56; c++) begin
+        for (int s = 0; s < STREAMS; s++) begin
+          push_hits(s, c, 63, 0);
+          push_header(s, c + 1);
+        end
+        items.push_back(plan_event(c, 24));
+      end
+      foreach (items[i]) push_event(items[i]);
+      latency_clear();
+      release_stage();
+      finish_phase("offset lag");
+      latency_read("offset lag");
+      final_checks("offset end");
+    endtask
+
+    // ========================================================================
+    // Test: sparse
+    // ========================================================================
+
+    // One crossing in ten is triggered at the input peak. Early events let the
+    // streams pass untriggered crossings; late events find their crossing still
+    // in the rings after older ones were overwritten.
+    task test_sparse();
+      event_record item;
+      event_record late[$];
+      logic [31:0] value;
+      setup();
+      wake_streams(1);
+
+      // Early events, clean for latency. The part ends with the last
+      // triggered crossing, because untriggered crossings after it would
+      // overflow the rings.
+      for (int c = 1; c <= 25; c++) begin
+        for (int s = 0; s < STREAMS; s++) begin
+          push_hits(s, c, 63, 0);
+          push_header(s, c + 1);
+        end
+      end
+      push_event(plan_event(5, 24));
+      push_event(plan_event(15, 24));
+      push_event(plan_event(25, 24));
+      latency_clear();
+      release_stage();
+      finish_phase("sparse early");
+      latency_read("sparse early");
+      ring_read(ADDRESS_LOSSES, value);
+      if (value != 0) fail($sformatf("sparse: %0d losses while every event came early", value));
+
+      // Late events. Crossings 45 and 55 send every hit of one stream into two
+      // queues, which stalls the lanes for a while.
+      for (int c = 26; c <= 80; c++) begin
+        for (int s = 0; s < STREAMS; s++) begin
+          push_hits(s, c, 63, 0);
+          push_header(s, c + 1);
+        end
+      end
+      push_event(plan_event(35, 20));
+      for (int c = 45; c <= 75; c += 10) begin
+        item = plan_event(c, 20);
+        if (c == 45 || c == 55) begin
+          item.windows[0] = patch_window(c % 8);
+          item.windows[1] = patch_window(c % 8);
+        end
+        late.push_back(item);
+      end
+      release_stage();
+      wait_header_driven(0, 45);
+      push_event(late[0]);
+      wait_header_driven(0, 50);
+      push_event(late[1]);
+      wait_header_driven(0, 65);
+      push_event(late[2]);
+      wait_header_driven(0, 77);
+      push_event(late[3]);
+      finish_phase("sparse late");
+      model.losses_exact = 0;
+      ring_read(ADDRESS_LOSSES, value);
+      if (value == 0) fail("sparse: no loss counted while untriggered crossings overflowed the rings");
+      final_checks("sparse end");
+    endtask
+
+    // ========================================================================
+    // Test: overrun
+    // ========================================================================
+
+    task test_overrun();
+      event_record     item;
+      int              tags[5];
+      int              crossing;
+      longint unsigned missing_before;
+      logic [31:0]     losses_before;
+      logic [31:0]     value;
+      setup();
+      wake_streams(10);
+      for (int s = 0; s < STREAMS; s++) begin
+        push_hits(s, 10, 20, 20);
+        push_header(s, 20);
+      end
+      push_event(plan_event(10, 16));
+      wait_cycles(100);
+      release_stage();
+      wait_streams_idle();
+
+      // Twelve crossings and no event: the headers of 28 to 31 drop 20 to 23
+      for (int c = 20; c <= 31; c++) begin
+        for (int s = 0; s < STREAMS; s++) begin
+          push_hits(s, c, 3, 30);
+          if (c < 31) push_header(s, c + 1);
+        end
+      end
+      release_stage();
+      wait_streams_idle();
+      wait_cycles(60);
+      for (int s = 0; s < STREAMS; s++) for (int c = 20; c <= 23; c++) model.drop_crossing(s, 8'(c));
+      model.losses += 32;
+      item = plan_event(22, 8);
+      item.header_loss = FLAG_SET;
+      item.final_loss = FLAG_SET;
+      push_event(item);
+      push_event(plan_event(25, 8));
+      push_event(plan_event(27, 8));
+      push_event(plan_event(29, 8));
+      wait_events_closed("overrun dropped crossings");
+      check_counters("overrun dropped crossings");
+
+      // Crossing 40 overflows the rings of lanes 0 and 3 after its header has left
+      refresh_streams();
+      item = new(8'd40, 1);
+      item.windows.push_back(WINDOW_ALL);
+      item.final_loss = FLAG_SET;
+      item.lossy_streams = 8'hC3;
+      push_event(item);
+      wait_cycles(100);
+      for (int s = 0; s < STREAMS; s++) begin
+        push_header(s, 40);
+        if (item.lossy_streams[s]) push_hits(s, 40, 700, 0);
+        push_header(s, 41);
+      end
+      release_stage();
+      finish_phase("overrun overflow");
+      if (model.missing_hits == 0) fail("overrun: the rings of lanes 0 and 3 lost no hit");
+      note($sformatf("overrun: %0d hits of crossing 40 were overwritten", model.missing_hits));
+
+      // Cleared ranges: tags 22 and 40 come round again and are not flagged
+      tags = '{45, 140, 240, 278, 296};
+      refresh_streams();
+      foreach (tags[i]) begin
+        for (int s = 0; s < STREAMS; s++) begin
+          push_header(s, tags[i]);
+          push_hits(s, tags[i], 12, 30);
+        end
+        push_event(plan_event(tags[i], 12));
+        wait_cycles(60);
+        release_stage();
+        wait_streams_idle();
+        wait_cycles(120);
+      end
+
+      // A jump of 128 tags drops crossing 300
+      for (int s = 0; s < STREAMS; s++) begin
+        push_header(s, 300);
+        push_hits(s, 300, 5, 20);
+      end
+      release_stage();
+      wait_streams_idle();
+      wait_events_closed("overrun wrapped tags");
+      wait_cycles(100);
+      for (int s = 0; s < STREAMS; s++) begin
+        push_header(s, 428);
+        push_hits(s, 428, 10, 20);
+        push_header(s, 429);
+      end
+      release_stage();
+      wait_streams_idle();
+      wait_cycles(100);
+      for (int s = 0; s < STREAMS; s++) model.drop_crossing(s, 8'(300));
+      model.losses += 8;
+      push_event(plan_event(356, 8));
+      push_event(plan_event(428, 12));
+      wait_events_closed("overrun tag jump");
+
+      // Stream s overflows its ring in crossings T and T + 1, so its range
+      // runs from the first to the second, which the further losses of the
+      // second must not narrow. The late event of T has lost that stream's
+      // hits and closes with the loss flag. One stream at a time, because the
+      // flags are shared by all streams. The ring holds 255 entries, so the
+      // 305 hits give exactly 50 losses. Tags below 128 and above serve both
+      // halves of the tag range.
+      for (int lossy = 0; lossy < STREAMS; lossy++) begin
+        crossing = (lossy < 4) ? 520 + 3 * lossy : 640 + 3 * (lossy - 4);
+        missing_before = model.missing_hits;
+        ring_read(ADDRESS_LOSSES, losses_before);
+        refresh_streams();
+        for (int s = 0; s < STREAMS; s++) begin
+          push_header(s, crossing);
+          push_hits(s, crossing, 5, 0);
+          push_header(s, crossing + 1);
+          push_hits(s, crossing + 1, (s == lossy) ? 300 : 5, 0);
+          push_header(s, crossing + 2);
+        end
+        release_stage();
+        wait_streams_idle();
+        item = new(8'(crossing), 1);
+        item.windows.push_back(WINDOW_ALL);
+        item.header_loss = FLAG_SET;
+        item.final_loss = FLAG_SET;
+        item.lossy_streams = 8'(1 << lossy);
+        push_event(item);
+        item = plan_event(crossing + 1, 12);
+        item.header_loss = FLAG_SET;
+        item.final_loss = FLAG_SET;
+        item.lossy_streams = 8'(1 << lossy);
+        push_event(item);
+        wait_events_awake("overrun range of two crossings");
+        ring_read(ADDRESS_LOSSES, value);
+        if (value - losses_before != 32'd50)
+          fail($sformatf("overrun: loss_count grew by %0d while stream %0d overflowed by 50 entries", value - losses_before, lossy));
+        if (model.missing_hits - missing_before < 5)
+          fail($sformatf("overrun: stream %0d lost %0d hits of crossings %0d and %0d, its 5 hits of the first at least were overwritten",
+                         lossy, model.missing_hits - missing_before, crossing, crossing + 1));
+      end
+
+      clean_phase(660, 4, 30, 30, 16, "overrun clean");
+      final_checks("overrun end");
+    endtask
+
+    // ========================================================================
+    // Test: queues
+    // ========================================================================
+
+    // Stream 7 keeps event E open with slow hits that no window takes, while
+    // the other streams run ahead: the queues take E+1, which the packer must
+    // then drain in round-robin order, and the streams must not start E+2
+    // before E has closed.
+    task held_event(int crossing, int next_per_seed, bit exact);
+      event_record held;
+      event_record next;
+      event_record after;
+      int          count[WINDOWS];
+      int          lane_most[WINDOWS];
+      logic [31:0] entry;
+      logic [7:0]  eta;
+      logic [7:0]  phi;
+      planned_hit  pool[$];
+
+      wake_streams(crossing);
+      for (int s = 0; s < STREAMS; s++) push_hits(s, crossing, 10, 30);
+      held = plan_event(crossing, 16);
+
+      // E+1 windows are points in the patches of streams 0 to 6
+      next = new(8'(crossing + 1), WINDOWS);
+      for (int w = 0; w < WINDOWS; w++) begin
+        entry = model.map_entry[plan_module[w % 7]];
+        eta = entry[31:24] + 8'(rng.range(0, 63));
+        phi = entry[23:16] + 8'(rng.range(0, 63));
+        next.windows.push_back({eta, eta, phi, phi});
+      end
+      // Lane l finds room for the next event in a queue holding fewer than
+      // 4 - l of its entries, so the order check takes at most that many
+      for (int s = 0; s < 7; s++) begin
+        push_header(s, crossing + 1);
+        for (int w = s; w < WINDOWS; w += 7)
+          for (int k = 0; k < (exact ? 4 - s / 2 : next_per_seed); k++) void'(push_inside_hit(s, crossing + 1, next.windows[w]));
+        for (int k = 0; k < 4; k++) push_outside_hit(s, crossing + 1, next);
+        push_header(s, crossing + 2);
+        push_hits(s, crossing + 2, 12, 20);
+        push_header(s, crossing + 3);
+      end
+
+      // Stream 7 trickles; the others send module headers so that none falls silent
+      for (int i = 0; i < 6; i++) begin
+        align_stage();
+        for (int s = 0; s < STREAMS; s++) push_idle(s, 120);
+        push_outside_hit(7, crossing, held);
+        for (int s = 0; s < 7; s++) push_module(s, plan_module[s]);
+      end
+      push_header(7, crossing + 1);
+      push_header(7, crossing + 2);
+      push_header(7, crossing + 3);
+
+      foreach (count[w]) count[w] = 0;
+      foreach (lane_most[w]) lane_most[w] = 0;
+      pool = plan[crossing + 1];
+      foreach (pool[i]) begin
+        for (int w = 0; w < WINDOWS; w++) begin
+          if (in_window(pool[i].eta, pool[i].phi, next.windows[w])) begin
+            count[w]++;
+            if (pool[i].stream / 2 > lane_most[w]) lane_most[w] = pool[i].stream / 2;
+          end
+        end
+      end
+      next.exact_order = exact;
+      foreach (count[w]) if (count[w] > 4 - lane_most[w]) next.exact_order = 0;
+      if (exact && !next.exact_order) note("queues: a seed of the held event's successor has too many hits to wait in its queue, order not checked");
+      after = plan_event(crossing + 2, 40);
+
+      push_event(held);
+      push_event(next);
+      push_event(after);
+      wait_cycles(120);
+      release_stage();
+      finish_phase("queues held event");
+    endtask
+
+    task test_queues();
+      event_record item;
+      setup();
+      held_event(20, 4, 1);
+      held_event(30, 7, 0);
+
+      // Every hit lies in every window: N copies each, four lanes at once
+      wake_streams(40);
+      item = new(8'd40, WINDOWS);
+      for (int w = 0; w < WINDOWS; w++) item.windows.push_back(WINDOW_ALL);
+      for (int s = 0; s < STREAMS; s++) begin
+        push_hits(s, 40, (s == 3) ? 5 : 6, 0);
+        push_header(s, 41);
+      end
+      push_event(item);
+      wait_cycles(120);
+      release_stage();
+      finish_phase("queues multicast");
+
+      // Bursts into one queue from all lanes in successive crossings
+      wake_streams(50);
+      for (int c = 50; c < 54; c++) begin
+        item = new(8'(c), WINDOWS);
+        for (int w = 0; w < WINDOWS; w++) item.windows.push_back(WINDOW_NONE);
+        item.windows[c % WINDOWS] = WINDOW_ALL;
+        item.windows[(c + 5) % WINDOWS] = {8'h00, 8'h7F, 8'h00, 8'hFF};
+        for (int s = 0; s < STREAMS; s++) push_hits(s, c, 14, 10);
+        align_stage();
+        for (int s = 0; s < STREAMS; s++) push_header(s, c + 1);
+        push_event(item);
+      end
+      wait_cycles(120);
+      release_stage();
+      finish_phase("queues bursts");
+
+      // Each stream floods the seeds w with w mod 8 = s with every hit, so
+      // that each queue fills from one stream while the packer drains it.
+      wake_streams(55);
+      item = new(8'd55, WINDOWS);
+      for (int w = 0; w < WINDOWS; w++) item.windows.push_back(patch_window(w % STREAMS));
+      for (int s = 0; s < STREAMS; s++) begin
+        push_hits(s, 55, 30, 0);
+        push_header(s, 56);
+      end
+      push_event(item);
+      wait_cycles(120);
+      release_stage();
+      finish_phase("queues floods");
+
+      timed_bursts(60);
+      next_event_bursts(80);
+      interleaved_events(130);
+      clean_phase(130 + INTERLEAVED_CROSSINGS + 2, 5, 30, 30, 18, "queues clean");
+      final_checks("queues end");
+    endtask
+
+    // A random set of streams sends one hit each on the same clk_half edge,
+    // every twelve clk_half cycles, and one seed per crossing takes every hit.
+    // No queue fills, so each queue holds its hits in the order of their
+    // writes, and three lanes or more often meet on one queue in one cycle.
+    task timed_bursts(int first);
+      event_record item;
+      logic [7:0]  mask;
+      wake_streams(first);
+      for (int c = first; c < first + WINDOWS; c++) begin
+        item = new(8'(c), WINDOWS);
+        for (int w = 0; w < WINDOWS; w++) item.windows.push_back(WINDOW_NONE);
+        item.windows[c % WINDOWS] = WINDOW_ALL;
+        item.timed_order = 1;
+        for (int s = 0; s < STREAMS; s++) push_module(s, module_of(s, rng.range(0, MODULE_SETS - 1)));
+        for (int burst = 0; burst < 4; burst++) begin
+          mask = (burst == 0) ? 8'hFF : 8'(rng.next());
+          for (int s = 0; s < STREAMS; s++) begin
+            if (mask[s]) push_random_hit(s, c);
+            else push_idle(s, 1);
+            push_idle(s, 11);
+          end
+        end
+        for (int s = 0; s < STREAMS; s++) begin
+          push_header(s, c + 1);
+          push_idle(s, 12);
+        end
+        push_event(item);
+      end
+      latency_clear();
+      release_stage();
+      finish_phase("queues timed bursts");
+      latency_read("queues timed bursts");
+    endtask
+
+    // The B streams move on to E+1 at once and send one hit each into the
+    // queue where the A streams put one hit each of E. Within each kind the
+    // lanes come from lane 3 down, a few words apart at random, so lane l
+    // always finds l + 1 free places and four entries of the next event fit
+    // beside those of E. No hit waits.
+    task next_event_bursts(int first_crossing);
+      event_record item;
+      event_record next;
+      int          crossing;
+      int          first;
+      int          start;
+      bit          together;
+      wake_streams(first_crossing);
+      for (int r = 0; r < 2 * WINDOWS; r++) begin
+        crossing = first_crossing + 2 * r;
+        item = new(8'(crossing), WINDOWS);
+        next = new(8'(crossing + 1), WINDOWS);
+        for (int w = 0; w < WINDOWS; w++) begin
+          item.windows.push_back(WINDOW_NONE);
+          next.windows.push_back(WINDOW_NONE);
+        end
+        item.windows[r % WINDOWS] = WINDOW_ALL;
+        next.windows[r % WINDOWS] = WINDOW_ALL;
+        item.timed_order = 1;
+        next.timed_order = 1;
+        // In the first round for a queue the entries of E take places 0 to
+        // 3 and those of E+1 come one word apart into places 4 to 7
+        first = rng.range(0, 2);
+        together = (r < WINDOWS) || rng.chance(50);
+        start = first + 1;
+        for (int s = STREAMS - 2; s >= 0; s -= 2) begin
+          push_idle(s, start);
+          push_random_hit(s, crossing);
+          if (!together) start += rng.range(0, 2);
+        end
+        start = (r < WINDOWS) ? first : first + rng.range(0, 2);
+        for (int s = STREAMS - 1; s >= 1; s -= 2) begin
+          push_header(s, crossing + 1);
+          push_idle(s, start);
+          push_random_hit(s, crossing + 1);
+          start += (r < WINDOWS) ? 1 : rng.range(0, 1);
+        end
+        align_stage();
+        for (int s = 0; s < STREAMS; s++) push_idle(s, 30);
+        for (int s = 0; s < STREAMS; s += 2) push_header(s, crossing + 1);
+        align_stage();
+        for (int s = 0; s < STREAMS; s++) begin
+          push_header(s, crossing + 2);
+          push_idle(s, 20);
+        end
+        push_event(item);
+        push_event(next);
+      end
+      latency_clear();
+      release_stage();
+      finish_phase("queues next event bursts");
+      latency_read("queues next event bursts");
+    endtask
+
+    // Each crossing starts with a short burst on every stream, at a random
+    // offset per stream, and every window takes about a quarter of the hits.
+    // The queues then fill, hold entries of two events at once and give them
+    // up from any place. The uplink falls behind, so the crossings come in
+    // groups of six, each drained before the next, to keep every stream
+    // under eight crossings ahead of its lane.
+    task interleaved_events(int first);
+      event_record item;
+      logic [7:0]  eta;
+      logic [7:0]  phi;
+      int          lead;
+      int          count;
+      wake_streams(first);
+      for (int c = first; c < first + INTERLEAVED_CROSSINGS; c++) begin
+        item = new(8'(c), WINDOWS);
+        for (int w = 0; w < WINDOWS; w++) begin
+          eta = 8'(rng.range(0, 128));
+          phi = 8'(rng.next());
+          item.windows.push_back({eta, eta + 8'd127, phi, phi + 8'd127});
+        end
+        for (int s = 0; s < STREAMS; s++) begin
+          lead = rng.range(0, 30);
+          count = rng.range(2, 12);
+          push_module(s, module_of(s, rng.range(0, MODULE_SETS - 1)));
+          push_idle(s, lead);
+          push_hits(s, c, count, 0);
+          push_idle(s, 180 - lead - count);
+          push_header(s, c + 1);
+        end
+        push_event(item);
+        if ((c - first) % 6 == 5 || c == first + INTERLEAVED_CROSSINGS - 1) begin
+          release_stage();
+          wait_events_awake("queues interleaved events");
+        end
+      end
+    endtask
+
+    // ========================================================================
+    // Test: seeds
+    // ========================================================================
+
+    task test_seeds();
+      event_record items[$];
+      event_record item;
+      int          taken_before;
+      int          low_cycles;
+      int          last;
+      logic [31:0] losses_before;
+      logic [31:0] value;
+      int          first;
+      int          count;
+      setup();
+
+      // Every stream stays awake on crossing 50 with slow hits
+      wake_streams(50);
+      for (int s = 0; s < STREAMS; s++) begin
+        for (int i = 0; i < 5; i++) begin
+          push_idle(s, 150);
+          push_random_hit(s, 50);
+        end
+      end
+      release_stage();
+
+      // Crossings from 51 are planned now and sent after the check. Two events
+      // go into the banks and the rest fill the table's slots of S windows,
+      // so the next start word waits.
+      last = 50 + TABLE_EVENTS + 4;
+      for (int c = 51; c <= last; c++) begin
+        for (int s = 0; s < STREAMS; s++) begin
+          push_header(s, c);
+          push_hits(s, c, 12, 30);
+        end
+        align_stage();
+        if (c == 52) item = plan_event(c, 16, 20);
+        else if (c == 53) item = plan_event(c, 16, 0);
+        else if (c == 54) item = plan_event(c, 16, 3);
+        else item = plan_event(c, 16);
+        items.push_back(item);
+      end
+      for (int s = 0; s < STREAMS; s++) push_header(s, last + 1);
+      taken_before = start_words_taken;
+      foreach (items[i]) push_event(items[i]);
+      wait_cycles(500);
+      low_cycles = 0;
+      repeat (100) begin
+        @(negedge clk_core);
+        if (!seed_ready && seed_valid) low_cycles++;
+      end
+      if (start_words_taken - taken_before != TABLE_EVENTS + 2)
+        fail($sformatf("seeds: %0d start words taken with the table full, %0d expected (2 banks and %0d slots)",
+                       start_words_taken - taken_before, TABLE_EVENTS + 2, TABLE_EVENTS));
+      if (low_cycles != 100) fail($sformatf("seeds: seed_ready high in %0d of 100 cycles with the table full", 100 - low_cycles));
+      release_stage();
+      finish_phase("seeds full table");
+
+      // Late events: their crossings are in the rings before the events come
+      refresh_streams();
+      for (int c = 80; c <= 82; c++) begin
+        for (int s = 0; s < STREAMS; s++) begin
+          push_header(s, c);
+          push_hits(s, c, 14, 20);
+        end
+      end
+      for (int s = 0; s < STREAMS; s++) push_header(s, 83);
+      release_stage();
+      wait_streams_idle();
+      wait_cycles(100);
+      for (int c = 80; c <= 82; c++) push_event(plan_event(c, 14));
+      wait_events_closed("seeds late");
+
+      // An event ahead of the streams: the event of crossing 86 is taken
+      // before every stream sends 300 hits of crossing 85. Those are skipped
+      // as they are written, so no ring fills and nothing is lost.
+      ring_read(ADDRESS_LOSSES, losses_before);
+      for (int s = 0; s < STREAMS; s++) begin
+        push_header(s, 85);
+        push_hits(s, 85, 300, 0);
+        push_header(s, 86);
+        push_hits(s, 86, 12, 20);
+        push_header(s, 87);
+      end
+      push_event(plan_event(86, 14));
+      refresh_streams();
+      wait_cycles(100);
+      release_stage();
+      finish_phase("seeds event ahead");
+      ring_read(ADDRESS_LOSSES, value);
+      if (value != losses_before)
+        fail($sformatf("seeds: loss_count went from %0d to %0d while a crossing older than the event was skipped", losses_before, value));
+
+      // Out of order and stale tags: 88 and 90 after 90, and 221 after 91
+      for (int c = 90; c <= 92; c++) begin
+        for (int s = 0; s < STREAMS; s++) begin
+          push_header(s, c);
+          push_hits(s, c, 12, 20);
+        end
+      end
+      for (int s = 0; s < STREAMS; s++) push_header(s, 93);
+      refresh_streams();
+      push_event(plan_event(90, 12));
+      push_event(plan_event(88, 12));
+      push_event(plan_event(90, 12));
+      push_event(plan_event(91, 12));
+      push_event(plan_event(221, 12));
+      push_event(plan_event(92, 12));
+      wait_cycles(100);
+      release_stage();
+      finish_phase("seeds stale");
+
+      // Windows beyond an event's count still hold the windows of the event two
+      // before it, which take every hit, and must never match. The events
+      // with counts 0, 1, 2, 4 and 8 take every hit in their own windows.
+      for (int k = 0; k < 5; k++) begin
+        first = 100 + 3 * k;
+        count = (k == 0) ? 0 : (1 << (k - 1));
+        item = new(8'(first), WINDOWS);
+        for (int w = 0; w < WINDOWS; w++) item.windows.push_back(WINDOW_ALL);
+        push_event(item);
+        item = new(8'(first + 1), WINDOWS);
+        for (int w = 0; w < WINDOWS; w++) item.windows.push_back(WINDOW_NONE);
+        push_event(item);
+        item = new(8'(first + 2), count);
+        for (int w = 0; w < count; w++) item.windows.push_back(WINDOW_ALL);
+        push_event(item);
+        for (int s = 0; s < STREAMS; s++) begin
+          push_header(s, first);
+          push_header(s, first + 1);
+          push_header(s, first + 2);
+          push_hits(s, first + 2, 3, 20);
+        end
+        align_stage();
+      end
+      for (int s = 0; s < STREAMS; s++) push_header(s, 115);
+      refresh_streams();
+      wait_cycles(100);
+      release_stage();
+      finish_phase("seeds windows beyond the count");
+
+      // Tags wrap through zero
+      wake_streams(180);
+      for (int s = 0; s < STREAMS; s++) begin
+        push_hits(s, 180, 10, 20);
+        push_header(s, 249);
+      end
+      push_event(plan_event(180, 10));
+      wait_cycles(100);
+      release_stage();
+      finish_phase("seeds before wrap");
+      clean_phase(250, 12, 30, 20, 16, "seeds wrap");
+      final_checks("seeds end");
+    endtask
+
+    // ========================================================================
+    // Test: streams
+    // ========================================================================
+
+    localparam logic [7:0] SILENT_SET = 8'h62;
+
+    task test_streams();
+      logic [31:0] value;
+      setup();
+      clean_phase(60, 5, 30, 30, 16, "streams clean");
+
+      // Stream 2 sends no hit in 65 and skips 66, then is disabled and goes
+      // on sending words, which are discarded.
+      for (int s = 0; s < STREAMS; s++) if (s != 2) push_hits(s, 65, 16, 30);
+      push_header(2, 67);
+      align_stage();
+      for (int s = 0; s < STREAMS; s++) if (s != 2) push_header(s, 66);
+      for (int s = 0; s < STREAMS; s++) if (s != 2) push_hits(s, 66, 16, 30);
+      align_stage(8'hFB);
+      for (int s = 0; s < STREAMS; s++) if (s != 2) push_header(s, 67);
+      refresh_streams();
+      push_event(plan_event(65, 12));
+      push_event(plan_event(66, 12));
+      wait_cycles(100);
+      release_stage();
+      wait_streams_idle();
+      wait_events_closed("streams before disable");
+      ring_write(ADDRESS_ENABLE, 32'h0000_00FB);
+      moderate_phase(67, 6, 10, 18, 30, 12);
+      finish_phase("streams disabled");
+
+      // Streams 1, 5 and 6 fall silent after announcing 74; the others go on
+      refresh_streams();
+      for (int s = 0; s < STREAMS; s++) push_hits(s, 73, 14, 30);
+      align_stage();
+      for (int s = 0; s < STREAMS; s++) push_header(s, 74);
+      push_event(plan_event(73, 12));
+      for (int c = 74; c <= 80; c++) begin
+        for (int s = 0; s < STREAMS; s++) if (!SILENT_SET[s]) push_hits(s, c, 30, 50);
+        align_stage(~SILENT_SET);
+        for (int s = 0; s < STREAMS; s++) if (!SILENT_SET[s]) push_header(s, c + 1);
+        push_event(plan_event(c, 12));
+      end
+      wait_cycles(100);
+      release_stage();
+      wait_cycles(720);
+      check_silent("streams with streams 1, 5 and 6 silent");
+      ring_read(ADDRESS_SILENT, value);
+      if ((value[7:0] & SILENT_SET) != SILENT_SET) fail($sformatf("streams: stream_silent reads %02h with streams 1, 5 and 6 silent", value[7:0]));
+      finish_phase("streams silent");
+
+      // Stream 2 is enabled again: its hits before its first crossing header
+      // are dropped. The silent streams come back on crossing 84.
+      ring_write(ADDRESS_ENABLE, 32'h0000_00FF);
+      for (int i = 0; i < 6; i++) push_random_hit(2, 1000);
+      for (int s = 0; s < STREAMS; s++) begin
+        push_module(s, module_of(s, 1));
+        push_header(s, 84);
+      end
+      release_stage();
+      wait_streams_idle();
+      wait_cycles(40);
+      check_silent("streams after stream 5 returned");
+      moderate_phase(84, 5, 10, 18, 30, 12);
+      finish_phase("streams back");
+      final_checks("streams end");
+    endtask
+
+    // ========================================================================
+    // Test: registers
+    // ========================================================================
+
+    task test_registers();
+      logic [31:0] value;
+      logic [7:0]  target[4];
+      int          fresh_set;
+      ring_packet  burst[$];
+      setup();
+      clean_phase(100, 5, 30, 30, 16, "registers clean");
+
+      // Entries of another module set are written while traffic uses its own
+      fresh_set = (100 + 1) % MODULE_SETS;
+      foreach (target[i]) target[i] = module_of(i, fresh_set);
+      moderate_phase(105, 14, 20, 28, 30, 14);
+      for (int s = 0; s < STREAMS; s++) ring_write(16'(module_of(s, fresh_set)), 32'(rng.next()));
+      for (int s = 0; s < STREAMS; s += 3)
+        expect_register(16'(module_of(s, fresh_set)), model.map_entry[module_of(s, fresh_set)], "registers map read in traffic");
+
+      // Register map
+      expect_register(ADDRESS_IDENTITY, IDENTITY_VALUE, "registers");
+      expect_register(ADDRESS_ENABLE, 32'h0000_00FF, "registers");
+      expect_register(16'h0108, 32'h0, "registers unlisted");
+      expect_register(16'h0200, 32'h0, "registers unlisted");
+      expect_register(16'hFFFF, 32'h0, "registers unlisted");
+      ring_write(16'h0109, 32'h1234_5678);
+      expect_register(16'h0109, 32'h0, "registers unlisted after write");
+      ring_write(ADDRESS_IDENTITY, 32'h0);
+      expect_register(ADDRESS_IDENTITY, IDENTITY_VALUE, "registers identification after write");
+      ring_write(ADDRESS_SILENT, 32'hFF);
+      ring_write(ADDRESS_COMPARED, 32'h0);
+      ring_write(ADDRESS_EVENTS, 32'h0);
+      ring_write(ADDRESS_ENABLE, 32'hFFFF_FFFF);
+      ring_read(ADDRESS_ENABLE, value);
+      if (value[7:0] != 8'hFF) fail($sformatf("registers: stream_enable reads %08h after writing all ones", value));
+
+      // Packets for other nodes, replies, empty and cut packets cause no access
+      burst.push_back(make_packet(2'b01, 6'd3, ADDRESS_ENABLE, 32'h0));
+      burst.push_back(make_packet(2'b10, 6'd1, ADDRESS_IDENTITY, 32'h0));
+      burst.push_back(make_packet(2'b11, 6'd0, ADDRESS_ENABLE, 32'h0));
+      burst.push_back(make_packet(2'b00, 6'd0, ADDRESS_ENABLE, 32'h0));
+      burst.push_back(make_packet(2'b01, 6'd0, ADDRESS_ENABLE, 32'h0, 4));
+      burst.push_back(make_packet(2'b01, 6'd0, 16'(target[0]), 32'h0, 6));
+      burst.push_back(make_packet(2'b10, 6'd0, ADDRESS_IDENTITY, 32'h0));
+      burst.push_back(make_packet(2'b10, 6'd0, ADDRESS_ENABLE, 32'h0));
+      burst.push_back(make_packet(2'b01, 6'd63, 16'(target[1]), 32'h0));
+      foreach (burst[i]) ring_send(burst[i], (i == 4 || i == 5) ? 2 : 0);
+      foreach (burst[i]) ring_wait(burst[i]);
+      if (burst[6].data_returned() != IDENTITY_VALUE) fail("registers: back-to-back read of identification failed");
+      if (burst[7].data_returned() != 32'hFF) fail("registers: back-to-back read of stream_enable failed");
+      expect_register(ADDRESS_ENABLE, 32'h0000_00FF, "registers after foreign and cut packets");
+      expect_register(16'(target[0]), model.map_entry[target[0]], "registers after a cut write");
+      expect_register(16'(target[1]), model.map_entry[target[1]], "registers after a forwarded write");
+
+      // Accesses back to back. Each waits on its own bytes until the one
+      // before has completed, which takes at most seven clk_ring cycles, so
+      // every one is served.
+      burst.delete();
+      burst.push_back(make_packet(2'b01, 6'd0, 16'(target[2]), 32'h5A5A_0F0F));
+      burst.push_back(make_packet(2'b10, 6'd0, ADDRESS_IDENTITY, 32'(fill.next())));
+      burst.push_back(make_packet(2'b10, 6'd0, 16'(target[2]), 32'(fill.next())));
+      burst.push_back(make_packet(2'b01, 6'd0, 16'(target[3]), 32'hC3C3_A5A5));
+      burst.push_back(make_packet(2'b01, 6'd0, ADDRESS_ENABLE, 32'h0000_00FF));
+      burst.push_back(make_packet(2'b10, 6'd0, 16'(target[3]), 32'(fill.next())));
+      burst.push_back(make_packet(2'b01, 6'd0, 16'(target[2]), 32'h0F0F_5A5A));
+      foreach (burst[i]) ring_send(burst[i], 0);
+      foreach (burst[i]) begin
+        ring_wait(burst[i]);
+        if (burst[i].operation() == 2'b01 && burst[i].replied && burst[i].reply[7] == 8'h01)
+          register_written(burst[i].address(), burst[i].data_sent());
+      end
+      if (burst[1].data_returned() != IDENTITY_VALUE) fail("registers: read of identification right behind a write failed");
+      if (burst[2].data_returned() != 32'h5A5A_0F0F) fail("registers: read of a map entry right behind a read failed");
+      if (burst[5].data_returned() != 32'hC3C3_A5A5) fail("registers: read of a map entry right behind two writes failed");
+      expect_register(16'(target[2]), 32'h0F0F_5A5A, "registers write right behind a read");
+      finish_phase("registers traffic");
+
+      // Every stream moves to the new set, so that both copies serve new
+      // entries. Entries in use are written with their own value and read
+      // meanwhile.
+      for (int s = 0; s < STREAMS; s++) push_module(s, module_of(s, fresh_set));
+      moderate_phase(119, 8, 20, 28, 30, 14);
+      for (int s = 0; s < STREAMS; s++) ring_write(16'(module_of(s, fresh_set)), model.map_entry[module_of(s, fresh_set)]);
+      for (int s = 0; s < STREAMS; s += 3)
+        expect_register(16'(module_of(s, fresh_set)), model.map_entry[module_of(s, fresh_set)], "registers map in use");
+      ring_write(16'h0000, model.map_entry[0]);
+      finish_phase("registers map in use");
+
+      // max_latency clears on any write
+      wait_cycles(20);
+      ring_write(ADDRESS_LATENCY, 32'hFFFF_FFFF);
+      expect_register(ADDRESS_LATENCY, 32'h0, "registers max_latency after write");
+      final_checks("registers end");
+      access_in_core_reset(16'(target[3]), "registers in core reset");
+    endtask
+
+    // ========================================================================
+    // Test: reset_core
+    // ========================================================================
+
+    // Traffic runs into the core reset. The first ring packet starts in the
+    // first clk_ring cycle after release.
+    task traffic_into_reset(int first, real offset, int cycles, string where);
+      moderate_phase(first, 6, 24, 30, 10, 16, model.enables());
+      wait_header_driven(0, headers_driven[0] + 3);
+      core_reset_pulse(offset, cycles, first + 20);
+      after_reset(where);
+    endtask
+
+    // The reset falls while the window loader copies an event into a bank;
+    // the first event after the release then uses the same bank.
+    task reset_in_window_load(int crossing, string where);
+      event_record item;
+      for (int s = 0; s < STREAMS; s++) push_hits(s, crossing, 20, 20);
+      item = plan_event(crossing, 16);
+      for (int s = 0; s < STREAMS; s++) stage[s].delete();
+      push_event(item);
+      while (!seeds_idle()) @(posedge clk_core);
+      wait_cycles(5);
+      core_reset_pulse(0.5 * core_period, 30, -1);
+      after_reset(where);
+    endtask
+
+    // First ring packet in the first clk_ring cycle after release, then the
+    // registers that the reset clears
+    task after_reset(string where);
+      ring_packet packet;
+      packet = make_packet(2'b01, 6'd0, 16'h0040, 32'(rng.next()));
+      ring_send(packet, 5);
+      check_restart();
+      ring_wait(packet);
+      if (!packet.replied || packet.reply[7] != 8'h01) fail($sformatf("%s: first write after release not served", where));
+      else register_written(16'h0040, packet.data_sent());
+      expect_register(ADDRESS_ENABLE, 32'h0000_00FF, where);
+      expect_register(16'h0040, model.map_entry[64], where);
+      expect_register(ADDRESS_COMPARED, 32'h0, where);
+      expect_register(ADDRESS_ACCEPTED, 32'h0, where);
+      expect_register(ADDRESS_LOSSES, 32'h0, where);
+      expect_register(ADDRESS_LATENCY, 32'h0, where);
+    endtask
+
+    // Hits before the first crossing header after the reset are dropped
+    task resume_after_reset(int crossing);
+      for (int s = 0; s < STREAMS; s++) begin
+        push_idle(s, 4);
+        push_random_hit(s, 2000);
+        push_random_hit(s, 2000);
+        push_module(s, module_of(s, 0));
+        push_random_hit(s, 2000);
+        push_header(s, crossing);
+      end
+      release_stage();
+      wait_streams_idle();
+    endtask
+
+    task test_reset_core();
+      logic [31:0] value;
+      setup();
+
+      // Stream 3 stays quiet and is disabled by the last access before the
+      // reset; the reset must bring back 0xFF and no repeated write.
+      wake_streams(180, 8'hF7);
+      moderate_phase(180, 4, 20, 30, 20, 14, 8'hF7);
+      ring_write(ADDRESS_ENABLE, 32'h0000_00F7);
+      if (block_accesses % 2 == 0) ring_write(ADDRESS_ENABLE, 32'h0000_00F7);
+      traffic_into_reset(184, 0.3 * core_period, 40, "reset_core first");
+
+      // Decoders that kept their old tag would block the lanes with tag 0
+      resume_after_reset(205);
+      moderate_phase(205, 4, 20, 30, 20, 14);
+      finish_phase("reset_core after first");
+
+      // Second reset, last access a read
+      ring_read(ADDRESS_IDENTITY, value);
+      odd_accesses();
+      traffic_into_reset(209, 1.6 * core_period, 25, "reset_core second");
+      resume_after_reset(230);
+      moderate_phase(230, 3, 20, 30, 20, 14);
+      finish_phase("reset_core after second");
+
+      // Third reset, last access a module map write
+      ring_write(16'h0030, 32'hA5C3_0F96);
+      if (block_accesses % 2 == 0) ring_write(16'h0030, 32'hA5C3_0F96);
+      traffic_into_reset(233, 2.7 * core_period, 60, "reset_core third");
+      expect_register(16'h0030, 32'hA5C3_0F96, "reset_core map entry written before reset");
+
+      // The first event after this reset has tag 0, so that state left from
+      // before the reset cannot pass for its crossing
+      resume_after_reset(256);
+      moderate_phase(256, 3, 20, 30, 20, 14);
+      finish_phase("reset_core after third");
+
+      // Fourth reset in the last core cycle of a clk_quarter period
+      traffic_into_reset(259, 3.5 * core_period, 33, "reset_core fourth");
+      resume_after_reset(280);
+
+      // Fifth reset while a bank is being loaded
+      reset_in_window_load(280, "reset_core window load");
+      wait_cycles(20);
+      clean_phase(282, 5, 30, 30, 16, "reset_core clean");
+      final_checks("reset_core end");
+      if (phase_checks < 100) fail("reset_core: too few clock phases were measured");
+    endtask
+
+    // ========================================================================
+    // Test: reset_ring
+    // ========================================================================
+
+    // Read back every map entry and register the run has written, back to back
+    task read_back(string where, int ambiguous = -1, logic [31:0] other = 32'h0);
+      ring_packet reads[$];
+      int         entries[$];
+      logic [31:0] value;
+      int          m;
+      foreach (SPARE_ENTRIES[i]) entries.push_back(int'(SPARE_ENTRIES[i]));
+      for (int s = 0; s < STREAMS; s++) entries.push_back(int'(module_of(s, 2)));
+      for (int s = 0; s < STREAMS; s++) entries.push_back(int'(module_of(s, 3)));
+      foreach (entries[i]) begin
+        reads.push_back(make_packet(2'b10, 6'd0, 16'(entries[i]), 32'h0));
+        ring_send(reads[i], 0);
+      end
+      foreach (reads[i]) begin
+        ring_wait(reads[i]);
+        m = entries[i];
+        value = reads[i].data_returned();
+        if (!reads[i].replied || reads[i].reply[7] != 8'h01) begin
+          fail($sformatf("%s: read of map entry %02h not served", where, m));
+        end else if (m == ambiguous && (value == pattern[m] || value == other)) begin
+          pattern[m] = value;
+          model.map_entry[m] = value;
+        end else if (value != pattern[m]) begin
+          fail($sformatf("%s: module map entry %02h reads %08h, expected %08h", where, m, value, pattern[m]));
+        end
+      end
+      expect_register(ADDRESS_ENABLE, 32'h0000_00FF, where);
+      expect_register(ADDRESS_IDENTITY, IDENTITY_VALUE, where);
+    endtask
+
+    // A write of a map entry with the ring reset asserted after a given byte
+    task reset_in_write(int entry, int after_byte, int extra_cycles, string where);
+      ring_packet  packet;
+      ring_packet  first;
+      logic [31:0] fresh;
+      fresh = 32'(rng.next());
+      packet = make_packet(2'b01, 6'd0, 16'(entry), fresh);
+      packet.status_rule = STATUS_EITHER;
+      ring_send(packet, 0);
+      @(posedge clk_ring);
+      while (!(ring_driven_packet == packet && ring_driven_index == after_byte)) @(posedge clk_ring);
+      repeat (extra_cycles + 1) @(posedge clk_ring);
+      #(20.0);
+      rst_ring_n = 1'b0;
+      ring_drive_packet.delete();
+      ring_drive_index.delete();
+      ring_reset_release(4);
+      first = make_packet(2'b10, 6'd0, 16'(entry), 32'h0);
+      @(posedge clk_ring);
+      @(posedge clk_ring);
+      ring_send(first, 1);
+      ring_wait(first);
+      if (!first.replied || first.reply[7] != 8'h01) begin
+        fail($sformatf("%s: first read after the ring reset not served", where));
+      end else if (after_byte < 6 && first.data_returned() != pattern[entry]) begin
+        fail($sformatf("%s: entry %02h reads %08h, the write was cut before its access", where, entry, first.data_returned()));
+      end else if (first.data_returned() != pattern[entry] && first.data_returned() != fresh) begin
+        fail($sformatf("%s: entry %02h reads %08h, neither the old %08h nor the new %08h",
+                       where, entry, first.data_returned(), pattern[entry], fresh));
+      end
+      read_back(where, entry, fresh);
+    endtask
+
+    task test_reset_ring();
+      ring_packet  first;
+      ring_packet  lost;
+      logic [31:0] value;
+      logic [15:0] addresses[$];
+      logic [31:0] values[$];
+      int          crossing;
+      setup();
+      foreach (SPARE_ENTRIES[i]) begin
+        addresses.push_back(16'(SPARE_ENTRIES[i]));
+        values.push_back(32'(rng.next()));
+      end
+      ring_write_burst(addresses, values);
+      foreach (pattern[m]) pattern[m] = model.map_entry[m];
+      clean_phase(10, 5, 30, 30, 16, "reset_ring clean");
+
+      // Ring reset after a completed max_latency write with the lanes quiet:
+      // a repeated access would clear max_latency again.
+      if (block_accesses % 2 == 1) ring_read(ADDRESS_IDENTITY, value);
+      latency_clear();
+      moderate_phase(15, 2, 20, 30, 20, 14);
+      finish_phase("reset_ring before first");
+      ring_reset_assert();
+      lost = make_packet(2'b01, 6'd0, 16'(SPARE_ENTRIES[0]), 32'h0BAD_0BAD);
+      ring_send(lost, 0);
+      ring_reset_release(12);
+      first = make_packet(2'b10, 6'd0, ADDRESS_LATENCY, 32'h0);
+      @(posedge clk_ring);
+      @(posedge clk_ring);
+      ring_send(first, 1);
+      ring_wait(first);
+      if (!first.replied || first.reply[7] != 8'h01)
+        fail("reset_ring: first read after the ring reset not served");
+      else if (first.data_returned() < 32'd10)
+        fail($sformatf("reset_ring: max_latency reads %0d after the ring reset, the last write was repeated", first.data_returned()));
+      if (lost.replied) fail("reset_ring: a packet sent during the ring reset was answered");
+      read_back("reset_ring after first");
+
+      // Ring resets in the middle of map writes while traffic runs
+      for (int s = 0; s < STREAMS; s++) push_module(s, module_of(s, 3));
+      crossing = 17;
+      for (int i = 0; i < 4; i++) begin
+        moderate_phase(crossing, 8, 24, 30, 30, 14);
+        crossing += 8;
+        case (i)
+          0: reset_in_write(SPARE_ENTRIES[1], 4, 0, "reset_ring before access");
+          1: reset_in_write(SPARE_ENTRIES[2], 7, 0, "reset_ring at access");
+          2: reset_in_write(SPARE_ENTRIES[3], 7, 3, "reset_ring access in flight");
+          default: reset_in_write(SPARE_ENTRIES[4], 7, 9, "reset_ring reply in flight");
+        endcase
+        finish_phase("reset_ring traffic");
+      end
+
+      // A short ring reset after an odd number of accesses, in traffic
+      moderate_phase(crossing, 6, 24, 30, 30, 14);
+      odd_accesses();
+      ring_reset_assert(60.0);
+      ring_reset_release(3);
+      @(posedge clk_ring);
+      @(posedge clk_ring);
+      expect_register(ADDRESS_ENABLE, 32'h0000_00FF, "reset_ring short reset");
+      finish_phase("reset_ring traffic");
+      read_back("reset_ring end");
+      final_checks("reset_ring end");
+    endtask
+
+    // ========================================================================
+    // Test: random
+    // ========================================================================
+
+    task test_random();
+      event_record item;
+      logic [31:0] value;
+      int          crossing;
+      int          hits;
+      int          most;
+      int          idle;
+      int          address;
+      bit          short_chunk;
+      setup();
+      vary_ignored = 1;
+      clean_phase(1, 5, 30, 30, 14, "random clean");
+      crossing = 6;
+      for (int chunk = 0; chunk < 40; chunk++) begin
+        short_chunk = rng.chance(25);
+        for (int k = 0; k < 6; k++) begin
+          most = 0;
+          idle = rng.range(0, 40);
+          for (int s = 0; s < STREAMS; s++) begin
+            hits = (short_chunk || rng.chance(10)) ? rng.range(0, 4) : rng.range(5, 60);
+            if (hits > most) most = hits;
+            for (int i = 0; i < hits; i++) begin
+              if (rng.chance(3)) push_module(s, module_of(s, rng.range(0, MODULE_SETS - 1)));
+              while (rng.chance(idle)) push_idle(s, rng.range(1, 3));
+              push_random_hit(s, crossing);
+            end
+          end
+          align_stage();
+          if (k == 5 || rng.chance(85)) begin
+            item = plan_event(crossing, most / 2 + 2, rng.chance(10) ? rng.range(0, 31) : WINDOWS);
+            push_event(item);
+            if (rng.chance(5)) push_event(plan_event(crossing, 4));
+          end
+          crossing += rng.chance(90) ? 1 : rng.range(2, 3);
+          for (int s = 0; s < STREAMS; s++) push_header(s, crossing);
+        end
+        refresh_streams();
+        release_stage();
+        if (rng.chance(50)) ring_read(16'(int'(ADDRESS_COMPARED) + rng.range(0, 5)), value);
+        if (rng.chance(40)) begin
+          address = rng.range(0, 15);
+          expect_register(16'(address), model.map_entry[address], "random map read");
+        end
+        if (rng.chance(40)) ring_write(16'(rng.range(32, 63)), 32'(rng.next()));
+        wait_streams_idle();
+      end
+      finish_phase("random");
+      final_checks("random end");
+    endtask
+
+  endclass
+
+  bench_steps steps;
+
+  // ==========================================================================
+  // Run
+  // ==========================================================================
+
+  initial begin
+    int unsigned limit_us;
+    read_period();
+    void'($value$plusargs("test=%s", test_name));
+    if (!$value$plusargs("seed=%d", test_seed)) test_seed = 1;
+    rng = new(test_seed * 7919 + 17);
+    fill = new(test_seed * 104729 + 3);
+    model = new();
+    model.trace = $test$plusargs("trace");
+    hit_data = '0;
+    hit_valid = '0;
+    seed_data = '0;
+    seed_valid = 1'b0;
+    ring_in_data = '0;
+    ring_in_valid = 1'b0;
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    scan_in = '0;
+    rst_core_n = 1'b1;
+    rst_ring_n = 1'b1;
+    $display("NOTE  test %s, seed %0d, clk_core period %0.3f ns", test_name, test_seed, core_period);
+
+    limit_us = 3000;
+    fork
+      begin
+        #(real'(limit_us) * 1000.0);
+        give_up($sformatf("watchdog: test %s still running after %0d us", test_name, limit_us));
+      end
+    join_none
+
+    steps = new();
+    case (test_name)
+      "smoke":      steps.test_smoke();
+      "workload":   steps.test_workload();
+      "offset":     steps.test_offset();
+      "sparse":     steps.test_sparse();
+      "overrun":    steps.test_overrun();
+      "queues":     steps.test_queues();
+      "seeds":      steps.test_seeds();
+      "streams":    steps.test_streams();
+      "registers":  steps.test_registers();
+      "reset_core": steps.test_reset_core();
+      "reset_ring": steps.test_reset_ring();
+      "random":     steps.test_random();
+      default:      fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    drain_model();
+    if (latency_phases > 0) $display("FIGURE latency_cycles %0d", latency_worst);
+    else fail("no phase measured the latency");
+    note($sformatf("%0d uplink words, %0d events closed, %0d clock phases measured", uplink_words, model.closed_events, phase_checks));
+    finish_run();
+  end
+
+endmodule
