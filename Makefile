@@ -41,6 +41,10 @@ RTL_FILES     = $(sort $(wildcard $(RTL_DIR)/*.sv))
 
 .PHONY: FORCE
 
+# A stage that fails its checks leaves no result behind, so the next run
+# repeats it instead of building on it.
+.DELETE_ON_ERROR:
+
 # The flow settings, read here too so that each stage stamp holds the values
 # of its own settings only
 include $(CONFIG)
@@ -201,10 +205,10 @@ check-floorplan-bad: $(RESULTS_DIR)/1_synth.odb
 
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 
-# Design description, testbench and mutants on the RTL
+# Design description, testbench, mutants and the throughput and latency goals
 .PHONY: bench
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,goals
 
 # Constraints and taps in every mode and corner on the first placement
 .PHONY: early

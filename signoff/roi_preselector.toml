@@ -37,3 +37,15 @@ name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+
+# ==============================================================================
+# Shift mode ports
+# ==============================================================================
+
+# In shift mode every port is timed against scan_clk with the budgets that
+# shift.sdc gives, 40% of the 40 ns period each way.
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [1.0, 16.0]
+output_ns = [0.0, 16.0]
