@@ -15,41 +15,41 @@ through it. Each finding is listed below with its failing case, the fix
 taken into the specification, and the run or script that covers it. Run
 names are those of the testbench (``+test=NAME``).
 
-=== ======== ===================================================== ======================================================= ==============================
-#   Severity Failing case                                          Fix                                                     Covered by
-=== ======== ===================================================== ======================================================= ==============================
-1   serious  One read pointer per buffer stops at stream A's       Two rings per buffer, one per stream, each with its     ``offset``
-             first hit of T+1 while stream B's hits of T sit       own pointers and crossing records
-             behind it, so T never finishes
-2   serious  Lanes in lock-step that drain before a bank swap      Every hit carries its event bit and the compare takes   ``workload``, ``offset``
-             lose cycles each crossing; the backlog grows and      the bank per hit; lanes and streams run independently
-             the rate falls below 3,900 per kcycle                 at most one event apart
-3   serious  With one crossing in ten triggered the lanes stop     Rings keep recent crossings and overwrite the oldest    ``sparse``
-             at an untriggered crossing and the buffers fill       entry; hits 128 crossings old are dropped
-4   serious  A silent or disabled stream never announces a later   Disabled streams, and streams silent for 512 core       ``streams``
-             crossing, so its lane never finishes                  cycles, have finished every crossing
-5   serious  A reset of one side of the register handshake makes   Each side clears its toggle while it sees the other     ``reset_ring``, ``reset_core``
-             the other side see a toggle change and perform or     side's reset and ignores the handshake until its own
-             acknowledge a false access                            reset has been seen and released
-6   serious  Reset synchronizers on the scan chains clear the      In test mode every reset synchronizer passes its reset  shift-mode chain flush script
-             chains while shifting                                 pin
-7   serious  Dividers inside the clk_core skew group make the      Dividers are clock sources outside the group; core      clock scripts after the tree
-             crossing skew and the quarter tree's insertion         tree about 3.3 ns, divided trees about 3.7 ns
-             delay impossible to meet together
-8   serious  The window table's south-edge pins sit on the core    Table at R0, 50 um above the south edge, read data      floorplan check in CI
-             boundary and cannot be reached                        facing north, seed loader in the gap
-9   serious  With slots of 2^ceil(log2 N) windows the table holds  One descriptor per slot; seed_ready low while no slot   ``seeds``
-             8 events for N above 16, so event 9 overwrites        is free
-             event 1
-10  serious  A drop flag on the next header marks the wrong event  Per-stream ranges of lost tags; each event in a range   ``overrun``
-                                                                   carries the loss flag
-11  serious  After a core reset decoders tag hits with crossing 0  Decoders discard hits until the first crossing header   ``reset_core``
-             until the next header, which blocks the lane
-12  minor    The buffer block does not fit its region and two      Coordinates recomputed from the LEF sizes; channels     floorplan check in CI
-             channels are narrower than 60 um                      at least 60 um
-13  minor    A whole header word and padding leave no uplink       Header and closing take one slot each; the workload     ``workload``
-             margin at one-eighth acceptance                       accepts at most 28 copies per crossing
-=== ======== ===================================================== ======================================================= ==============================
+== ======== ==================================================== ====================================================== ==============================
+#  Severity Failing case                                         Fix                                                    Covered by
+== ======== ==================================================== ====================================================== ==============================
+1  serious  One read pointer per buffer stops at stream A's      Two rings per buffer, one per stream, each with its    ``offset``
+            first hit of T+1 while stream B's hits of T sit      own pointers and crossing records
+            behind it, so T never finishes
+2  serious  Lanes in lock-step that drain before a bank swap     Every hit carries its event bit and the compare takes  ``workload``, ``offset``
+            lose cycles each crossing; the backlog grows and     the bank per hit; lanes and streams run independently
+            the rate falls below 3,900 per kcycle                at most one event apart
+3  serious  With one crossing in ten triggered the lanes stop    Rings keep recent crossings and overwrite the oldest   ``sparse``
+            at an untriggered crossing and the buffers fill      entry; hits 128 crossings old are dropped
+4  serious  A silent or disabled stream never announces a later  Disabled streams, and streams silent for 512 core      ``streams``
+            crossing, so its lane never finishes                 cycles, have finished every crossing
+5  serious  A reset of one side of the register handshake makes  Each side clears its toggle while it sees the other    ``reset_ring``, ``reset_core``
+            the other side see a toggle change and perform or    side's reset and ignores the handshake until its own
+            acknowledge a false access                           reset has been seen and released
+6  serious  Reset synchronizers on the scan chains clear the     In test mode every reset synchronizer passes its reset shift-mode chain flush script
+            chains while shifting                                pin
+7  serious  Dividers inside the clk_core skew group make the     Dividers are clock sources outside the group; core     clock scripts after the tree
+            crossing skew and the quarter tree's insertion       tree about 3.3 ns, divided trees about 3.7 ns
+            delay impossible to meet together
+8  serious  The window table's south-edge pins sit on the core   Table at R0, 50 um above the south edge, read data     floorplan check in CI
+            boundary and cannot be reached                       facing north, seed loader in the gap
+9  serious  With slots of 2^ceil(log2 N) windows the table holds One descriptor per slot; seed_ready low while no slot  ``seeds``
+            8 events for N above 16, so event 9 overwrites       is free
+            event 1
+10 serious  A drop flag on the next header marks the wrong event Per-stream ranges of lost tags; each event in a range  ``overrun``
+                                                                 carries the loss flag
+11 serious  After a core reset decoders tag hits with crossing 0 Decoders discard hits until the first crossing header  ``reset_core``
+            until the next header, which blocks the lane
+12 minor    The buffer block does not fit its region and two     Coordinates recomputed from the LEF sizes; channels    floorplan check in CI
+            channels are narrower than 60 um                     at least 60 um
+13 minor    A whole header word and padding leave no uplink      Header and closing take one slot each; the workload    ``workload``
+            margin at one-eighth acceptance                      accepts at most 28 copies per crossing
+== ======== ==================================================== ====================================================== ==============================
 
 2 Second review
 ===============
@@ -57,23 +57,23 @@ names are those of the testbench (``+test=NAME``).
 A second reading of the plan found the cases below. Each was settled in the
 specification before the RTL was written.
 
-=== ======== ===================================================== ======================================================= ==============================
-#   Severity Failing case                                          Fix                                                     Covered by
-=== ======== ===================================================== ======================================================= ==============================
-1   serious  A one-bit event tag lets hits of E+2 enter queues     A stream starts event E only after the packer has       ``queues``
-             that still hold E, and they leave under E's header    closed E-2
-2   serious  With sparse triggers a lane discards old hits one     Each ring keeps crossing records and skips an older     ``sparse``
-             per cycle, so a short queue stall overwrites hits     crossing in one cycle
-             of the triggered crossing
-3   serious  Hits lost after the header has left are never         A closing slot carries the final loss flag; loss        ``overrun``
-             flagged, and a range that is never cleared flags      ranges are cleared when their stream has passed them
-             intact events after the tags wrap                     and never span 128 tags
-4   serious  Two streams of a lane that change crossing ten        Each stream runs its own event, so one stream's next    ``offset``
-             words apart hold the lane and push latency to 26      crossing passes while the other finishes
-             cycles
-5   serious  An asynchronous core reset cuts both exported clocks  The dividers have no asynchronous reset; a synchronized ``reset_core``
-             short                                                 reset stops them low at the end of a clk_quarter period
-6   serious  A ring reset in the middle of a write clears the      The held address and data are never reset; toggles     ``reset_ring``
-             held address, and the cleared toggle looks like a     pass four stages, two more than the reset indication
-             new request
-=== ======== ===================================================== ======================================================= ==============================
+= ======== ==================================================== ===================================================================== ==============
+# Severity Failing case                                         Fix                                                                   Covered by
+= ======== ==================================================== ===================================================================== ==============
+1 serious  A one-bit event tag lets hits of E+2 enter queues    A stream starts event E only after the packer has                     ``queues``
+           that still hold E, and they leave under E's header   closed E-2
+2 serious  With sparse triggers a lane discards old hits one    Each ring keeps crossing records and skips an older                   ``sparse``
+           per cycle, so a short queue stall overwrites hits    crossing in one cycle
+           of the triggered crossing
+3 serious  Hits lost after the header has left are never        A closing slot carries the final loss flag; loss                      ``overrun``
+           flagged, and a range that is never cleared flags     ranges are cleared when their stream has passed them
+           intact events after the tags wrap                    and never span 128 tags
+4 serious  Two streams of a lane that change crossing ten       Each stream runs its own event, so one stream's next                  ``offset``
+           words apart hold the lane and push latency to 26     crossing passes while the other finishes
+           cycles
+5 serious  An asynchronous core reset cuts both exported clocks The dividers have no asynchronous reset; a synchronized               ``reset_core``
+           short                                                reset stops them low at the end of a clk_quarter period
+6 serious  A ring reset in the middle of a write clears the     The held address and data are never reset; toggles                    ``reset_ring``
+           held address, and the cleared toggle looks like a    pass four stages, two more than the reset indication
+           new request
+= ======== ==================================================== ===================================================================== ==============

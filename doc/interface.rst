@@ -21,45 +21,45 @@ The ports are listed in the table below, side by side as they leave the
 block. Every data input is driven by ``sky130_fd_sc_hd__buf_4`` and every
 output is loaded with 20 fF.
 
-==================== ====== ===== ============== ========================================
-Port                 Dir    Width Clock          Function
-==================== ====== ===== ============== ========================================
-``hit_data``         in     128   clk_half_out   stream s on bits 16s+15 to 16s
-``hit_valid``        in     8     clk_half_out   one word of stream s this clk_half cycle
-``clk_half_out``     out    1                    exported clk_half, to the deserializers
-``clk_core``         in     1                    core clock, 75 MHz; scan clock in shift
-``rst_core_n``       in     1     async          core reset, active low
-``scan_en``          in     1     static         scan shift enable
-``test_mode``        in     1     static         test mode: bypasses dividers and resets
-``scan_in``          in     8                    scan chain inputs
-``scan_out``         out    8                    scan chain outputs
-``seed_data``        in     32    clk_core       seed word
-``seed_valid``       in     1     clk_core       seed word valid
-``seed_ready``       out    1     clk_core       seed word taken when valid and ready
-``up_data``          out    64    clk_quarter_out uplink word
-``up_valid``         out    1     clk_quarter_out uplink word valid
-``clk_quarter_out``  out    1                    exported clk_quarter, to the serializer
-``clk_ring``         in     1                    register ring clock, 10 MHz
-``rst_ring_n``       in     1     async          ring reset, active low
-``ring_in_data``     in     8     clk_ring       ring byte in
-``ring_in_valid``    in     1     clk_ring       ring byte in valid
-``ring_out_data``    out    8     clk_ring       ring byte out
-``ring_out_valid``   out    1     clk_ring       ring byte out valid
-==================== ====== ===== ============== ========================================
+=================== === ===== =============== ========================================
+Port                Dir Width Clock           Function
+=================== === ===== =============== ========================================
+``hit_data``        in  128   clk_half_out    stream s on bits 16s+15 to 16s
+``hit_valid``       in  8     clk_half_out    one word of stream s this clk_half cycle
+``clk_half_out``    out 1                     exported clk_half, to the deserializers
+``clk_core``        in  1                     core clock, 75 MHz; scan clock in shift
+``rst_core_n``      in  1     async           core reset, active low
+``scan_en``         in  1     static          scan shift enable
+``test_mode``       in  1     static          test mode: bypasses dividers and resets
+``scan_in``         in  8                     scan chain inputs
+``scan_out``        out 8                     scan chain outputs
+``seed_data``       in  32    clk_core        seed word
+``seed_valid``      in  1     clk_core        seed word valid
+``seed_ready``      out 1     clk_core        seed word taken when valid and ready
+``up_data``         out 64    clk_quarter_out uplink word
+``up_valid``        out 1     clk_quarter_out uplink word valid
+``clk_quarter_out`` out 1                     exported clk_quarter, to the serializer
+``clk_ring``        in  1                     register ring clock, 10 MHz
+``rst_ring_n``      in  1     async           ring reset, active low
+``ring_in_data``    in  8     clk_ring        ring byte in
+``ring_in_valid``   in  1     clk_ring        ring byte in valid
+``ring_out_data``   out 8     clk_ring        ring byte out
+``ring_out_valid``  out 1     clk_ring        ring byte out valid
+=================== === ===== =============== ========================================
 
 The port timing is given in the next table. Hit and uplink delays count from
 the exported clock's pin, seed delays from the mean clock arrival at the seed
 registers.
 
-============================ ========================= ==========
-Ports                        Reference                 Delay (ns)
-============================ ========================= ==========
-``hit_data``, ``hit_valid``  rising ``clk_half_out``   1.0 min, 10.7 max, input
-``seed_data``, ``seed_valid`` clk_core                 6.7 input
-``seed_ready``               clk_core                  6.7 output
-``up_data``, ``up_valid``    rising ``clk_quarter_out`` 24.0 output
-``ring_*``                   clk_ring                  40.0 input and output
-============================ ========================= ==========
+============================= ========================== ========================
+Ports                         Reference                  Delay (ns)
+============================= ========================== ========================
+``hit_data``, ``hit_valid``   rising ``clk_half_out``    1.0 min, 10.7 max, input
+``seed_data``, ``seed_valid`` clk_core                   6.7 input
+``seed_ready``                clk_core                   6.7 output
+``up_data``, ``up_valid``     rising ``clk_quarter_out`` 24.0 output
+``ring_*``                    clk_ring                   40.0 input and output
+============================= ========================== ========================
 
 2 Clocks and resets
 ===================
@@ -84,18 +84,18 @@ Both resets are active low and asserted asynchronously. Each is released
 inside the block through a two-stage synchronizer in every clock domain that
 it resets. The effect of each reset alone is given in the next table.
 
-================ ==================================================================
-Reset            Effect
-================ ==================================================================
-``rst_core_n``   clears the clk_core, clk_half and clk_quarter logic, the window
-                 table descriptors, the rings' pointers and the registers. The
-                 dividers finish their current clk_quarter period and then hold
-                 ``clk_half_out`` and ``clk_quarter_out`` low, so no short pulse
-                 leaves the block. They restart two to three core cycles after
-                 release, with both clocks rising together.
-``rst_ring_n``   clears the ring node. Ring bytes are neither taken nor forwarded
-                 until two clk_ring cycles after release.
-================ ==================================================================
+============== ================================================================
+Reset          Effect
+============== ================================================================
+``rst_core_n`` clears the clk_core, clk_half and clk_quarter logic, the window
+               table descriptors, the rings' pointers and the registers. The
+               dividers finish their current clk_quarter period and then hold
+               ``clk_half_out`` and ``clk_quarter_out`` low, so no short pulse
+               leaves the block. They restart two to three core cycles after
+               release, with both clocks rising together.
+``rst_ring_n`` clears the ring node. Ring bytes are neither taken nor forwarded
+               until two clk_ring cycles after release.
+============== ================================================================
 
 While a port's logic is in reset the port takes nothing: ``seed_ready`` is
 low, hit words are discarded and ring bytes are dropped. Each reset must be
@@ -117,13 +117,13 @@ Each stream delivers at most one 16-bit word per clk_half cycle. A word is
 captured on the rising edge of ``clk_half`` where its ``hit_valid`` bit is
 high. Bits 15 and 14 give the word's kind, as listed below.
 
-============ ================= =====================================================
-Bits 15:14   Kind              Fields
-============ ================= =====================================================
-0x           hit               row [14:9], column [8:3], size [2:0]
-10           module header     module [7:0]; bits 13:8 are ignored
-11           crossing header   crossing tag [7:0]; bits 13:8 are ignored
-============ ================= =====================================================
+========== =============== =========================================
+Bits 15:14 Kind            Fields
+========== =============== =========================================
+0x         hit             row [14:9], column [8:3], size [2:0]
+10         module header   module [7:0]; bits 13:8 are ignored
+11         crossing header crossing tag [7:0]; bits 13:8 are ignored
+========== =============== =========================================
 
 A crossing header starts crossing T of its stream. The hits that follow
 belong to T until the next crossing header. A module header sets the module
@@ -137,15 +137,15 @@ stream is enabled are discarded. Module headers are taken at any time.
 The decoder expands a hit word into the 32-bit hit below. The size field is
 the word's three size bits with a zero above them.
 
-====== ========== ==========================================
-Bits   Field      Content
-====== ========== ==========================================
-31:24  tag        crossing tag of the stream's current crossing
-23:16  module     current module
-15:10  row        local row
-9:4    column     local column
-3:0    size       cluster size
-====== ========== ==========================================
+===== ====== =============================================
+Bits  Field  Content
+===== ====== =============================================
+31:24 tag    crossing tag of the stream's current crossing
+23:16 module current module
+15:10 row    local row
+9:4   column local column
+3:0   size   cluster size
+===== ====== =============================================
 
 3.3 Crossing tags
 -----------------
@@ -181,23 +181,23 @@ Each event is a start word followed by exactly as many window words as the
 start word gives. The word after the last window starts the next event. The
 start word is listed below. Bits not listed are ignored.
 
-====== ============ ==========================================
-Bits   Field        Content
-====== ============ ==========================================
-12:8   count        number of window words that follow, 0 to 31
-7:0    tag          crossing tag of the triggered crossing
-====== ============ ==========================================
+==== ===== ===========================================
+Bits Field Content
+==== ===== ===========================================
+12:8 count number of window words that follow, 0 to 31
+7:0  tag   crossing tag of the triggered crossing
+==== ===== ===========================================
 
 A window word holds four inclusive bounds, as listed in the next table.
 
-====== ============ ==========================================
-Bits   Field        Content
-====== ============ ==========================================
-31:24  eta_low      lowest global eta
-23:16  eta_high     highest global eta
-15:8   phi_low      first global phi
-7:0    phi_high     last global phi
-====== ============ ==========================================
+===== ======== ==================
+Bits  Field    Content
+===== ======== ==================
+31:24 eta_low  lowest global eta
+23:16 eta_high highest global eta
+15:8  phi_low  first global phi
+7:0   phi_high last global phi
+===== ======== ==================
 
 A hit lies in a window when eta_low <= eta <= eta_high, and either
 phi_low <= phi <= phi_high, or, for a window with phi_low > phi_high, which
@@ -311,14 +311,14 @@ valid at the rising edge of ``clk_quarter_out`` where ``up_valid`` is high.
 Each word has two 32-bit slots, the first in ``up_data[31:0]`` and the
 second in ``up_data[63:32]``. The slot codes are listed in the next table.
 
-========== ===================================================================
+========== =====================================================================================
 Bits 31:24 Slot
-========== ===================================================================
+========== =====================================================================================
 0 to N-1   hit of seed [31:24]: module [23:16], row [15:10], column [9:4], size [3:0]
 0xF0       header: stale [9], loss seen so far [8], crossing tag [7:0]
 0xF1       closing: hit slots of the event mod 256 [23:16], stale [9], final loss [8], tag [7:0]
 0xFF       empty; bits 23:0 are 0
-========== ===================================================================
+========== =====================================================================================
 
 Bits not named in the table are 0.
 
@@ -353,15 +353,15 @@ The ring carries packets of eight bytes. A packet's bytes arrive on eight
 consecutive clk_ring cycles with ``ring_in_valid`` high. The fields are
 listed in the next table.
 
-====== =================================================================
+====== ====================================
 Byte   Content
-====== =================================================================
+====== ====================================
 0      operation [7:6], hop count [5:0]
 1      address [15:8]
 2      address [7:0]
 3 to 6 data [31:24], [23:16], [15:8], [7:0]
 7      status: done [0], error [1]
-====== =================================================================
+====== ====================================
 
 The operations are 00 (none), 01 (write), 10 (read) and 11 (reply).
 
@@ -385,19 +385,19 @@ may follow with no gap.
 The registers are listed in the next table. Addresses not listed read 0 and
 ignore writes, with done set.
 
-============== ========================= ====== ============ ==============================
-Address        Name                      Access Reset        Content
-============== ========================= ====== ============ ==============================
-0x0000-0x00FF  module map entry          RW     not reset    eta base [31:24], phi base [23:16], spare [15:0]
-0x0100         ``stream_enable``         RW     0x000000FF   enable of stream s in bit s
-0x0101         ``stream_silent``         RO     0            silent flag of stream s in bit s
-0x0102         ``compared_hits``         RO     0            hits that entered the compare stage, wraps
-0x0103         ``accepted_hits``         RO     0            hits written into at least one queue, wraps
-0x0104         ``loss_count``            RO     0            ring overwrites and dropped crossings, wraps
-0x0105         ``event_count``           RO     0            events closed, wraps
-0x0106         ``max_latency``           RW     0            worst capture-to-queue latency in core cycles, saturates at 255; any write clears it
-0x0107         ``identification``        RO     0x524F49 and N  0x524F49 in [31:8], N in [7:0]
-============== ========================= ====== ============ ==============================
+============= ================== ====== ============ ====================================================================================
+Address       Name               Access Reset        Content
+============= ================== ====== ============ ====================================================================================
+0x0000-0x00FF module map entry   RW     not reset    eta base [31:24], phi base [23:16], spare [15:0]
+0x0100        ``stream_enable``  RW     0x000000FF   enable of stream s in bit s
+0x0101        ``stream_silent``  RO     0            silent flag of stream s in bit s
+0x0102        ``compared_hits``  RO     0            hits that entered the compare stage, wraps
+0x0103        ``accepted_hits``  RO     0            hits written into at least one queue, wraps
+0x0104        ``loss_count``     RO     0            ring overwrites and dropped crossings, wraps
+0x0105        ``event_count``    RO     0            events closed, wraps
+0x0106        ``max_latency``    RW     0            worst capture-to-queue latency in core cycles, saturates at 255; any write clears it
+0x0107        ``identification`` RO     0x524F49 and N  0x524F49 in [31:8], N in [7:0]
+============= ================== ====== ============ ====================================================================================
 
 A module map write changes both copies in the same core cycle. A lookup in
 the same cycle does not happen, because the lanes pause for it (rule 8 of

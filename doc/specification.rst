@@ -29,17 +29,17 @@ drains the queues into 64-bit words on clk_quarter.
 
 The main figures follow from the clocks and are listed below.
 
-=========================== ================ ==========================================
-Figure                      Value            Derivation
-=========================== ================ ==========================================
-Input peak                  300 Mwords/s     8 streams x 37.5 MHz
-Match rate                  300 Mhits/s      4 lanes x 75 MHz, one hit per lane and cycle
-Uplink capacity             37.5 Mhits/s     2 slots x 18.75 MHz, one eighth of the input
-Hit buffer span             512 core cycles  256 entries per stream at one word per two cycles
-Sustained compare rate      3,937 per kcycle 4 lanes x 126 hits per 128 cycles at 63 hits per crossing
-Latency                     10 or 11 cycles  section 5; the limit is 12
-Windows N                   12               parameter ``WINDOWS``, nearest the cell estimate
-=========================== ================ ==========================================
+====================== ================ =========================================================
+Figure                 Value            Derivation
+====================== ================ =========================================================
+Input peak             300 Mwords/s     8 streams x 37.5 MHz
+Match rate             300 Mhits/s      4 lanes x 75 MHz, one hit per lane and cycle
+Uplink capacity        37.5 Mhits/s     2 slots x 18.75 MHz, one eighth of the input
+Hit buffer span        512 core cycles  256 entries per stream at one word per two cycles
+Sustained compare rate 3,937 per kcycle 4 lanes x 126 hits per 128 cycles at 63 hits per crossing
+Latency                10 or 11 cycles  section 5; the limit is 12
+Windows N              12               parameter ``WINDOWS``, nearest the cell estimate
+====================== ================ =========================================================
 
 A lane receives 126 hit words and two header words per 128 core cycles at
 the input peak with one crossing header per 64 words. It reads one hit per
@@ -52,26 +52,26 @@ carries the lane's end-of-event marker.
 Every unit is one module in one file. The units are listed in the next
 table, grouped as the data flows.
 
-===================== ======================== ===== ==================================================
-Unit                  Clock                    Count Contents
-===================== ======================== ===== ==================================================
-``clock_reset``       clk_core, clk_ring       1     dividers, clock muxes, reset synchronizers, stamp counter
-``hit_decoder``       clk_half                 8     port register, word decode, crossing and module state
-``hit_interleaver``   clk_half to clk_core     4     one ring write per core cycle, alternating the pair
-``hit_buffer``        clk_core                 4     512 x 32 SRAM as two rings, pointers, crossing records
-``lane_reader``       clk_core                 4     per-stream event sequencing, ring reads, losses, silence
-``module_map``        clk_core                 1     two 256 x 32 SRAM copies, four lookups a cycle, ring access
-``coordinate``        clk_core                 4     global eta and phi
-``seed_loader``       clk_core                 1     seed port, table writes, slot descriptors
-``window_table``      clk_core                 1     256 x 32 SRAM
-``window_loader``     clk_core                 1     two window banks in flops
-``window_compare``    clk_core                 1     4 x N range comparators, match buffers
-``seed_crossbar``     clk_core                 1     lane heads to queues, all-or-nothing multicast
-``seed_queue``        clk_core, gated          N     eight entries, oldest entry of an event taken anywhere
-``event_packer``      clk_core gated, clk_quarter 1  slots, words, uplink register
-``ring_interface``    clk_ring to clk_core     1     ring node, request handshake, reset handshake
-``control_registers`` clk_core                 1     stream enables, counters, module map access
-===================== ======================== ===== ==================================================
+===================== =========================== ===== ===========================================================
+Unit                  Clock                       Count Contents
+===================== =========================== ===== ===========================================================
+``clock_reset``       clk_core, clk_ring          1     dividers, clock muxes, reset synchronizers, stamp counter
+``hit_decoder``       clk_half                    8     port register, word decode, crossing and module state
+``hit_interleaver``   clk_half to clk_core        4     one ring write per core cycle, alternating the pair
+``hit_buffer``        clk_core                    4     512 x 32 SRAM as two rings, pointers, crossing records
+``lane_reader``       clk_core                    4     per-stream event sequencing, ring reads, losses, silence
+``module_map``        clk_core                    1     two 256 x 32 SRAM copies, four lookups a cycle, ring access
+``coordinate``        clk_core                    4     global eta and phi
+``seed_loader``       clk_core                    1     seed port, table writes, slot descriptors
+``window_table``      clk_core                    1     256 x 32 SRAM
+``window_loader``     clk_core                    1     two window banks in flops
+``window_compare``    clk_core                    1     4 x N range comparators, match buffers
+``seed_crossbar``     clk_core                    1     lane heads to queues, all-or-nothing multicast
+``seed_queue``        clk_core, gated             N     eight entries, oldest entry of an event taken anywhere
+``event_packer``      clk_core gated, clk_quarter 1     slots, words, uplink register
+``ring_interface``    clk_ring to clk_core        1     ring node, request handshake, reset handshake
+``control_registers`` clk_core                    1     stream enables, counters, module map access
+===================== =========================== ===== ===========================================================
 
 The SRAMs, clock gates, clock muxes and synchronizers sit behind the
 wrappers ``sram_512x32``, ``sram_256x32``, ``clock_gate``, ``clock_mux``,
@@ -89,14 +89,14 @@ them are estimates. Read data appears after the falling edge, so each SRAM
 output is registered at the next rising edge with no logic in front, or
 feeds another SRAM's address directly.
 
-==================================== ================================== ========== ========================= =================
-Instance                             Macro                              Size (um)  Port 0                    Port 1
-==================================== ================================== ========== ========================= =================
-``g_lane[l].u_hit_buffer.u_sram``    sky130_sram_2kbyte_1rw1r_32x512_8  683.1 x 416.5 interleaver write      lane read
-``u_module_map.u_copy_a``            sky130_sram_1kbyte_1rw1r_32x256_8  479.8 x 397.5 lane 0 lookup, ring access lane 1 lookup
-``u_module_map.u_copy_b``            sky130_sram_1kbyte_1rw1r_32x256_8  479.8 x 397.5 lane 2 lookup, ring write lane 3 lookup
-``u_window_table.u_sram``            sky130_sram_1kbyte_1rw1r_32x256_8  479.8 x 397.5 seed loader write       window loader read
-==================================== ================================== ========== ========================= =================
+================================= ================================= ============= ========================== ==================
+Instance                          Macro                             Size (um)     Port 0                     Port 1
+================================= ================================= ============= ========================== ==================
+``g_lane[l].u_hit_buffer.u_sram`` sky130_sram_2kbyte_1rw1r_32x512_8 683.1 x 416.5 interleaver write          lane read
+``u_module_map.u_copy_a``         sky130_sram_1kbyte_1rw1r_32x256_8 479.8 x 397.5 lane 0 lookup, ring access lane 1 lookup
+``u_module_map.u_copy_b``         sky130_sram_1kbyte_1rw1r_32x256_8 479.8 x 397.5 lane 2 lookup, ring write  lane 3 lookup
+``u_window_table.u_sram``         sky130_sram_1kbyte_1rw1r_32x256_8 479.8 x 397.5 seed loader write          window loader read
+================================= ================================= ============= ========================== ==================
 
 Each wrapper holds one macro as ``u_macro``. The macro area is 1.710 mm2.
 
@@ -113,17 +113,17 @@ ring's crossing records, so it is not stored twice.
 The SDC clocks are listed in the next table. Setup uncertainty is 3% of the
 period and hold uncertainty 50 ps.
 
-================= ============================== ========== =========== ===========================
-Clock             Source                         Period (ns) Setup unc. Sinks
-================= ============================== ========== =========== ===========================
-clk_core          port ``clk_core``              13.333     0.40        all core logic and SRAMs
-clk_half          half divider, at its mux output 26.667    0.80        hit port registers, decoders
-clk_half_out      port ``clk_half_out``          26.667     0.80        deserializers
-clk_quarter       quarter divider, at its mux output 53.333  1.60        uplink register
-clk_quarter_out   port ``clk_quarter_out``       53.333     1.60        serializer
-clk_ring          port ``clk_ring``              100.0      3.00        ring node
-scan_clk          port ``clk_core`` in shift     40.0       1.20        every flop
-================= ============================== ========== =========== ===========================
+=============== ================================== =========== ========== ============================
+Clock           Source                             Period (ns) Setup unc. Sinks
+=============== ================================== =========== ========== ============================
+clk_core        port ``clk_core``                  13.333      0.40       all core logic and SRAMs
+clk_half        half divider, at its mux output    26.667      0.80       hit port registers, decoders
+clk_half_out    port ``clk_half_out``              26.667      0.80       deserializers
+clk_quarter     quarter divider, at its mux output 53.333      1.60       uplink register
+clk_quarter_out port ``clk_quarter_out``           53.333      1.60       serializer
+clk_ring        port ``clk_ring``                  100.0       3.00       ring node
+scan_clk        port ``clk_core`` in shift         40.0        1.20       every flop
+=============== ================================== =========== ========== ============================
 
 4.2 Dividers
 ------------
@@ -193,9 +193,9 @@ The table below counts rising clk_core edges from the edge at which a hit's
 port register captures it, for the first (A) and second (B) stream of a
 lane, when the lane has no backlog.
 
-============================================== ========= ===================================
+============================================== ========= ================================================
 Stage                                          Edge A, B Register
-============================================== ========= ===================================
+============================================== ========= ================================================
 Port register (clk_half)                       0         ``hit_decoder`` port register and stamp
 Decoder register (clk_half)                    2         32-bit hit, header and module state
 Interleaver register                           3, 4      ring write word
@@ -206,7 +206,7 @@ Module map data registered                     7, 8      map entry
 Global coordinates                             8, 9      eta and phi, hit fields, stamp
 Match buffer write                             9, 10     match vector of N bits
 Queue write                                    10, 11    seed queues
-============================================== ========= ===================================
+============================================== ========= ================================================
 
 A lane issues a read only when its match buffer (seven entries) can take
 everything in flight, so nothing between the ring read and the match buffer
@@ -355,19 +355,19 @@ RTL freeze and then held.
 Data flows from west to east and the regions follow it. The table gives
 coordinates in um from the core's south-west corner.
 
-================== ========================================= ========================================
-Region             Place                                     Contents
-================== ========================================= ========================================
-Hit input strip    x 0 to 140, full height                   port registers and decoders, streams 0 to 7 from south to north
-Hit buffers        x 140 to 1,607, y 413 to 1,347, 2 x 2     lanes 0 and 1 below at R0, lanes 2 and 3 above at MX
-South strip        y 0 to 413, west of x 1,607                interleavers of lanes 0 and 1, clock and reset roots, scan ports
-North strip        y 1,347 to 1,760, west of x 1,607          interleavers of lanes 2 and 3
-Window table       x 1,667 to 2,147, y 50 to 448, R0          seed loader below it beside the seed pins
-Module map         x 1,667 to 2,147, A y 508 to 906 (R0), B y 966 to 1,363 (MX)
-Match core         x 2,207 to 2,650                            window banks, compare, crossbar, queues
-Packer             east edge, mid height                      uplink register beside the uplink pins
-Ring               north edge, above copy B                   ring node and control registers
-================== ========================================= ========================================
+=============== ========================================== ================================================================
+Region          Place                                      Contents
+=============== ========================================== ================================================================
+Hit input strip x 0 to 140, full height                    port registers and decoders, streams 0 to 7 from south to north
+Hit buffers     x 140 to 1,607, y 413 to 1,347, 2 x 2      lanes 0 and 1 below at R0, lanes 2 and 3 above at MX
+South strip     y 0 to 413, west of x 1,607                interleavers of lanes 0 and 1, clock and reset roots, scan ports
+North strip     y 1,347 to 1,760, west of x 1,607          interleavers of lanes 2 and 3
+Window table    x 1,667 to 2,147, y 50 to 448, R0          seed loader below it beside the seed pins
+Module map      x 1,667 to 2,147, A y 508 to 906 (R0), B y 966 to 1,363 (MX)
+Match core      x 2,207 to 2,650                           window banks, compare, crossbar, queues
+Packer          east edge, mid height                      uplink register beside the uplink pins
+Ring            north edge, above copy B                   ring node and control registers
+=============== ========================================== ================================================================
 
 Macros lie on the manufacturing grid, at least 14 um from the core edge,
 at least 60 um apart, in R0 or MX. Every channel that carries pins is at
@@ -398,16 +398,16 @@ and its port registers.
 
 The budgets below are derived from the clocks and the macro views.
 
-=================================== ===============================================================
-Budget                              Figure
-=================================== ===============================================================
-Compare                             one core cycle from the coordinate registers to the match buffer
-SRAM read to register               half a period less the macro's delay and 10% derate, about 5.5 ns
-Half to core, core to quarter       one core period by the default edge relationship
-Uplink load at the workload         at most 28 hits, 2 overhead slots per 32 slots of a crossing
-Placed setup slack before freeze    within 0.67 ns (5% of the period) of zero at the slow corner
-Static IR drop                      3% per rail at the typical corner, each SRAM at 8 mW
-=================================== ===============================================================
+================================ =================================================================
+Budget                           Figure
+================================ =================================================================
+Compare                          one core cycle from the coordinate registers to the match buffer
+SRAM read to register            half a period less the macro's delay and 10% derate, about 5.5 ns
+Half to core, core to quarter    one core period by the default edge relationship
+Uplink load at the workload      at most 28 hits, 2 overhead slots per 32 slots of a crossing
+Placed setup slack before freeze within 0.67 ns (5% of the period) of zero at the slow corner
+Static IR drop                   3% per rail at the typical corner, each SRAM at 8 mW
+================================ =================================================================
 
 10 Verification
 ===============
@@ -418,22 +418,22 @@ model, reads the counters over the ring, and prints ``FIGURE
 hits_per_kcycle`` for the sustained workload and ``FIGURE latency_cycles``
 in every run. Its runs are listed in the next table.
 
-======================== ==========================================================================
-Run                      Content
-======================== ==========================================================================
-``smoke``                a few events with hits inside and outside windows
-``workload``             every stream at its peak word rate, one header per 64 words, every crossing
-                         triggered, at most 28 accepted copies per crossing; power activity
-``offset``               paired streams that change crossing on different words with unequal counts
-``sparse``               one crossing in ten triggered at the input peak
-``overrun``              ring overrun and dropped crossings, loss flags on the right events
-``queues``               multicast bursts into one queue, full queues and lane stalls
-``seeds``                full window table at N, events with no windows, late, out-of-order and wrapping tags
-``streams``              disabled and silent streams
-``registers``            ring register access and module map writes during traffic
-``reset_core``           core reset alone in mid-traffic after an odd number of ring accesses
-``reset_ring``           ring reset alone in mid-traffic, ring access in the first cycle after release
-``random``               long random traffic
-======================== ==========================================================================
+============== ====================================================================================
+Run            Content
+============== ====================================================================================
+``smoke``      a few events with hits inside and outside windows
+``workload``   every stream at its peak word rate, one header per 64 words, every crossing
+               triggered, at most 28 accepted copies per crossing; power activity
+``offset``     paired streams that change crossing on different words with unequal counts
+``sparse``     one crossing in ten triggered at the input peak
+``overrun``    ring overrun and dropped crossings, loss flags on the right events
+``queues``     multicast bursts into one queue, full queues and lane stalls
+``seeds``      full window table at N, events with no windows, late, out-of-order and wrapping tags
+``streams``    disabled and silent streams
+``registers``  ring register access and module map writes during traffic
+``reset_core`` core reset alone in mid-traffic after an odd number of ring accesses
+``reset_ring`` ring reset alone in mid-traffic, ring access in the first cycle after release
+``random``     long random traffic
+============== ====================================================================================
 
 The shift-mode chain flush is a separate simulation script.

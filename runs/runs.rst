@@ -1,0 +1,34 @@
+.. ============================================================================
+.. runs.rst
+.. Table of implementation runs
+.. ============================================================================
+
+=======================================
+ROI Hit Preselector: Runs
+=======================================
+
+Every run that decided something is listed below with the commit of its
+RTL and scripts. Timing is at the slow corner (ss, 1.60 V, 100 C) with
+ideal clocks, 5% derates, 10% on the SRAMs and the clocks' setup
+uncertainty. Hold is at the fast corner. Area is the flow's design area
+(standard cells and macros) after detailed placement, and utilization is
+that area over the core. No run has reached global routing yet, so
+overflow and DRC counts do not exist.
+
+=== ======= ======= ========= ======== ======== ========= ======== === ========== =====
+Run Commit  WINDOWS Stage     WNS (ns) TNS (ns) Hold (ns) Overflow DRC Area (um2) Util.
+=== ======= ======= ========= ======== ======== ========= ======== === ========== =====
+01  c219257 16      synthesis
+02  c219257 16      placement -3.647   -1,394.1 0.049     not run  n/a 2,632,770  56%
+03  0b718bf 12      placement -1.327   -192.8   0.053     not run  n/a 2,495,112  54%
+03b 7e392e3 12      placement -0.310   -20.5    0.052     not run  n/a 2,513,497  54%
+=== ======= ======= ========= ======== ======== ========= ======== === ========== =====
+
+Run 03b used a crossbar fit rule that was withdrawn afterwards because it
+broke the latency requirement, so its slack is not a result of the design.
+
+The records are:
+
+* ``01_first_synthesis.rst``: cell counts at 16 and 12 windows and the choice of 12.
+* ``02_placement_compare_fanout.rst``: the event bit fanout in the compare.
+* ``03_placement_crossbar.rst``: the crossbar decision, and a faster fit rule that was withdrawn.
