@@ -123,6 +123,8 @@ module window_compare #(
     logic [PLACES-1:0]   first_current;
     logic [PLACES-1:0]   first_other;
     logic                holds_current;
+    logic                has_even;
+    logic                has_odd;
     logic [PLACES-1:0]   head_place;
     logic [PLACES-1:0]   insert_place;
 
@@ -144,7 +146,9 @@ module window_compare #(
     // event bit is copied in every lane to keep its fanout local.
     assign first_current = current_event ? first_odd : first_even;
     assign first_other   = current_event ? first_even : first_odd;
-    assign holds_current = |first_current;
+    // Whether each event has an entry is kept in a register of its own, so
+    // the crossbar decision does not start with an OR over the places.
+    assign holds_current = current_event ? has_odd : has_even;
     assign head_place    = holds_current ? first_current : first_other;
 
     // Oldest entry of each event after this cycle's take and insert. The
@@ -224,7 +228,7 @@ module window_compare #(
 
     assign head_front = head_event[lane] ? front_odd : front_even;
 
-    assign head_valid[lane]      = |entry_valid;
+    assign head_valid[lane]      = has_even | has_odd;
     assign head_marker[lane]     = head_front[WINDOWS];
     assign head_event[lane]      = holds_current ? current_event : ~current_event;
     assign head_next_event[lane] = ~holds_current;
@@ -241,6 +245,8 @@ module window_compare #(
         entry_valid       <= '0;
         first_even        <= '0;
         first_odd         <= '0;
+        has_even          <= 1'b0;
+        has_odd           <= 1'b0;
         front_even        <= '0;
         front_odd         <= '0;
         match_count[lane] <= 3'd0;
@@ -249,6 +255,8 @@ module window_compare #(
         entry_valid       <= (entry_valid & ~(head_place & {PLACES{head_take[lane]}})) | insert_place;
         first_even        <= even_next;
         first_odd         <= odd_next;
+        has_even          <= |even_next;
+        has_odd           <= |odd_next;
         front_even        <= front_even_next;
         front_odd         <= front_odd_next;
         match_count[lane] <= match_count[lane] + 3'(tok_valid[lane]) - 3'(head_take[lane]);
