@@ -51,6 +51,12 @@ names are those of the testbench (``+test=NAME``).
             margin at one-eighth acceptance                      accepts at most 28 copies per crossing
 == ======== ==================================================== ====================================================== ==============================
 
+Two covering checks do not exist yet. The shift-mode chain flush (finding
+6) needs stitched chains and the clock scripts (finding 7) need a built
+tree, and the block has not been taken past placement. The bypass of the
+reset synchronizers in test mode is checked for now by the ``smoke`` run,
+which drives test mode and sees the reset pins pass straight through.
+
 2 Second review
 ===============
 
