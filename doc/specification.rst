@@ -225,8 +225,8 @@ becomes a skipped read at the ring.
 6.1 Decoder
 -----------
 
-The port register captures ``hit_data`` and ``hit_valid`` of its stream and
-the ``stamp`` on every clk_half edge. The decoder register holds the
+The port register captures ``hit_data`` and ``hit_valid`` of its stream on
+every clk_half edge. The decoder register holds the
 32-bit hit, a hit strobe, a header strobe with its tag, and the word strobe
 used for silence detection. A hit word before the first crossing header
 after reset or after the stream is enabled is dropped.
@@ -236,7 +236,9 @@ after reset or after the stream is enabled is dropped.
 
 In the core cycle after a clk_half edge the interleaver takes both decoder
 outputs of its pair, registers stream A's and holds stream B's, and
-registers stream B's one cycle later. A ring write word is a hit or a
+registers stream B's one cycle later. It adds the capture stamp, the
+current stamp less three, since both words were captured at their port
+three core edges earlier. A ring write word is a hit or a
 crossing header (tag only) with its stream bit.
 
 6.3 Hit buffer
@@ -333,6 +335,14 @@ rising clk_quarter edge. The uplink register on clk_quarter captures the
 output word at the next clk_quarter edge, so it never sees a word change.
 The packer's own clock gate is enabled while an event is open or a word is
 waiting.
+
+In a zero-delay simulation the divided clocks rise a delta step after
+clk_core, so the uplink register takes the word that the packer sets on
+the same edge. In silicon, with hold met, it takes the word set on the
+previous clk_quarter edge. Both are stable words, and the simulation shows
+each word one clk_quarter period early. The same holds for every other
+register on a divided clock that samples clk_core logic, which is why the
+capture stamp is taken in the core domain (section 6.2).
 
 6.10 Ring node and registers
 ----------------------------
