@@ -196,9 +196,9 @@ lane, when the lane has no backlog.
 ============================================== ========= ================================================
 Stage                                          Edge A, B Register
 ============================================== ========= ================================================
-Port register (clk_half)                       0         ``hit_decoder`` port register and stamp
+Port register (clk_half)                       0         ``hit_decoder`` port register
 Decoder register (clk_half)                    2         32-bit hit, header and module state
-Interleaver register                           3, 4      ring write word
+Interleaver register                           3, 4      ring write word with capture stamp
 Ring write (SRAM port 0 captures)              4, 5      ring entry, write pointer moves
 Ring read (SRAM port 1 captures address)       5, 6      read decision from pointers and records
 Read data registered, module map lookup issued 6, 7      hit register; map address taken from SRAM output
