@@ -12,8 +12,10 @@ RTL and scripts. Timing is at the slow corner (ss, 1.60 V, 100 C) with
 ideal clocks, 5% derates, 10% on the SRAMs and the clocks' setup
 uncertainty. Hold is at the fast corner. Area is the flow's design area
 (standard cells and macros) after detailed placement, and utilization is
-that area over the core. No run has reached global routing yet, so
-overflow and DRC counts do not exist.
+that area over the core. Runs 01 to 03b used the first outline (die 2,670 x
+1,780 um) and runs 04 and 05 the grown one (2,808 x 1,872 um). Only run
+03b was taken through a trial global route, and no run has been routed in
+detail, so no DRC count exists.
 
 === ======= ======= ========= ======== ======== ========= ======== === ========== =====
 Run Commit  WINDOWS Stage     WNS (ns) TNS (ns) Hold (ns) Overflow DRC Area (um2) Util.
@@ -21,14 +23,19 @@ Run Commit  WINDOWS Stage     WNS (ns) TNS (ns) Hold (ns) Overflow DRC Area (um2
 01  c219257 16      synthesis
 02  c219257 16      placement -3.647   -1,394.1 0.049     not run  n/a 2,632,770  56%
 03  0b718bf 12      placement -1.327   -192.8   0.053     not run  n/a 2,495,112  54%
-03b 7e392e3 12      placement -0.310   -20.5    0.052     not run  n/a 2,513,497  54%
+03b 7e392e3 12      placement -0.310   -20.5    0.052     14,796   n/a 2,513,497  54%
+04  3bd5939 12      placement -1.284   -13.5    0.057     not run  n/a 2,523,858  49%
+05  3c8cf4b 12      placement -0.450   -1.6     0.055     not run  n/a 2,520,764  49%
 === ======= ======= ========= ======== ======== ========= ======== === ========== =====
 
 Run 03b used a crossbar fit rule that was withdrawn afterwards because it
 broke the latency requirement, so its slack is not a result of the design.
+Its overflow is from the trial global route.
 
 The records are:
 
 * ``01_first_synthesis.rst``: cell counts at 16 and 12 windows and the choice of 12.
 * ``02_placement_compare_fanout.rst``: the event bit fanout in the compare.
 * ``03_placement_crossbar.rst``: the crossbar decision, and a faster fit rule that was withdrawn.
+* ``04_outline_exact_fit.rst``: the outline for 46% and the exact fit back on the path.
+* ``05_match_buffer_flags.rst``: registered match buffer flags; placed slack within budget.
