@@ -23,9 +23,9 @@ rest on the SRAMs' typical-only timing views are estimates.
 
 | Target | Limit | Measured | Commit, run |
 |---|---|---|---|
-| Compare throughput, sustained workload | at least 3,900 hits per kcycle | 3,937 | 3bd5939, `make bench` |
-| Port capture to queue latency | at most 12 core cycles | 11 (10 for the first stream of a lane) | 3bd5939, `make bench`, every run |
-| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | 3bd5939, `make bench` |
+| Compare throughput, sustained workload | at least 3,900 hits per kcycle | 3,937 | 3c8cf4b, `make bench` |
+| Port capture to queue latency | at most 12 core cycles | 11 (10 for the first stream of a lane) | 3c8cf4b, `make bench`, every run |
+| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | 3c8cf4b, `make bench` |
 | Logic cells at synthesis | about 37,000 (estimate), at most 74,000 | 47,669 at 12 windows (53,822 at 16) | 3c8cf4b, run 05; run 01 |
 | Utilization at first placement | 46% | 46.4% (check script) | ca95235, CI check; 46% in run 05 |
 | Placed setup slack, slow corner | within 0.67 ns of zero | -0.450 ns (TNS -1.6 ns) | 3c8cf4b, run 05 |
