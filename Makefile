@@ -57,6 +57,10 @@ FLOORPLAN_SETTINGS    := CORNERS SLOW_LIB_FILES FAST_LIB_FILES FLOW_SDC_FILE DIE
 GLOBAL_PLACE_SETTINGS := PLACE_DENSITY GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN CELL_PAD_GLOBAL PORT_BUFFER
 PLACE_SETTINGS        := CELL_PAD_DETAIL SCAN_ENABLE_TILE SLEW_MARGIN CAP_MARGIN PLACE_REPAIR_TIMING \
                          SETUP_SLACK_MARGIN MAX_UTILIZATION
+CTS_SETTINGS          := SCAN_BAND SCAN_LOCKUP_CELL CLOCK_ROOT_CELL CLOCK_PORT_CELL CTS_ROOT_CELL CTS_BUFFERS \
+                         HOLD_SLACK_MARGIN
+GLOBAL_ROUTE_SETTINGS := GRT_ADJUST_MET1 GRT_ADJUST_MET2 GRT_ADJUST_MET3 GRT_ADJUST_MET4
+ROUTE_SETTINGS        := OR_SEED FILL_CELLS
 settings = $(foreach name,$(1),'$(name)=$($(name))')
 
 SRAM_LEFS := $(foreach macro,$(SRAM_MACROS),$(VIEWS_DIR)/$(macro).lef)
@@ -94,10 +98,22 @@ $(STAMP_DIR)/floorplan.hash: $(STAMP_DIR)/synth.hash FORCE
 	$(call write_stamp,$< $(FLOORPLAN_SCRIPTS) $(FLOORPLAN_OVERRIDES),$(call settings,$(FLOORPLAN_SETTINGS) SYNTH_ODB))
 
 $(STAMP_DIR)/global_place.hash: $(STAMP_DIR)/floorplan.hash FORCE
-	$(call write_stamp,$< $(FLOW_SCRIPTS)/global_place.tcl $(FLOW_SCRIPTS)/stage_checks.tcl,$(call settings,$(GLOBAL_PLACE_SETTINGS)))
+	$(call write_stamp,$< $(FLOW_SCRIPTS)/global_place.tcl $(FLOW_SCRIPTS)/clock_root.tcl $(FLOW_SCRIPTS)/stage_checks.tcl,$(call settings,$(GLOBAL_PLACE_SETTINGS)))
 
 $(STAMP_DIR)/place.hash: $(STAMP_DIR)/global_place.hash FORCE
 	$(call write_stamp,$< $(FLOW_SCRIPTS)/detail_place.tcl $(FLOW_SCRIPTS)/scan_enable.tcl,$(call settings,$(PLACE_SETTINGS)))
+
+$(STAMP_DIR)/cts.hash: $(STAMP_DIR)/place.hash FORCE
+	$(call write_stamp,$< $(FLOW_SCRIPTS)/clock_tree.tcl $(FLOW_SCRIPTS)/scan_stitch.tcl $(FLOW_SCRIPTS)/load.tcl $(FLOW_SCRIPTS)/stage_checks.tcl,$(call settings,$(CTS_SETTINGS)))
+
+$(STAMP_DIR)/global_route.hash: $(STAMP_DIR)/cts.hash FORCE
+	$(call write_stamp,$< $(FLOW_SCRIPTS)/global_route.tcl,$(call settings,$(GLOBAL_ROUTE_SETTINGS)))
+
+$(STAMP_DIR)/route.hash: $(STAMP_DIR)/global_route.hash FORCE
+	$(call write_stamp,$< $(FLOW_SCRIPTS)/detail_route.tcl,$(call settings,$(ROUTE_SETTINGS)))
+
+$(STAMP_DIR)/finish.hash: $(STAMP_DIR)/route.hash FORCE
+	$(call write_stamp,$< $(FLOW_SCRIPTS)/finish.tcl,)
 
 # ============================================================================
 # Run-time views
@@ -166,6 +182,53 @@ global_place: $(RESULTS_DIR)/3_3_place_gp.odb
 place: $(RESULTS_DIR)/3_place.odb
 
 # ============================================================================
+# Scan chains and clock trees
+# ============================================================================
+
+$(RESULTS_DIR)/4_cts.odb: $(STAMP_DIR)/cts.hash | $(RESULTS_DIR)/3_place.odb
+	@rm -f $(RESULTS_DIR)/4_* $(RESULTS_DIR)/scan_chains.txt
+	$(call run_stage,$(ORFS) run RUN_SCRIPT=$(FLOW_SCRIPTS)/clock_tree.tcl RUN_LOG_NAME_STEM=4_cts,cts)
+	@touch $@
+
+.PHONY: cts
+cts: $(RESULTS_DIR)/4_cts.odb
+
+# ============================================================================
+# Routing
+# ============================================================================
+
+$(RESULTS_DIR)/5_1_grt.odb: $(STAMP_DIR)/global_route.hash | $(RESULTS_DIR)/4_cts.odb
+	@rm -f $(RESULTS_DIR)/5_*
+	$(call run_stage,$(ORFS) run RUN_SCRIPT=$(FLOW_SCRIPTS)/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt,global_route)
+	@touch $@
+
+$(RESULTS_DIR)/5_route.odb: $(STAMP_DIR)/route.hash | $(RESULTS_DIR)/5_1_grt.odb
+	@rm -f $(RESULTS_DIR)/5_2_* $(RESULTS_DIR)/5_route.*
+	$(call run_stage,$(ORFS) run RUN_SCRIPT=$(FLOW_SCRIPTS)/detail_route.tcl RUN_LOG_NAME_STEM=5_2_route,route)
+	@touch $@
+
+.PHONY: global_route route
+global_route: $(RESULTS_DIR)/5_1_grt.odb
+route: $(RESULTS_DIR)/5_route.odb
+
+# ============================================================================
+# Final views and GDS
+# ============================================================================
+
+$(RESULTS_DIR)/6_final.odb: $(STAMP_DIR)/finish.hash | $(RESULTS_DIR)/5_route.odb
+	@rm -f $(RESULTS_DIR)/6_*
+	$(call run_stage,$(ORFS) run RUN_SCRIPT=$(FLOW_SCRIPTS)/finish.tcl RUN_LOG_NAME_STEM=6_finish,finish)
+	@touch $@
+
+$(RESULTS_DIR)/6_final.gds: $(RESULTS_DIR)/6_final.odb
+	$(call run_stage,$(ORFS) do-gds,gds)
+	@touch $@
+
+.PHONY: finish gds
+finish: $(RESULTS_DIR)/6_final.odb
+gds: $(RESULTS_DIR)/6_final.gds
+
+# ============================================================================
 # Checks
 # ============================================================================
 
@@ -200,15 +263,61 @@ check-floorplan-bad: $(RESULTS_DIR)/1_synth.odb
 	@echo "check-floorplan-bad: the check failed as expected"
 
 # ============================================================================
+# Four-state and scan flush simulations
+# ============================================================================
+
+FINAL_NETLIST ?= $(RESULTS_DIR)/6_final.v
+SCAN_CHAINS   ?= $(RESULTS_DIR)/scan_chains.txt
+
+# No control output may be unknown after reset, in the RTL and in the final
+# netlist. The failing case leaves the core reset pin open and must end
+# with exit status 1, an unknown output.
+.PHONY: four-state four-state-rtl four-state-bad
+four-state-rtl:
+	scripts/four_state.sh --out $(BUILD_DIR)/four_state/rtl
+
+four-state: four-state-rtl $(FINAL_NETLIST)
+	scripts/four_state.sh --netlist $(FINAL_NETLIST) --out $(BUILD_DIR)/four_state/final
+
+four-state-bad:
+	@status=0; scripts/four_state.sh --case tests/cases/four_state_core_reset_open.sv \
+	    --out $(BUILD_DIR)/four_state/bad || status=$$?; \
+	if [ $$status -ne 1 ]; then echo "four-state-bad: exit status $$status, not an unknown output"; exit 1; fi
+	@echo "four-state-bad: the check failed as expected"
+
+# Every chain of the final netlist shifts a pattern through in shift mode.
+# The failing case skips one flop of chain 3.
+SCAN_BAD_DIR := $(BUILD_DIR)/scan_flush_bad
+
+.PHONY: scan-flush scan-flush-bad
+scan-flush: $(FINAL_NETLIST)
+	tclsh scripts/scan_flush.tcl $(FINAL_NETLIST) $(SCAN_CHAINS) $(BUILD_DIR)/scan_flush
+
+scan-flush-bad: $(FINAL_NETLIST)
+	@mkdir -p $(SCAN_BAD_DIR)
+	tclsh tests/cases/scan_flush_skip.tcl $(FINAL_NETLIST) $(SCAN_CHAINS) $(SCAN_BAD_DIR)/roi_preselector.v
+	@if tclsh scripts/scan_flush.tcl $(SCAN_BAD_DIR)/roi_preselector.v $(SCAN_CHAINS) $(SCAN_BAD_DIR) \
+	        > $(SCAN_BAD_DIR)/flush.log 2>&1; then \
+	    echo "scan-flush-bad: the flush passed a broken chain"; exit 1; \
+	fi
+	@if ! grep -q '^FAIL  chain 3: scan_out\[3\] follows scan_in\[3\] after' $(SCAN_BAD_DIR)/flush.log; then \
+	    tail -20 $(SCAN_BAD_DIR)/flush.log; \
+	    echo "scan-flush-bad: the flush stopped before it judged chain 3"; exit 1; \
+	fi
+	@grep '^FAIL' $(SCAN_BAD_DIR)/flush.log
+	@echo "scan-flush-bad: the flush failed as expected"
+
+# ============================================================================
 # Sign-off
 # ============================================================================
 
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 
-# Design description, testbench, mutants and the throughput and latency goals
+# Design description, testbench, coverage, mutants and the throughput and
+# latency goals
 .PHONY: bench
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,goals
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants,goals
 
 # Constraints and taps in every mode and corner on the first placement
 .PHONY: early
@@ -224,7 +333,7 @@ ci-flow: global_place check-floorplan check-floorplan-bad
 
 # The test command of the repository
 .PHONY: ci
-ci: bench ci-flow early
+ci: bench four-state-rtl four-state-bad ci-flow early
 
 PICTURE_ODB ?= $(RESULTS_DIR)/3_place.odb
 PICTURE_PNG ?= $(PROJECT_DIR)/doc/images/placed.png

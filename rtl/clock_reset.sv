@@ -43,39 +43,62 @@ module clock_reset (
     .q     (divider_run)
   );
 
+  // Stop clear
+  // From any state the dividers reach 00 within three edges while
+  // divider_run is low, so clearing them on a fourth such edge changes no
+  // clock pulse and no restart. It gives the unreset dividers a known state
+  // in four-state simulation.
+  logic [2:0] stopped;
+
   always_ff @(posedge clk_core) begin
-    case ({half_q, quarter_q})
-      2'b00: begin
-        if (divider_run) begin
-          {half_q, quarter_q} <= 2'b11;
-        end else begin
-          {half_q, quarter_q} <= 2'b00;
+    stopped <= {stopped[1:0], ~divider_run};
+  end
+
+  logic stop_clear;
+
+  assign stop_clear = &stopped & ~divider_run;
+
+  always_ff @(posedge clk_core) begin
+    if (stop_clear) begin
+      {half_q, quarter_q} <= 2'b00;
+    end else begin
+      case ({half_q, quarter_q})
+        2'b00: begin
+          if (divider_run) begin
+            {half_q, quarter_q} <= 2'b11;
+          end else begin
+            {half_q, quarter_q} <= 2'b00;
+          end
         end
-      end
-      2'b11:   {half_q, quarter_q} <= 2'b01;
-      2'b01:   {half_q, quarter_q} <= 2'b10;
-      2'b10:   {half_q, quarter_q} <= 2'b00;
-      default: {half_q, quarter_q} <= 2'b00;
-    endcase
+        2'b11:   {half_q, quarter_q} <= 2'b01;
+        2'b01:   {half_q, quarter_q} <= 2'b10;
+        2'b10:   {half_q, quarter_q} <= 2'b00;
+        default: {half_q, quarter_q} <= 2'b00;
+      endcase
+    end
   end
 
   // Phase copy in the clk_core tree
   // The divider flops sit at the clock root, well ahead of the clk_core
   // leaves, so the strobes come from this copy to avoid hold repair on them.
   always_ff @(posedge clk_core) begin
-    case ({phase_half, phase_quarter})
-      2'b00: begin
-        if (divider_run) begin
-          {phase_half, phase_quarter} <= 2'b11;
-        end else begin
-          {phase_half, phase_quarter} <= 2'b00;
+    if (stop_clear) begin
+      {phase_half, phase_quarter} <= 2'b00;
+    end else begin
+      case ({phase_half, phase_quarter})
+        2'b00: begin
+          if (divider_run) begin
+            {phase_half, phase_quarter} <= 2'b11;
+          end else begin
+            {phase_half, phase_quarter} <= 2'b00;
+          end
         end
-      end
-      2'b11:   {phase_half, phase_quarter} <= 2'b01;
-      2'b01:   {phase_half, phase_quarter} <= 2'b10;
-      2'b10:   {phase_half, phase_quarter} <= 2'b00;
-      default: {phase_half, phase_quarter} <= 2'b00;
-    endcase
+        2'b11:   {phase_half, phase_quarter} <= 2'b01;
+        2'b01:   {phase_half, phase_quarter} <= 2'b10;
+        2'b10:   {phase_half, phase_quarter} <= 2'b00;
+        default: {phase_half, phase_quarter} <= 2'b00;
+      endcase
+    end
   end
 
   assign half_edge    = ~phase_half & (phase_quarter | divider_run);

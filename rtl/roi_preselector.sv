@@ -453,10 +453,23 @@ module roi_preselector #(
     .lat_cycles    (lat_cycles)
   );
 
+  // Queue reset
+  // The queues lie at the east edge, far from the core reset synchronizer,
+  // so their reset is released by a local stage two core cycles later. No
+  // hit reaches the crossbar that early after a reset.
+  logic rst_queue_n;
+
+  reset_sync u_queue_reset (
+    .clk       (clk_core),
+    .rst_n     (rst_core_sync_n),
+    .test_mode (test_mode),
+    .rst_n_out (rst_queue_n)
+  );
+
   for (genvar q = 0; q < WINDOWS; q++) begin : g_seed
     seed_queue u_queue (
       .clk           (clk_core),
-      .rst_n         (rst_core_sync_n),
+      .rst_n         (rst_queue_n),
       .scan_en       (scan_en),
       .lane_hit      (head_hit),
       .lane_event    (head_event),

@@ -98,7 +98,7 @@ a file's date does.
 | Folder | Content |
 |---|---|
 | `rtl/` | one module per file, the top `roi_preselector.sv` |
-| `tb/` | reference model, testbench, pending list of the testbench |
+| `tb/` | reference model, testbench, four-state and scan flush benches |
 | `constraints/` | `func.sdc` and `shift.sdc` |
 | `flow/` | stage settings (`config.mk`) and the Tcl scripts of each stage |
 | `scripts/` | the floorplan check |
