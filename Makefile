@@ -228,6 +228,24 @@ $(RESULTS_DIR)/6_final.gds: $(RESULTS_DIR)/6_final.odb
 finish: $(RESULTS_DIR)/6_final.odb
 gds: $(RESULTS_DIR)/6_final.gds
 
+# Hand-off views: GDS, abstract LEF, Liberty and SPEF of every corner, the
+# final netlist and the constraints of both modes
+HANDOFF_DIR := $(BUILD_DIR)/handoff
+
+.PHONY: handoff
+handoff: $(RESULTS_DIR)/6_final.gds
+	@mkdir -p $(HANDOFF_DIR)
+	for corner in slow typical fast; do \
+	    $(ORFS) run RUN_SCRIPT=$(FLOW_SCRIPTS)/handoff_views.tcl RUN_LOG_NAME_STEM=handoff_$$corner \
+	        VIEW_CORNER=$$corner HANDOFF_DIR=$(HANDOFF_DIR) || exit 1; \
+	done
+	$(ORFS) run RUN_SCRIPT=$(FLOW_SCRIPTS)/handoff_abstract.tcl RUN_LOG_NAME_STEM=handoff_abstract \
+	    HANDOFF_DIR=$(HANDOFF_DIR)
+	cp $(RESULTS_DIR)/6_final.gds $(HANDOFF_DIR)/$(DESIGN).gds
+	cp $(RESULTS_DIR)/6_final.v $(HANDOFF_DIR)/$(DESIGN).v
+	cp constraints/func.sdc constraints/shift.sdc $(HANDOFF_DIR)/
+	ls -l $(HANDOFF_DIR)
+
 # ============================================================================
 # Checks
 # ============================================================================
@@ -308,6 +326,69 @@ scan-flush-bad: $(FINAL_NETLIST)
 	@echo "scan-flush-bad: the flush failed as expected"
 
 # ============================================================================
+# Clock and utilization checks
+# ============================================================================
+
+OPENROAD_SCRIPT := openroad -exit -no_init -no_splash
+FINAL_ODB       ?= $(RESULTS_DIR)/6_final.odb
+CLOCK_DIR       := $(BUILD_DIR)/clock_checks
+SPEF_DIR        ?= $(BUILD_DIR)/signoff/$(DESIGN)/parasitics
+CLOCK_CORNERS   := slow typical fast
+
+# Insertion delay, skew, crossings and exported clocks at every corner, with
+# the sign-off parasitics where a sign-off run has written them. Every
+# corner runs, and the target fails at the end if any corner missed.
+.PHONY: clock-checks
+clock-checks: $(FINAL_ODB)
+	@mkdir -p $(CLOCK_DIR)
+	@failed=""; for corner in $(CLOCK_CORNERS); do \
+	    spef=$$(ls $(SPEF_DIR)/*$$corner*.spef 2>/dev/null | head -1); \
+	    CLOCK_ODB=$(FINAL_ODB) CLOCK_CORNER=$$corner CLOCK_SPEF=$$spef \
+	    CLOCK_CROSSING_REPORT=$(CLOCK_DIR)/crossings_$$corner.rpt \
+	        $(OPENROAD_SCRIPT) scripts/clock_checks.tcl > $(CLOCK_DIR)/clock_$$corner.log 2>&1 || failed="$$failed $$corner"; \
+	    grep -E '^CLOCK CHECK|FAIL' $(CLOCK_DIR)/clock_$$corner.log | tail -20 | sed "s/^/$$corner: /"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "clock-checks: failed at$$failed"; exit 1; fi
+
+# The failing case delays the clock of one hit port register and of the
+# uplink valid register by two delay cells each.
+.PHONY: clock-checks-bad
+clock-checks-bad: $(RESULTS_DIR)/4_cts.odb
+	@mkdir -p $(CLOCK_DIR)/bad
+	CASE_ODB=$(RESULTS_DIR)/4_cts.odb CASE_RESULT=$(CLOCK_DIR)/bad/late.odb \
+	    $(OPENROAD_SCRIPT) tests/cases/clock_late_port_registers.tcl > $(CLOCK_DIR)/bad/case.log 2>&1
+	@if CLOCK_ODB=$(CLOCK_DIR)/bad/late.odb CLOCK_CORNER=fast \
+	        CLOCK_CROSSING_REPORT=$(CLOCK_DIR)/bad/crossings_fast.rpt \
+	        $(OPENROAD_SCRIPT) scripts/clock_checks.tcl > $(CLOCK_DIR)/bad/clock_fast.log 2>&1; then \
+	    echo "clock-checks-bad: the check passed late port registers"; exit 1; \
+	fi
+	@if ! grep -q '^CLOCK CHECK FAIL' $(CLOCK_DIR)/bad/clock_fast.log; then \
+	    tail -20 $(CLOCK_DIR)/bad/clock_fast.log; echo "clock-checks-bad: the run stopped before its verdict"; exit 1; \
+	fi
+	@grep 'FAIL' $(CLOCK_DIR)/bad/clock_fast.log | head -20
+	@echo "clock-checks-bad: the check failed as expected"
+
+# Utilization by the plan's definition: held to its target at the first
+# placement, reported with the outline on the final database.
+.PHONY: utilization utilization-bad
+utilization: $(RESULTS_DIR)/3_3_place_gp.odb $(FINAL_ODB)
+	UTILIZATION_ODB=$(RESULTS_DIR)/3_3_place_gp.odb UTILIZATION_TARGET=$(UTILIZATION_TARGET) \
+	    UTILIZATION_TOLERANCE=$(UTILIZATION_TOLERANCE) $(OPENROAD_SCRIPT) scripts/utilization.tcl
+	UTILIZATION_ODB=$(FINAL_ODB) $(OPENROAD_SCRIPT) scripts/utilization.tcl
+
+utilization-bad: $(RESULTS_DIR)/3_3_place_gp.odb
+	@mkdir -p $(BUILD_DIR)/utilization_bad
+	CASE_ODB=$(RESULTS_DIR)/3_3_place_gp.odb CASE_RESULT=$(BUILD_DIR)/utilization_bad/large.odb \
+	    $(OPENROAD_SCRIPT) tests/cases/utilization_large_core.tcl > $(BUILD_DIR)/utilization_bad/case.log 2>&1
+	@if UTILIZATION_ODB=$(BUILD_DIR)/utilization_bad/large.odb UTILIZATION_TARGET=$(UTILIZATION_TARGET) \
+	        UTILIZATION_TOLERANCE=$(UTILIZATION_TOLERANCE) $(OPENROAD_SCRIPT) scripts/utilization.tcl \
+	        > $(BUILD_DIR)/utilization_bad/check.log 2>&1; then \
+	    echo "utilization-bad: the check passed a core 21% too large"; exit 1; \
+	fi
+	@grep -q '^UTILIZATION CHECK FAIL' $(BUILD_DIR)/utilization_bad/check.log
+	@echo "utilization-bad: the check failed as expected"
+
+# ============================================================================
 # Sign-off
 # ============================================================================
 
@@ -323,6 +404,22 @@ bench:
 .PHONY: early
 early: $(RESULTS_DIR)/3_3_place_gp.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS_DIR)/3_3_place_gp.odb
+
+# Every result rebuilt from the checkout to GDS, the sign-off command in
+# both modes at every corner, then the project's own checks with their
+# failing cases. Every step runs, and the target fails at the end if any
+# step failed.
+PROJECT_CHECKS := four-state four-state-bad scan-flush scan-flush-bad clock-checks clock-checks-bad \
+                  utilization utilization-bad
+
+.PHONY: signoff
+signoff: $(RESULTS_DIR)/6_final.gds
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) || status=1; \
+	for check in $(PROJECT_CHECKS); do \
+	    $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
+	done; \
+	exit $$status
 
 # ============================================================================
 # CI and pictures

@@ -358,26 +358,36 @@ for a module map entry.
 
 The die is a 3:2 rectangle sized for 46% utilization, where utilization is
 the area of standard cells (taps and ties included, fill and decap
-excluded) plus macros over the core area. At about 0.43 mm2 of standard
-cells the core is near 2,650 x 1,760 um. The outline is measured again at
-RTL freeze and then held.
+excluded) plus macros over the core area. The die is 2,808 x 1,872 um and
+the core 2,787.76 x 1,849.60 um, with a margin of about 10 um. The outline
+is measured again at RTL freeze and then held.
 
 Data flows from west to east and the regions follow it. The table gives
 coordinates in um from the core's south-west corner.
 
-=============== ========================================== ================================================================
-Region          Place                                      Contents
-=============== ========================================== ================================================================
-Hit input strip x 0 to 140, full height                    port registers and decoders, streams 0 to 7 from south to north
-Hit buffers     x 140 to 1,607, y 413 to 1,347, 2 x 2      lanes 0 and 1 below at R0, lanes 2 and 3 above at MX
-South strip     y 0 to 413, west of x 1,607                interleavers of lanes 0 and 1, clock and reset roots, scan ports
-North strip     y 1,347 to 1,760, west of x 1,607          interleavers of lanes 2 and 3
-Window table    x 1,667 to 2,147, y 50 to 448, R0          seed loader below it beside the seed pins
-Module map      x 1,667 to 2,147, A y 508 to 906 (R0), B y 966 to 1,363 (MX)
-Match core      x 2,207 to 2,650                           window banks, compare, crossbar, queues
-Packer          east edge, mid height                      uplink register beside the uplink pins
-Ring            north edge, above copy B                   ring node and control registers
-=============== ========================================== ================================================================
+=============== ============================================ ==============================================================
+Region          Place                                        Contents
+=============== ============================================ ==============================================================
+Hit input strip x 0 to 140, full height                      port registers and decoders, streams 0 to 7 from south to north
+Hit buffers     x 140 to 1,606, y 457 to 1,391, 2 x 2        lanes 0 and 1 below at R0, lanes 2 and 3 above at MX
+South strip     y 0 to 457, west of x 1,606                  interleavers of lanes 0 and 1, clock and reset roots, scan ports
+North strip     y 1,391 to 1,850, west of x 1,606            interleavers of lanes 2 and 3
+Module map      x 1,697 to 2,177, A y 455 to 853 (R0)        lookups of lanes 0 and 1
+Module map      x 1,697 to 2,177, B y 1,000 to 1,398 (MX)    lookups of lanes 2 and 3
+Window table    x 2,270 to 2,750, y 55 to 453, R0            seed loader below it beside the seed pins
+Match core      x 2,177 to 2,788, above the window table     window banks, compare, crossbar, queues
+Packer          east edge, mid height                        uplink register beside the uplink pins
+Ring            north edge, above copy B                     ring node and control registers
+=============== ============================================ ==============================================================
+
+The two module map copies leave a channel of 148 um between them, in line
+with the middle channel of the hit buffers, and both copies' second read
+ports face it. The lanes' read data, map lookups and global coordinates
+then reach the match core without crossing a macro. The window table lies
+under the match core with its read data facing north, and the seed pins
+lie below it. A first floorplan kept the window table in the map column,
+where the channel between the table and copy A overflowed at global
+routing (run 06 of the run records).
 
 Macros lie on the manufacturing grid, at least 14 um from the core edge,
 at least 60 um apart, in R0 or MX. Every channel that carries pins is at

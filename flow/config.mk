@@ -97,3 +97,28 @@ export CELL_PAD_DETAIL        = 0
 export PLACE_REPAIR_TIMING    = 1
 export SETUP_SLACK_MARGIN     = 0.0
 export MAX_UTILIZATION        = 70
+
+# ============================================================================
+# Scan chains and clock trees
+# ============================================================================
+
+# Chains follow 30 um bands of the placement. Lockup latches open on the low
+# phase of the launching tree's clock.
+export SCAN_BAND         = 30
+export SCAN_LOCKUP_CELL  = sky130_fd_sc_hd__dlxtn_1
+
+export CLOCK_ROOT_CELL   = sky130_fd_sc_hd__clkbuf_16
+export CLOCK_PORT_CELL   = sky130_fd_sc_hd__clkbuf_4
+export CTS_ROOT_CELL     = sky130_fd_sc_hd__clkbuf_16
+export CTS_BUFFERS       = sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
+export HOLD_SLACK_MARGIN = 0.15
+
+# ============================================================================
+# Routing
+# ============================================================================
+
+export GRT_ADJUST_MET1 = 0.30
+export GRT_ADJUST_MET2 = 0.25
+export GRT_ADJUST_MET3 = 0.10
+export GRT_ADJUST_MET4 = 0.10
+export OR_SEED         = 1

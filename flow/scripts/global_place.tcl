@@ -28,6 +28,8 @@ foreach port {test_mode scan_en} {
 # Global placement
 # ============================================================================
 
+source $::env(FLOW_SCRIPTS)/clock_root.tcl
+
 set placement_args [list -density $::env(PLACE_DENSITY) \
     -pad_left $::env(CELL_PAD_GLOBAL) -pad_right $::env(CELL_PAD_GLOBAL)]
 if {$::env(GPL_TIMING_DRIVEN)} {
@@ -37,6 +39,9 @@ if {$::env(GPL_ROUTABILITY_DRIVEN)} {
     lappend placement_args -routability_driven
 }
 global_placement {*}$placement_args
+foreach inst $clock_root_cells {
+    $inst setPlacementStatus PLACED
+}
 global_connect
 
 estimate_parasitics -placement

@@ -57,6 +57,13 @@ proc load_stage {database} {
     set_dont_use $::env(DONT_USE_CELLS)
 }
 
+# Once the chains are stitched, the flow times the shift paths in the
+# functional mode with scan_en free, so that hold is repaired on them too.
+# Sign-off holds scan_en at 0 in func and at 1 in shift.
+proc free_scan_enable {} {
+    unset_case_analysis [get_ports scan_en]
+}
+
 proc save_stage {name} {
     write_db [stage_file $name.odb]
     puts "saved [stage_file $name.odb]"

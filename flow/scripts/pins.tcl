@@ -65,7 +65,7 @@ place_pin_row west clk_half_out [expr {$core_h / 2}] 0.0
 # ============================================================================
 
 place_pin_row south [concat clk_core rst_core_n scan_en test_mode [bus scan_in 0 7] [bus scan_out 0 7]] 20.0 10.0
-place_pin_row south [concat seed_valid seed_ready [bus seed_data 0 31]] [expr {1907.0 - 33 * 9.2 / 2}] 9.2
+place_pin_row south [concat seed_valid seed_ready [bus seed_data 0 31]] [expr {2510.0 - 33 * 9.2 / 2}] 9.2
 
 # ============================================================================
 # East: uplink, with clk_quarter_out in its middle

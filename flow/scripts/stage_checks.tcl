@@ -125,3 +125,13 @@ proc check_stage {stage findings} {
     }
     puts "$stage: stage checks passed"
 }
+
+# Clock latency and skew of every clock at both corners
+proc report_clock_latencies {stage} {
+    set report [file join $::env(REPORTS_DIR) ${stage}.rpt]
+    foreach scene {slow fast} {
+        report_clock_latency -scenes $scene -digits 3 >> $report
+        report_clock_skew -setup -scenes $scene -digits 3 >> $report
+    }
+    puts "clock latencies in $report"
+}

@@ -1,0 +1,45 @@
+# ============================================================================
+# detail_route.tcl
+# Detailed routing, antenna repair and fill
+# ============================================================================
+
+source $::env(FLOW_SCRIPTS)/load.tcl
+source $::env(FLOW_SCRIPTS)/stage_checks.tcl
+
+set ::clock_tree_built 1
+load_stage [stage_file 5_1_grt.odb]
+free_scan_enable
+
+# ============================================================================
+# Detailed routing
+# ============================================================================
+
+set route_args [list -output_drc [file join $::env(REPORTS_DIR) 5_2_route_drc.rpt] \
+    -output_maze [file join $::env(RESULTS_DIR) maze.log] \
+    -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+    -or_seed $::env(OR_SEED) -drc_report_iter_step 5 -verbose 1]
+detailed_route {*}$route_args
+save_stage 5_2_route_first
+
+# Antennas that the first pass leaves get diodes and another pass.
+for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+    repair_antennas -ratio_margin 30
+    detailed_route {*}$route_args
+}
+check_antennas -report_file [file join $::env(REPORTS_DIR) 5_2_antennas.rpt]
+save_stage 5_2_route
+
+# ============================================================================
+# Fill
+# ============================================================================
+
+filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+
+estimate_parasitics -global_routing
+report_design_area
+set findings [report_stage_timing 5_route]
+save_stage 5_route
+write_sdc -no_timestamp [stage_file 5_route.sdc]
+check_stage 5_route $findings

@@ -1,0 +1,88 @@
+# ============================================================================
+# global_route.tcl
+# Global routing, repair with routed estimates and antennas
+# ============================================================================
+
+source $::env(FLOW_SCRIPTS)/load.tcl
+source $::env(FLOW_SCRIPTS)/stage_checks.tcl
+
+set ::clock_tree_built 1
+load_stage [stage_file 4_cts.odb]
+free_scan_enable
+
+# ============================================================================
+# Clock trunk rule
+# ============================================================================
+
+# The upper levels of every tree carry double width and double spacing,
+# because they run long distances beside the SRAMs.
+create_ndr -name clock_trunk -width {met2 0.28 met3 0.60 met4 0.60} \
+    -spacing {met2 0.28 met3 0.60 met4 0.60}
+set trunk_nets 0
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+        continue
+    }
+    set registers 0
+    foreach pin [$net getITerms] {
+        if {[[$pin getInst] findITerm SCD] ne "NULL" || [[[$pin getInst] getMaster] isBlock]} {
+            incr registers
+        }
+    }
+    if {!$registers} {
+        assign_ndr -ndr clock_trunk -net [$net getName]
+        incr trunk_nets
+    }
+}
+puts "clock trunk nets: $trunk_nets"
+
+# ============================================================================
+# Global routing
+# ============================================================================
+
+# met1 and met2 lose most of their tracks to cell pins and the SRAM pin
+# rows, so the router keeps their spare capacity for the detailed router.
+set_global_routing_layer_adjustment met1 $::env(GRT_ADJUST_MET1)
+set_global_routing_layer_adjustment met2 $::env(GRT_ADJUST_MET2)
+set_global_routing_layer_adjustment met3 $::env(GRT_ADJUST_MET3)
+set_global_routing_layer_adjustment met4 $::env(GRT_ADJUST_MET4)
+
+pin_access
+global_route -congestion_iterations 100 -allow_congestion -verbose \
+    -congestion_report_file [file join $::env(REPORTS_DIR) 5_1_congestion.rpt]
+save_stage 5_1_grt_initial
+
+# ============================================================================
+# Repair with routed estimates
+# ============================================================================
+
+estimate_parasitics -global_routing
+report_clock_latencies 5_1_grt_latency
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_last_gasp \
+    -max_utilization $::env(MAX_UTILIZATION)
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) \
+    -max_utilization $::env(MAX_UTILIZATION)
+global_route -start_incremental
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement
+global_route -end_incremental -allow_congestion \
+    -congestion_report_file [file join $::env(REPORTS_DIR) 5_1_congestion_repair.rpt]
+
+# ============================================================================
+# Antennas
+# ============================================================================
+
+repair_antennas -iterations 5 -ratio_margin 30
+check_placement -verbose
+check_antennas -report_file [file join $::env(REPORTS_DIR) 5_1_antennas.rpt]
+global_connect
+
+estimate_parasitics -global_routing
+report_design_area
+set findings [report_stage_timing 5_1_grt]
+report_clock_latencies 5_1_grt_latency_final
+write_guides [stage_file route.guide]
+save_stage 5_1_grt
+write_sdc -no_timestamp [stage_file 5_1_grt.sdc]
+check_stage 5_1_grt $findings
