@@ -139,7 +139,11 @@ The dividers have no asynchronous reset. The core reset reaches them
 through a ``sync_bit``, and while it is asserted they advance until the state
 is 00 and then hold it. Both clocks therefore stop low at the end of a full
 clk_quarter period and a reset never cuts a pulse short. Any state outside
-the four above, as after power-up, goes to 00 at the next edge.
+the four above, as after power-up, goes to 00 at the next edge. On the
+fourth edge on which the synchronized reset is seen, the dividers and their
+phase copy are also cleared to 00. In silicon they are at 00 by then, so the
+clear changes no pulse and no restart, and it gives four-state simulation a
+known state.
 
 Two core-domain strobes tell the logic where the divided edges fall.
 ``half_edge`` is high in a core cycle that ends with a rising edge of
@@ -154,8 +158,11 @@ Each reset is asserted asynchronously and released through a
 ``reset_sync`` in each domain it serves: rst_core_n in the clk_core,
 clk_half and clk_quarter domains, and rst_ring_n in the clk_ring domain. In
 test mode each ``reset_sync`` output follows its reset pin, so shifting never
-resets a chain. The effect of each reset alone is given in the interface
-document.
+resets a chain. The seed queues lie at the east edge, far from the core
+reset synchronizer, and take their reset through a second ``reset_sync``
+fed by it, so they leave reset two core cycles after the rest of the core
+domain. No hit reaches the crossbar that early after a reset. The effect of
+each reset alone is given in the interface document.
 
 4.4 Register handshake across clk_ring and clk_core
 ---------------------------------------------------
@@ -185,6 +192,19 @@ scan_en 1, scan_clk at 40 ns on port clk_core). Eight scan chains use
 with scan_en on their test enable. A chain that passes between clock trees
 gets a lockup latch, and no chain ends on the first stage of a
 synchronizer.
+
+The flow replaces every flop by its scan twin before placement and
+stitches the chains after detailed placement. The flops are grouped by
+clock tree (each clock source, mux or clock gate before the trees are
+built), the trees are taken from west to east, and within a tree the flops
+follow 30 um bands of the placement, west to east and back. The sequence is
+cut into eight chains of equal length (1,220 to 1,227 elements). A
+sky130_fd_sc_hd__dlxtn_1 lockup latch, clocked by the launching tree and
+placed beside its last flop, joins two trees. The dividers form a tree of
+their own on the clock root and end the last chain, and a chain whose last
+flop is a synchronizer's first stage takes the flop before it as its end.
+The flow writes the order of every chain to ``scan_chains.txt`` beside its
+results, which the scan flush simulation reads.
 
 5 Pipeline
 ==========
@@ -413,6 +433,31 @@ the divided clocks, a skew of 0.6 ns within each domain and at both ends of
 every clk_core to divided-clock path, and 0.5 ns between each exported clock
 and its port registers.
 
+The flow builds this structure as follows.
+
+1. Global placement holds both dividers and their muxes at the south-west
+   corner beside the clk_core pin, so their own logic is placed with them.
+2. After the chains are stitched, OpenROAD's tree builder makes one tree
+   for each clock source: clk_core from its pin, clk_half and clk_quarter
+   from their mux outputs, clk_ring from its mux and one tree behind each
+   clock gate. It balances the SRAM clock pins against the registers of
+   clk_core and the divided trees against clk_core by delay buffers at
+   their roots.
+3. A clkbuf_16 input buffer is then put beside the clk_core pin and one
+   behind each divided clock mux, and the long wires from there to the
+   trees' first buffers are repeated. The builder takes a net that a clock
+   buffer already drives as built, so these buffers come after it.
+4. The dividers leave the clk_core tree and are clocked from the input
+   buffer.
+5. Each exported clock port has a clkbuf_4 driver of its own, which is
+   moved to the leaf of its tree that lies nearest to the port.
+6. Every clock net above the leaf nets carries a rule of double width and
+   double spacing.
+
+The trees are built from their own roots at the centre of their sinks, and
+clock nets route on met3 and met4. A trunk drawn in the south strip on met2
+and met3, as the plan has it, is not built by this flow.
+
 9 Budgets
 =========
 
@@ -456,4 +501,26 @@ Run            Content
 ``random``     long random traffic
 ============== ====================================================================================
 
-The shift-mode chain flush is a separate simulation script.
+The checks below are the project's own and cover what the sign-off
+command does not measure. Each has a failing case under ``tests/cases``,
+which its ``-bad`` make target runs and which must fail.
+
+=================== ============================================================ =====================================
+Make target         Check                                                        Failing case
+=================== ============================================================ =====================================
+``four-state``      Icarus four-state simulation of the RTL and the final         core reset pin left open
+                    netlist: no control output unknown after reset
+``scan-flush``      every chain of the final netlist shifts a pattern from        chain 3 one flop short
+                    ``scan_in`` to ``scan_out`` with exactly its length
+``clock-checks``    insertion delay, skew in each domain, the crossing report     two port registers clocked late
+                    and the exported clocks, at the slow, typical and fast
+                    corners, one corner per session
+``utilization``     utilization by the definition of section 7 at the first       core grown by 10% each way
+                    placement, outline of the final database
+``check-floorplan`` macros, pin sides, keep-outs and routing layers of the        macros and pins moved, met5 signals
+                    first placement
+=================== ============================================================ =====================================
+
+The crossing report lists every path between clk_core and a divided clock
+with its launch and capture latency, its setup and hold slack and the skew
+at both ends.

@@ -232,6 +232,7 @@ estimate_parasitics -placement
 report_design_area
 set findings [report_stage_timing 4_cts]
 report_clock_latencies 4_cts_latency
+save_stage 4_3_cts_repaired
+check_stage 4_cts $findings
 save_stage 4_cts
 write_sdc -no_timestamp [stage_file 4_cts.sdc]
-check_stage 4_cts $findings

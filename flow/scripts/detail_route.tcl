@@ -10,6 +10,11 @@ set ::clock_tree_built 1
 load_stage [stage_file 5_1_grt.odb]
 free_scan_enable
 
+# scan_en holds still while the core runs, so from global routing on its
+# paths to the scan enables get no budget beyond the clock edge and stay
+# out of the repair.
+set_input_delay {*}[at_mean_arrival clk_core] -max 0.000 [get_ports scan_en]
+
 # ============================================================================
 # Detailed routing
 # ============================================================================
@@ -40,6 +45,7 @@ global_connect
 estimate_parasitics -global_routing
 report_design_area
 set findings [report_stage_timing 5_route]
+save_stage 5_3_route_filled
+check_stage 5_route $findings
 save_stage 5_route
 write_sdc -no_timestamp [stage_file 5_route.sdc]
-check_stage 5_route $findings

@@ -10,6 +10,11 @@ set ::clock_tree_built 1
 load_stage [stage_file 4_cts.odb]
 free_scan_enable
 
+# scan_en holds still while the core runs, so from global routing on its
+# paths to the scan enables get no budget beyond the clock edge and stay
+# out of the repair.
+set_input_delay {*}[at_mean_arrival clk_core] -max 0.000 [get_ports scan_en]
+
 # ============================================================================
 # Clock trunk rule
 # ============================================================================
@@ -48,7 +53,7 @@ set_global_routing_layer_adjustment met3 $::env(GRT_ADJUST_MET3)
 set_global_routing_layer_adjustment met4 $::env(GRT_ADJUST_MET4)
 
 pin_access
-global_route -congestion_iterations 100 -allow_congestion -verbose \
+global_route -congestion_iterations 15 -allow_congestion -verbose \
     -congestion_report_file [file join $::env(REPORTS_DIR) 5_1_congestion.rpt]
 save_stage 5_1_grt_initial
 
@@ -83,6 +88,7 @@ report_design_area
 set findings [report_stage_timing 5_1_grt]
 report_clock_latencies 5_1_grt_latency_final
 write_guides [stage_file route.guide]
+save_stage 5_1_grt_repaired
+check_stage 5_1_grt $findings
 save_stage 5_1_grt
 write_sdc -no_timestamp [stage_file 5_1_grt.sdc]
-check_stage 5_1_grt $findings

@@ -58,10 +58,14 @@ proc load_stage {database} {
 }
 
 # Once the chains are stitched, the flow times the shift paths in the
-# functional mode with scan_en free, so that hold is repaired on them too.
-# Sign-off holds scan_en at 0 in func and at 1 in shift.
+# functional mode with scan_en free, so that hold is repaired on them too,
+# and gives scan_en the budget of the other south edge inputs. Sign-off
+# holds scan_en at 0 in func and at 1 in shift.
 proc free_scan_enable {} {
     unset_case_analysis [get_ports scan_en]
+    set core_outside [at_mean_arrival clk_core]
+    set_input_delay {*}$core_outside -max 6.700 [get_ports scan_en]
+    set_input_delay {*}$core_outside -min 0.000 [get_ports scan_en]
 }
 
 proc save_stage {name} {

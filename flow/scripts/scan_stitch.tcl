@@ -46,6 +46,11 @@ dict for {tree members} $trees {
 }
 set tree_order [lsort -integer -index 1 $tree_order]
 
+# The dividers end the last chain, so no lockup latch hangs on the clock
+# root behind them.
+set root_entry [lsearch -index 0 -inline $tree_order clock_root]
+set tree_order [concat [lsearch -index 0 -all -inline -not $tree_order clock_root] [list $root_entry]]
+
 # Within a tree the flops follow horizontal bands, west to east and back.
 set order {}
 foreach entry $tree_order {

@@ -129,6 +129,7 @@ proc check_stage {stage findings} {
 # Clock latency and skew of every clock at both corners
 proc report_clock_latencies {stage} {
     set report [file join $::env(REPORTS_DIR) ${stage}.rpt]
+    file delete $report
     foreach scene {slow fast} {
         report_clock_latency -scenes $scene -digits 3 >> $report
         report_clock_skew -setup -scenes $scene -digits 3 >> $report
