@@ -31,9 +31,9 @@ names are those of the testbench (``+test=NAME``).
 5  serious  A reset of one side of the register handshake makes  Each side clears its toggle while it sees the other    ``reset_ring``, ``reset_core``
             the other side see a toggle change and perform or    side's reset and ignores the handshake until its own
             acknowledge a false access                           reset has been seen and released
-6  serious  Reset synchronizers on the scan chains clear the     In test mode every reset synchronizer passes its reset shift-mode chain flush script
+6  serious  Reset synchronizers on the scan chains clear the     In test mode every reset synchronizer passes its reset ``make scan-flush``
             chains while shifting                                pin
-7  serious  Dividers inside the clk_core skew group make the     Dividers are clock sources outside the group; core     clock scripts after the tree
+7  serious  Dividers inside the clk_core skew group make the     Dividers are clock sources outside the group; core     ``make clock-checks``
             crossing skew and the quarter tree's insertion       tree about 3.3 ns, divided trees about 3.7 ns
             delay impossible to meet together
 8  serious  The window table's south-edge pins sit on the core   Table at R0, 50 um above the south edge, read data     floorplan check in CI
@@ -51,11 +51,15 @@ names are those of the testbench (``+test=NAME``).
             margin at one-eighth acceptance                      accepts at most 28 copies per crossing
 == ======== ==================================================== ====================================================== ==============================
 
-Two covering checks do not exist yet. The shift-mode chain flush (finding
-6) needs stitched chains and the clock scripts (finding 7) need a built
-tree, and the block has not been taken past placement. The bypass of the
-reset synchronizers in test mode is checked for now by the ``smoke`` run,
-which drives test mode and sees the reset pins pass straight through.
+Findings 6 and 7 are covered by the project's own scripts. The scan
+flush ran on the netlist of the clock tree stage of run 07 and passed on
+all eight chains (1,221 flops each, 17 lockup latches), with the reset
+synchronizers bypassed by test mode. The clock scripts ran on the same
+database at the slow and fast corners. The dividers are clock sources
+outside the clk_core group as the fix requires, but the insertion delay
+and crossing skew targets are missed at the slow corner, and those misses
+stand in ``signoff/pending``. Neither script has run on a routed database
+yet.
 
 2 Second review
 ===============

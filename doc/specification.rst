@@ -451,8 +451,8 @@ The flow builds this structure as follows.
    buffer.
 5. Each exported clock port has a clkbuf_4 driver of its own, which is
    moved to the leaf of its tree that lies nearest to the port.
-6. Every clock net above the leaf nets carries a rule of double width and
-   double spacing.
+6. The root nets and the first level of every tree carry a rule of double
+   width and double spacing from global routing on.
 
 The trees are built from their own roots at the centre of their sinks, and
 clock nets route on met3 and met4. A trunk drawn in the south strip on met2

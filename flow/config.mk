@@ -122,3 +122,4 @@ export GRT_ADJUST_MET2 = 0.25
 export GRT_ADJUST_MET3 = 0.10
 export GRT_ADJUST_MET4 = 0.10
 export OR_SEED         = 1
+export ROUTE_THREADS   = 14

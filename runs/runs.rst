@@ -13,9 +13,10 @@ ideal clocks, 5% derates, 10% on the SRAMs and the clocks' setup
 uncertainty. Hold is at the fast corner. Area is the flow's design area
 (standard cells and macros) after detailed placement, and utilization is
 that area over the core. Runs 01 to 03b used the first outline (die 2,670 x
-1,780 um) and runs 04 and 05 the grown one (2,808 x 1,872 um). Only run
-03b was taken through a trial global route, and no run has been routed in
-detail, so no DRC count exists.
+1,780 um) and the later runs the grown one (2,808 x 1,872 um). Runs 03b
+and 06 were taken through trial global routes without repair, and no run
+has been routed in detail, so no DRC count exists. Run 06 lists the last of
+its three trials.
 
 === ======= ======= ========= ======== ======== ========= ======== === ========== =====
 Run Commit  WINDOWS Stage     WNS (ns) TNS (ns) Hold (ns) Overflow DRC Area (um2) Util.
@@ -26,6 +27,8 @@ Run Commit  WINDOWS Stage     WNS (ns) TNS (ns) Hold (ns) Overflow DRC Area (um2
 03b 7e392e3 12      placement -0.310   -20.5    0.052     14,796   n/a 2,513,497  54%
 04  3bd5939 12      placement -1.284   -13.5    0.057     not run  n/a 2,523,858  49%
 05  3c8cf4b 12      placement -0.450   -1.6     0.055     not run  n/a 2,520,764  49%
+06  4c2948b 12      placement -0.061   -0.1     0.053     539      n/a 2,519,703  49%
+07  0e09f8d 12      clock     see 07            see 07    ROUTE07  n/a AREA07     UTIL07
 === ======= ======= ========= ======== ======== ========= ======== === ========== =====
 
 Run 03b used a crossbar fit rule that was withdrawn afterwards because it
@@ -39,3 +42,5 @@ The records are:
 * ``03_placement_crossbar.rst``: the crossbar decision, and a faster fit rule that was withdrawn.
 * ``04_outline_exact_fit.rst``: the outline for 46% and the exact fit back on the path.
 * ``05_match_buffer_flags.rst``: registered match buffer flags; placed slack within budget.
+* ``06_map_column.rst``: trial global routes, the window table under the match core and wider middle channels.
+* ``07_first_pass.rst``: scan chains, clock trees and global routing of the frozen RTL.

@@ -19,6 +19,10 @@ set_input_delay {*}[at_mean_arrival clk_core] -max 0.000 [get_ports scan_en]
 # Detailed routing
 # ============================================================================
 
+# Detailed routing takes most of the run, so it gets threads of its own,
+# pinned so that the result repeats.
+set_thread_count $::env(ROUTE_THREADS)
+
 set route_args [list -output_drc [file join $::env(REPORTS_DIR) 5_2_route_drc.rpt] \
     -output_maze [file join $::env(RESULTS_DIR) maze.log] \
     -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \

@@ -12,6 +12,20 @@ load_stage [stage_file 5_route.odb]
 foreach net_name {VDD VSS} {
     check_power_grid -net $net_name
 }
+
+# A net and a cell of one name cannot stand in one Verilog module, which
+# the scan enable tile buffers and their nets share, so such nets are
+# renamed.
+set block   [ord::get_db_block]
+set renamed 0
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$block findInst $name] ne "NULL"} {
+        $net rename ${name}_net
+        incr renamed
+    }
+}
+puts "nets renamed apart from cells: $renamed"
 report_design_area
 
 save_stage 6_final

@@ -19,8 +19,10 @@ set_input_delay {*}[at_mean_arrival clk_core] -max 0.000 [get_ports scan_en]
 # Clock trunk rule
 # ============================================================================
 
-# The upper levels of every tree carry double width and double spacing,
-# because they run long distances beside the SRAMs.
+# The root nets and the first level of every tree carry double width and
+# double spacing, because they run long distances beside the SRAMs. Lower
+# levels keep the default rule, since the router gives up a wide rule net
+# by net in crowded tiles and every such round costs about ten minutes.
 create_ndr -name clock_trunk -width {met2 0.28 met3 0.60 met4 0.60} \
     -spacing {met2 0.28 met3 0.60 met4 0.60}
 set trunk_nets 0
@@ -28,14 +30,9 @@ foreach net [[ord::get_db_block] getNets] {
     if {[$net getSigType] ne "CLOCK"} {
         continue
     }
-    set registers 0
-    foreach pin [$net getITerms] {
-        if {[[$pin getInst] findITerm SCD] ne "NULL" || [[[$pin getInst] getMaster] isBlock]} {
-            incr registers
-        }
-    }
-    if {!$registers} {
-        assign_ndr -ndr clock_trunk -net [$net getName]
+    set name [$net getName]
+    if {[regexp {^clknet_0_} $name] || [regexp {^clock_(root|half_root|quarter_root)} $name]} {
+        assign_ndr -ndr clock_trunk -net $name
         incr trunk_nets
     }
 }

@@ -12,86 +12,113 @@ asynchronous register ring clock and scan_clk in shift mode.
 
 ![Placed layout](doc/images/placed.png)
 
-The picture shows run 05 after detailed placement: the four hit buffers in
-a 2 x 2 block, the window table and the two module map copies in a column
-east of them, and the match core along the east edge.
+The picture shows the placement of run 07 (commit 04038b8): the four hit
+buffers in a 2 x 2 block west of centre, the two module map copies east of
+them with a 251 um channel between them in line with the buffers' middle
+channel, the window table under the match core at the south-east, and the
+match core along the east edge.
 
 ## Targets and results
 
 The figures below come from the runs named in the last column. Figures that
-rest on the SRAMs' typical-only timing views are estimates.
+rest on the SRAMs' typical-only timing views are estimates. The block is
+not signed off: the misses stand in `signoff/pending` with their figures.
 
 | Target | Limit | Measured | Commit, run |
 |---|---|---|---|
-| Compare throughput, sustained workload | at least 3,900 hits per kcycle | 3,937 | 3c8cf4b, `make bench` |
-| Port capture to queue latency | at most 12 core cycles | 11 (10 for the first stream of a lane) | 3c8cf4b, `make bench`, every run |
-| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | 3c8cf4b, `make bench` |
-| Logic cells at synthesis | about 37,000 (estimate), at most 74,000 | 47,669 at 12 windows (53,822 at 16) | 3c8cf4b, run 05; run 01 |
-| Utilization at first placement | 46% | 46.4% (check script) | ca95235, CI check; 46% in run 05 |
-| Placed setup slack, slow corner | within 0.67 ns of zero | -0.450 ns (TNS -1.6 ns) | 3c8cf4b, run 05 |
-| Placed hold slack, fast corner | not negative | +0.055 ns | 3c8cf4b, run 05 |
-| Constraints and taps (`signoff run --early`) | no failure | lock, sdc, constrained, exceptions, placement passed | ca95235, CI check |
+| Compare throughput, sustained workload | at least 3,900 hits per kcycle | 3,937 | 4c2948b, `make bench` |
+| Port capture to queue latency | at most 12 core cycles | 11 (10 for the first stream of a lane) | 4c2948b, `make bench`, every run |
+| Coverage, lines and branches | 90% each | 100% (956 lines, 403 branches) | 4c2948b, `make bench` |
+| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | 4c2948b, `make bench` |
+| Logic cells at synthesis | about 37,000 (estimate), at most 74,000 | 47,847 at 12 windows | 4c2948b, run 07 |
+| Utilization at first placement | 46% | 46.41% (`scripts/utilization.tcl`) | 04038b8, run 07 |
+| Placed setup slack, slow corner, ideal clocks | within 0.67 ns of zero | -0.061 ns (TNS -0.110 ns) | 04038b8, run 07 |
+| Placed hold slack, fast corner | not negative | +0.053 ns | 04038b8, run 07 |
+| Scan chains | eight, balanced, flushed | 8 x 1,221 flops, 17 lockup latches, flush passed | 0e09f8d, run 07, clock tree stage |
+| Four-state simulation after reset | no unknown control output | passed on the RTL and the synthesized netlist | 4c2948b |
+| Insertion delay, slow corner | 3.5 ns clk_core, 4.0 ns divided | 5.14, clk_half 4.11, clk_quarter 6.78 ns (missed) | 0e09f8d, run 07, clock tree stage |
+| Skew in each domain | 0.6 ns | clk_core 1.49 ns at slow (missed), others met | 0e09f8d, run 07, clock tree stage |
+| Crossing skew, both ends | 0.6 ns | clk_core to clk_quarter 2.39 ns at slow (missed), others met | 0e09f8d, run 07, clock tree stage |
+| Exported clock against port registers | 0.5 ns | 0.41 ns (clk_half_out), 0.44 ns (clk_quarter_out) | 0e09f8d, run 07, clock tree stage |
+| Global routing overflow | none | ROUTE_FIGURE | run 07 |
 | Setup and hold with extracted parasitics, both modes | not negative | not run | |
-| Insertion delay, skew, exported clocks | 3.5 / 4.0 ns, 0.6 ns, 0.5 ns | not run | |
 | Static IR drop | 3% per rail | not run | |
 | DRC, LVS, antennas | clean | not run | |
 
+## RTL freeze
+
+The RTL is frozen at commit 4c2948b. Every file under `rtl/` stands as it
+was there, and a later change needs a reason from a report, a review or a
+failing test. The outline that the 46% starting utilization gives,
+measured on the frozen netlist (run 07, `scripts/utilization.tcl` at the
+first placement):
+
+| Figure | Value |
+|---|---|
+| Die | 2,808.00 x 1,872.00 um, 5,256,576 um2 |
+| Core | 2,787.60 x 1,849.60 um, 5,155,945 um2 |
+| Cells and macros at the first placement | 2,393,013 um2 (logic 626,173, taps 56,011, ties 537, SRAMs 1,710,292) |
+| Utilization at the first placement | 46.41% |
+
 ## Status
 
-Closed: the specification and interface, the full RTL at 12 windows, the
-reference model and the testbench with its twelve runs, mutants, the
-constraints of both modes, and the flow through detailed placement with its
-floorplan check. `signoff run signoff/roi_preselector.toml --only
-lock,design,bench,mutants,goals` passes, and so does the early run on the
-first placement. Placed setup slack is within the plan's budget before RTL
-freeze, with ideal clocks.
+The block is not signed off. The RTL, its testbench, coverage, mutants,
+the constraints of both modes and the flow through the clock trees are in
+place, and `make ci` passes. The first pass to GDS stopped at global
+routing:
 
-Open, and not signed off:
-
-- The block has not been taken through scan stitching, clock tree
-  synthesis, routing or GDS, so no sign-off check after placement has run,
-  and RTL freeze has not been declared.
-- A trial global route (run 03b, first outline) overflowed by 14,796 over
-  the column of the window table and the module map copies, which stands
-  between the lanes and the match core. The floorplan has to open that
-  column before routing.
-- The core reset reaches the seed queues through a chain of 28 buffers, met
-  by 0.24 ns of recovery slack with ideal clocks (run 04). It has to
-  become a tree before clock tree synthesis.
-- Gate-level simulation, coverage, equivalence, crossings, power, IR drop,
-  DRC and LVS have not run, because they need the routed layout or come
-  with the next pass.
-- The logic cell count is 47,669 against the estimate of about 37,000, at
+- Global routing has not yet converged. The router gives up the
+  double-width rule on the clock root nets in rounds of extra iterations
+  of about ten minutes each, and the run reported in run 07 had not
+  finished when this state was recorded.
+- Detailed routing, fill, GDS, the hand-off views and a full `signoff run`
+  in both modes have therefore not run, so setup and hold with extracted
+  parasitics, electrical checks, IR drop, antennas, DRC and LVS have no
+  result yet.
+- The clock trees miss the insertion delay, the clk_core skew and the
+  clk_core to clk_quarter crossing skew at the slow corner (run 07,
+  `signoff/pending`). The tree builder's register tree for clk_core has
+  seven levels from a root at the die centre, and it delays the SRAM pins
+  and the clk_quarter root to match it.
+- The plan's clock trunk in the south strip on met2 and met3 is not built;
+  the trees grow from their own roots and route on met3 and met4.
+- The logic cell count is 47,847 against the estimate of about 37,000, at
   the lowest accepted window count (run 01).
 
 ## Use
 
 The tools are those installed on the machine: the `signoff` command (the
 project's sign-off), Yosys with `read_slang`, OpenROAD and
-OpenROAD-flow-scripts in `$FLOW_HOME`, Verilator, KLayout and the sky130A
-kit in `$PDK_ROOT`. `build/` holds everything that the flow and the
-sign-off tool write.
+OpenROAD-flow-scripts in `$FLOW_HOME`, Icarus Verilog, Verilator, KLayout
+and the sky130A kit in `$PDK_ROOT`. `build/` holds everything that the
+flow, the simulations and the sign-off tool write.
 
 The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs the sign-off tool on the design description, the testbench, the
-mutants and the throughput and latency goals, the flow through global
+It runs the sign-off tool on the design description, the testbench,
+coverage, the mutants and the throughput and latency goals, the four-state
+simulation of the RTL with its failing case, the flow through global
 placement with the floorplan check and its failing case, and `signoff run
 --early` on the first placement. Other targets:
 
 | Target | Result |
 |---|---|
-| `make bench` | sign-off checks lock, design, bench, mutants and goals |
-| `make synth`, `floorplan`, `global_place`, `place` | flow stages, each saved as a database under `build/orfs/results` |
-| `make check-floorplan` | floorplan targets on the first placement |
-| `make check-floorplan-bad` | the floorplan check on a deliberately wrong floorplan, which must fail |
+| `make bench` | sign-off checks lock, design, bench, coverage, mutants and goals |
+| `make synth`, `floorplan`, `global_place`, `place` | flow stages to detailed placement |
+| `make cts`, `global_route`, `route`, `finish`, `gds` | scan chains and clock trees, routing, final database and GDS |
+| `make handoff` | GDS, abstract LEF, Liberty and SPEF of each corner, netlist and both modes' SDC in `build/handoff` |
+| `make signoff` | every result from the checkout to GDS, `signoff run` in both modes at every corner, then the project's checks below |
+| `make four-state`, `scan-flush`, `clock-checks`, `utilization` | the project's own checks on the final database and netlist |
+| `make four-state-bad`, `scan-flush-bad`, `clock-checks-bad`, `utilization-bad` | each check on its failing case, which must fail |
+| `make check-floorplan`, `check-floorplan-bad` | floorplan targets on the first placement, and on a deliberately wrong floorplan |
 | `make early` | `signoff run --early` on the first placement |
-| `make picture` | the layout picture of the placed database |
+| `make picture` | the layout picture |
 
-A stage reruns when the hash of its inputs and settings changes, not when
-a file's date does.
+Each stage is saved as a database under `build/orfs/results` and reruns
+when the hash of its inputs and settings changes, not when a file's date
+does.
 
 ## Layout of the repository
 
@@ -101,8 +128,8 @@ a file's date does.
 | `tb/` | reference model, testbench, four-state and scan flush benches |
 | `constraints/` | `func.sdc` and `shift.sdc` |
 | `flow/` | stage settings (`config.mk`) and the Tcl scripts of each stage |
-| `scripts/` | the floorplan check |
-| `tests/cases/` | the wrong floorplan that the check must reject |
-| `signoff/` | sign-off configuration and the specification's limits |
+| `scripts/` | floorplan, clock, utilization, four-state and scan flush checks |
+| `tests/cases/` | the failing cases of those checks |
+| `signoff/` | sign-off configuration, the specification's limits, open items |
 | `doc/` | specification, interface, design review, layout picture |
 | `runs/` | table of runs and a record of each run that decided something |
