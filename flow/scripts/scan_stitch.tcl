@@ -52,6 +52,7 @@ set root_entry [lsearch -index 0 -inline $tree_order clock_root]
 set tree_order [concat [lsearch -index 0 -all -inline -not $tree_order clock_root] [list $root_entry]]
 
 # Within a tree the flops follow horizontal bands, west to east and back.
+# The sort by band comes last and keeps the order along the band.
 set order {}
 foreach entry $tree_order {
     set tree [lindex $entry 0]
@@ -62,7 +63,7 @@ foreach entry $tree_order {
         set key [expr {$row % 2 ? -$x : $x}]
         lappend banded [list $inst $row $key]
     }
-    foreach member [lsort -integer -index 2 [lsort -integer -index 1 $banded]] {
+    foreach member [lsort -integer -index 1 [lsort -integer -index 2 $banded]] {
         lappend order [list [lindex $member 0] $tree]
     }
 }
