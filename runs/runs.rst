@@ -28,7 +28,7 @@ Run Commit  WINDOWS Stage     WNS (ns) TNS (ns) Hold (ns) Overflow DRC Area (um2
 04  3bd5939 12      placement -1.284   -13.5    0.057     not run  n/a 2,523,858  49%
 05  3c8cf4b 12      placement -0.450   -1.6     0.055     not run  n/a 2,520,764  49%
 06  4c2948b 12      placement -0.061   -0.1     0.053     539      n/a 2,519,703  49%
-07  0e09f8d 12      clock     see 07            see 07    ROUTE07  n/a AREA07     UTIL07
+07  97cf333 12      clock     see 07            see 07    not conv n/a 2,519,703  49%
 === ======= ======= ========= ======== ======== ========= ======== === ========== =====
 
 Run 03b used a crossbar fit rule that was withdrawn afterwards because it

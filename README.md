@@ -34,13 +34,13 @@ not signed off: the misses stand in `signoff/pending` with their figures.
 | Utilization at first placement | 46% | 46.41% (`scripts/utilization.tcl`) | 04038b8, run 07 |
 | Placed setup slack, slow corner, ideal clocks | within 0.67 ns of zero | -0.061 ns (TNS -0.110 ns) | 04038b8, run 07 |
 | Placed hold slack, fast corner | not negative | +0.053 ns | 04038b8, run 07 |
-| Scan chains | eight, balanced, flushed | 8 x 1,221 flops, 17 lockup latches, flush passed | 0e09f8d, run 07, clock tree stage |
+| Scan chains | eight, balanced, flushed | 8 x 1,221 flops, 17 lockup latches, flush passed | 97cf333, run 07, clock tree stage netlist |
 | Four-state simulation after reset | no unknown control output | passed on the RTL and the synthesized netlist | 4c2948b |
-| Insertion delay, slow corner | 3.5 ns clk_core, 4.0 ns divided | 5.14, clk_half 4.11, clk_quarter 6.78 ns (missed) | 0e09f8d, run 07, clock tree stage |
-| Skew in each domain | 0.6 ns | clk_core 1.49 ns at slow (missed), others met | 0e09f8d, run 07, clock tree stage |
-| Crossing skew, both ends | 0.6 ns | clk_core to clk_quarter 2.39 ns at slow (missed), others met | 0e09f8d, run 07, clock tree stage |
-| Exported clock against port registers | 0.5 ns | 0.41 ns (clk_half_out), 0.44 ns (clk_quarter_out) | 0e09f8d, run 07, clock tree stage |
-| Global routing overflow | none | ROUTE_FIGURE | run 07 |
+| Insertion delay, slow corner | 3.5 ns clk_core, 4.0 ns divided | 5.14, clk_half 4.46, clk_quarter 6.76 ns (missed) | 97cf333, run 07, clock tree stage |
+| Skew in each domain | 0.6 ns | clk_core 1.61 ns at slow (missed), others met | 97cf333, run 07, clock tree stage |
+| Crossing skew, both ends | 0.6 ns | clk_core to clk_quarter 2.49 ns at slow and 0.79 ns at fast (missed), clk_half both ways met | 97cf333, run 07, clock tree stage |
+| Exported clock against port registers | 0.5 ns | 0.41 ns (clk_half_out), 0.40 ns (clk_quarter_out) | 97cf333, run 07, clock tree stage |
+| Global routing overflow | none | not converged; 539 in a trial on the placed design without repair | 97cf333, run 07; 4c2948b, run 06 |
 | Setup and hold with extracted parasitics, both modes | not negative | not run | |
 | Static IR drop | 3% per rail | not run | |
 | DRC, LVS, antennas | clean | not run | |
@@ -67,14 +67,15 @@ the constraints of both modes and the flow through the clock trees are in
 place, and `make ci` passes. The first pass to GDS stopped at global
 routing:
 
-- Global routing has not yet converged. The router gives up the
-  double-width rule on the clock root nets in rounds of extra iterations
-  of about ten minutes each, and the run reported in run 07 had not
-  finished when this state was recorded.
+- Global routing has not converged. The router gives up the non-default
+  rules of clock nets (those of the tree builder and the flow's rule on the
+  root and first-level nets) one or a few at a time, in rounds of extra
+  iterations of several minutes each. The last run, on the chain order of
+  commit 97cf333, was still in such rounds when it was stopped (run 07).
 - Detailed routing, fill, GDS, the hand-off views and a full `signoff run`
   in both modes have therefore not run, so setup and hold with extracted
   parasitics, electrical checks, IR drop, antennas, DRC and LVS have no
-  result yet.
+  result yet, and `make signoff` and `make handoff` have not been run.
 - The clock trees miss the insertion delay, the clk_core skew and the
   clk_core to clk_quarter crossing skew at the slow corner (run 07,
   `signoff/pending`). The tree builder's register tree for clk_core has
