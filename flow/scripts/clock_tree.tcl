@@ -48,18 +48,33 @@ foreach inst [concat $dividers $half_mux $quarter_mux] {
 }
 
 # Exported clock ports
-# Each exported clock port gets a driver of its own, which leaves the tree
-# builder only registers and macros to balance and is moved to a leaf after.
+# Each exported clock port gets a driver of its own, which stays off the tree
+# while it is built and is hung on a leaf after, so that the tree builder
+# balances only registers and macros. Placement put a port buffer in front
+# of each exported clock port; left on the tree, it became the one macro
+# sink of its clock, and the builder ran that clock's root to the port on
+# the west or east edge and back to the registers (a detour of about 1.9 mm
+# for clk_quarter).
+# That buffer is removed.
 set port_drivers {}
 foreach port_name {clk_half_out clk_quarter_out} {
     set port     [$block findBTerm $port_name]
-    set tree_net [$port getNet]
+    set port_net [$port getNet]
+    set buffer   [$port_net getFirstOutput]
+    if {$buffer ne "NULL"} {
+        set buffer_inst [$buffer getInst]
+        if {![string match *__buf_* [[$buffer_inst getMaster] getName]]} {
+            error "$port_name is driven by [$buffer_inst getName], not a port buffer"
+        }
+        puts "port buffer [$buffer_inst getName] of $port_name removed"
+        odb::dbInst_destroy $buffer_inst
+    }
     set driver   [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CLOCK_PORT_CELL)] ${port_name}_driver]
     set pin_net  [odb::dbNet_create $block ${port_name}_pin]
     $port disconnect
     $port connect $pin_net
+    odb::dbNet_destroy $port_net
     [$driver findITerm X] connect $pin_net
-    [$driver findITerm A] connect $tree_net
     $pin_net setSigType CLOCK
     set pin_box [[lindex [$port getBPins] 0] getBBox]
     set x [expr {min(max([$pin_box xCenter], [$core xMin]), [$core xMax] - [microns 10.0])}]

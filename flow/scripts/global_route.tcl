@@ -19,22 +19,34 @@ set_input_delay {*}[at_mean_arrival clk_core] -max 0.000 [get_ports scan_en]
 # Clock trunk rule
 # ============================================================================
 
-# The root nets and the first level of every tree carry double width and
-# double spacing, because they run long distances beside the SRAMs. Lower
-# levels keep the default rule, since the router gives up a wide rule net
-# by net in crowded tiles and every such round costs about ten minutes.
+# The tree builder gives its own root nets a wide rule. The router gives up
+# a wide rule net by net in crowded tiles, and every such round costs about
+# ten minutes, so all of those rules come off first. Only the trunk from the
+# root buffers at the south-west corner to the first buffers of each tree
+# carries double width and double spacing.
+set cleared 0
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+        $net setNonDefaultRule NULL
+        incr cleared
+    }
+}
+puts "tree builder rules cleared: $cleared"
 create_ndr -name clock_trunk -width {met2 0.28 met3 0.60 met4 0.60} \
     -spacing {met2 0.28 met3 0.60 met4 0.60}
 set trunk_nets 0
-foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] ne "CLOCK"} {
+foreach inst [[ord::get_db_block] getInsts] {
+    set leaf [lindex [split [$inst getName] /] end]
+    if {![regexp {^clock_(root|half_root|quarter_root)[0-9]*$} $leaf]} {
         continue
     }
-    set name [$net getName]
-    if {[regexp {^clknet_0_} $name] || [regexp {^clock_(root|half_root|quarter_root)} $name]} {
-        assign_ndr -ndr clock_trunk -net $name
-        incr trunk_nets
-    }
+    set net [[$inst findITerm X] getNet]
+    assign_ndr -ndr clock_trunk -net [$net getName]
+    puts "clock trunk net [$net getName] from [$inst getName]"
+    incr trunk_nets
+}
+if {$trunk_nets != 3} {
+    error "expected the trunks of three root buffers, found $trunk_nets"
 }
 puts "clock trunk nets: $trunk_nets"
 
