@@ -20,12 +20,12 @@ set_input_delay {*}[at_mean_arrival clk_core] -max 0.000 [get_ports scan_en]
 # ============================================================================
 
 # Detailed routing takes most of the run, so it gets threads of its own,
-# pinned so that the result repeats.
+# pinned so that the result repeats. The routing layers are those that
+# set_routing_layers gave when the stage was loaded (met1 to met4).
 set_thread_count $::env(ROUTE_THREADS)
 
 set route_args [list -output_drc [file join $::env(REPORTS_DIR) 5_2_route_drc.rpt] \
     -output_maze [file join $::env(RESULTS_DIR) maze.log] \
-    -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
     -or_seed $::env(OR_SEED) -drc_report_iter_step 5 -verbose 1]
 detailed_route {*}$route_args
 save_stage 5_2_route_first

@@ -87,7 +87,10 @@ global_route -end_incremental -allow_congestion \
 # Antennas
 # ============================================================================
 
-repair_antennas -iterations 5 -ratio_margin 30
+# Antennas are repaired after detailed routing, on the real wires. Repaired
+# here, every round of diodes reran global routing incrementally, which
+# with the overflow that stays at the SRAM pins went into rounds of extra
+# iterations (more than 35 minutes for the first round).
 check_placement -verbose
 check_antennas -report_file [file join $::env(REPORTS_DIR) 5_1_antennas.rpt]
 global_connect
