@@ -52,14 +52,15 @@ names are those of the testbench (``+test=NAME``).
 == ======== ==================================================== ====================================================== ==============================
 
 Findings 6 and 7 are covered by the project's own scripts. The scan
-flush ran on the netlist of the clock tree stage of run 07 and passed on
+flush ran on the netlist of the clock tree stage of run 08 and passed on
 all eight chains (1,221 flops each, 17 lockup latches), with the reset
 synchronizers bypassed by test mode. The clock scripts ran on the same
 database at the slow and fast corners. The dividers are clock sources
-outside the clk_core group as the fix requires, but the insertion delay
-and crossing skew targets are missed at the slow corner, and those misses
-stand in ``signoff/pending``. Neither script has run on a routed database
-yet.
+outside the clk_core group as the fix requires; every functional crossing
+between clk_core and the divided clocks meets its skew at both corners,
+while the clk_core insertion delay and skew and the clk_quarter insertion
+delay are missed at the slow corner, and those misses stand in
+``signoff/pending``. Neither script has run on a routed database yet.
 
 2 Second review
 ===============

@@ -449,10 +449,17 @@ The flow builds this structure as follows.
    buffer already drives as built, so these buffers come after it.
 4. The dividers leave the clk_core tree and are clocked from the input
    buffer.
-5. Each exported clock port has a clkbuf_4 driver of its own, which is
-   moved to the leaf of its tree that lies nearest to the port.
-6. The root nets and the first level of every tree carry a rule of double
-   width and double spacing from global routing on.
+5. Each exported clock port has a clkbuf_4 driver of its own, which stays
+   off the tree while the tree is built and is then hung on the leaf of its
+   tree that lies nearest to the port. The port buffer that placement puts
+   in front of each exported clock port is removed before the tree is
+   built; left in, it was the one macro sink of its clock and drew that
+   clock's root to the port (run 08).
+6. From global routing on, the nets of the three root buffers carry a rule
+   of double width and double spacing. Every rule that the tree builder
+   sets itself is taken off first, because the router gives such rules up
+   net by net in rounds of extra iterations (run 07). Where the overflow
+   stays, the router may still give up the rule of a root net.
 
 The trees are built from their own roots at the centre of their sinks, and
 clock nets route on met3 and met4. A trunk drawn in the south strip on met2

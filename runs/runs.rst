@@ -16,7 +16,8 @@ that area over the core. Runs 01 to 03b used the first outline (die 2,670 x
 1,780 um) and the later runs the grown one (2,808 x 1,872 um). Runs 03b
 and 06 were taken through trial global routes without repair, and no run
 has been routed in detail, so no DRC count exists. Run 06 lists the last of
-its three trials.
+its three trials. Run 08 gives the global routing stage instead: propagated
+clocks, global routing parasitics, and area after that stage's repair.
 
 === ======= ======= ========= ======== ======== ========= ======== === ========== =====
 Run Commit  WINDOWS Stage     WNS (ns) TNS (ns) Hold (ns) Overflow DRC Area (um2) Util.
@@ -29,6 +30,7 @@ Run Commit  WINDOWS Stage     WNS (ns) TNS (ns) Hold (ns) Overflow DRC Area (um2
 05  3c8cf4b 12      placement -0.450   -1.6     0.055     not run  n/a 2,520,764  49%
 06  4c2948b 12      placement -0.061   -0.1     0.053     539      n/a 2,519,703  49%
 07  97cf333 12      clock     see 07            see 07    not conv n/a 2,519,703  49%
+08  53e0082 12      glob. rt. -0.678   -7.1     -0.242    594      n/a 2,606,141  51%
 === ======= ======= ========= ======== ======== ========= ======== === ========== =====
 
 Run 03b used a crossbar fit rule that was withdrawn afterwards because it
@@ -44,3 +46,4 @@ The records are:
 * ``05_match_buffer_flags.rst``: registered match buffer flags; placed slack within budget.
 * ``06_map_column.rst``: trial global routes, the window table under the match core and wider middle channels.
 * ``07_first_pass.rst``: scan chains, clock trees and global routing of the frozen RTL.
+* ``08_first_route.rst``: clock trees without the port buffer detour, global and detailed routing.

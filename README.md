@@ -34,13 +34,14 @@ not signed off: the misses stand in `signoff/pending` with their figures.
 | Utilization at first placement | 46% | 46.41% (`scripts/utilization.tcl`) | 04038b8, run 07 |
 | Placed setup slack, slow corner, ideal clocks | within 0.67 ns of zero | -0.061 ns (TNS -0.110 ns) | 04038b8, run 07 |
 | Placed hold slack, fast corner | not negative | +0.053 ns | 04038b8, run 07 |
-| Scan chains | eight, balanced, flushed | 8 x 1,221 flops, 17 lockup latches, flush passed | 97cf333, run 07, clock tree stage netlist |
-| Four-state simulation after reset | no unknown control output | passed on the RTL and the synthesized netlist | 4c2948b |
-| Insertion delay, slow corner | 3.5 ns clk_core, 4.0 ns divided | 5.14, clk_half 4.46, clk_quarter 6.76 ns (missed) | 97cf333, run 07, clock tree stage |
-| Skew in each domain | 0.6 ns | clk_core 1.61 ns at slow (missed), others met | 97cf333, run 07, clock tree stage |
-| Crossing skew, both ends | 0.6 ns | clk_core to clk_quarter 2.49 ns at slow and 0.79 ns at fast (missed), clk_half both ways met | 97cf333, run 07, clock tree stage |
-| Exported clock against port registers | 0.5 ns | 0.41 ns (clk_half_out), 0.40 ns (clk_quarter_out) | 97cf333, run 07, clock tree stage |
-| Global routing overflow | none | not converged; 539 in a trial on the placed design without repair | 97cf333, run 07; 4c2948b, run 06 |
+| Scan chains | eight, balanced, flushed | 8 x 1,221 flops, 17 lockup latches, flush passed | c16bf9e, run 08, clock tree stage netlist |
+| Four-state simulation after reset | no unknown control output | passed on the RTL and the synthesized netlist; failed on the clock tree stage netlist (scan_out unknown, one uplink header wrong) | 4c2948b; c16bf9e, run 08 |
+| Insertion delay, slow corner | 3.5 ns clk_core, 4.0 ns divided | 5.14, clk_half 3.84, clk_quarter 4.60 ns (clk_core and clk_quarter missed) | c16bf9e, run 08, clock tree stage |
+| Skew in each domain | 0.6 ns | clk_core 1.61 ns at slow (missed), others met | c16bf9e, run 08, clock tree stage |
+| Crossing skew, both ends | 0.6 ns | every functional crossing met at both corners (clk_core to clk_quarter -0.11 to 0.32 ns at slow); one scan path into a divider reads -3.66 ns (missed) | c16bf9e, run 08, clock tree stage |
+| Exported clock against port registers | 0.5 ns | 0.41 ns (clk_half_out), 0.38 ns (clk_quarter_out) | c16bf9e, run 08, clock tree stage |
+| Global routing overflow | none | 594 after 15 extra iterations, all at the SRAMs (missed) | 53e0082, run 08 |
+| Setup and hold at global routing, both corners loaded | not negative | setup -0.678 ns (TNS -7.09 ns), hold -0.242 ns | 53e0082, run 08 |
 | Setup and hold with extracted parasitics, both modes | not negative | not run | |
 | Static IR drop | 3% per rail | not run | |
 | DRC, LVS, antennas | clean | not run | |
@@ -63,24 +64,29 @@ first placement):
 ## Status
 
 The block is not signed off. The RTL, its testbench, coverage, mutants,
-the constraints of both modes and the flow through the clock trees are in
-place, and `make ci` passes. The first pass to GDS stopped at global
-routing:
+the constraints of both modes and the flow through global routing are in
+place, and `make ci` passes. The first pass to GDS (run 08) has reached
+detailed routing:
 
-- Global routing has not converged. The router gives up the non-default
-  rules of clock nets (those of the tree builder and the flow's rule on the
-  root and first-level nets) one or a few at a time, in rounds of extra
-  iterations of several minutes each. The last run, on the chain order of
-  commit 97cf333, was still in such rounds when it was stopped (run 07).
-- Detailed routing, fill, GDS, the hand-off views and a full `signoff run`
-  in both modes have therefore not run, so setup and hold with extracted
+- Global routing ends with 594 overflowed edges, all at the SRAMs, and
+  the stage goes on with them. Setup at global routing is -0.678 ns in the
+  match core and hold -0.242 ns on a scan data pin (both corners loaded).
+- Detailed routing of run 08 had not finished when this record was
+  written, so fill, the final database, GDS, the hand-off views and a full
+  `signoff run` in both modes have not run. Setup and hold with extracted
   parasitics, electrical checks, IR drop, antennas, DRC and LVS have no
   result yet, and `make signoff` and `make handoff` have not been run.
-- The clock trees miss the insertion delay, the clk_core skew and the
-  clk_core to clk_quarter crossing skew at the slow corner (run 07,
-  `signoff/pending`). The tree builder's register tree for clk_core has
-  seven levels from a root at the die centre, and it delays the SRAM pins
-  and the clk_quarter root to match it.
+- The clock trees miss the clk_core and clk_quarter insertion delay and
+  the clk_core skew at the slow corner; the functional crossings meet
+  their skew (run 08, `signoff/pending`). The SRAM clock pins are the
+  latest clk_core sinks, because the tree builder delays them to match its
+  seven-level register tree.
+- The four-state simulation fails on the clock tree stage netlist: the
+  chains end on flops without reset, so scan_out is unknown in the
+  functional mode, and one uplink header word mixes two words. The
+  second looks like the same-edge ordering of the unit-delay simulation
+  at the clk_core to clk_quarter crossing (specification, section 6.9),
+  which the bench does not yet keep apart; it has not been settled.
 - The plan's clock trunk in the south strip on met2 and met3 is not built;
   the trees grow from their own roots and route on met3 and met4.
 - The logic cell count is 47,847 against the estimate of about 37,000, at
