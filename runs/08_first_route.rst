@@ -152,4 +152,19 @@ DRT-0509). Violations after each of the first iterations:
    iteration 1   50,548
    iteration 2   48,101
    iteration 3   16,524   17.4 minutes (met1 shorts 8,718, met1 spacing 5,769)
-   iteration 4    7,361
+   iteration 4    7,361   10.8 minutes
+   iteration 5    4,437    8.8 minutes
+   iteration 6    2,918    6.3 minutes
+   iteration 7    2,192
+   iteration 8    1,774   10.4 minutes (met1 shorts 723, met1 spacing 634)
+
+The report of iteration 5 places the violations in the match core, not at
+the SRAM pins: 437 in the 100 um square at (2100, 900) um at the mouth of
+the channel between the module map copies, 389 at (2200, 1000) and 376 at
+(2700, 1000), and by net most in the seed queues of seeds 2, 4 and 8 and
+in window_compare. Global routing had reported 36 overflowed tiles in the
+first of those squares and none or two in the other two, so its met1
+adjustment (0.30) gave the router more room there than the detailed
+router found; the match core's logic is placed at the global placement
+density of 0.60. From iteration 7 the router used about
+five of its fourteen threads, since the violations lie in few regions.
