@@ -63,8 +63,12 @@ export ABC_CLOCK_PERIOD_IN_PS = 13333
 # rows.
 export DIE_AREA        = 0 0 2808 1872
 export CORE_AREA       = 10.12 10.88 2797.88 1860.48
+# A soft blockage reaches CHANNEL_MOUTH into each end of every channel of
+# at most 150 um between two macros. At 500 um the two ends meet, so no
+# channel holds logic: global routing of run 08 overflowed 103 tiles inside
+# the 91 um channel between lane 1's buffer and map copy A.
 export MACRO_HALO      = 7.0
-export CHANNEL_MOUTH   = 20.0
+export CHANNEL_MOUTH   = 500.0
 export TAP_DISTANCE    = 14
 export TIE_SEPARATION  = 5
 
@@ -84,7 +88,11 @@ export MIN_CLK_ROUTING_LAYER = met3
 # the macros block met1 to met4, and then iterates without gain. The timing
 # mode repairs the whole design twice on the way (about ten minutes each at
 # this size), so the placer runs on wire length and repair follows it.
-export PLACE_DENSITY          = 0.60
+# Detailed routing of run 08 (density 0.60) left its last violations in the
+# match core. A trial global route of the first placement at met1 and met2
+# adjustments of 0.45 and 0.35 overflowed 1,232 tiles at 0.60 (202 in the
+# match core) and 875 at 0.50 (98).
+export PLACE_DENSITY          = 0.50
 export GPL_TIMING_DRIVEN      = 0
 export GPL_ROUTABILITY_DRIVEN = 0
 export CELL_PAD_GLOBAL        = 1
@@ -117,8 +125,11 @@ export HOLD_SLACK_MARGIN = 0.15
 # Routing
 # ============================================================================
 
-export GRT_ADJUST_MET1 = 0.30
-export GRT_ADJUST_MET2 = 0.25
+# met1 and met2 keep 45% and 35% of their tracks back. At 0.30 and 0.25
+# (run 08) global routing found room in the match core that the detailed
+# router did not.
+export GRT_ADJUST_MET1 = 0.45
+export GRT_ADJUST_MET2 = 0.35
 export GRT_ADJUST_MET3 = 0.10
 export GRT_ADJUST_MET4 = 0.10
 export OR_SEED         = 1

@@ -157,6 +157,7 @@ DRT-0509). Violations after each of the first iterations:
    iteration 6    2,918    6.3 minutes
    iteration 7    2,192
    iteration 8    1,774   10.4 minutes (met1 shorts 723, met1 spacing 634)
+   iteration 9    1,410
 
 The report of iteration 5 places the violations in the match core, not at
 the SRAM pins: 437 in the 100 um square at (2100, 900) um at the mouth of
@@ -168,3 +169,33 @@ adjustment (0.30) gave the router more room there than the detailed
 router found; the match core's logic is placed at the global placement
 density of 0.60. From iteration 7 the router used about
 five of its fourteen threads, since the violations lie in few regions.
+
+The run was stopped after iteration 9, at 1,410 violations and about 20%
+fewer per iteration, because it could not end, repair antennas and fill
+before this record had to be written. The stage saves its database only
+at its end, so run 08 left no routed database, and fill, the final
+database, GDS and the sign-off run did not run.
+
+Trial for the next run
+======================
+
+Two first placements were routed globally without repair, with met1 and
+met2 adjustments of 0.45 and 0.35 in place of 0.30 and 0.25 so that the
+global router sees about the room that the detailed router found:
+
+.. code-block:: text
+
+   placement density 0.60   1,232 overflow, 202 of its tiles in the match core (x from 1,900 um, y 700 to 1,600 um)
+   placement density 0.50     875 overflow,  98 of its tiles in the match core
+
+Most of the remaining tiles lie over and beside map copy A and lane 1's
+buffer. The next run places at a density of 0.50, keeps logic out of the
+channels of at most 150 um between SRAMs by soft blockages over their whole
+length (the 91 um channel between lane 1's buffer and map copy A held 103
+overflowed tiles here), and routes globally with met1 and met2
+adjustments of 0.45 and 0.35.
+
+Not checked in this run: fill, the final database, GDS, antennas on
+routed wires, DRC, LVS, IR drop, timing with extracted parasitics, every
+sign-off check that needs the routed database, and the clock scripts on a
+routed database.

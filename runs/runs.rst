@@ -15,23 +15,24 @@ uncertainty. Hold is at the fast corner. Area is the flow's design area
 that area over the core. Runs 01 to 03b used the first outline (die 2,670 x
 1,780 um) and the later runs the grown one (2,808 x 1,872 um). Runs 03b
 and 06 were taken through trial global routes without repair, and no run
-has been routed in detail, so no DRC count exists. Run 06 lists the last of
+had finished detailed routing; run 08 gives the router's own violation
+count at the iteration where it was stopped. Run 06 lists the last of
 its three trials. Run 08 gives the global routing stage instead: propagated
 clocks, global routing parasitics, and area after that stage's repair.
 
-=== ======= ======= ========= ======== ======== ========= ======== === ========== =====
-Run Commit  WINDOWS Stage     WNS (ns) TNS (ns) Hold (ns) Overflow DRC Area (um2) Util.
-=== ======= ======= ========= ======== ======== ========= ======== === ========== =====
+=== ======= ======= ========= ======== ======== ========= ======== ========== ========== =====
+Run Commit  WINDOWS Stage     WNS (ns) TNS (ns) Hold (ns) Overflow DRC        Area (um2) Util.
+=== ======= ======= ========= ======== ======== ========= ======== ========== ========== =====
 01  c219257 16      synthesis
-02  c219257 16      placement -3.647   -1,394.1 0.049     not run  n/a 2,632,770  56%
-03  0b718bf 12      placement -1.327   -192.8   0.053     not run  n/a 2,495,112  54%
-03b 7e392e3 12      placement -0.310   -20.5    0.052     14,796   n/a 2,513,497  54%
-04  3bd5939 12      placement -1.284   -13.5    0.057     not run  n/a 2,523,858  49%
-05  3c8cf4b 12      placement -0.450   -1.6     0.055     not run  n/a 2,520,764  49%
-06  4c2948b 12      placement -0.061   -0.1     0.053     539      n/a 2,519,703  49%
-07  97cf333 12      clock     see 07            see 07    not conv n/a 2,519,703  49%
-08  53e0082 12      glob. rt. -0.678   -7.1     -0.242    594      n/a 2,606,141  51%
-=== ======= ======= ========= ======== ======== ========= ======== === ========== =====
+02  c219257 16      placement -3.647   -1,394.1 0.049     not run  n/a        2,632,770  56%
+03  0b718bf 12      placement -1.327   -192.8   0.053     not run  n/a        2,495,112  54%
+03b 7e392e3 12      placement -0.310   -20.5    0.052     14,796   n/a        2,513,497  54%
+04  3bd5939 12      placement -1.284   -13.5    0.057     not run  n/a        2,523,858  49%
+05  3c8cf4b 12      placement -0.450   -1.6     0.055     not run  n/a        2,520,764  49%
+06  4c2948b 12      placement -0.061   -0.1     0.053     539      n/a        2,519,703  49%
+07  97cf333 12      clock     see 07            see 07    not conv n/a        2,519,703  49%
+08  53e0082 12      glob. rt. -0.678   -7.1     -0.242    594      1,410 it.9 2,606,141  51%
+=== ======= ======= ========= ======== ======== ========= ======== ========== ========== =====
 
 Run 03b used a crossbar fit rule that was withdrawn afterwards because it
 broke the latency requirement, so its slack is not a result of the design.

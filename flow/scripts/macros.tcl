@@ -65,7 +65,9 @@ foreach inst [$block getInsts] {
 # ============================================================================
 
 # A soft blockage across each end of every channel between two macros keeps
-# the placer from packing logic where the channel's wires leave it.
+# the placer from packing logic where the channel's wires leave it. Each
+# reaches CHANNEL_MOUTH into the channel; where the two ends meet, the
+# whole channel is kept free of logic.
 set mouth       [ord::microns_to_dbu $::env(CHANNEL_MOUTH)]
 set widest      [ord::microns_to_dbu 150.0]
 set macro_boxes {}

@@ -12,11 +12,15 @@ asynchronous register ring clock and scan_clk in shift mode.
 
 ![Placed layout](doc/images/placed.png)
 
-The picture shows the placement of run 07 (commit 04038b8): the four hit
-buffers in a 2 x 2 block west of centre, the two module map copies east of
-them with a 251 um channel between them in line with the buffers' middle
-channel, the window table under the match core at the south-east, and the
-match core along the east edge.
+The picture shows the placement at the global routing stage of run 08
+(commit 53e0082, `make picture` on that database): the four hit buffers in
+a 2 x 2 block west of centre, the two module map copies east of them with
+a 251 um channel between them in line with the buffers' middle channel,
+the window table under the match core at the south-east, and the match
+core along the east edge. The logic is packed into the middle channel and
+the match core, while most of the north strip and the south-west are
+empty; the detailed router's last violations of run 08 lie in the match
+core.
 
 ## Targets and results
 
@@ -65,17 +69,25 @@ first placement):
 
 The block is not signed off. The RTL, its testbench, coverage, mutants,
 the constraints of both modes and the flow through global routing are in
-place, and `make ci` passes. The first pass to GDS (run 08) has reached
+place, and `make ci` passes. The first pass to GDS (run 08) reached
 detailed routing:
 
 - Global routing ends with 594 overflowed edges, all at the SRAMs, and
   the stage goes on with them. Setup at global routing is -0.678 ns in the
   match core and hold -0.242 ns on a scan data pin (both corners loaded).
-- Detailed routing of run 08 had not finished when this record was
-  written, so fill, the final database, GDS, the hand-off views and a full
-  `signoff run` in both modes have not run. Setup and hold with extracted
-  parasitics, electrical checks, IR drop, antennas, DRC and LVS have no
-  result yet, and `make signoff` and `make handoff` have not been run.
+- Detailed routing of run 08 was stopped after iteration 9 with 1,410
+  violations (met1 shorts and spacing, mostly in the match core), falling
+  by about a fifth per iteration, because it could not end before this
+  record. No routed database exists, so fill, the final database, GDS,
+  the hand-off views and a full `signoff run` in both modes have not run.
+  Setup and hold with extracted parasitics, electrical checks, IR drop,
+  antennas, DRC and LVS have no result yet, and `make signoff` and
+  `make handoff` have not been run.
+- The flow settings now differ from run 08: placement density 0.50, soft
+  blockages over the whole length of the channels between SRAMs, and met1
+  and met2 global routing adjustments of 0.45 and 0.35, from a trial on
+  the first placement (run 08, "Trial for the next run"). No run with them
+  has reached global routing yet.
 - The clock trees miss the clk_core and clk_quarter insertion delay and
   the clk_core skew at the slow corner; the functional crossings meet
   their skew (run 08, `signoff/pending`). The SRAM clock pins are the
