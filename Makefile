@@ -109,8 +109,11 @@ $(STAMP_DIR)/cts.hash: $(STAMP_DIR)/place.hash FORCE
 $(STAMP_DIR)/global_route.hash: $(STAMP_DIR)/cts.hash FORCE
 	$(call write_stamp,$< $(FLOW_SCRIPTS)/global_route.tcl,$(call settings,$(GLOBAL_ROUTE_SETTINGS)))
 
-$(STAMP_DIR)/route.hash: $(STAMP_DIR)/global_route.hash FORCE
+$(STAMP_DIR)/detail_route.hash: $(STAMP_DIR)/global_route.hash FORCE
 	$(call write_stamp,$< $(FLOW_SCRIPTS)/detail_route.tcl,$(call settings,$(ROUTE_SETTINGS)))
+
+$(STAMP_DIR)/route.hash: $(STAMP_DIR)/detail_route.hash FORCE
+	$(call write_stamp,$< $(FLOW_SCRIPTS)/antennas_fill.tcl,$(call settings,$(ROUTE_SETTINGS)))
 
 $(STAMP_DIR)/finish.hash: $(STAMP_DIR)/route.hash FORCE
 	$(call write_stamp,$< $(FLOW_SCRIPTS)/finish.tcl,)
@@ -202,13 +205,21 @@ $(RESULTS_DIR)/5_1_grt.odb: $(STAMP_DIR)/global_route.hash | $(RESULTS_DIR)/4_ct
 	$(call run_stage,$(ORFS) run RUN_SCRIPT=$(FLOW_SCRIPTS)/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt,global_route)
 	@touch $@
 
-$(RESULTS_DIR)/5_route.odb: $(STAMP_DIR)/route.hash | $(RESULTS_DIR)/5_1_grt.odb
-	@rm -f $(RESULTS_DIR)/5_2_* $(RESULTS_DIR)/5_route.*
-	$(call run_stage,$(ORFS) run RUN_SCRIPT=$(FLOW_SCRIPTS)/detail_route.tcl RUN_LOG_NAME_STEM=5_2_route,route)
+# Detailed routing saves its database before antennas and fill, so that a
+# stop in the later steps does not cost the router's hours.
+$(RESULTS_DIR)/5_2_route_drt.odb: $(STAMP_DIR)/detail_route.hash | $(RESULTS_DIR)/5_1_grt.odb
+	@rm -f $(RESULTS_DIR)/5_2_* $(RESULTS_DIR)/5_3_* $(RESULTS_DIR)/5_route.*
+	$(call run_stage,$(ORFS) run RUN_SCRIPT=$(FLOW_SCRIPTS)/detail_route.tcl RUN_LOG_NAME_STEM=5_2_route,detail_route)
 	@touch $@
 
-.PHONY: global_route route
+$(RESULTS_DIR)/5_route.odb: $(STAMP_DIR)/route.hash | $(RESULTS_DIR)/5_2_route_drt.odb
+	@rm -f $(RESULTS_DIR)/5_2_route.odb $(RESULTS_DIR)/5_3_* $(RESULTS_DIR)/5_route.*
+	$(call run_stage,$(ORFS) run RUN_SCRIPT=$(FLOW_SCRIPTS)/antennas_fill.tcl RUN_LOG_NAME_STEM=5_3_antennas_fill,antennas_fill)
+	@touch $@
+
+.PHONY: global_route detail_route route
 global_route: $(RESULTS_DIR)/5_1_grt.odb
+detail_route: $(RESULTS_DIR)/5_2_route_drt.odb
 route: $(RESULTS_DIR)/5_route.odb
 
 # ============================================================================

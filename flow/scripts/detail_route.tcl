@@ -1,6 +1,6 @@
 # ============================================================================
 # detail_route.tcl
-# Detailed routing, antenna repair and fill
+# Detailed routing
 # ============================================================================
 
 source $::env(FLOW_SCRIPTS)/load.tcl
@@ -19,7 +19,8 @@ set_input_delay {*}[at_mean_arrival clk_core] -max 0.000 [get_ports scan_en]
 # Detailed routing
 # ============================================================================
 
-# Detailed routing takes most of the run, so it gets threads of its own,
+# Detailed routing takes most of the run, so it is a stage of its own that
+# saves its database before antennas and fill, and it gets threads of its own,
 # pinned so that the result repeats. The routing layers are those that
 # set_routing_layers gave when the stage was loaded (met1 to met4).
 set_thread_count $::env(ROUTE_THREADS)
@@ -28,28 +29,4 @@ set route_args [list -output_drc [file join $::env(REPORTS_DIR) 5_2_route_drc.rp
     -output_maze [file join $::env(RESULTS_DIR) maze.log] \
     -or_seed $::env(OR_SEED) -drc_report_iter_step 5 -verbose 1]
 detailed_route {*}$route_args
-save_stage 5_2_route_first
-
-# Antennas that the first pass leaves get diodes and another pass.
-for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
-    repair_antennas -ratio_margin 30
-    detailed_route {*}$route_args
-}
-check_antennas -report_file [file join $::env(REPORTS_DIR) 5_2_antennas.rpt]
-save_stage 5_2_route
-
-# ============================================================================
-# Fill
-# ============================================================================
-
-filler_placement $::env(FILL_CELLS)
-check_placement
-global_connect
-
-estimate_parasitics -global_routing
-report_design_area
-set findings [report_stage_timing 5_route]
-save_stage 5_3_route_filled
-check_stage 5_route $findings
-save_stage 5_route
-write_sdc -no_timestamp [stage_file 5_route.sdc]
+save_stage 5_2_route_drt

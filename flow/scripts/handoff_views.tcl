@@ -33,6 +33,7 @@ read_constraints $::env(FLOW_SDC_FILE)
 # ============================================================================
 
 set spef [file join $::env(HANDOFF_DIR) $::env(DESIGN_NAME)_$corner.spef]
+define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$rc_rules.calibre
 write_spef $spef
 read_spef $spef

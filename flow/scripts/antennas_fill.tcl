@@ -1,0 +1,56 @@
+# ============================================================================
+# antennas_fill.tcl
+# Antenna repair on the routed wires, and fill
+# ============================================================================
+
+source $::env(FLOW_SCRIPTS)/load.tcl
+source $::env(FLOW_SCRIPTS)/stage_checks.tcl
+
+set ::clock_tree_built 1
+load_stage [stage_file 5_2_route_drt.odb]
+free_scan_enable
+
+# scan_en holds still while the core runs, so from global routing on its
+# paths to the scan enables get no budget beyond the clock edge and stay
+# out of the repair.
+set_input_delay {*}[at_mean_arrival clk_core] -max 0.000 [get_ports scan_en]
+
+# ============================================================================
+# Antennas
+# ============================================================================
+
+# Each round reruns the detailed router on the changed nets, with the
+# threads and seed of the detailed routing stage.
+set_thread_count $::env(ROUTE_THREADS)
+
+set route_args [list -output_drc [file join $::env(REPORTS_DIR) 5_2_route_drc_antennas.rpt] \
+    -output_maze [file join $::env(RESULTS_DIR) maze_antennas.log] \
+    -or_seed $::env(OR_SEED) -drc_report_iter_step 5 -verbose 1]
+
+# Antennas that the first pass leaves get diodes and another pass.
+for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+    repair_antennas -ratio_margin 30
+    detailed_route {*}$route_args
+}
+check_antennas -report_file [file join $::env(REPORTS_DIR) 5_2_antennas.rpt]
+save_stage 5_2_route
+
+# ============================================================================
+# Fill
+# ============================================================================
+
+filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+
+# The stage report reads parasitics extracted from the routed wires with the
+# kit's nominal rules at both corners; the sign-off run extracts each corner
+# with its own rules.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.nom.calibre
+report_design_area
+set findings [report_stage_timing 5_route]
+save_stage 5_3_route_filled
+check_stage 5_route $findings
+save_stage 5_route
+write_sdc -no_timestamp [stage_file 5_route.sdc]
