@@ -19,6 +19,8 @@ had finished detailed routing; run 08 gives the router's own violation
 count at the iteration where it was stopped. Run 06 lists the last of
 its three trials. Run 08 gives the global routing stage instead: propagated
 clocks, global routing parasitics, and area after that stage's repair.
+Run 09 gives its placement with the overflow of its global routing before
+repair.
 
 === ======= ======= ========= ======== ======== ========= ======== ========== ========== =====
 Run Commit  WINDOWS Stage     WNS (ns) TNS (ns) Hold (ns) Overflow DRC        Area (um2) Util.
@@ -32,6 +34,7 @@ Run Commit  WINDOWS Stage     WNS (ns) TNS (ns) Hold (ns) Overflow DRC        Ar
 06  4c2948b 12      placement -0.061   -0.1     0.053     539      n/a        2,519,703  49%
 07  97cf333 12      clock     see 07            see 07    not conv n/a        2,519,703  49%
 08  53e0082 12      glob. rt. -0.678   -7.1     -0.242    594      1,410 it.9 2,606,141  51%
+09  b84afac 12      placement -0.174   -0.6     0.052     108      n/a        2,527,603  49%
 === ======= ======= ========= ======== ======== ========= ======== ========== ========== =====
 
 Run 03b used a crossbar fit rule that was withdrawn afterwards because it
@@ -48,3 +51,4 @@ The records are:
 * ``06_map_column.rst``: trial global routes, the window table under the match core and wider middle channels.
 * ``07_first_pass.rst``: scan chains, clock trees and global routing of the frozen RTL.
 * ``08_first_route.rst``: clock trees without the port buffer detour, global and detailed routing.
+* ``09_spread_match_core.rst``: placement density 0.50, free channels and tighter met1 and met2 at global routing.

@@ -36,15 +36,15 @@ not signed off: the misses stand in `signoff/pending` with their figures.
 | Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | 4c2948b, `make bench` |
 | Logic cells at synthesis | about 37,000 (estimate), at most 74,000 | 47,847 at 12 windows | 4c2948b, run 07 |
 | Utilization at first placement | 46% | 46.41% (`scripts/utilization.tcl`) | 04038b8, run 07 |
-| Placed setup slack, slow corner, ideal clocks | within 0.67 ns of zero | -0.061 ns (TNS -0.110 ns) | 04038b8, run 07 |
-| Placed hold slack, fast corner | not negative | +0.053 ns | 04038b8, run 07 |
+| Placed setup slack, slow corner, ideal clocks | within 0.67 ns of zero | -0.174 ns (TNS -0.594 ns); run 07: -0.061 ns | b84afac, run 09 |
+| Placed hold slack, fast corner | not negative | +0.052 ns | b84afac, run 09 |
 | Scan chains | eight, balanced, flushed | 8 x 1,221 flops, 17 lockup latches, flush passed | c16bf9e, run 08, clock tree stage netlist |
 | Four-state simulation after reset | no unknown control output | passed on the RTL and the synthesized netlist; failed on the clock tree stage netlist (scan_out unknown, one uplink header wrong) | 4c2948b; c16bf9e, run 08 |
-| Insertion delay, slow corner | 3.5 ns clk_core, 4.0 ns divided | 5.14, clk_half 3.84, clk_quarter 4.60 ns (clk_core and clk_quarter missed) | c16bf9e, run 08, clock tree stage |
-| Skew in each domain | 0.6 ns | clk_core 1.61 ns at slow (missed), others met | c16bf9e, run 08, clock tree stage |
-| Crossing skew, both ends | 0.6 ns | every functional crossing met at both corners (clk_core to clk_quarter -0.11 to 0.32 ns at slow); one scan path into a divider reads -3.66 ns (missed) | c16bf9e, run 08, clock tree stage |
-| Exported clock against port registers | 0.5 ns | 0.41 ns (clk_half_out), 0.38 ns (clk_quarter_out) | c16bf9e, run 08, clock tree stage |
-| Global routing overflow | none | 594 after 15 extra iterations, all at the SRAMs (missed) | 53e0082, run 08 |
+| Insertion delay, slow corner | 3.5 ns clk_core, 4.0 ns divided | 5.30, clk_half 4.06, clk_quarter 5.00 ns (all missed); run 08: 5.14, 3.84, 4.60 | b84afac, run 09, clock tree stage |
+| Skew in each domain | 0.6 ns | clk_core 1.27 ns at slow (missed), others met; run 08: 1.61 | b84afac, run 09, clock tree stage |
+| Crossing skew, both ends | 0.6 ns | clk_half to clk_core up to 1.67 ns and clk_core to clk_half down to -1.07 ns at slow (missed); clk_core to clk_quarter met; one scan path into a divider -3.98 ns (missed). Run 08 met every functional crossing | b84afac, run 09, clock tree stage |
+| Exported clock against port registers | 0.5 ns | 0.85 ns clk_half_out (missed), 0.35 ns clk_quarter_out; run 08: 0.41, 0.38 | b84afac, run 09, clock tree stage |
+| Global routing overflow | none | 108 after 15 extra iterations (missed); run 08: 594 | b84afac, run 09 |
 | Setup and hold at global routing, both corners loaded | not negative | setup -0.678 ns (TNS -7.09 ns), hold -0.242 ns | 53e0082, run 08 |
 | Setup and hold with extracted parasitics, both modes | not negative | not run | |
 | Static IR drop | 3% per rail | not run | |
@@ -72,9 +72,10 @@ the constraints of both modes and the flow through global routing are in
 place, and `make ci` passes. The first pass to GDS (run 08) reached
 detailed routing:
 
-- Global routing ends with 594 overflowed edges, all at the SRAMs, and
-  the stage goes on with them. Setup at global routing is -0.678 ns in the
-  match core and hold -0.242 ns on a scan data pin (both corners loaded).
+- Global routing of run 08 ended with 594 overflowed edges, all at the
+  SRAMs, and the stage went on with them. Setup at global routing was
+  -0.678 ns in the match core and hold -0.242 ns on a scan data pin (both
+  corners loaded).
 - Detailed routing of run 08 was stopped after iteration 9 with 1,410
   violations (met1 shorts and spacing, mostly in the match core), falling
   by about a fifth per iteration, because it could not end before this
@@ -86,13 +87,17 @@ detailed routing:
 - The flow settings now differ from run 08: placement density 0.50, soft
   blockages over the whole length of the channels between SRAMs, and met1
   and met2 global routing adjustments of 0.45 and 0.35, from a trial on
-  the first placement (run 08, "Trial for the next run"). No run with them
-  has reached global routing yet.
-- The clock trees miss the clk_core and clk_quarter insertion delay and
-  the clk_core skew at the slow corner; the functional crossings meet
-  their skew (run 08, `signoff/pending`). The SRAM clock pins are the
-  latest clk_core sinks, because the tree builder delays them to match its
-  seven-level register tree.
+  the first placement (run 08, "Trial for the next run"). Run 09 with them
+  ended global routing with 108 overflowed edges before repair (run 08:
+  594); its repair had not ended when this record was written.
+- The clock trees miss the insertion delay of all three clocks and the
+  clk_core skew at the slow corner (run 09, `signoff/pending`). The SRAM
+  clock pins are the latest clk_core sinks, because the tree builder
+  delays them to match its seven-level register tree. In run 08 every
+  functional crossing met its skew; with the logic spread wider in run 09
+  the clk_core tree starts later and the clk_half tree does not follow it,
+  so both clk_half crossings and clk_half_out miss. The divided roots need
+  a delay of the flow's own to follow the clk_core tree.
 - The four-state simulation fails on the clock tree stage netlist: the
   chains end on flops without reset, so scan_out is unknown in the
   functional mode, and one uplink header word mixes two words. The
