@@ -170,6 +170,16 @@ detailed_placement
 foreach buffer $root_buffers {
     $buffer setPlacementStatus FIRM
 }
+
+# Repair leaves the clock root's cells as built. In run 10's first tree
+# stage, repair_design sized the clk_quarter divider flop (held FIRM at the
+# south-west corner) from sdfxtp_1 up to sdfxtp_4, and the legality check
+# after detailed placement then failed on it (DPL-0033). The flag is kept in
+# the database, so the later stages' repairs leave these cells too.
+foreach inst [concat $dividers $half_mux $quarter_mux $root_buffers \
+                  [$block findInst u_clock_reset/u_ring_mux/u_cell]] {
+    $inst setDoNotTouch 1
+}
 save_stage 4_1_cts_tree
 
 # ============================================================================

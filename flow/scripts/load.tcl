@@ -61,11 +61,19 @@ proc load_stage {database} {
 # functional mode with scan_en free, so that hold is repaired on them too,
 # and gives scan_en the budget of the other south edge inputs. Sign-off
 # holds scan_en at 0 in func and at 1 in shift.
+# scan_en is left free in the flow so that repair sees the shift paths'
+# hold. Its setup paths are not repaired here: the functional mode holds
+# scan_en at 0 by case analysis (constraints/func.sdc), and shift mode times
+# it against scan_clk at 40 ns (constraints/shift.sdc), which sign-off
+# checks. In run 10's first tree stage, repair spent its setup effort on
+# 3,412 scan-enable endpoints at -4.25 ns, behind a 6.7 ns budget that
+# holds in no sign-off mode.
 proc free_scan_enable {} {
     unset_case_analysis [get_ports scan_en]
     set core_outside [at_mean_arrival clk_core]
     set_input_delay {*}$core_outside -max 6.700 [get_ports scan_en]
     set_input_delay {*}$core_outside -min 0.000 [get_ports scan_en]
+    set_false_path -setup -from [get_ports scan_en]
 }
 
 proc save_stage {name} {
