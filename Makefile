@@ -456,13 +456,16 @@ early: $(RESULTS_DIR)/3_3_place_gp.odb
 # both modes at every corner, then the project's own checks with their
 # failing cases. Every step runs, and the target fails at the end if any
 # step failed.
+# SIGNOFF_ARGS passes options to the command, --record for a run that writes
+# runs/signoff.csv.
+SIGNOFF_ARGS ?=
 PROJECT_CHECKS := four-state four-state-bad scan-flush scan-flush-bad scan-select scan-select-bad \
                   clock-checks clock-checks-bad utilization utilization-bad
 
 .PHONY: signoff
 signoff: $(RESULTS_DIR)/6_final.gds
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
 	for check in $(PROJECT_CHECKS); do \
 	    $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
 	done; \
