@@ -5,6 +5,7 @@
 
 source $::env(FLOW_SCRIPTS)/load.tcl
 source $::env(FLOW_SCRIPTS)/stage_checks.tcl
+source $::env(FLOW_SCRIPTS)/root_cells.tcl
 
 load_stage [stage_file 3_place.odb]
 set block [ord::get_db_block]
@@ -171,15 +172,6 @@ foreach buffer $root_buffers {
     $buffer setPlacementStatus FIRM
 }
 
-# Repair leaves the clock root's cells as built. In run 10's first tree
-# stage, repair_design sized the clk_quarter divider flop (held FIRM at the
-# south-west corner) from sdfxtp_1 up to sdfxtp_4, and the legality check
-# after detailed placement then failed on it (DPL-0033). The flag is kept in
-# the database, so the later stages' repairs leave these cells too.
-foreach inst [concat $dividers $half_mux $quarter_mux $root_buffers \
-                  [$block findInst u_clock_reset/u_ring_mux/u_cell]] {
-    $inst setDoNotTouch 1
-}
 save_stage 4_1_cts_tree
 
 # ============================================================================
@@ -259,11 +251,13 @@ free_scan_enable
 estimate_parasitics -placement
 report_clock_latencies 4_2_cts_latency
 
+set root_masters [root_cell_masters]
 repair_electrical
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_last_gasp \
     -max_utilization $::env(MAX_UTILIZATION)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) \
     -max_utilization $::env(MAX_UTILIZATION)
+restore_root_cell_masters $root_masters
 detailed_placement
 optimize_mirroring
 global_connect

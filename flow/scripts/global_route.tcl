@@ -5,6 +5,7 @@
 
 source $::env(FLOW_SCRIPTS)/load.tcl
 source $::env(FLOW_SCRIPTS)/stage_checks.tcl
+source $::env(FLOW_SCRIPTS)/root_cells.tcl
 
 set ::clock_tree_built 1
 load_stage [stage_file 4_cts.odb]
@@ -72,11 +73,13 @@ save_stage 5_1_grt_initial
 
 estimate_parasitics -global_routing
 report_clock_latencies 5_1_grt_latency
+set root_masters [root_cell_masters]
 repair_electrical
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_last_gasp \
     -max_utilization $::env(MAX_UTILIZATION)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) \
     -max_utilization $::env(MAX_UTILIZATION)
+restore_root_cell_masters $root_masters
 global_route -start_incremental
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
