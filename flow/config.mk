@@ -138,8 +138,11 @@ export OR_SEED         = 1
 # stopped (DRT-1231) at a flop reset pin that had lost every access point,
 # so run 09 was finished without a round (ANTENNA_ROUNDS = 0). A trial of
 # that round with the pin's net unrouted first routed to 0 violations and
-# left 55 nets over the ratio.
-export ANTENNA_ROUNDS  = 3
+# left 55 nets over the ratio. Each round reruns the router's first passes
+# on the whole block (that trial took 43 minutes on four threads), so run 10
+# takes one round and keeps detailed routing plus antennas within about
+# two hours on eight threads.
+export ANTENNA_ROUNDS  = 1
 export ROUTE_THREADS   = 8
 
 # ============================================================================
