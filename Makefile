@@ -11,8 +11,12 @@ PROJECT_DIR  := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 BUILD_DIR    ?= $(PROJECT_DIR)/build
 RTL_DIR      ?= $(PROJECT_DIR)/rtl
 FLOW_VARIANT ?= base
-FLOW_HOME    ?= /opt/orfs/flow
-PDK_ROOT     ?= /opt/pdk
+# The kit and the flow as installed on the machine. They are exported, so
+# that the flow's own make and the sign-off tool find them in an empty
+# environment too.
+export FLOW_HOME ?= /opt/orfs/flow
+export PDK_ROOT  ?= /opt/pdk
+export PDK       ?= sky130A
 CONFIG       := $(PROJECT_DIR)/flow/config.mk
 PLATFORM     := sky130hd
 DESIGN       := roi_preselector
