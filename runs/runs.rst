@@ -23,7 +23,8 @@ Run 09 gives its placement with the overflow of its global routing before
 repair. Row 09r is the same run routed to GDS: setup and its TNS are the
 sign-off run's functional mode at ss with extracted parasitics, hold its
 worst at ff, DRC the detailed router's final count, and area that of the
-final database without fill.
+final database without fill. Row 10r is run 10, placed and routed again
+from the same netlist with the fixes found on run 09, given as row 09r.
 
 === ======= ======= ========= ======== ======== ========= ======== ========== ========== =====
 Run Commit  WINDOWS Stage     WNS (ns) TNS (ns) Hold (ns) Overflow DRC        Area (um2) Util.
@@ -39,6 +40,7 @@ Run Commit  WINDOWS Stage     WNS (ns) TNS (ns) Hold (ns) Overflow DRC        Ar
 08  53e0082 12      glob. rt. -0.678   -7.1     -0.242    594      1,410 it.9 2,606,141  51%
 09  b84afac 12      placement -0.174   -0.6     0.052     108      n/a        2,527,603  49%
 09r b0770b1 12      sign-off  -2.298   -471.9   0.051     108      0          2,614,366  51%
+10r 6b787ba 12      sign-off  -1.546   -68.6    -0.617    97       0          2,621,183  51%
 === ======= ======= ========= ======== ======== ========= ======== ========== ========== =====
 
 Run 03b used a crossbar fit rule that was withdrawn afterwards because it
@@ -56,3 +58,4 @@ The records are:
 * ``07_first_pass.rst``: scan chains, clock trees and global routing of the frozen RTL.
 * ``08_first_route.rst``: clock trees without the port buffer detour, global and detailed routing.
 * ``09_spread_match_core.rst``: placement density 0.50, free channels and tighter met1 and met2 at global routing; detailed routing to 0 violations, the final database and GDS, the first whole sign-off run in both modes, and trials for the next run.
+* ``10_second_pass.rst``: the second pass to GDS with run 09's fixes, one antenna round, the clock root's cells kept at their sizes, the entry_hit array on the rtl check's random runs, and the unrepeated clk_core root wire that the sign-off run found.

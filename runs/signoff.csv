@@ -1,16 +1,16 @@
 name,figure,value
 roi_preselector,bench_hits_per_kcycle,3937
 roi_preselector,bench_latency_cycles,11
-roi_preselector,cell_area_um2,848063
+roi_preselector,cell_area_um2,854880
 roi_preselector,core_area_um2,5.15594e+06
 roi_preselector,die_area_um2,5.25658e+06
-roi_preselector,excepted_endpoints,21124
+roi_preselector,excepted_endpoints,21134
 roi_preselector,exceptions,15
-roi_preselector,hold_slack_ns,-3.40093
+roi_preselector,hold_slack_ns,-4.42415
 roi_preselector,max_delays_ns,13.333
 roi_preselector,period_ns,13.333
-roi_preselector,power_mw,150.94
-roi_preselector,setup_slack_ns,-2.29769
+roi_preselector,power_mw,149.783
+roi_preselector,setup_slack_ns,-1.54599
 roi_preselector,synth_cells,52077
-roi_preselector,timed_endpoints,41402
-roi_preselector,wire_length_um,4.36222e+06
+roi_preselector,timed_endpoints,41399
+roi_preselector,wire_length_um,4.32071e+06

@@ -12,7 +12,7 @@ asynchronous register ring clock and scan_clk in shift mode.
 
 ![Routed layout](doc/images/routed.png)
 
-The picture shows the routed GDS of run 09 (commit b0770b1, `make
+The picture shows the routed GDS of run 10 (commit 6b787ba, `make
 gds-picture`): met1 in blue, met2 red, met3 green, met4 brown; the red
 blocks are the SRAMs' own met2. The four hit buffers stand in a 2 x 2
 block west of centre, the two module map copies east of them, the window
@@ -34,20 +34,20 @@ not signed off: the misses stand in `signoff/pending` with their figures.
 | Coverage, lines and branches | 90% each | 100% (956 lines, 403 branches) | 4c2948b, `make bench` |
 | Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | 4c2948b, `make bench` |
 | Logic cells at synthesis | about 37,000 (estimate), at most 74,000 | 47,847 at 12 windows | 4c2948b, run 07 |
-| Utilization at first placement | 46% | 46.41% at the first placement (`scripts/utilization.tcl`); 50.71% on the final database | 04038b8, run 07; b0770b1, run 09 |
+| Utilization at first placement | 46% | 46.41% at the first placement (`scripts/utilization.tcl`); 50.84% on the final database | 04038b8, run 07; 6b787ba, run 10 |
 | Placed setup slack, slow corner, ideal clocks | within 0.67 ns of zero | -0.174 ns (TNS -0.594 ns); run 07: -0.061 ns | b84afac, run 09 |
 | Placed hold slack, fast corner | not negative | +0.052 ns | b84afac, run 09 |
-| Scan chains | eight, balanced, flushed | 8 x 1,221 flops, 17 lockup latches, flush passed on the final netlist | b0770b1, run 09 |
-| Four-state simulation after reset | no unknown control output | passed on the RTL; failed on the final netlist (scan_out unknown; one uplink slot decided by event order in the unit-delay simulation); passed on a trial netlist with scan_out gated by test_mode | 4c2948b; b0770b1, run 09 |
-| Insertion delay, slow corner | 3.5 ns clk_core, 4.0 ns divided | clk_core 5.94, clk_half 3.57, clk_quarter 5.11 ns (clk_core and clk_quarter missed) | b0770b1, run 09, final database, sign-off SPEF |
-| Skew in each domain | 0.6 ns | clk_core 1.54 ns and clk_quarter 1.05 ns at slow (missed), clk_half 0.44 ns; all met at fast | b0770b1, run 09, final database |
-| Crossing skew, both ends | 0.6 ns | clk_half to clk_core up to 2.05 ns, clk_core to clk_half down to -1.72 ns, clk_core to clk_quarter down to -1.17 ns at slow (missed); one scan path into a divider -3.71 ns (missed) | b0770b1, run 09, final database |
-| Exported clock against port registers | 0.5 ns | clk_half_out 0.78 ns at slow (missed), clk_quarter_out 0.38 ns | b0770b1, run 09, final database |
-| Global routing overflow | none | 108 after 15 extra iterations (missed); detailed routing then ended with 0 violations | b84afac, run 09 |
-| Setup and hold at global routing, both corners loaded | not negative | setup -1.884 ns (TNS -387.7 ns), hold +0.055 ns | 2374dee, run 09 |
-| Setup and hold with extracted parasitics, both modes | not negative | func: setup -2.298 ns at ss (521 endpoints), hold met at every corner (+0.051 ns at ff); shift: output setup -0.749 ns, hold -3.401 ns at ss on one scan_in path (missed; -6.665 ns on 569 endpoints before the shift mode's data-input false paths) | b0770b1 database, 706e7aa constraints, run 09, `signoff run --record` |
-| Static IR drop | 3% per rail | 0.48% (8.6 mV), passed; SRAM power is an estimate from Liberty | b0770b1, run 09, `signoff run` |
-| DRC, LVS, antennas | clean | LVS passed; DRC 2,218 (2,210 met3 minimum area, 8 met1 width on reset nets); 563 antenna nets (no repair round) | b0770b1, run 09, `signoff run` |
+| Scan chains | eight, balanced, flushed | 8 x 1,220 to 1,221 flops, 17 lockup latches, flush passed on the final netlist | 6b787ba, run 10 |
+| Four-state simulation after reset | no unknown control output | passed on the RTL and on the final netlist | 4c2948b; 6b787ba, run 10 |
+| Insertion delay, slow corner | 3.5 ns clk_core, 4.0 ns divided | clk_core 8.21 (run 09: 5.94), clk_half 3.39, clk_quarter 4.82 ns (clk_core and clk_quarter missed) | 6b787ba, run 10, final database, sign-off SPEF |
+| Skew in each domain | 0.6 ns | clk_core 1.53 ns and clk_quarter 0.69 ns at slow (missed), clk_half 0.12 ns, clk_ring 0.11 ns | 6b787ba, run 10, final database |
+| Crossing skew, both ends | 0.6 ns | clk_half to clk_core up to 4.31 ns, clk_core to clk_half down to -3.96 ns, clk_core to clk_quarter down to -3.64 ns at slow (missed) | 6b787ba, run 10, final database |
+| Exported clock against port registers | 0.5 ns | not measured in run 10: the script stopped (clk_half_out has 159 port registers but 136 clock pins among its tree's sinks); run 09: clk_half_out 0.78 ns (missed), clk_quarter_out 0.38 ns | 6b787ba, run 10; b0770b1, run 09 |
+| Global routing overflow | none | 97 after 15 extra iterations (missed); detailed routing then ended with 0 violations | 6b787ba, run 10 |
+| Setup and hold at global routing, both corners loaded | not negative | setup -0.981 ns (TNS -13.1 ns), hold -0.774 ns | 6b787ba, run 10 |
+| Setup and hold with extracted parasitics, both modes | not negative | func: setup -1.546 ns at ss (181 endpoints), hold -1.421 ns at ss, -0.617 ns at ff (217 endpoints); shift: hold and output setup met, output hold -4.424 ns at ss (missed) | 6b787ba, run 10, `signoff run --record` |
+| Static IR drop | 3% per rail | 0.48% (8.55 mV), passed; power 149.8 mW, the SRAMs' part an estimate from Liberty | 6b787ba, run 10, `signoff run` |
+| DRC, LVS, antennas | clean | LVS: one open, net324 (the clk_quarter trunk) in 2 pieces; DRC: not ended when recorded; 32 antenna nets after one repair round | 6b787ba, run 10, `signoff run` |
 
 ## RTL freeze
 
@@ -66,79 +66,68 @@ first placement):
 
 ## Status
 
-The block is not signed off. Run 09 (commit b0770b1) is the first pass
-from the frozen RTL to a routed GDS, and the first whole `signoff run`
-in both modes (`runs/09_spread_match_core.rst`):
+The block is not signed off. Run 10 (commit 6b787ba) is the second pass
+from the frozen RTL to a routed GDS, with the fixes found on run 09
+(`runs/10_second_pass.rst`; run 09 in `runs/09_spread_match_core.rst`):
 
-- Global routing ended with 108 overflowed edges, none inside an SRAM;
-  detailed routing then ended with 0 violations in 1 hour 21 minutes on
-  8 threads (run 08 had stopped at 1,410). Signals use met1 to met4 only.
-- The sign-off run passed lock, design, size, bench, structure,
-  crossings, equiv, coverage, mutants, placement, grid, gatesim,
-  parasitics, corners, macros, exceptions, constrained, sdc, power and
-  ir. LVS passed (SRAMs as black boxes). It failed slack, clocks,
-  electrical, antenna, rtl, routing and drc; every failed item stands in
-  `signoff/pending`. A second whole run with `--record` and the shift
-  mode's false paths to the scan flops' data inputs ended `SIGNOFF OPEN`
-  (every failure listed) and wrote `runs/signoff.csv`. DRC found 2,210 met3 shapes under the minimum area and
-  8 met1 width errors on reset nets, the same places as the routing
-  check; the detailed router had reported none. The routing stage had
-  saved its database after extracting parasitics, which drops all of the
-  router's 7,332 patches; it now saves first.
-- Most misses come from the clock trees. The clk_core register tree
-  spreads its sinks from 4.40 to 5.94 ns at the slow corner, and 1.46 ns
-  of the worst setup path's 2.30 ns miss is that skew. The tree builder's
-  balancing delay buffers put 1.02 ns in front of every clk_core register
-  and about 6 ns behind the test-mode inputs of the clock muxes, which
-  the shift mode then times (hold -6.67 ns, port skew 7.48 ns). The
-  divided trees do not follow clk_core, so every crossing misses at the
-  slow corner.
+- Global routing ended with 97 overflowed edges (run 09: 108), and its
+  repair reached setup -0.981 ns (run 09: -1.884 ns). Detailed routing
+  ended with 0 violations after 13 iterations. One antenna round put in
+  2,720 diodes and routed again to 0 violations, leaving 32 antenna nets
+  (run 09: 563, no round). Signals use met1 to met4 only.
+- The sign-off command ran in two runs side by side, every check but drc
+  in one and drc in the other, both with `--record`. Passed: lock, design, size, bench, structure,
+  coverage, crossings, equiv, placement, mutants, grid, gatesim, macros,
+  corners, power, constrained, exceptions, sdc, ir, and rtl (with the
+  `entry_hit` array on its random runs, below). Failed, every item in
+  `signoff/pending`: slack, clocks, electrical, antenna (32 nets),
+  parasitics and routing. The last two, and the routing check's ten
+  minimum-area shapes, are one net: net324, the clk_quarter trunk from
+  its root buffer at the south-west corner to the tree's first buffer, is
+  open in the final database, although the router ended at 0 violations;
+  where it broke is not yet known. LVS finds that open and nothing else.
+  The drc run had not ended when this record was written; run 09's DRC
+  errors (2,218) came from extraction dropping the router's patches,
+  which the stage no longer does, and run 10's routing check finds
+  minimum-area shapes only on net324.
+- The largest new miss is one wire. With the clock muxes' test-mode
+  inputs off the clk_core net, the tree builder grew the clk_core trees
+  from roots near the middle of their sinks, and the input buffer at the
+  pin drives those roots over about 1.5 mm without a repeater (5.10 ns
+  slew at ss). clk_core insertion went from 5.94 to 8.21 ns at ss while
+  clk_half stayed at 3.39 ns, so every crossing between clk_core and a
+  divided clock is 3 to 4 ns off, functional hold misses by 1.421 ns on
+  clk_half to clk_core paths, and functional setup misses by 1.546 ns on
+  a clk_core to clk_quarter path. Repeating that wire, and delaying the
+  divided trees to follow clk_core, are the next changes to the clock
+  tree stage.
+- The clock scripts stopped before their exported-clock figures at every
+  corner: they find 159 port registers of clk_half_out and only 136 clock
+  pins among its tree's sinks. The check fails and is listed; it was not
+  looked into in this run.
 - The flow's stages load both corners in one session, where the
-  generated clocks' source latency mixes the corners. Their hold and
-  setup repair into the divided domains is therefore about 1.3 ns too
-  pessimistic (functional hold, which the flow read as -0.348 ns, is met
-  at every corner in the sign-off run). The clock scripts and the
-  sign-off run time each corner alone.
-- No antenna round and no ECO round ran in run 09: the first antenna
-  round stopped the router at a pin without access point (DRT-1231), and
-  the ECO round's router stopped on non-orthogonal wires (DRT-1010). A
-  trial of the antenna round with that pin's net unrouted first routed
-  clean and left 55 of 563 antenna nets; the stage now does so (3834b2b,
-  `ANTENNA_ROUNDS = 3`). The ECO's non-orthogonal wires came from
-  extraction (see DRC above); a second ECO trial took setup from -1.749
-  to -1.420 ns and then stopped at the same pin, and the ECO stage now
-  has the same retry (23ebbb5). `ECO_ROUNDS` stays 0.
-- The test_mode net to the reset synchronizers and clock muxes is not
-  buffered (3.56 ns slew), because repair skips it under case analysis.
-- The four-state simulation of the final netlist fails: scan_out is
-  unknown in the functional mode, and one uplink slot is decided by event
-  order in the unit-delay simulation (specification, section 6.9). An
-  and2 on each scan_out, gated by test_mode, is committed after run 09
-  and passed the four-state simulation and the scan flush on a trial
-  netlist of run 09's placement; it first runs in the next full run.
-- The rtl check pairs 336 registers of the seed queues' entry_hit array
-  with RTL registers whose next states differ. Synthesis mapped each
-  queue's 8 x 24-bit array as a memory of two 96-bit words, so the
-  pairing by name compares different bits; synthesis has to keep the
-  array as registers named as in the RTL. The final netlist is proved
-  equal to the synthesized one and passes the bench.
+  generated clocks' source latency mixes the corners, so their hold and
+  setup repair into the divided domains does not see what sign-off sees
+  one corner at a time. The stage reports of run 10 read setup +0.576 ns
+  and hold -0.590 ns on the final database.
+- The clock tree stage keeps the clock root's cells at the sizes it gave
+  them (`flow/scripts/root_cells.tcl`): repair had sized the clk_quarter
+  divider flop up, and the legality check stopped the stage. The flow
+  repairs no setup on scan_en paths, which no sign-off mode times at the
+  flow's budget.
+- The rtl check takes the seed queues' `entry_hit` array by its random
+  runs (`[[retimed]]` in the sign-off configuration). Synthesis maps it
+  as a memory of two 96-bit words per queue, and pairing by name had
+  compared different bits. A synthesis that keeps the array as
+  registers (`--no-implicit-memories`) failed the rtl check on other
+  registers and outputs and was not taken.
+- No ECO round has finished. A trial on run 09's routed database routed
+  its changes to 0 violations and then stopped in the stage's own
+  antenna round (`DRT-0352`, congested guides). `ECO_ROUNDS` stays 0.
 - The plan's clock trunk in the south strip on met2 and met3 is not
   built; the trees grow from their own roots and route on met3 and met4.
 - The logic cell count is 47,847 against the estimate of about 37,000, at
   the lowest accepted window count (run 01).
-
-Committed after run 09 and first built in the next full run: the scan_out
-gates (28e2025), the clock muxes' test-mode inputs off the trees
-(0ac2f94), repair with test_mode's case analysis lifted (706e7aa), the
-shift mode's false paths to the scan flops' data inputs with their proof
-(bd43899), antenna rounds that unroute a blocked pin's net (3834b2b),
-routed databases saved before extraction (eb6a044) and the same retry in
-the ECO stage (23ebbb5). Each was tried on run 09's placement or database
-(run 09 record). Still open as found: the clk_core register tree's skew,
-the divided trees' delay to follow clk_core, the clock muxes' place at the
-south-west corner, the shared-corner timing of the flow's repair, a whole
-ECO round on the routed database, and the naming of the seed queues'
-entry_hit registers in synthesis.
 
 ## Use
 
@@ -148,7 +137,8 @@ OpenROAD-flow-scripts in `$FLOW_HOME`, Icarus Verilog, Verilator, KLayout
 and the sky130A kit in `$PDK_ROOT`. `build/` holds everything that the
 flow, the simulations and the sign-off tool write.
 
-The test command, which CI runs through `.ci/run`, is:
+The test command, which CI runs through `.ci/run` (it also passes in an
+empty environment, `env -i` with PATH only), is:
 
     make ci
 
@@ -164,7 +154,7 @@ placement with the floorplan check and its failing case, and `signoff run
 | `make synth`, `floorplan`, `global_place`, `place` | flow stages to detailed placement |
 | `make cts`, `global_route`, `detail_route`, `route`, `eco`, `finish`, `gds` | scan chains and clock trees, global and detailed routing, antennas and fill, timing ECO on the routed database, final database and GDS |
 | `make handoff` | GDS, abstract LEF, Liberty and SPEF of each corner, netlist and both modes' SDC in `build/handoff` |
-| `make signoff` | every result from the checkout to GDS, `signoff run` in both modes at every corner, then the project's checks below |
+| `make signoff` | every result from the checkout to GDS, `signoff run` in both modes at every corner, then the project's checks below; `SIGNOFF_ARGS=--record` writes `runs/signoff.csv`. Not yet run as one target: run 10 ran its steps one by one |
 | `make four-state`, `scan-flush`, `clock-checks`, `utilization` | the project's own checks on the final database and netlist |
 | `make four-state-bad`, `scan-flush-bad`, `clock-checks-bad`, `utilization-bad` | each check on its failing case, which must fail |
 | `make check-floorplan`, `check-floorplan-bad` | floorplan targets on the first placement, and on a deliberately wrong floorplan |
