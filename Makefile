@@ -62,12 +62,15 @@ GLOBAL_PLACE_SETTINGS := PLACE_DENSITY GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN 
 PLACE_SETTINGS        := CELL_PAD_DETAIL SCAN_ENABLE_TILE SLEW_MARGIN CAP_MARGIN PLACE_REPAIR_TIMING \
                          SETUP_SLACK_MARGIN MAX_UTILIZATION
 CTS_SETTINGS          := SCAN_BAND SCAN_LOCKUP_CELL CLOCK_ROOT_CELL CLOCK_PORT_CELL CTS_ROOT_CELL CTS_BUFFERS \
-                         HOLD_SLACK_MARGIN
-GLOBAL_ROUTE_SETTINGS := GRT_ADJUST_MET1 GRT_ADJUST_MET2 GRT_ADJUST_MET3 GRT_ADJUST_MET4
+                         CLOCK_TRUNK_SPACING CLOCK_DELAY_CELL CLOCK_DELAY_NS CLOCK_MATCH_TOLERANCE CTS_CLUSTER_SIZE \
+                         CTS_CLUSTER_DIAMETER HOLD_SLACK_MARGIN
+GLOBAL_ROUTE_SETTINGS := GRT_ADJUST_MET1 GRT_ADJUST_MET2 GRT_ADJUST_MET3 GRT_ADJUST_MET4 GRT_ANTENNA_MARGIN
 ROUTE_SETTINGS        := OR_SEED ROUTE_THREADS FILL_CELLS
 ANTENNA_SETTINGS      := ANTENNA_ROUNDS
 ECO_SETTINGS          := ECO_ROUNDS ECO_SETUP_MARGIN ECO_HOLD_MARGIN SLEW_MARGIN CAP_MARGIN MAX_UTILIZATION
-settings = $(foreach name,$(1),'$(name)=$($(name))')
+# Paths inside the checkout are written relative to it, so that a checkout
+# at another path gets the same stamps.
+settings = $(foreach name,$(1),'$(name)=$(subst $(PROJECT_DIR)/,,$($(name)))')
 
 SRAM_LEFS := $(foreach macro,$(SRAM_MACROS),$(VIEWS_DIR)/$(macro).lef)
 SRAM_LIBS := $(foreach macro,$(SRAM_MACROS),$(VIEWS_DIR)/$(macro)_TT_1p8V_25C.lib)
@@ -104,7 +107,7 @@ $(STAMP_DIR)/floorplan.hash: $(STAMP_DIR)/synth.hash FORCE
 	$(call write_stamp,$< $(FLOORPLAN_SCRIPTS) $(FLOORPLAN_OVERRIDES),$(call settings,$(FLOORPLAN_SETTINGS) SYNTH_ODB))
 
 $(STAMP_DIR)/global_place.hash: $(STAMP_DIR)/floorplan.hash FORCE
-	$(call write_stamp,$< $(FLOW_SCRIPTS)/global_place.tcl $(FLOW_SCRIPTS)/clock_root.tcl $(FLOW_SCRIPTS)/stage_checks.tcl,$(call settings,$(GLOBAL_PLACE_SETTINGS)))
+	$(call write_stamp,$< $(FLOW_SCRIPTS)/global_place.tcl $(FLOW_SCRIPTS)/clock_root.tcl $(FLOW_SCRIPTS)/root_cells.tcl $(FLOW_SCRIPTS)/stage_checks.tcl,$(call settings,$(GLOBAL_PLACE_SETTINGS)))
 
 $(STAMP_DIR)/place.hash: $(STAMP_DIR)/global_place.hash FORCE
 	$(call write_stamp,$< $(FLOW_SCRIPTS)/detail_place.tcl $(FLOW_SCRIPTS)/scan_enable.tcl,$(call settings,$(PLACE_SETTINGS)))
@@ -419,6 +422,41 @@ clock-checks-bad: $(RESULTS_DIR)/4_cts.odb
 	@grep 'FAIL' $(CLOCK_DIR)/bad/clock_fast.log | head -20
 	@echo "clock-checks-bad: the check failed as expected"
 
+# Every path between clk_core and a divided clock, at the slow and the fast
+# corner with the sign-off parasitics. Both corners run, and the target
+# fails at the end if either missed.
+CROSSING_DIR     ?= $(BUILD_DIR)/crossing_report
+CROSSING_CORNERS := slow fast
+
+.PHONY: crossing-report
+crossing-report: $(FINAL_ODB)
+	@mkdir -p $(CROSSING_DIR)
+	@failed=""; for corner in $(CROSSING_CORNERS); do \
+	    case $$corner in slow) view=ss_100C_1v60 ;; fast) view=ff_n40C_1v95 ;; esac; \
+	    CROSSING_ODB=$(FINAL_ODB) CROSSING_CORNER=$$corner CROSSING_SPEF=$(SPEF_DIR)/$$view.spef \
+	    CROSSING_DIR=$(CROSSING_DIR) \
+	        $(OPENROAD_SCRIPT) scripts/crossing_report.tcl > $(CROSSING_DIR)/crossing_$$corner.log 2>&1 || failed="$$failed $$corner"; \
+	    awk '/^Launch /{on=1} on && NF || /^CROSSING REPORT/' $(CROSSING_DIR)/crossing_$$corner.log | sed "s/^/$$corner: /"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "crossing-report: failed at$$failed"; exit 1; fi
+
+# The failing case cuts the fast corner's timer report short inside a path.
+# The whole report is written first, and its own verdict does not matter here.
+.PHONY: crossing-report-bad
+crossing-report-bad: $(FINAL_ODB)
+	@mkdir -p $(CROSSING_DIR)/bad
+	CROSSING_ODB=$(FINAL_ODB) CROSSING_CORNER=fast CROSSING_SPEF=$(SPEF_DIR)/ff_n40C_1v95.spef \
+	    CROSSING_DIR=$(CROSSING_DIR)/bad/whole $(OPENROAD_SCRIPT) scripts/crossing_report.tcl \
+	    > $(CROSSING_DIR)/bad/whole.log 2>&1 || true
+	CASE_REPORT=$(CROSSING_DIR)/bad/whole/timer_fast.rpt CASE_RESULT=$(CROSSING_DIR)/bad/cut_fast.rpt \
+	    $(OPENROAD_SCRIPT) tests/cases/crossing_report_cut.tcl > $(CROSSING_DIR)/bad/case.log 2>&1
+	@if CROSSING_TIMER_REPORT=$(CROSSING_DIR)/bad/cut_fast.rpt CROSSING_CORNER=fast CROSSING_DIR=$(CROSSING_DIR)/bad \
+	        $(OPENROAD_SCRIPT) scripts/crossing_report.tcl > $(CROSSING_DIR)/bad/crossing_fast.log 2>&1; then \
+	    echo "crossing-report-bad: the report passed a cut timer report"; exit 1; \
+	fi
+	@grep '^CROSSING REPORT FAIL: .*ends inside section' $(CROSSING_DIR)/bad/crossing_fast.log
+	@echo "crossing-report-bad: the report failed as expected"
+
 # Utilization by the plan's definition: held to its target at the first
 # placement, reported with the outline on the final database.
 .PHONY: utilization utilization-bad
@@ -445,11 +483,18 @@ utilization-bad: $(RESULTS_DIR)/3_3_place_gp.odb
 
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 
-# Design description, testbench, coverage, mutants and the throughput and
-# latency goals
+# Design description, testbench, coverage, mutants and the goals. The die
+# area goal takes its figure from the placement check, which CI runs on a
+# legalized copy of the first placement.
+CI_PLACED_ODB := $(RESULTS_DIR)/ci_placed.odb
+
+$(CI_PLACED_ODB): $(RESULTS_DIR)/3_3_place_gp.odb
+	$(ORFS) run RUN_SCRIPT=$(FLOW_SCRIPTS)/legalize.tcl RUN_LOG_NAME_STEM=ci_legalize
+
 .PHONY: bench
-bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants,goals
+bench: $(CI_PLACED_ODB)
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants,placement,goals \
+	    -D odb=$(CI_PLACED_ODB)
 
 # Constraints and taps in every mode and corner on the first placement
 .PHONY: early
@@ -464,7 +509,7 @@ early: $(RESULTS_DIR)/3_3_place_gp.odb
 # runs/signoff.csv.
 SIGNOFF_ARGS ?=
 PROJECT_CHECKS := four-state four-state-bad scan-flush scan-flush-bad scan-select scan-select-bad \
-                  clock-checks clock-checks-bad utilization utilization-bad
+                  clock-checks clock-checks-bad crossing-report crossing-report-bad utilization utilization-bad
 
 .PHONY: signoff
 signoff: $(RESULTS_DIR)/6_final.gds

@@ -522,12 +522,17 @@ Make target         Check                                                       
 ``clock-checks``    insertion delay, skew in each domain, the crossing report     two port registers clocked late
                     and the exported clocks, at the slow, typical and fast
                     corners, one corner per session
+``crossing-report`` every path between clk_core and a divided clock at the slow   timer report cut short inside a path
+                    and fast corners: latencies, skew and both slacks of each
+                    endpoint, held to 0.6 ns of skew and no negative slack
 ``utilization``     utilization by the definition of section 7 at the first       core grown by 10% each way
                     placement, outline of the final database
 ``check-floorplan`` macros, pin sides, keep-outs and routing layers of the        macros and pins moved, met5 signals
                     first placement
 =================== ============================================================ =====================================
 
-The crossing report lists every path between clk_core and a divided clock
-with its launch and capture latency, its setup and hold slack and the skew
-at both ends.
+The crossing report (``scripts/crossing_report.tcl``) lists every path
+between clk_core and a divided clock with its launch and capture latency,
+its setup and hold slack and the skew at both ends. Latencies are taken
+midway between the setup and hold paths, and skew is the capture latency
+less the launch latency.

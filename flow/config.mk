@@ -115,10 +115,26 @@ export MAX_UTILIZATION        = 70
 export SCAN_BAND         = 30
 export SCAN_LOCKUP_CELL  = sky130_fd_sc_hd__dlxtn_1
 
-export CLOCK_ROOT_CELL   = sky130_fd_sc_hd__clkbuf_16
+# The clk_core trunk runs from the pin to the tap with a clkbuf_16 at most
+# every 1,200 um. At the slow corner a stage takes about 0.37 ns, nearly
+# all of it in the cell, so fewer and longer stages give the shorter trunk.
+# Delay cells match the divided trees to clk_core within
+# CLOCK_MATCH_TOLERANCE. Ahead of a root buffer each took 0.15 to 0.16 ns
+# at the slow corner in run 11's trials of the stage.
+export CLOCK_ROOT_CELL       = sky130_fd_sc_hd__clkbuf_16
+export CLOCK_TRUNK_SPACING   = 1200
+export CLOCK_DELAY_CELL      = sky130_fd_sc_hd__clkbuf_2
+export CLOCK_DELAY_NS        = 0.15
+export CLOCK_MATCH_TOLERANCE = 0.15
 export CLOCK_PORT_CELL   = sky130_fd_sc_hd__clkbuf_4
 export CTS_ROOT_CELL     = sky130_fd_sc_hd__clkbuf_16
 export CTS_BUFFERS       = sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
+# Leaf clusters of up to 30 sinks within 100 um: in run 11's trials of the
+# stage the register tree was one level shallower than with the tree
+# builder's own clustering, and its skew at placement 0.98 ns against 1.26
+# with clusters of 40 within 150 um.
+export CTS_CLUSTER_SIZE      = 30
+export CTS_CLUSTER_DIAMETER  = 100
 export HOLD_SLACK_MARGIN = 0.15
 
 # ============================================================================
@@ -133,6 +149,9 @@ export GRT_ADJUST_MET2 = 0.35
 export GRT_ADJUST_MET3 = 0.10
 export GRT_ADJUST_MET4 = 0.10
 export OR_SEED         = 1
+# Antenna ratio margin, in percent, of the diodes put in against the
+# global routes
+export GRT_ANTENNA_MARGIN = 20
 # Rounds of diodes and detailed routing on the routed wires. In run 09 the
 # first round inserted 2,614 diodes on 563 nets, and the router then
 # stopped (DRT-1231) at a flop reset pin that had lost every access point,

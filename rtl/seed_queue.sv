@@ -108,8 +108,11 @@ module seed_queue (
   logic                current_event;
   logic [PLACES-1:0]   entry_valid;
   logic [PLACES-1:0]   entry_event;
-  logic [23:0]         entry_hit [PLACES];
   logic [PAIRS-1:0]    entry_older;
+
+  // Packed, so that synthesis keeps a flop per place and bit under the RTL's
+  // name. Declared unpacked, the array became a memory of 96-bit words.
+  logic [PLACES-1:0][23:0] entry_hit;
 
   // ==========================================================================
   // Write places

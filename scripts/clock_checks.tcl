@@ -8,7 +8,7 @@ set corner      $::env(CLOCK_CORNER)
 set odb_file    $::env(CLOCK_ODB)
 set failures    0
 
-set_thread_count 4
+set_thread_count 2
 
 proc judge {passed} {
     global failures
@@ -389,54 +389,99 @@ puts "$other_ends without a register check (output delay, clock gate, path delay
 # Exported clocks against their port registers
 # ============================================================================
 
+# Clock pins of the sinks by instance
+set sink_owners {}
+foreach pin $sink_pins {
+    dict lappend sink_owners [get_full_name [$pin instance]] $pin
+}
+
+# Port registers are the sinks behind the given pins. The antenna diodes
+# that the router puts on the hit input nets are endpoints of those nets
+# too, so they are counted and left out.
+set antenna_pins 0
+proc port_registers {pins} {
+    global sink_owners antenna_pins
+    set owners {}
+    foreach pin $pins {
+        if {[$pin is_top_level_port]} {
+            continue
+        }
+        set owner [get_full_name [$pin instance]]
+        if {[dict exists $sink_owners $owner]} {
+            lappend owners $owner
+        } elseif {[[[sta::sta_to_db_inst [$pin instance]] getMaster] getType] eq "CORE_ANTENNACELL"} {
+            incr antenna_pins
+        } else {
+            error "[get_full_name $pin] is a port path end on neither a sink nor an antenna diode"
+        }
+    }
+    return [lsort -unique $owners]
+}
+
 # Hit port registers take the hit inputs. Uplink registers drive the uplink
 # outputs.
-set hit_ends {}
-foreach pin [get_fanout -from [get_ports {hit_data[*] hit_valid[*]}] -endpoints_only -flat] {
-    if {![$pin is_top_level_port]} {
-        lappend hit_ends [get_full_name [$pin instance]]
-    }
-}
-set uplink_starts {}
-foreach pin [get_fanin -to [get_ports {up_data[*] up_valid}] -startpoints_only -flat] {
-    if {![$pin is_top_level_port]} {
-        lappend uplink_starts [get_full_name [$pin instance]]
-    }
-}
+set hit_registers    [port_registers [get_fanout -from [get_ports {hit_data[*] hit_valid[*]}] -endpoints_only -flat]]
+set uplink_registers [port_registers [get_fanin -to [get_ports {up_data[*] up_valid}] -startpoints_only -flat]]
 
 set export_limit 0.5
 
 #   port             port clock       register clock  registers
 set exports [list \
-    clk_half_out     clk_half_out     clk_half        [lsort -unique $hit_ends] \
-    clk_quarter_out  clk_quarter_out  clk_quarter     [lsort -unique $uplink_starts]]
+    clk_half_out     clk_half_out     clk_half        $hit_registers \
+    clk_quarter_out  clk_quarter_out  clk_quarter     $uplink_registers]
 
 puts ""
 puts "Exported clocks against the clock at their port registers (each register)"
 puts ""
 puts [format "%-16s %9s %8s %8s %8s %8s %10s %10s %6s %6s" \
     Port Registers "Min ns" "Mean ns" "Max ns" "Port ns" "Port-mean" "Worst" Limit Result]
+set strays {}
 foreach {port port_clock register_clock owners} $exports {
     if {![llength $owners]} {
         error "no port register found for $port"
     }
+
+    # A port register that its own clock does not reach is off the tree and
+    # fails the check, and the others still give their figures.
     set times {}
-    foreach pin $sink_pins {
-        if {[get_full_name [$pin instance]] in $owners} {
-            lappend times [latency $pin $register_clock]
+    set missed 0
+    foreach owner $owners {
+        foreach pin [dict get $sink_owners $owner] {
+            if {[dict exists $arrivals([get_full_name $pin]) $register_clock]} {
+                lappend times [latency $pin $register_clock]
+            } else {
+                incr missed
+                lappend strays "$port: $register_clock does not reach [get_full_name $pin]\
+                    (clocks [join [lsort [dict keys $arrivals([get_full_name $pin])]] {, }])"
+            }
         }
     }
-    if {[llength $times] != [llength $owners]} {
-        error "$port has [llength $owners] port registers but [llength $times] clock pins among the sinks"
+    set count [expr {$missed ? "[llength $times]/[expr {[llength $times] + $missed}]" : [llength $times]}]
+    set port_pin [sta::find_pin $port]
+    set arrivals($port) [pin_arrivals $port_pin]
+    if {![dict exists $arrivals($port) $port_clock]} {
+        lappend strays "$port: $port_clock does not reach its own port"
     }
-    set port_time [latency [sta::find_pin $port] $port_clock]
+    if {![llength $times] || ![dict exists $arrivals($port) $port_clock]} {
+        puts [format "%-16s %9s %8s %8s %8s %8s %10s %10s %6.2f %6s" \
+            $port $count - - - - - - $export_limit [judge 0]]
+        continue
+    }
+
+    set port_time [latency $port_pin $port_clock]
     set minimum   [tcl::mathfunc::min {*}$times]
     set maximum   [tcl::mathfunc::max {*}$times]
     set mean      [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
     set worst     [expr {max(abs($port_time - $minimum), abs($port_time - $maximum))}]
-    puts [format "%-16s %9d %8.3f %8.3f %8.3f %8.3f %+10.3f %10.3f %6.2f %6s" \
-        $port [llength $times] [ns $minimum] [ns $mean] [ns $maximum] [ns $port_time] \
-        [ns [expr {$port_time - $mean}]] [ns $worst] $export_limit [judge [expr {[ns $worst] <= $export_limit}]]]
+    set passed    [expr {[ns $worst] <= $export_limit && !$missed}]
+    puts [format "%-16s %9s %8.3f %8.3f %8.3f %8.3f %+10.3f %10.3f %6.2f %6s" \
+        $port $count [ns $minimum] [ns $mean] [ns $maximum] [ns $port_time] \
+        [ns [expr {$port_time - $mean}]] [ns $worst] $export_limit [judge $passed]]
+}
+puts "Limit $export_limit ns between the port and each register. Left out: $antenna_pins antenna diode"
+puts "pins on the hit input nets."
+foreach stray $strays {
+    puts "FAIL $stray"
 }
 
 # ============================================================================

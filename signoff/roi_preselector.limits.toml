@@ -105,6 +105,12 @@ min = 3900
 figure = "bench_max_latency_cycles"
 max = 12
 
+# Outline frozen at RTL freeze: die 2,808 x 1,872 um (3:2), 46% utilization
+# at the first placement of the frozen netlist
+[[goal]]
+figure = "die_area_um2"
+max = 5256576
+
 # Every other port in both modes: clocks, resets, scan and exported clocks
 [[timing.port]]
 name = "*"

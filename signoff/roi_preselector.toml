@@ -14,9 +14,14 @@ patience = 6
 # Built files
 # ==============================================================================
 
+# CI gives the placement check a legalized first placement by -D odb=...,
+# since the die area goal needs that check's figure.
+[vars]
+odb = "build/orfs/results/sky130hd/roi_preselector/base/6_final.odb"
+
 [files]
 synth = "build/orfs/results/sky130hd/roi_preselector/base/1_2_yosys.v"
-odb   = "build/orfs/results/sky130hd/roi_preselector/base/6_final.odb"
+odb   = "$odb"
 gds   = "build/orfs/results/sky130hd/roi_preselector/base/6_final.gds"
 
 # ==============================================================================
@@ -148,18 +153,6 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in", "scan_out"]
 stage  = "layout"
 reason = "scan flops, chain wiring and lockup latches are added after synthesis"
-
-# Synthesis maps each seed queue's 8 x 24-bit entry_hit array as a memory
-# of two 96-bit words, so its flops bear word names (entry_hit[0][0..95],
-# entry_hit[1][0..95]) that pair by name with other bits of the RTL's array.
-# Listed here, the array's registers and what they feed are compared over the
-# check's random runs instead of by proof. A trial synthesis that keeps the
-# array as registers (read_slang --no-implicit-memories) named them
-# entry_hit[0..191], and the rtl check of that netlist failed on 24 other
-# registers and 6 outputs, so it was not taken.
-[[retimed]]
-registers = ["g_seed[*].u_queue.entry_hit"]
-reason    = "synthesis maps each seed queue's 8 x 24-bit entry_hit array as a memory of two 96-bit words, so the flops bear word names"
 
 [[allow]]
 what   = "latch"

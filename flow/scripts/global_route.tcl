@@ -22,9 +22,11 @@ set_input_delay {*}[at_mean_arrival clk_core] -max 0.000 [get_ports scan_en]
 
 # The tree builder gives its own root nets a wide rule. The router gives up
 # a wide rule net by net in crowded tiles, and every such round costs about
-# ten minutes, so all of those rules come off first. Only the trunk from the
-# root buffers at the south-west corner to the first buffers of each tree
-# carries double width and double spacing.
+# ten minutes, so all of those rules come off first. Only the trunk and the
+# long root wires of the divided trees and the ring branch, which the clock
+# tree stage built from cells named clock_*, carry double width and double
+# spacing. Delay cells at the tree roots drive short nets and keep the
+# default rule.
 set cleared 0
 foreach net [[ord::get_db_block] getNets] {
     if {[$net getNonDefaultRule] ne "NULL"} {
@@ -38,16 +40,15 @@ create_ndr -name clock_trunk -width {met2 0.28 met3 0.60 met4 0.60} \
 set trunk_nets 0
 foreach inst [[ord::get_db_block] getInsts] {
     set leaf [lindex [split [$inst getName] /] end]
-    if {![regexp {^clock_(root|half_root|quarter_root)[0-9]*$} $leaf]} {
+    if {![string match clock_* $leaf] || [string match clock_delay_* $leaf]} {
         continue
     }
     set net [[$inst findITerm X] getNet]
     assign_ndr -ndr clock_trunk -net [$net getName]
-    puts "clock trunk net [$net getName] from [$inst getName]"
     incr trunk_nets
 }
-if {$trunk_nets != 3} {
-    error "expected the trunks of three root buffers, found $trunk_nets"
+if {$trunk_nets < 5} {
+    error "expected the trunk and root wires of the clock tree stage, found $trunk_nets nets"
 }
 puts "clock trunk nets: $trunk_nets"
 
@@ -90,12 +91,13 @@ global_route -end_incremental -allow_congestion \
 # Antennas
 # ============================================================================
 
-# Antennas are repaired after detailed routing, on the real wires. Repaired
-# here, every round of diodes reran global routing incrementally, which
-# with the overflow that stays at the SRAM pins went into rounds of extra
-# iterations (more than 35 minutes for the first round).
-check_placement -verbose
+# Diodes go in against the global routes, with a margin, so that the round
+# after detailed routing only meets what the detailed wires add. One round
+# here: each reruns global routing incrementally.
 check_antennas -report_file [file join $::env(REPORTS_DIR) 5_1_antennas.rpt]
+repair_antennas -iterations 1 -ratio_margin $::env(GRT_ANTENNA_MARGIN)
+check_antennas -report_file [file join $::env(REPORTS_DIR) 5_1_antennas_repaired.rpt]
+check_placement -verbose
 global_connect
 
 estimate_parasitics -global_routing

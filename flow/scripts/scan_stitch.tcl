@@ -14,8 +14,8 @@ set lockup      [[ord::get_db] findMaster $::env(SCAN_LOCKUP_CELL)]
 
 # Before the tree is built, every register clock pin sits on the net of its
 # clock source (a port, a clock mux or a clock gate), so that net names the
-# tree. The dividers move to the clock root after the tree is built, so they
-# form a tree of their own, and the lockup latch behind them moves with them.
+# tree. The dividers move to the tap after the tree is built, so they form a
+# tree of their own, and the lockup latch behind them moves with them.
 set trees {}
 foreach inst [$block getInsts] {
     set data_pin [$inst findITerm SCD]
@@ -45,11 +45,7 @@ dict for {tree members} $trees {
     lappend tree_order [list $tree [expr {$sum_x / [llength $members]}]]
 }
 set tree_order [lsort -integer -index 1 $tree_order]
-
-# The dividers end the last chain, so no lockup latch hangs on the clock
-# root behind them.
-set root_entry [lsearch -index 0 -inline $tree_order clock_root]
-set tree_order [concat [lsearch -index 0 -all -inline -not $tree_order clock_root] [list $root_entry]]
+set tree_order [lsearch -index 0 -all -inline -not $tree_order clock_root]
 
 # Within a tree the flops follow horizontal bands, west to east and back.
 # The sort by band comes last and keeps the order along the band.
@@ -67,6 +63,15 @@ foreach entry $tree_order {
         lappend order [list [lindex $member 0] $tree]
     }
 }
+# The dividers are clocked at the tap, ahead of every tree. They sit in the
+# middle of the last chain, between two lockup latches, so that neither a
+# scan_in nor a scan_out port register is clocked there.
+set root_members {}
+foreach member [dict get $trees clock_root] {
+    lappend root_members [list [lindex $member 0] clock_root]
+}
+set middle [expr {([llength $order] + [llength $root_members]) * 15 / 16}]
+set order [concat [lrange $order 0 [expr {$middle - 1}]] $root_members [lrange $order $middle end]]
 set flop_count [llength $order]
 puts "scan flops: $flop_count in [llength $tree_order] clock trees"
 

@@ -3,7 +3,7 @@
 # Timing report and legality checks of a placement stage
 # ============================================================================
 
-# WNS and TNS at the slow corner, hold at the fast corner, check_setup
+# WNS and TNS at the slow corner, hold at both corners, check_setup
 # findings and the worst path of every group. Returns the findings.
 proc report_stage_timing {stage} {
     set report [file join $::env(REPORTS_DIR) ${stage}_timing.rpt]
@@ -12,6 +12,7 @@ proc report_stage_timing {stage} {
     set wns  [sta::time_sta_ui [sta::worst_slack_scene $slow max]]
     set tns  [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $slow max]]
     set hold [sta::time_sta_ui [sta::worst_slack_scene $fast min]]
+    set slow_hold [sta::time_sta_ui [sta::worst_slack_scene $slow min]]
 
     set findings [sta::check_timing_cmd 1 1 1 1 1 1 1]
     set unconstrained 0
@@ -27,6 +28,7 @@ proc report_stage_timing {stage} {
         [format "%-34s %10.3f ns" "setup TNS, slow corner" $tns] \
         [format "%-34s %10.3f ns" "worst setup slack, slow corner" $wns] \
         [format "%-34s %10.3f ns" "worst hold slack, fast corner" $hold] \
+        [format "%-34s %10.3f ns" "worst hold slack, slow corner" $slow_hold] \
         [format "%-34s %10d" "unconstrained endpoints" $unconstrained] \
         [format "%-34s %10d" "check_setup findings" [llength $findings]]]
     set file [open $report w]
