@@ -122,13 +122,13 @@ $(STAMP_DIR)/detail_route.hash: $(STAMP_DIR)/global_route.hash FORCE
 	$(call write_stamp,$< $(FLOW_SCRIPTS)/detail_route.tcl,$(call settings,$(ROUTE_SETTINGS)))
 
 $(STAMP_DIR)/route.hash: $(STAMP_DIR)/detail_route.hash FORCE
-	$(call write_stamp,$< $(FLOW_SCRIPTS)/antennas_fill.tcl,$(call settings,$(ROUTE_SETTINGS) $(ANTENNA_SETTINGS)))
+	$(call write_stamp,$< $(FLOW_SCRIPTS)/antennas_fill.tcl $(FLOW_SCRIPTS)/route_checks.tcl,$(call settings,$(ROUTE_SETTINGS) $(ANTENNA_SETTINGS)))
 
 $(STAMP_DIR)/eco.hash: $(STAMP_DIR)/route.hash FORCE
-	$(call write_stamp,$< $(FLOW_SCRIPTS)/eco_extract.tcl $(FLOW_SCRIPTS)/eco.tcl,$(call settings,$(ROUTE_SETTINGS) $(ECO_SETTINGS)))
+	$(call write_stamp,$< $(FLOW_SCRIPTS)/eco_extract.tcl $(FLOW_SCRIPTS)/eco.tcl $(FLOW_SCRIPTS)/route_checks.tcl,$(call settings,$(ROUTE_SETTINGS) $(ECO_SETTINGS)))
 
 $(STAMP_DIR)/finish.hash: $(STAMP_DIR)/eco.hash FORCE
-	$(call write_stamp,$< $(FLOW_SCRIPTS)/finish.tcl,)
+	$(call write_stamp,$< $(FLOW_SCRIPTS)/finish.tcl $(FLOW_SCRIPTS)/route_checks.tcl,)
 
 # ============================================================================
 # Run-time views
@@ -262,23 +262,62 @@ $(RESULTS_DIR)/6_final.gds: $(RESULTS_DIR)/6_final.odb
 finish: $(RESULTS_DIR)/6_final.odb
 gds: $(RESULTS_DIR)/6_final.gds
 
-# Hand-off views: GDS, abstract LEF, Liberty and SPEF of every corner, the
-# final netlist and the constraints of both modes
-HANDOFF_DIR := $(BUILD_DIR)/handoff
+# Hand-off views: GDS, abstract LEF, and the Liberty timing model and SPEF
+# of every corner, the final netlist with and without supply pins, the
+# synthesized netlist, the constraints of both modes, the crossing report and
+# the timing view tables. Each view is read back by the tool that uses it.
+# The SPEF files are the ones that sign-off extracted. The crossing report
+# goes with the hand-off whether or not the crossings meet their targets,
+# and stops it only where it ended before its figures.
+HANDOFF_DIR     ?= $(BUILD_DIR)/handoff
+HANDOFF_CORNERS := slow typical fast
+TIMING_VIEW_CHECK = TIMING_VIEW_MODEL=$(1) TIMING_VIEW_DATA=$(REPORTS_DIR)/timing_view_$(2).tcl \
+                    TIMING_VIEW_RESULT=$(3) sta -no_init -no_splash -exit $(PROJECT_DIR)/scripts/timing_view_check.tcl
 
 .PHONY: handoff
 handoff: $(RESULTS_DIR)/6_final.gds
-	@mkdir -p $(HANDOFF_DIR)
-	for corner in slow typical fast; do \
+	@mkdir -p $(HANDOFF_DIR) $(LOG_DIR)
+	@rm -f $(REPORTS_DIR)/timing_view_*.tcl
+	for corner in $(HANDOFF_CORNERS); do \
 	    $(ORFS) run RUN_SCRIPT=$(FLOW_SCRIPTS)/handoff_views.tcl RUN_LOG_NAME_STEM=handoff_$$corner \
-	        VIEW_CORNER=$$corner HANDOFF_DIR=$(HANDOFF_DIR) || exit 1; \
+	        VIEW_CORNER=$$corner HANDOFF_DIR=$(HANDOFF_DIR) SPEF_DIR=$(SPEF_DIR) || exit 1; \
+	    $(call TIMING_VIEW_CHECK,$(HANDOFF_DIR)/$(DESIGN)_$$corner.lib,$$corner,$(REPORTS_DIR)/timing_view_check_$$corner.tcl) \
+	        > $(LOG_DIR)/timing_view_check_$$corner.log 2>&1 || { tail -5 $(LOG_DIR)/timing_view_check_$$corner.log; exit 1; }; \
+	    grep '^TIMING VIEW CHECK' $(LOG_DIR)/timing_view_check_$$corner.log; \
 	done
 	$(ORFS) run RUN_SCRIPT=$(FLOW_SCRIPTS)/handoff_abstract.tcl RUN_LOG_NAME_STEM=handoff_abstract \
 	    HANDOFF_DIR=$(HANDOFF_DIR)
 	cp $(RESULTS_DIR)/6_final.gds $(HANDOFF_DIR)/$(DESIGN).gds
+	klayout -b -r $(FLOW_SCRIPTS)/handoff_gds.py -rd gds=$(HANDOFF_DIR)/$(DESIGN).gds -rd lef=$(HANDOFF_DIR)/$(DESIGN).lef
 	cp $(RESULTS_DIR)/6_final.v $(HANDOFF_DIR)/$(DESIGN).v
-	cp constraints/func.sdc constraints/shift.sdc $(HANDOFF_DIR)/
+	cp $(RESULTS_DIR)/1_2_yosys.v $(HANDOFF_DIR)/$(DESIGN)_synth.v
+	cp $(PROJECT_DIR)/constraints/func.sdc $(PROJECT_DIR)/constraints/shift.sdc $(HANDOFF_DIR)/
+	TIMING_VIEW_DIR=$(REPORTS_DIR) TIMING_VIEW_TABLE=$(HANDOFF_DIR)/timing_view.rst \
+	    tclsh $(PROJECT_DIR)/scripts/timing_view_table.tcl
+	@rm -f $(CROSSING_DIR)/crossings_*.rpt
+	-$(MAKE) --no-print-directory crossing-report
+	@for corner in $(CROSSING_CORNERS); do \
+	    grep -Eq '^CROSSING REPORT (PASS|FAIL: worst skew)' $(CROSSING_DIR)/crossing_$$corner.log \
+	        || { echo "handoff: the crossing report of the $$corner corner stopped before its figures"; exit 1; }; \
+	    cp $(CROSSING_DIR)/crossings_$$corner.rpt $(HANDOFF_DIR)/; \
+	done
 	ls -l $(HANDOFF_DIR)
+
+# The failing case drops every arc of one hit port from the slow corner's
+# timing model, which the read-back must find.
+HANDOFF_BAD_DIR := $(BUILD_DIR)/handoff_bad
+
+.PHONY: handoff-bad
+handoff-bad: $(HANDOFF_DIR)/$(DESIGN)_slow.lib
+	@mkdir -p $(HANDOFF_BAD_DIR)
+	CASE_MODEL=$< CASE_PORT='hit_valid[3]' CASE_RESULT=$(HANDOFF_BAD_DIR)/$(DESIGN)_slow.lib \
+	    tclsh $(PROJECT_DIR)/tests/cases/handoff_model_port_dropped.tcl
+	@if $(call TIMING_VIEW_CHECK,$(HANDOFF_BAD_DIR)/$(DESIGN)_slow.lib,slow,$(HANDOFF_BAD_DIR)/check_slow.tcl) \
+	        > $(HANDOFF_BAD_DIR)/check_slow.log 2>&1; then \
+	    echo "handoff-bad: the read-back passed a model without the arcs of hit_valid[3]"; exit 1; \
+	fi
+	@grep '^TIMING VIEW CHECK FAIL: .*hit_valid\[3\] from clk_half_out' $(HANDOFF_BAD_DIR)/check_slow.log
+	@echo "handoff-bad: the read-back failed as expected"
 
 # ============================================================================
 # Checks

@@ -161,7 +161,10 @@ export GRT_ANTENNA_MARGIN = 20
 # on the whole block (that trial took 43 minutes on four threads), so run 10
 # takes one round and keeps detailed routing plus antennas within about
 # two hours on eight threads.
-export ANTENNA_ROUNDS  = 1
+# Run 11 takes no round after detailed routing (half an hour in run 10),
+# so its antenna count is that of the diodes put in against the global
+# routes (GRT_ANTENNA_MARGIN) alone.
+export ANTENNA_ROUNDS  = 0
 export ROUTE_THREADS   = 8
 
 # ============================================================================

@@ -154,10 +154,24 @@ foreach mux {u_clock_reset/u_half_mux/u_cell u_clock_reset/u_quarter_mux/u_cell}
     lappend divider_pins [get_full_name [lindex $sources 0]]
 }
 
+# The lockup latches behind the dividers on their scan chain are clocked at
+# the tap with them, and hold no state in the functional mode, so they are
+# left out with the dividers.
+set tap_pins $divider_pins
+foreach name $divider_pins {
+    set tap_net [[sta::sta_to_db_pin [get_pins $name]] getNet]
+    foreach iterm [$tap_net getITerms] {
+        if {[[$iterm getMTerm] getName] eq "GATE_N"} {
+            lappend tap_pins [get_full_name [get_pins "[[$iterm getInst] getName]/GATE_N"]]
+        }
+    }
+}
+set tap_pins [lsort -unique $tap_pins]
+
 # Registers, latches and SRAM clock pins
 set sink_pins {}
 foreach pin [all_registers -clock_pins] {
-    if {[get_full_name $pin] ni $divider_pins} {
+    if {[get_full_name $pin] ni $tap_pins} {
         lappend sink_pins $pin
     }
 }
@@ -214,7 +228,7 @@ foreach pin [get_fanout -from [get_ports clk_core] -flat -pin_levels 1] {
 
 puts ""
 puts "Insertion delay from the block pin and skew over all sinks, the $macro_clock_pins SRAM clock"
-puts "pins included and the divider registers [join $divider_pins {, }] left out."
+puts "pins included and the divider registers with their lockup latches at the tap left out: [join $tap_pins {, }]."
 puts [format "Each latency includes %.3f to %.3f ns from the clock edge at the pin to the pin's loads." \
     [ns [tcl::mathfunc::min {*}$pin_loads]] [ns [tcl::mathfunc::max {*}$pin_loads]]]
 puts ""

@@ -5,6 +5,7 @@
 
 source $::env(FLOW_SCRIPTS)/load.tcl
 source $::env(FLOW_SCRIPTS)/stage_checks.tcl
+source $::env(FLOW_SCRIPTS)/route_checks.tcl
 
 set ::clock_tree_built 1
 load_stage [stage_file 5_2_route_drt.odb]
@@ -28,13 +29,32 @@ set route_args [list -output_drc [file join $::env(REPORTS_DIR) 5_2_route_drc_an
     -or_seed $::env(OR_SEED) -drc_report_iter_step 5 -verbose 1]
 
 # Antennas that the first pass leaves get diodes and another pass, for at
-# most ANTENNA_ROUNDS rounds.
+# most ANTENNA_ROUNDS rounds. Repair allows congestion: otherwise it marks
+# the guides of nets that it routes again through an overflowed tile, and
+# the router stops on them at the end of pin access (DRT-0352).
 set log_file [stage_log 5_3_antennas_fill]
 for {set round 0} {$round < $::env(ANTENNA_ROUNDS) && [check_antennas]} {incr round} {
-    repair_antennas -ratio_margin 30
+    repair_antennas -ratio_margin 30 -allow_congestion
+
+    # The router reads a routed wire back at the default width, whatever
+    # its rule. In run 10 this pass rerouted the clk_quarter trunk (net324,
+    # clock_trunk rule) largely on met1 and met2 and left it in two pieces
+    # at 0 violations, so the wires under a rule come off and are routed
+    # whole again.
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getNonDefaultRule] ne "NULL" && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            puts "router: wire of [$net getName] taken off, rule [[$net getNonDefaultRule] getName]"
+        }
+    }
     route_taking_off_blocked_nets $route_args $log_file
 }
 check_antennas -report_file [file join $::env(REPORTS_DIR) 5_2_antennas.rpt]
+
+set opens [routing_opens [file join $::env(REPORTS_DIR) 5_2_route_opens.rpt]]
+if {[llength $opens]} {
+    error "[llength $opens] nets are open after the antenna rounds: [lrange $opens 0 9]"
+}
 save_stage 5_2_route
 
 # ============================================================================

@@ -5,12 +5,20 @@
 
 source $::env(FLOW_SCRIPTS)/load.tcl
 source $::env(FLOW_SCRIPTS)/stage_checks.tcl
+source $::env(FLOW_SCRIPTS)/route_checks.tcl
 
 set ::clock_tree_built 1
 load_stage [stage_file 5_4_eco.odb]
 
 foreach net_name {VDD VSS} {
     check_power_grid -net $net_name
+}
+
+# Every routing stage ends at 0 violations of its own, and none of them sees
+# an open, so the final database is held to whole wires here.
+set opens [routing_opens [file join $::env(REPORTS_DIR) 6_finish_opens.rpt]]
+if {[llength $opens]} {
+    error "[llength $opens] nets are open in the routed database: [lrange $opens 0 9]"
 }
 
 # A net and a cell of one name cannot stand in one Verilog module, which

@@ -95,7 +95,7 @@ global_route -end_incremental -allow_congestion \
 # after detailed routing only meets what the detailed wires add. One round
 # here: each reruns global routing incrementally.
 check_antennas -report_file [file join $::env(REPORTS_DIR) 5_1_antennas.rpt]
-repair_antennas -iterations 1 -ratio_margin $::env(GRT_ANTENNA_MARGIN)
+repair_antennas -iterations 1 -ratio_margin $::env(GRT_ANTENNA_MARGIN) -allow_congestion
 check_antennas -report_file [file join $::env(REPORTS_DIR) 5_1_antennas_repaired.rpt]
 check_placement -verbose
 global_connect
