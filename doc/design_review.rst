@@ -90,3 +90,52 @@ specification before the RTL was written.
            held address, and the cleared toggle looks like a    pass four stages, two more than the reset indication
            new request
 = ======== ==================================================== ===================================================================== ==============
+
+3 Clock structure review
+========================
+
+The clock structure of the specification's section 8 (trunk to a central
+tap, dividers and muxes at the tap, matched trees) was reviewed by working
+cases through the requirements and the specification's clock sections
+alone, by a reviewer with no part in the change. The findings are listed
+below with the response and the run or check that covers each. Run 11 is
+the first run built with this structure (``runs/11_clock_tap.rst``).
+
+== ======== ==================================================== ===================================================== ====================================
+#  Severity Case                                                 Response                                              Covered by
+== ======== ==================================================== ===================================================== ====================================
+1  must     The derived latencies miss both insertion targets    Open. The derivation stands as the cause of the       ``make clock-checks``; the clock
+            (5.0 ns against 3.5, about 5 ns against 4.0); three  miss. The next attempt removes the stages without    tree stage's structure report
+            stages after the tap drive no fan-out (core root     fan-out and limits the divided trees' depth
+            buffer, the tree builder's root and register split)
+2  must     At 5.0 ns of clk_core latency and 5% derate, the     Timed by sign-off in both modes                       sign-off ``slack``, run 11
+            seed outputs keep about 0.6 ns of their 6.7 ns
+            budget
+3  must     Stopped divided clocks give no edge to a reset       Not a defect: every reset synchronizer asserts        ``reset_core``, ``make four-state``
+            synchronizer or synchronous reset in their domains   asynchronously (section 4.3), and both exported
+                                                                 clocks are meant to stop low during a core reset
+4  must     Matching each group's middle to clk_core's middle    Taken: every clk_core to divided-clock path is        ``make crossing-report``, run 11
+            does not bound the skew of each crossing path        listed with its skew at ss and ff and held to 0.6 ns
+5  should   The match holds at ss with placement parasitics;     Taken: the crossing report and the clock scripts      ``make crossing-report``,
+            delay cells, divider and mux scale unlike clock      judge ff and the sign-off parasitics too              ``make clock-checks``, run 11
+            buffers at ff
+6  should   5% derate on about 6.6 ns of unshared clock path     Timed by sign-off, which applies the derates          sign-off ``slack``, run 11
+            costs about 0.33 ns of setup and of hold
+7  should   An exported clock needs a driver beyond its leaf     The port driver hangs on the leaf nearest the port;   ``make clock-checks`` (exported
+            and may miss 0.5 ns against its port registers       run 10 read 0.445 and 0.382 ns at ss                  clocks), run 11
+8  should   Exported clocks must be propagated generated clocks, They are generated clocks on the ports from the mux  sign-off ``sdc``, ``constrained``
+            and the uplink needs a minimum output delay          outputs, propagated after the tree; the uplink's
+                                                                 output budget is [0, 24] ns
+9  should   In shift mode the divided trees skip the divider and Chain hops between trees pass a lockup latch; shift  sign-off ``slack`` (shift), run 11
+            run about 0.4 ns early, the ring branch more         hold is timed by sign-off and repaired by the flow
+10 should   Clock gates behind matching delay cells take time    Timed by sign-off's gating checks                     sign-off ``slack``, run 11
+            from the enable path
+11 should   Delay ahead of the clk_core root costs insertion,    Run 11 put none there; the structure report lists     stage log, run 11
+            seed output margin and shift-mode balance            every delay cell by group
+12 should   Uncertainty between clock pairs is not stated        Open: the constraints use each capture clock's own    ``constraints/func.sdc``
+                                                                 uncertainty
+13 should   The dividers at the tap and the phase copy on the    Hold into the dividers is repaired by the flow and    sign-off ``slack``, ``gatesim``,
+            tree take the stop flag one clock apart              timed by sign-off; the bench checks the strobes       testbench runs
+14 note     The timing view for the deserializer and serializer  Open, with the hand-off views                         ``make handoff`` (not yet run)
+            and the ff derivation are missing
+== ======== ==================================================== ===================================================== ====================================

@@ -128,7 +128,8 @@ scan_clk        port ``clk_core`` in shift         40.0        1.20       every 
 4.2 Dividers
 ------------
 
-Both dividers are flops clocked by clk_core at the clock pin. They count
+Both dividers are flops clocked by clk_core at the end of its trunk, the
+clock tap of section 8. They count
 through the states (half, quarter) = 00, 11, 01, 10 and back to 00, so both
 clocks rise together on every fourth core edge and clk_half rises again two
 edges later. Each drives a ``clock_mux`` whose other input is clk_core; in
@@ -419,51 +420,88 @@ It is fed at the ends of the met5 straps on the west and east edges.
 8 Clock structure
 =================
 
-The clock pin, its input buffer, both dividers and their muxes sit together
-at the south-west corner. The divided trees start one flop and one mux
-later than clk_core (about 1.3 ns at the slow corner). clk_core is built to
-about 3.3 ns and the divided trees to about 3.7 ns, so every half-to-core
-and core-to-quarter path sees about 0.4 ns of skew. Each exported clock
-leaves from a leaf of its tree beside its port registers. The trunk runs in
-the south strip on met2 and met3 with double width and spacing. clk_ring has
-its own small tree in the north.
+8.1 Structure
+-------------
+
+The clk_core pin and its input buffer are at the south-west corner. One
+repeated trunk runs from the input buffer to a tap at the centre of the
+core, in the middle channel between the hit buffer rows. Both dividers,
+their phase copy and the two divided clock muxes stand at the tap, so
+clk_core, clk_half and clk_quarter share the trunk. The dividers and the
+muxes' test inputs are clocked from the tap buffer's output. Each divider
+drives its mux alone, and its own state logic sits behind a buffer.
+
+Three groups of trees start at the tap. The clk_core trees start behind a
+root buffer of their own, and the clk_half and clk_quarter trees behind a
+root buffer beside each mux, with a repeater on every root wire longer
+than 1,200 um. The registers behind each clock gate form a group of their
+own. Every group is matched to the middle of clk_core's arrivals at the
+slow corner by delay cells ahead of its root buffer or gate, within
+0.15 ns. Where a divided tree is the later one, the delay goes ahead of
+the clk_core root buffer. Each exported clock leaves from the leaf of its
+tree that lies nearest to its port. In shift mode scan_clk takes the same
+trunk and reaches every tree from the tap, the ring clock mux over a
+branch of its own. clk_ring has its own small tree in the north behind its
+mux.
 
 The targets are an insertion delay of 3.5 ns for clk_core and 4.0 ns for
-the divided clocks, a skew of 0.6 ns within each domain and at both ends of
-every clk_core to divided-clock path, and 0.5 ns between each exported clock
-and its port registers.
+the divided clocks, a skew of 0.6 ns within each domain and at both ends
+of every clk_core to divided-clock path, and 0.5 ns between each exported
+clock and its port registers.
 
-The flow builds this structure as follows.
+8.2 Flow
+--------
 
-1. Global placement holds both dividers and their muxes at the south-west
-   corner beside the clk_core pin, so their own logic is placed with them.
-2. After the chains are stitched, OpenROAD's tree builder makes one tree
-   for each clock source: clk_core from its pin, clk_half and clk_quarter
-   from their mux outputs, clk_ring from its mux and one tree behind each
-   clock gate. It balances the SRAM clock pins against the registers of
-   clk_core and the divided trees against clk_core by delay buffers at
-   their roots.
-3. A clkbuf_16 input buffer is then put beside the clk_core pin and one
-   behind each divided clock mux, and the long wires from there to the
-   trees' first buffers are repeated. The builder takes a net that a clock
-   buffer already drives as built, so these buffers come after it.
-4. The dividers leave the clk_core tree and are clocked from the input
-   buffer.
-5. Each exported clock port has a clkbuf_4 driver of its own, which stays
-   off the tree while the tree is built and is then hung on the leaf of its
-   tree that lies nearest to the port. The port buffer that placement puts
-   in front of each exported clock port is removed before the tree is
-   built; left in, it was the one macro sink of its clock and drew that
-   clock's root to the port (run 08).
-6. From global routing on, the nets of the three root buffers carry a rule
-   of double width and double spacing. Every rule that the tree builder
-   sets itself is taken off first, because the router gives such rules up
-   net by net in rounds of extra iterations (run 07). Where the overflow
-   stays, the router may still give up the rule of a root net.
+The flow builds the structure in the clock tree stage
+(``flow/scripts/clock_tree.tcl``), which finds its objects by query.
 
-The trees are built from their own roots at the centre of their sinks, and
-clock nets route on met3 and met4. A trunk drawn in the south strip on met2
-and met3, as the plan has it, is not built by this flow.
+1. Global placement holds the dividers, their phase copy and the muxes at
+   the tap, so their own logic is placed with them.
+2. The chains are stitched, and the muxes' test inputs, the dividers'
+   clock pins and the lockup latches behind the dividers leave the
+   clk_core net.
+3. OpenROAD's tree builder makes one tree for each clock source, with leaf
+   clusters of up to 30 sinks within 100 um. It takes a net that a clock
+   buffer already drives as built, so the trunk comes after it.
+4. The input buffer, the trunk repeaters and the tap buffer are placed
+   along an L from the pin to the tap, and the trees' roots, the dividers
+   and the test inputs move to the tap. The divided trees' root buffers
+   and their repeaters follow.
+5. The delay cells go in, one round at a time, with the placement
+   parasitics of the slow corner.
+6. From global routing on, every trunk and root wire carries a rule of
+   double width and double spacing on met3 and met4.
+
+8.3 Latency by segment
+----------------------
+
+The next table derives the latency of each segment at the slow corner
+from the Liberty delay of each cell at its load and from run 10's trees,
+whose levels took 0.40 to 0.45 ns each. Wire delay is left out.
+
+=================================== ========================================================== ===========
+Segment                             Cells                                                      Derived
+=================================== ========================================================== ===========
+Pin to tap, 2.3 mm                  input buffer, one repeater, tap buffer (clkbuf_16 each,    1.7 ns
+                                    about 0.25 pF, 0.55 ns)
+Tap to clk_core sinks               root buffer, the builder's root and register split, five    3.3 ns
+                                    levels (eight clkbuf_16 stages at 0.42 ns)
+Tap to divided mux output           divider clock to output 0.35 ns, mux 0.31 ns              0.7 ns
+Mux to clk_half sinks               root buffer, one repeater to the west strip, three levels  2.3 ns
+Mux to clk_quarter sinks            root buffer and two levels                                 1.3 ns
+clk_core from the pin                                                                          5.0 ns
+clk_half from the pin, before       trunk, divider and mux, tree                               4.7 ns
+matching
+clk_quarter from the pin, before                                                               3.7 ns
+matching
+=================================== ========================================================== ===========
+
+So the structure meets the skew targets by matching, but not the
+insertion targets: the trunk alone takes 1.7 ns, and the tree builder's
+trees over the 2.8 x 1.9 mm core take about 3.3 ns more. The divided trees
+are matched to clk_core with about 0.3 ns (clk_half) and 1.3 ns
+(clk_quarter) of delay cells. The figures measured in the clock tree stage
+and after sign-off extraction are in the run records.
 
 9 Budgets
 =========

@@ -25,6 +25,9 @@ sign-off run's functional mode at ss with extracted parasitics, hold its
 worst at ff, DRC the detailed router's final count, and area that of the
 final database without fill. Row 10r is run 10, placed and routed again
 from the same netlist with the fixes found on run 09, given as row 09r.
+Row 11r is run 11, from a new netlist (packed seed queue array) with the
+clock trunk and tap, given as row 09r; its antenna figure is without a
+round after detailed routing.
 
 === ======= ======= ========= ======== ======== ========= ======== ========== ========== =====
 Run Commit  WINDOWS Stage     WNS (ns) TNS (ns) Hold (ns) Overflow DRC        Area (um2) Util.
@@ -41,6 +44,7 @@ Run Commit  WINDOWS Stage     WNS (ns) TNS (ns) Hold (ns) Overflow DRC        Ar
 09  b84afac 12      placement -0.174   -0.6     0.052     108      n/a        2,527,603  49%
 09r b0770b1 12      sign-off  -2.298   -471.9   0.051     108      0          2,614,366  51%
 10r 6b787ba 12      sign-off  -1.546   -68.6    -0.617    97       0          2,621,183  51%
+11r e6ee519 12      sign-off  -1.011   -24.0    -0.023    100      0          2,598,667  50%
 === ======= ======= ========= ======== ======== ========= ======== ========== ========== =====
 
 Run 03b used a crossbar fit rule that was withdrawn afterwards because it
@@ -59,3 +63,4 @@ The records are:
 * ``08_first_route.rst``: clock trees without the port buffer detour, global and detailed routing.
 * ``09_spread_match_core.rst``: placement density 0.50, free channels and tighter met1 and met2 at global routing; detailed routing to 0 violations, the final database and GDS, the first whole sign-off run in both modes, and trials for the next run.
 * ``10_second_pass.rst``: the second pass to GDS with run 09's fixes, one antenna round, the clock root's cells kept at their sizes, the entry_hit array on the rtl check's random runs, and the unrepeated clk_core root wire that the sign-off run found.
+* ``11_clock_tap.rst``: the clock trunk to a central tap with matched trees, the packed seed queue array, detailed routing with diodes against the global routes only, the floorplan trial with a wider middle channel, run 10's DRC, and mutant 8.

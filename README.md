@@ -12,7 +12,7 @@ asynchronous register ring clock and scan_clk in shift mode.
 
 ![Routed layout](doc/images/routed.png)
 
-The picture shows the routed GDS of run 10 (commit 6b787ba, `make
+The picture shows the routed GDS of run 11 (commit e6ee519, `make
 gds-picture`): met1 in blue, met2 red, met3 green, met4 brown; the red
 blocks are the SRAMs' own met2. The four hit buffers stand in a 2 x 2
 block west of centre, the two module map copies east of them, the window
@@ -29,25 +29,25 @@ not signed off: the misses stand in `signoff/pending` with their figures.
 
 | Target | Limit | Measured | Commit, run |
 |---|---|---|---|
-| Compare throughput, sustained workload | at least 3,900 hits per kcycle | 3,937 | 4c2948b, `make bench` |
-| Port capture to queue latency | at most 12 core cycles | 11 (10 for the first stream of a lane) | 4c2948b, `make bench`, every run |
-| Coverage, lines and branches | 90% each | 100% (956 lines, 403 branches) | 4c2948b, `make bench` |
-| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | 4c2948b, `make bench` |
-| Logic cells at synthesis | about 37,000 (estimate), at most 74,000 | 47,847 at 12 windows | 4c2948b, run 07 |
-| Utilization at first placement | 46% | 46.41% at the first placement (`scripts/utilization.tcl`); 50.84% on the final database | 04038b8, run 07; 6b787ba, run 10 |
-| Placed setup slack, slow corner, ideal clocks | within 0.67 ns of zero | -0.174 ns (TNS -0.594 ns); run 07: -0.061 ns | b84afac, run 09 |
-| Placed hold slack, fast corner | not negative | +0.052 ns | b84afac, run 09 |
-| Scan chains | eight, balanced, flushed | 8 x 1,220 to 1,221 flops, 17 lockup latches, flush passed on the final netlist | 6b787ba, run 10 |
-| Four-state simulation after reset | no unknown control output | passed on the RTL and on the final netlist | 4c2948b; 6b787ba, run 10 |
-| Insertion delay, slow corner | 3.5 ns clk_core, 4.0 ns divided | clk_core 8.21 (run 09: 5.94), clk_half 3.39, clk_quarter 4.82 ns (clk_core and clk_quarter missed) | 6b787ba, run 10, final database, sign-off SPEF |
-| Skew in each domain | 0.6 ns | clk_core 1.53 ns and clk_quarter 0.69 ns at slow (missed), clk_half 0.12 ns, clk_ring 0.11 ns | 6b787ba, run 10, final database |
-| Crossing skew, both ends | 0.6 ns | clk_half to clk_core up to 4.31 ns, clk_core to clk_half down to -3.96 ns, clk_core to clk_quarter down to -3.64 ns at slow (missed) | 6b787ba, run 10, final database |
-| Exported clock against port registers | 0.5 ns | not measured in run 10: the script stopped (clk_half_out has 159 port registers but 136 clock pins among its tree's sinks); run 09: clk_half_out 0.78 ns (missed), clk_quarter_out 0.38 ns | 6b787ba, run 10; b0770b1, run 09 |
-| Global routing overflow | none | 97 after 15 extra iterations (missed); detailed routing then ended with 0 violations | 6b787ba, run 10 |
-| Setup and hold at global routing, both corners loaded | not negative | setup -0.981 ns (TNS -13.1 ns), hold -0.774 ns | 6b787ba, run 10 |
-| Setup and hold with extracted parasitics, both modes | not negative | func: setup -1.546 ns at ss (181 endpoints), hold -1.421 ns at ss, -0.617 ns at ff (217 endpoints); shift: hold and output setup met, output hold -4.424 ns at ss (missed) | 6b787ba, run 10, `signoff run --record` |
-| Static IR drop | 3% per rail | 0.48% (8.55 mV), passed; power 149.8 mW, the SRAMs' part an estimate from Liberty | 6b787ba, run 10, `signoff run` |
-| DRC, LVS, antennas | clean | LVS: one open, net324 (the clk_quarter trunk) in 2 pieces; DRC: not ended when recorded; 32 antenna nets after one repair round | 6b787ba, run 10, `signoff run` |
+| Compare throughput, sustained workload | at least 3,900 hits per kcycle | 3,937 | e6ee519, run 11 sign-off, `make bench` |
+| Port capture to queue latency | at most 12 core cycles | 11 (10 for the first stream of a lane) | e6ee519, run 11 sign-off, every run |
+| Coverage, lines and branches | 90% each | 100% (964 lines, 407 branches) | e6ee519, run 11 sign-off |
+| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20; the survivor, mutant 8, is equivalent to the design (`runs/11_clock_tap.rst`) | e6ee519, run 11 sign-off |
+| Logic cells at synthesis | about 37,000 (estimate), at most 74,000 | 48,176 at 12 windows (packed seed queue array) | e6ee519, run 11 |
+| Utilization at first placement | 46% | 46.41% at the first placement (`scripts/utilization.tcl`); 50.40% on the final database | e6ee519, run 11 |
+| Placed setup slack, slow corner, ideal clocks | within 0.67 ns of zero | -0.201 ns (TNS -0.827 ns) | e6ee519, run 11 |
+| Placed hold slack, fast corner | not negative | +0.049 ns | e6ee519, run 11 |
+| Scan chains | eight, balanced, flushed | 8 chains, 9,766 flops, longest 1,221, 18 lockup latches, flush passed on the final netlist | e6ee519, run 11 |
+| Four-state simulation after reset | no unknown control output | passed on the RTL and on the final netlist | e6ee519, run 11 |
+| Insertion delay, slow corner | 3.5 ns clk_core, 4.0 ns divided | clk_core 6.62 ns (tt 3.76, ff 2.46), clk_half 5.45 ns, clk_quarter 6.11 ns (missed; the trunk alone takes 1.7 ns, specification section 8.3) | e6ee519, run 11, final database, sign-off SPEF |
+| Skew in each domain | 0.6 ns | clk_core 1.36 ns at ss and 0.77 ns at tt (missed), 0.49 ns at ff; clk_half, clk_quarter and clk_ring met at every corner | e6ee519, run 11, final database |
+| Crossing skew, both ends | 0.6 ns | met at tt and ff; at ss clk_core to clk_half -0.674 ns and clk_half to clk_core +0.606 ns (missed), clk_core to clk_quarter met (run 10: up to 4.31 ns) | e6ee519, run 11, final database |
+| Exported clock against port registers | 0.5 ns | clk_half_out 0.521 ns at ss (missed), 0.286 at tt, 0.190 at ff; clk_quarter_out 0.323, 0.178, 0.119 ns | e6ee519, run 11, final database |
+| Global routing overflow | none | 100 after 15 extra iterations (missed), 46 of 63 tiles in the middle channel; detailed routing then ended with 0 violations; the wider middle channel taken for the next run overflowed 43 | e6ee519, run 11 |
+| Setup and hold at global routing, both corners loaded | not negative | setup -0.325 ns (TNS -3.48 ns); hold -0.864 ns at ff, which one corner alone reads as met (the session mixes the corners) | e6ee519, run 11 |
+| Setup and hold with extracted parasitics, both modes | not negative | func: setup -1.011 ns at ss (111 endpoints), hold -0.023 ns at ff and -0.009 ns at tt (one scan path), ss met; shift: output hold -1.061 ns at ss on ring_out_data (missed) | e6ee519, run 11, `signoff run --record` |
+| Static IR drop | 3% per rail | 0.46% (8.24 mV), passed; power 140.6 mW, the SRAMs' part an estimate from Liberty | e6ee519, run 11, `signoff run` |
+| DRC, LVS, antennas | clean | LVS and routing clean; antennas: 156 nets with diodes against the global routes only (no round after detailed routing); DRC of run 11 not ended when recorded; run 10's DRC found 10 minimum-area markers, all at net324's open | e6ee519, run 11; 6b787ba, run 10 |
 
 ## RTL freeze
 
@@ -64,70 +64,72 @@ first placement):
 | Cells and macros at the first placement | 2,393,013 um2 (logic 626,173, taps 56,011, ties 537, SRAMs 1,710,292) |
 | Utilization at the first placement | 46.41% |
 
+One RTL change has been made since the freeze, at commit eb66368:
+`rtl/seed_queue.sv` declares the `entry_hit` array packed. Declared
+unpacked, synthesis mapped it as a memory of two 96-bit words per queue,
+whose flops the rtl check could only compare over random runs. The
+earlier trial that kept the array as registers (`read_slang
+--no-implicit-memories`) failed the check only because that option
+reverses the element order of every unpacked array, and the 1-bit
+`slot_stale` array in `seed_loader` then paired each flop with its mirror
+element. With the packed array the check proves every register except the
+16 `slot_count[*][4]` bits of the seed loader, which synthesis ties low
+and the check notes as resting on its random runs.
+
 ## Status
 
-The block is not signed off. Run 10 (commit 6b787ba) is the second pass
-from the frozen RTL to a routed GDS, with the fixes found on run 09
-(`runs/10_second_pass.rst`; run 09 in `runs/09_spread_match_core.rst`):
+The block is not signed off. Run 11 is the first run with the clock
+structure of the specification's section 8, and it carries the packed
+seed queue array (`runs/11_clock_tap.rst`; run 10 in
+`runs/10_second_pass.rst`):
 
-- Global routing ended with 97 overflowed edges (run 09: 108), and its
-  repair reached setup -0.981 ns (run 09: -1.884 ns). Detailed routing
-  ended with 0 violations after 13 iterations. One antenna round put in
-  2,720 diodes and routed again to 0 violations, leaving 32 antenna nets
-  (run 09: 563, no round). Signals use met1 to met4 only.
-- The sign-off command ran in two runs side by side, every check but drc
-  in one and drc in the other, both with `--record`. Passed: lock, design, size, bench, structure,
-  coverage, crossings, equiv, placement, mutants, grid, gatesim, macros,
-  corners, power, constrained, exceptions, sdc, ir, and rtl (with the
-  `entry_hit` array on its random runs, below). Failed, every item in
-  `signoff/pending`: slack, clocks, electrical, antenna (32 nets),
-  parasitics and routing. The last two, and the routing check's ten
-  minimum-area shapes, are one net: net324, the clk_quarter trunk from
-  its root buffer at the south-west corner to the tree's first buffer, is
-  open in the final database, although the router ended at 0 violations;
-  where it broke is not yet known. LVS finds that open and nothing else.
-  The drc run had not ended when this record was written; run 09's DRC
-  errors (2,218) came from extraction dropping the router's patches,
-  which the stage no longer does, and run 10's routing check finds
-  minimum-area shapes only on net324.
-- The largest new miss is one wire. With the clock muxes' test-mode
-  inputs off the clk_core net, the tree builder grew the clk_core trees
-  from roots near the middle of their sinks, and the input buffer at the
-  pin drives those roots over about 1.5 mm without a repeater (5.10 ns
-  slew at ss). clk_core insertion went from 5.94 to 8.21 ns at ss while
-  clk_half stayed at 3.39 ns, so every crossing between clk_core and a
-  divided clock is 3 to 4 ns off, functional hold misses by 1.421 ns on
-  clk_half to clk_core paths, and functional setup misses by 1.546 ns on
-  a clk_core to clk_quarter path. Repeating that wire, and delaying the
-  divided trees to follow clk_core, are the next changes to the clock
-  tree stage.
-- The clock scripts stopped before their exported-clock figures at every
-  corner: they find 159 port registers of clk_half_out and only 136 clock
-  pins among its tree's sinks. The check fails and is listed; it was not
-  looked into in this run.
-- The flow's stages load both corners in one session, where the
-  generated clocks' source latency mixes the corners, so their hold and
-  setup repair into the divided domains does not see what sign-off sees
-  one corner at a time. The stage reports of run 10 read setup +0.576 ns
-  and hold -0.590 ns on the final database.
-- The clock tree stage keeps the clock root's cells at the sizes it gave
-  them (`flow/scripts/root_cells.tcl`): repair had sized the clk_quarter
-  divider flop up, and the legality check stopped the stage. The flow
-  repairs no setup on scan_en paths, which no sign-off mode times at the
-  flow's budget.
-- The rtl check takes the seed queues' `entry_hit` array by its random
-  runs (`[[retimed]]` in the sign-off configuration). Synthesis maps it
-  as a memory of two 96-bit words per queue, and pairing by name had
-  compared different bits. A synthesis that keeps the array as
-  registers (`--no-implicit-memories`) failed the rtl check on other
-  registers and outputs and was not taken.
-- No ECO round has finished. A trial on run 09's routed database routed
-  its changes to 0 violations and then stopped in the stage's own
-  antenna round (`DRT-0352`, congested guides). `ECO_ROUNDS` stays 0.
-- The plan's clock trunk in the south strip on met2 and met3 is not
-  built; the trees grow from their own roots and route on met3 and met4.
-- The logic cell count is 47,847 against the estimate of about 37,000, at
-  the lowest accepted window count (run 01).
+- The clk_core trunk runs from the pin to a tap at the centre of the core
+  in three clkbuf_16 stages (1.66 ns at ss in the tree stage), and the
+  dividers and their muxes stand at the tap. Delay cells match the divided
+  trees and the clock gates' registers to clk_core. In the tree stage,
+  every crossing between clk_core and a divided clock met 0.6 ns at the
+  slow, typical and fast corners, and both exported clocks met 0.5 ns at
+  typical and fast (clk_half_out read 0.61 ns at slow).
+- The insertion targets are missed by design: clk_core reaches 6.26 ns at
+  ss in the tree stage against 3.5 ns. The specification's section 8.3
+  derives 5.0 ns from the trunk (1.7 ns) and the tree builder's trees over
+  the core (about 3.3 ns), and the independent review of the structure
+  (`doc/design_review.rst`, section 3) names the stages without fan-out
+  as the first to remove. clk_core's own skew is 0.92 ns at ss, from a few
+  early sinks at the west edge; a trial that matched every leaf buffer
+  made it wider.
+- Sign-off on run 11's final database (every check but drc, with
+  `--record`): 21 checks passed, rtl among them without any retimed entry,
+  and LVS, routing and parasitics are clean (net324's open is gone).
+  Functional setup is -1.011 ns at ss on a compare data path (run 10:
+  -1.546 ns on a crossing), and functional hold misses only one scan path
+  by 23 ps at ff (run 10: -1.421 ns at ss). Open: shift-mode output hold
+  on the ring outputs (-1.061 ns) and port skew (2.34 ns), whose ring
+  branch from the tap has no delay match; 430 slew pins at ss, led by hold
+  buffers that the global routing stage put in against misses that only
+  its two-corner session sees; clock pin slew at tt on 403 pins; 156
+  antenna nets with no round after detailed routing. The clock scripts
+  pass every item at ff; at ss clk_core reaches 6.62 ns with 1.36 ns of
+  skew, two crossing groups miss 0.6 ns by 74 and 6 ps, and clk_half_out
+  misses 0.5 ns by 21 ps. The drc run had not ended when this was
+  written.
+- The flow's stages load both corners in one session, and OpenSTA then
+  gives a divided clock the slow corner's source latency at the fast
+  corner too. On run 11's global routing database the flow read a hold
+  miss of -0.889 ns at ff on a scan input into clk_half that a session
+  with the fast corner alone reads as +0.154 ns. Repair in one session per
+  corner is the next change to the flow.
+- Trial floorplan: the SRAM rows moved out to 200 um from the south and
+  north core edges, which widens the middle channel from 205 to 619 um.
+  At global routing it overflowed 43 edges against 100, with 6.9% less
+  wire, and clk_core's tree came out about 1 ns shorter. It is taken for
+  the next run (`flow/scripts/macros.tcl`); run 11's database is built
+  with the earlier floorplan.
+- Mutant 8 survives and is equivalent to the design (reasoning in
+  `runs/11_clock_tap.rst`); the mutants check passes with 29 of 30.
+- `make signoff` and `make handoff` have not run as single targets from a
+  clean checkout: a whole pass takes about five hours, and run 11 ran its
+  stages and checks one by one.
 
 ## Use
 
@@ -143,20 +145,21 @@ empty environment, `env -i` with PATH only), is:
     make ci
 
 It runs the sign-off tool on the design description, the testbench,
-coverage, the mutants and the throughput and latency goals, the four-state
+coverage, the mutants, the placement check on a legalized copy of the
+first placement (it gives the die area) and the goals, the four-state
 simulation of the RTL with its failing case, the flow through global
 placement with the floorplan check and its failing case, and `signoff run
 --early` on the first placement. Other targets:
 
 | Target | Result |
 |---|---|
-| `make bench` | sign-off checks lock, design, bench, coverage, mutants and goals |
+| `make bench` | sign-off checks lock, design, bench, coverage, mutants, placement (on the legalized first placement) and goals |
 | `make synth`, `floorplan`, `global_place`, `place` | flow stages to detailed placement |
 | `make cts`, `global_route`, `detail_route`, `route`, `eco`, `finish`, `gds` | scan chains and clock trees, global and detailed routing, antennas and fill, timing ECO on the routed database, final database and GDS |
-| `make handoff` | GDS, abstract LEF, Liberty and SPEF of each corner, netlist and both modes' SDC in `build/handoff` |
+| `make handoff` | GDS, abstract LEF, a Liberty timing model and the sign-off SPEF of each corner, netlists with and without supply pins and the synthesized one, both modes' SDC, the crossing report and the timing view table in `build/handoff`, each view read back; `handoff-bad` must fail. Run so far on a copy of run 10's database only |
 | `make signoff` | every result from the checkout to GDS, `signoff run` in both modes at every corner, then the project's checks below; `SIGNOFF_ARGS=--record` writes `runs/signoff.csv`. Not yet run as one target: run 10 ran its steps one by one |
-| `make four-state`, `scan-flush`, `clock-checks`, `utilization` | the project's own checks on the final database and netlist |
-| `make four-state-bad`, `scan-flush-bad`, `clock-checks-bad`, `utilization-bad` | each check on its failing case, which must fail |
+| `make four-state`, `scan-flush`, `scan-select`, `clock-checks`, `crossing-report`, `utilization` | the project's own checks on the final database and netlist |
+| `make four-state-bad`, `scan-flush-bad`, `scan-select-bad`, `clock-checks-bad`, `crossing-report-bad`, `utilization-bad` | each check on its failing case, which must fail |
 | `make check-floorplan`, `check-floorplan-bad` | floorplan targets on the first placement, and on a deliberately wrong floorplan |
 | `make early` | `signoff run --early` on the first placement |
 | `make picture`, `gds-picture` | the placement picture of a stage database, and the picture of the routed GDS |
