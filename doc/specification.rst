@@ -390,20 +390,24 @@ coordinates in um from the core's south-west corner.
 Region          Place                                        Contents
 =============== ============================================ ==============================================================
 Hit input strip x 0 to 140, full height                      port registers and decoders, streams 0 to 7 from south to north
-Hit buffers     x 140 to 1,606, y 457 to 1,391, 2 x 2        lanes 0 and 1 below at R0, lanes 2 and 3 above at MX
-South strip     y 0 to 457, west of x 1,606                  interleavers of lanes 0 and 1, clock and reset roots, scan ports
-North strip     y 1,391 to 1,850, west of x 1,606            interleavers of lanes 2 and 3
-Module map      x 1,697 to 2,177, A y 455 to 853 (R0)        lookups of lanes 0 and 1
-Module map      x 1,697 to 2,177, B y 1,000 to 1,398 (MX)    lookups of lanes 2 and 3
+Hit buffers     x 140 to 1,606, y 202 to 1,653, 2 x 2        lanes 0 and 1 below at R0, lanes 2 and 3 above at MX
+South strip     y 0 to 202, west of x 1,606                  interleavers of lanes 0 and 1, clock and reset roots, scan ports
+North strip     y 1,653 to 1,850, west of x 1,606            interleavers of lanes 2 and 3
+Module map      x 1,697 to 2,177, A y 200 to 597 (R0)        lookups of lanes 0 and 1
+Module map      x 1,697 to 2,177, B y 1,263 to 1,660 (MX)    lookups of lanes 2 and 3
 Window table    x 2,270 to 2,750, y 55 to 453, R0            seed loader below it beside the seed pins
 Match core      x 2,177 to 2,788, above the window table     window banks, compare, crossbar, queues
 Packer          east edge, mid height                        uplink register beside the uplink pins
 Ring            north edge, above copy B                     ring node and control registers
 =============== ============================================ ==============================================================
 
-The two module map copies leave a channel of 148 um between them, in line
-with the middle channel of the hit buffers, and both copies' second read
-ports face it. The lanes' read data, map lookups and global coordinates
+The SRAM rows stand about 200 um from the south and north core edges, so
+the middle channel between the hit buffer rows, which carries all four
+lanes' traffic to the match core, is 619 um wide. With the rows at 457 and
+1,078 um it was 204 um wide and held most of the overflow of global
+routing (run 11 of the run records). The two module map copies leave a
+channel of 665 um between them, in line with the middle channel, and both
+copies' second read ports face it. The lanes' read data, map lookups and global coordinates
 then reach the match core without crossing a macro. The window table lies
 under the match core with its read data facing north, and the seed pins
 lie below it. A first floorplan kept the window table in the map column,

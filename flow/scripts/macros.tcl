@@ -30,20 +30,23 @@ proc sram_named {pattern} {
 # that lies a few um above a global routing tile line (6.9 um, 15 met2
 # tracks) crowd that tile and overflow, so every top edge is set about
 # 1.15 um above a tile line. The read ports of the hit buffers face the
-# middle channel, which is 204 um wide because all four lanes' traffic to
-# the match core runs along it. The two module map copies leave a channel of
-# 251 um in line with it, into which both copies' second read ports face, so
+# middle channel, which is 619 um wide because all four lanes' traffic to
+# the match core runs along it. At 204 um (run 11) it held 46 of the 63
+# overflowed tiles of global routing, and the SRAM rows now stand about
+# 200 um from the south and north core edges. The two module map copies
+# leave a channel of 665 um in line with it, into which both copies' second
+# read ports face, so
 # the lanes reach the map and the match core without crossing a macro. The window
 # table sits under the match core with its read data facing north and the
 # seed loader in the gap below it.
 #   instance                      x (um)     y (um)    orientation
 set sram_places {
-    *g_lane?0?.u_hit_buffer*      140.00     456.93    R0
-    *g_lane?1?.u_hit_buffer*      923.10     456.93    R0
-    *g_lane?2?.u_hit_buffer*      140.00    1077.93    MX
-    *g_lane?3?.u_hit_buffer*      923.10    1077.93    MX
-    *u_module_map*u_copy_a*      1697.00     455.27    R0
-    *u_module_map*u_copy_b*      1697.00    1103.87    MX
+    *g_lane?0?.u_hit_buffer*      140.00     201.63    R0
+    *g_lane?1?.u_hit_buffer*      923.10     201.63    R0
+    *g_lane?2?.u_hit_buffer*      140.00    1236.63    MX
+    *g_lane?3?.u_hit_buffer*      923.10    1236.63    MX
+    *u_module_map*u_copy_a*      1697.00     199.97    R0
+    *u_module_map*u_copy_b*      1697.00    1262.57    MX
     *u_window_table*             2270.00      55.07    R0
 }
 
