@@ -90,7 +90,7 @@ seed queue array (`runs/11_clock_tap.rst`; run 10 in
   every crossing between clk_core and a divided clock met 0.6 ns at the
   slow, typical and fast corners, and both exported clocks met 0.5 ns at
   typical and fast (clk_half_out read 0.61 ns at slow).
-- The insertion targets are missed by design: clk_core reaches 6.26 ns at
+- The insertion targets are missed: clk_core reaches 6.26 ns at
   ss in the tree stage against 3.5 ns. The specification's section 8.3
   derives 5.0 ns from the trunk (1.7 ns) and the tree builder's trees over
   the core (about 3.3 ns), and the independent review of the structure
@@ -120,7 +120,7 @@ seed queue array (`runs/11_clock_tap.rst`; run 10 in
   with the fast corner alone reads as +0.154 ns. Repair in one session per
   corner is the next change to the flow.
 - Trial floorplan: the SRAM rows moved out to 200 um from the south and
-  north core edges, which widens the middle channel from 205 to 619 um.
+  north core edges, which widens the middle channel from 204 to 619 um.
   At global routing it overflowed 43 edges against 100, with 6.9% less
   wire, and clk_core's tree came out about 1 ns shorter. It is taken for
   the next run (`flow/scripts/macros.tcl`); run 11's database is built
