@@ -113,10 +113,10 @@ $(STAMP_DIR)/place.hash: $(STAMP_DIR)/global_place.hash FORCE
 	$(call write_stamp,$< $(FLOW_SCRIPTS)/detail_place.tcl $(FLOW_SCRIPTS)/scan_enable.tcl,$(call settings,$(PLACE_SETTINGS)))
 
 $(STAMP_DIR)/cts.hash: $(STAMP_DIR)/place.hash FORCE
-	$(call write_stamp,$< $(FLOW_SCRIPTS)/clock_tree.tcl $(FLOW_SCRIPTS)/scan_stitch.tcl $(FLOW_SCRIPTS)/load.tcl $(FLOW_SCRIPTS)/stage_checks.tcl $(FLOW_SCRIPTS)/root_cells.tcl,$(call settings,$(CTS_SETTINGS)))
+	$(call write_stamp,$< $(FLOW_SCRIPTS)/clock_tree.tcl $(FLOW_SCRIPTS)/scan_stitch.tcl $(FLOW_SCRIPTS)/load.tcl $(FLOW_SCRIPTS)/stage_checks.tcl $(FLOW_SCRIPTS)/root_cells.tcl $(FLOW_SCRIPTS)/corners.tcl $(FLOW_SCRIPTS)/corner_hold.tcl,$(call settings,$(CTS_SETTINGS)))
 
 $(STAMP_DIR)/global_route.hash: $(STAMP_DIR)/cts.hash FORCE
-	$(call write_stamp,$< $(FLOW_SCRIPTS)/global_route.tcl $(FLOW_SCRIPTS)/root_cells.tcl,$(call settings,$(GLOBAL_ROUTE_SETTINGS)))
+	$(call write_stamp,$< $(FLOW_SCRIPTS)/global_route.tcl $(FLOW_SCRIPTS)/root_cells.tcl $(FLOW_SCRIPTS)/corners.tcl $(FLOW_SCRIPTS)/corner_hold.tcl,$(call settings,$(GLOBAL_ROUTE_SETTINGS)))
 
 $(STAMP_DIR)/detail_route.hash: $(STAMP_DIR)/global_route.hash FORCE
 	$(call write_stamp,$< $(FLOW_SCRIPTS)/detail_route.tcl,$(call settings,$(ROUTE_SETTINGS)))

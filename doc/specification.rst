@@ -446,7 +446,9 @@ the clk_core root buffer. Each exported clock leaves from the leaf of its
 tree that lies nearest to its port. In shift mode scan_clk takes the same
 trunk and reaches every tree from the tap, the ring clock mux over a
 branch of its own. clk_ring has its own small tree in the north behind its
-mux.
+mux, and delay cells ahead of the ring branch bring the ring registers to
+the middle of clk_core's arrivals in shift mode, which leaves the
+functional ring clock as it is.
 
 The targets are an insertion delay of 3.5 ns for clk_core and 4.0 ns for
 the divided clocks, a skew of 0.6 ns within each domain and at both ends
@@ -465,14 +467,16 @@ The flow builds the structure in the clock tree stage
    clock pins and the lockup latches behind the dividers leave the
    clk_core net.
 3. OpenROAD's tree builder makes one tree for each clock source, with leaf
-   clusters of up to 30 sinks within 100 um. It takes a net that a clock
+   clusters of up to 20 sinks within 70 um. It takes a net that a clock
    buffer already drives as built, so the trunk comes after it.
 4. The input buffer, the trunk repeaters and the tap buffer are placed
    along an L from the pin to the tap, and the trees' roots, the dividers
    and the test inputs move to the tap. The divided trees' root buffers
    and their repeaters follow.
 5. The delay cells go in, one round at a time, with the placement
-   parasitics of the slow corner.
+   parasitics of the slow corner. The stage loads the slow corner alone,
+   and hold at the fast corner is repaired at its end in a session that
+   loads the fast corner alone.
 6. From global routing on, every trunk and root wire carries a rule of
    double width and double spacing on met3 and met4.
 

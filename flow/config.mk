@@ -129,12 +129,12 @@ export CLOCK_MATCH_TOLERANCE = 0.15
 export CLOCK_PORT_CELL   = sky130_fd_sc_hd__clkbuf_4
 export CTS_ROOT_CELL     = sky130_fd_sc_hd__clkbuf_16
 export CTS_BUFFERS       = sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
-# Leaf clusters of up to 30 sinks within 100 um: in run 11's trials of the
-# stage the register tree was one level shallower than with the tree
-# builder's own clustering, and its skew at placement 0.98 ns against 1.26
-# with clusters of 40 within 150 um.
-export CTS_CLUSTER_SIZE      = 30
-export CTS_CLUSTER_DIAMETER  = 100
+# Leaf clusters of up to 20 sinks within 70 um. Run 11's clusters of 30
+# within 100 um gave a tree one level shallower than the tree builder's own
+# clustering, but its leaf buffers drove 31 to 33 pins, and 403 clock pins
+# took more than 150 ps of slew at the typical corner at sign-off.
+export CTS_CLUSTER_SIZE      = 20
+export CTS_CLUSTER_DIAMETER  = 70
 export HOLD_SLACK_MARGIN = 0.15
 
 # ============================================================================

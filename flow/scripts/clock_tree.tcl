@@ -6,7 +6,10 @@
 source $::env(FLOW_SCRIPTS)/load.tcl
 source $::env(FLOW_SCRIPTS)/stage_checks.tcl
 source $::env(FLOW_SCRIPTS)/root_cells.tcl
+source $::env(FLOW_SCRIPTS)/corners.tcl
 
+# Tree matching and repair see the slow corner alone (corners.tcl)
+set ::env(CORNERS) slow
 load_stage [stage_file 3_place.odb]
 set block [ord::get_db_block]
 set core  [$block getCoreArea]
@@ -430,6 +433,19 @@ foreach inst [$block getInsts] {
         dict set groups [$inst getName] [list [$inst findITerm CLK] [gated_pins $inst]]
     }
 }
+
+# In shift mode the ring registers take the tap over the ring branch. Their
+# arrival there is clk_core's at the ring mux's test input plus the ring
+# tree behind the mux, and delay cells go in ahead of the branch buffer, so
+# that functional timing of the ring clock does not change. Unmatched, the
+# ring port registers came 2.3 ns ahead of the other port registers at the
+# slow corner in run 11 (shift mode port skew and output hold).
+dict set groups ring_branch [list [$ring_branch findITerm A] {}]
+proc ring_shift_middle {mux} {
+    set test_input [get_property [get_pins [$mux getName]/A1] arrival_max_rise]
+    set ring_input [get_property [get_pins [$mux getName]/A0] arrival_max_rise]
+    return [expr {$test_input + [arrival_middle clk_ring] - $ring_input}]
+}
 set delays 0
 set tolerance $::env(CLOCK_MATCH_TOLERANCE)
 for {set step 0} {$step < 12} {incr step} {
@@ -440,14 +456,16 @@ for {set step 0} {$step < 12} {incr step} {
     set early {}
     dict for {name group} $groups {
         lassign $group root pins
-        if {[llength $pins]} {
+        if {$name eq "ring_branch"} {
+            set middle [ring_shift_middle $ring_mux]
+        } elseif {[llength $pins]} {
             set middle [pins_middle $pins]
         } else {
             set middle [arrival_middle $name]
         }
         set gap [expr {$core_middle - $middle}]
         puts [format "latency match step %d: %s %+.3f ns against clk_core" $step $name $gap]
-        if {$gap < -$late_gap && ![llength $pins]} {
+        if {$gap < -$late_gap && ![llength $pins] && $name ne "ring_branch"} {
             set late_gap [expr {-$gap}]
         }
         if {$gap > $tolerance} {
@@ -505,6 +523,8 @@ foreach clock {clk_core clk_half clk_quarter} {
         incr sinks
     }
 }
+puts $structure [format "%-16s %.3f ns middle, in shift mode over the ring branch" clk_ring \
+    [ring_shift_middle $ring_mux]]
 puts $structure [format "tap at (%.1f, %.1f) um, centre of the sinks at (%.1f, %.1f) um" \
     [ord::dbu_to_microns $tap_x] [ord::dbu_to_microns $tap_y] \
     [ord::dbu_to_microns [expr {$sum_x / $sinks}]] [ord::dbu_to_microns [expr {$sum_y / $sinks}]]]
@@ -589,7 +609,7 @@ set ::clock_tree_built 1
 read_constraints $::env(FLOW_SDC_FILE)
 free_scan_enable
 estimate_parasitics -placement
-report_clock_latencies 4_2_cts_latency
+report_corner_latencies 4_2_cts_latency
 
 set root_masters [root_cell_masters]
 repair_electrical
@@ -597,6 +617,7 @@ repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_last_gasp \
     -max_utilization $::env(MAX_UTILIZATION)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) \
     -max_utilization $::env(MAX_UTILIZATION)
+repair_electrical
 restore_root_cell_masters $root_masters
 detailed_placement
 optimize_mirroring
@@ -605,9 +626,15 @@ check_placement -verbose
 
 estimate_parasitics -placement
 report_design_area
-set findings [report_stage_timing 4_cts]
-report_clock_latencies 4_cts_latency
-save_stage 4_3_cts_repaired
+set findings [report_corner_timing 4_cts]
+report_corner_latencies 4_cts_latency
 check_stage 4_cts $findings
-save_stage 4_cts
+save_stage 4_3_cts_repaired
 write_sdc -no_timestamp [stage_file 4_cts.sdc]
+
+# ============================================================================
+# Hold at the fast corner
+# ============================================================================
+
+run_session corner_hold.tcl [dict create CORNERS fast HOLD_INPUT 4_3_cts_repaired \
+    HOLD_OUTPUT 4_cts HOLD_STAGE 4_cts_fast HOLD_PARASITICS placement]

@@ -6,8 +6,11 @@
 source $::env(FLOW_SCRIPTS)/load.tcl
 source $::env(FLOW_SCRIPTS)/stage_checks.tcl
 source $::env(FLOW_SCRIPTS)/root_cells.tcl
+source $::env(FLOW_SCRIPTS)/corners.tcl
 
+# Repair sees the slow corner alone (corners.tcl)
 set ::clock_tree_built 1
+set ::env(CORNERS) slow
 load_stage [stage_file 4_cts.odb]
 free_scan_enable
 
@@ -73,13 +76,14 @@ save_stage 5_1_grt_initial
 # ============================================================================
 
 estimate_parasitics -global_routing
-report_clock_latencies 5_1_grt_latency
+report_corner_latencies 5_1_grt_latency
 set root_masters [root_cell_masters]
 repair_electrical
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_last_gasp \
     -max_utilization $::env(MAX_UTILIZATION)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) \
     -max_utilization $::env(MAX_UTILIZATION)
+repair_electrical
 restore_root_cell_masters $root_masters
 global_route -start_incremental
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
@@ -102,10 +106,16 @@ global_connect
 
 estimate_parasitics -global_routing
 report_design_area
-set findings [report_stage_timing 5_1_grt]
-report_clock_latencies 5_1_grt_latency_final
-write_guides [stage_file route.guide]
-save_stage 5_1_grt_repaired
+set findings [report_corner_timing 5_1_grt]
+report_corner_latencies 5_1_grt_latency_final
 check_stage 5_1_grt $findings
-save_stage 5_1_grt
+save_stage 5_1_grt_repaired
+write_global_route_segments [stage_file 5_1_grt_repaired.segments]
 write_sdc -no_timestamp [stage_file 5_1_grt.sdc]
+
+# ============================================================================
+# Hold at the fast corner
+# ============================================================================
+
+run_session corner_hold.tcl [dict create CORNERS fast HOLD_INPUT 5_1_grt_repaired \
+    HOLD_OUTPUT 5_1_grt HOLD_STAGE 5_1_grt_fast HOLD_PARASITICS global_routing]
