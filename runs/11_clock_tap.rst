@@ -191,7 +191,11 @@ without any retimed entry) and ir. The routing check found nothing but
 the rows that run 10's pending list still held for net324, and the
 parasitics check likewise: both pass on the design. LVS matched the layout to the database, and its only failing item was likewise run 10's row for net324. The run read the pending list as it stood at its start, so those stale rows made its verdict FAIL; the list is rewritten for run 11. Power was 140.6 mW and the static drop 0.46% (8.24 mV).
 
-The drc run on run 11's GDS had not ended when this record was written, so run 11 has no DRC figure yet.
+The drc check on run 11's GDS (commit e6ee519) ran alone with its own
+output folder and passed after 59 minutes: the kit's deck (236 rules) found
+no marker, no shape of the database was missing from the GDS, and no cell
+differed. The SRAM macros were checked as black boxes, and density was not
+checked.
 
 ================================ ======================= =======================
 Item                             Run 10                  Run 11

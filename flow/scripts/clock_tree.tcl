@@ -590,10 +590,30 @@ foreach {port_name mux} [list clk_half_out $half_mux clk_quarter_out $quarter_mu
     if {$best eq "NULL"} {
         error "no leaf of the $port_name tree drives registers"
     }
-    set input [$port_buffer findITerm A]
+
+    # The port buffer and its wire come after the leaf, so the port can run
+    # late of the registers (run 12's tree stage: 0.57 ns at ss from the
+    # leaf). The leaf buffer's input net, one stage earlier, is taken where
+    # it brings the port nearer the middle of its clock's registers.
+    set clock  [expr {$port_name eq "clk_half_out" ? "clk_half" : "clk_quarter"}]
+    set middle [arrival_middle $clock]
+    set input  [$port_buffer findITerm A]
+    set output [get_pins [$port_buffer getName]/X]
+    set chosen {}
+    foreach net [list $best [[[[$best getFirstOutput] getInst] findITerm A] getNet]] {
+        $input disconnect
+        $input connect $net
+        estimate_parasitics -placement
+        set gap [expr {[get_property $output arrival_max_rise] - $middle}]
+        puts [format "exported clock %s from %s: %+.3f ns against the middle of %s" \
+            $port_name [$net getName] $gap $clock]
+        if {$chosen eq {} || abs($gap) < abs([lindex $chosen 1])} {
+            set chosen [list $net $gap]
+        }
+    }
     $input disconnect
-    $input connect $best
-    puts "exported clock $port_name from leaf [$best getName], [ord::dbu_to_microns $best_dist] um from its port"
+    $input connect [lindex $chosen 0]
+    puts "exported clock $port_name from [[lindex $chosen 0] getName], leaf [ord::dbu_to_microns $best_dist] um from its port"
 }
 
 detailed_placement
