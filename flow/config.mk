@@ -161,9 +161,13 @@ export GRT_ANTENNA_MARGIN = 20
 # on the whole block (that trial took 43 minutes on four threads), so run 10
 # takes one round and keeps detailed routing plus antennas within about
 # two hours on eight threads.
-# Run 11 takes no round after detailed routing (half an hour in run 10),
-# so its antenna count is that of the diodes put in against the global
-# routes (GRT_ANTENNA_MARGIN) alone.
+# Runs 11 and 12 take no round after detailed routing, so their antenna
+# count is that of the diodes put in against the global routes
+# (GRT_ANTENNA_MARGIN) alone. A trial of one round on run 11's routed
+# database took 156 nets to 26 in 88 minutes on three threads, after two
+# restarts at reset pins without access points (DRT-1231), and its router
+# ended with 4,343 markers that it had carried over from the stopped pass
+# (run 12 record).
 export ANTENNA_ROUNDS  = 0
 export ROUTE_THREADS   = 8
 
@@ -171,12 +175,13 @@ export ROUTE_THREADS   = 8
 # Timing ECO on the routed database
 # ============================================================================
 
-# The ECO stage times the routed wires with the kit's nominal extraction
-# rules at both corners, while sign-off extracts each corner with its own,
-# so repair keeps a margin on each side.
-# ECO_ROUNDS = 0 passes the routed database on unchanged. Run 09 builds its
-# final database without a round; the round runs beside its sign-off run as
-# a trial on a copy of the routed database.
+# The ECO stage extracts the routed wires with the kit's maximum rules for
+# the slow corner and its minimum rules for the fast one, as sign-off does,
+# and repairs each corner in a session of its own with a margin on each
+# side. ECO_ROUNDS = 0 passes the routed database on unchanged. The round
+# has not yet finished on a full database: on run 11's, its detailed
+# routing of 1,406 changed nets stood at 14,137 violations after 2 h 18 min
+# (run 12 record), so run 12 is finished without it.
 export ECO_ROUNDS       = 0
 export ECO_SETUP_MARGIN = 0.10
 export ECO_HOLD_MARGIN  = 0.10
