@@ -105,7 +105,7 @@ the first run built with this structure (``runs/11_clock_tap.rst``).
 #  Severity Case                                                 Response                                              Covered by
 == ======== ==================================================== ===================================================== ====================================
 1  must     The derived latencies miss both insertion targets    Open. The derivation stands as the cause of the       ``make clock-checks``; the clock
-            (5.0 ns against 3.5, about 5 ns against 4.0); three  miss. The next attempt removes the stages without    tree stage's structure report
+            (5.0 ns against 3.5, about 5 ns against 4.0); three  miss. The next attempt removes the stages without     tree stage's structure report
             stages after the tap drive no fan-out (core root     fan-out and limits the divided trees' depth
             buffer, the tree builder's root and register split)
 2  must     At 5.0 ns of clk_core latency and 5% derate, the     Timed by sign-off in both modes                       sign-off ``slack``, run 11
@@ -121,13 +121,18 @@ the first run built with this structure (``runs/11_clock_tap.rst``).
             buffers at ff
 6  should   5% derate on about 6.6 ns of unshared clock path     Timed by sign-off, which applies the derates          sign-off ``slack``, run 11
             costs about 0.33 ns of setup and of hold
-7  should   An exported clock needs a driver beyond its leaf     The port driver hangs on the leaf nearest the port;   ``make clock-checks`` (exported
-            and may miss 0.5 ns against its port registers       run 10 read 0.445 and 0.382 ns at ss                  clocks), run 11
-8  should   Exported clocks must be propagated generated clocks, They are generated clocks on the ports from the mux  sign-off ``sdc``, ``constrained``
+7  should   An exported clock needs a driver beyond its leaf     The port driver hangs on the leaf nearest the port,   ``make clock-checks`` (exported
+            and may miss 0.5 ns against its port registers       or on that leaf's input net where the port then lies  clocks), runs 11 and 12
+                                                                 nearer its registers; run 12 read 0.084 and
+                                                                 0.233 ns at ss
+8  should   Exported clocks must be propagated generated clocks, They are generated clocks on the ports from the mux   sign-off ``sdc``, ``constrained``
             and the uplink needs a minimum output delay          outputs, propagated after the tree; the uplink's
                                                                  output budget is [0, 24] ns
-9  should   In shift mode the divided trees skip the divider and Chain hops between trees pass a lockup latch; shift  sign-off ``slack`` (shift), run 11
-            run about 0.4 ns early, the ring branch more         hold is timed by sign-off and repaired by the flow
+9  should   In shift mode the divided trees skip the divider and Chain hops between trees pass a lockup latch. The     sign-off ``slack`` and ``clocks``
+            run about 0.4 ns early, the ring branch more         ring branch takes delay cells matched in shift        (shift), runs 11 and 12
+                                                                 mode (run 12: port skew met). Open for the divided
+                                                                 trees: the uplink misses output hold in shift by
+                                                                 82 ps at tt (run 12)
 10 should   Clock gates behind matching delay cells take time    Timed by sign-off's gating checks                     sign-off ``slack``, run 11
             from the enable path
 11 should   Delay ahead of the clk_core root costs insertion,    Run 11 put none there; the structure report lists     stage log, run 11

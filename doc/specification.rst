@@ -494,7 +494,7 @@ Pin to tap, 2.3 mm                  input buffer, one repeater, tap buffer (clkb
                                     about 0.25 pF, 0.55 ns)
 Tap to clk_core sinks               root buffer, the builder's root and register split, five    3.3 ns
                                     levels (eight clkbuf_16 stages at 0.42 ns)
-Tap to divided mux output           divider clock to output 0.35 ns, mux 0.31 ns              0.7 ns
+Tap to divided mux output           divider clock to output 0.35 ns, mux 0.31 ns               0.7 ns
 Mux to clk_half sinks               root buffer, one repeater to the west strip, three levels  2.3 ns
 Mux to clk_quarter sinks            root buffer and two levels                                 1.3 ns
 clk_core from the pin                                                                          5.0 ns

@@ -27,7 +27,9 @@ final database without fill. Row 10r is run 10, placed and routed again
 from the same netlist with the fixes found on run 09, given as row 09r.
 Row 11r is run 11, from a new netlist (packed seed queue array) with the
 clock trunk and tap, given as row 09r; its antenna figure is without a
-round after detailed routing.
+round after detailed routing. Row 12r is run 12, run 11's netlist with the
+wider middle channel and one-corner repair sessions, given as row 09r; its
+hold is the worst at every corner in the functional mode.
 
 === ======= ======= ========= ======== ======== ========= ======== ========== ========== =====
 Run Commit  WINDOWS Stage     WNS (ns) TNS (ns) Hold (ns) Overflow DRC        Area (um2) Util.
@@ -45,6 +47,7 @@ Run Commit  WINDOWS Stage     WNS (ns) TNS (ns) Hold (ns) Overflow DRC        Ar
 09r b0770b1 12      sign-off  -2.298   -471.9   0.051     108      0          2,614,366  51%
 10r 6b787ba 12      sign-off  -1.546   -68.6    -0.617    97       0          2,621,183  51%
 11r e6ee519 12      sign-off  -1.011   -24.0    -0.023    100      0          2,598,667  50%
+12r 25eb6c3 12      sign-off  -0.773   -31.1    +0.073    0        0          2,580,959  50%
 === ======= ======= ========= ======== ======== ========= ======== ========== ========== =====
 
 Run 03b used a crossbar fit rule that was withdrawn afterwards because it
@@ -64,3 +67,4 @@ The records are:
 * ``09_spread_match_core.rst``: placement density 0.50, free channels and tighter met1 and met2 at global routing; detailed routing to 0 violations, the final database and GDS, the first whole sign-off run in both modes, and trials for the next run.
 * ``10_second_pass.rst``: the second pass to GDS with run 09's fixes, one antenna round, the clock root's cells kept at their sizes, the entry_hit array on the rtl check's random runs, and the unrepeated clk_core root wire that the sign-off run found.
 * ``11_clock_tap.rst``: the clock trunk to a central tap with matched trees, the packed seed queue array, detailed routing with diodes against the global routes only, the floorplan trial with a wider middle channel, run 10's DRC, and mutant 8.
+* ``12_corner_sessions.rst``: one-corner repair sessions, the wider middle channel, leaf clusters of 20, the ring branch matched in shift mode, the skew balance trial, the antenna round and ECO stage trials on run 11's database, and the agreement of the ECO stage's views with sign-off.

@@ -12,14 +12,15 @@ asynchronous register ring clock and scan_clk in shift mode.
 
 ![Routed layout](doc/images/routed.png)
 
-The picture shows the routed GDS of run 11 (commit e6ee519, `make
+The picture shows the routed GDS of run 12 (commit 25eb6c3, `make
 gds-picture`): met1 in blue, met2 red, met3 green, met4 brown; the red
-blocks are the SRAMs' own met2. The four hit buffers stand in a 2 x 2
-block west of centre, the two module map copies east of them, the window
-table at the south-east under the match core, and the match core along
-the east edge, where met3 and met4 are densest. met1 power rails fill the
-rows that hold no logic. `doc/images/placed.png` (`make picture`) shows
-the placement of run 08's global routing stage.
+blocks are the SRAMs' own met2. The hit buffer SRAMs and the module map
+copies stand in rows about 200 um from the south and north edges, and the
+window table at the south-east corner. The lane logic, the compare and the
+match core fill the 619 um middle channel between the rows, densest in
+its east half, and met1 power rails fill the strips that hold no logic.
+`doc/images/placed.png` (`make picture`) shows the placement of run 08's
+global routing stage.
 
 ## Targets and results
 
@@ -29,25 +30,27 @@ not signed off: the misses stand in `signoff/pending` with their figures.
 
 | Target | Limit | Measured | Commit, run |
 |---|---|---|---|
-| Compare throughput, sustained workload | at least 3,900 hits per kcycle | 3,937 | e6ee519, run 11 sign-off, `make bench` |
-| Port capture to queue latency | at most 12 core cycles | 11 (10 for the first stream of a lane) | e6ee519, run 11 sign-off, every run |
-| Coverage, lines and branches | 90% each | 100% (964 lines, 407 branches) | e6ee519, run 11 sign-off |
-| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20; the survivor, mutant 8, is equivalent to the design (`runs/11_clock_tap.rst`) | e6ee519, run 11 sign-off |
+| Compare throughput, sustained workload | at least 3,900 hits per kcycle | 3,937 | 25eb6c3, run 12 sign-off, `make bench` |
+| Port capture to queue latency | at most 12 core cycles | 11 (10 for the first stream of a lane) | 25eb6c3, run 12 sign-off, every run |
+| Coverage, lines and branches | 90% each | 100% (964 lines, 407 branches) | 25eb6c3, run 12 sign-off |
+| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20; the survivor, mutant 8, is equivalent to the design (`runs/11_clock_tap.rst`) | 25eb6c3, run 12 sign-off |
 | Logic cells at synthesis | about 37,000 (estimate), at most 74,000 | 48,176 at 12 windows (packed seed queue array) | e6ee519, run 11 |
-| Utilization at first placement | 46% | 46.41% at the first placement (`scripts/utilization.tcl`); 50.40% on the final database | e6ee519, run 11 |
-| Placed setup slack, slow corner, ideal clocks | within 0.67 ns of zero | -0.201 ns (TNS -0.827 ns) | e6ee519, run 11 |
-| Placed hold slack, fast corner | not negative | +0.049 ns | e6ee519, run 11 |
-| Scan chains | eight, balanced, flushed | 8 chains, 9,766 flops, longest 1,221, 18 lockup latches, flush passed on the final netlist | e6ee519, run 11 |
-| Four-state simulation after reset | no unknown control output | passed on the RTL and on the final netlist | e6ee519, run 11 |
-| Insertion delay, slow corner | 3.5 ns clk_core, 4.0 ns divided | clk_core 6.62 ns (tt 3.76, ff 2.46), clk_half 5.45 ns, clk_quarter 6.11 ns (missed; the trunk alone takes 1.7 ns, specification section 8.3) | e6ee519, run 11, final database, sign-off SPEF |
-| Skew in each domain | 0.6 ns | clk_core 1.36 ns at ss and 0.77 ns at tt (missed), 0.49 ns at ff; clk_half, clk_quarter and clk_ring met at every corner | e6ee519, run 11, final database |
-| Crossing skew, both ends | 0.6 ns | met at tt and ff; at ss clk_core to clk_half -0.674 ns and clk_half to clk_core +0.606 ns (missed), clk_core to clk_quarter met (run 10: up to 4.31 ns) | e6ee519, run 11, final database |
-| Exported clock against port registers | 0.5 ns | clk_half_out 0.521 ns at ss (missed), 0.286 at tt, 0.190 at ff; clk_quarter_out 0.323, 0.178, 0.119 ns | e6ee519, run 11, final database |
-| Global routing overflow | none | 100 after 15 extra iterations (missed), 46 of 63 tiles in the middle channel; detailed routing then ended with 0 violations; the wider middle channel taken for the next run overflowed 43 | e6ee519, run 11 |
-| Setup and hold at global routing, both corners loaded | not negative | setup -0.325 ns (TNS -3.48 ns); hold -0.864 ns at ff, which one corner alone reads as met (the session mixes the corners) | e6ee519, run 11 |
-| Setup and hold with extracted parasitics, both modes | not negative | func: setup -1.011 ns at ss (111 endpoints), hold -0.023 ns at ff and -0.009 ns at tt (one scan path), ss met; shift: output hold -1.061 ns at ss on ring_out_data (missed) | e6ee519, run 11, `signoff run --record` |
-| Static IR drop | 3% per rail | 0.46% (8.24 mV), passed; power 140.6 mW, the SRAMs' part an estimate from Liberty | e6ee519, run 11, `signoff run` |
-| DRC, LVS, antennas | clean | LVS and routing clean; antennas: 156 nets with diodes against the global routes only (no round after detailed routing); DRC of run 11 not ended when recorded; run 10's DRC found 10 minimum-area markers, all at net324's open | e6ee519, run 11; 6b787ba, run 10 |
+| Utilization at first placement | 46% | 46.41% at the first placement (`scripts/utilization.tcl`); 50.06% on the final database | 25eb6c3, run 12 |
+| Placed setup slack, slow corner, ideal clocks | within 0.67 ns of zero | -0.011 ns (TNS -0.011 ns) | 25eb6c3, run 12 |
+| Placed hold slack, fast corner | not negative | +0.055 ns | 25eb6c3, run 12 |
+| Scan chains | eight, balanced, flushed | 8 chains, 9,766 flops, longest 1,221, 18 lockup latches, flush passed on the final netlist | 25eb6c3, run 12 |
+| Four-state simulation after reset | no unknown control output | passed on the RTL and on the final netlist | 25eb6c3, run 12 |
+| Insertion delay, slow corner | 3.5 ns clk_core, 4.0 ns divided | clk_core 6.00 ns (tt 3.39, ff 2.25, both met), clk_half 5.33 ns, clk_quarter 5.95 ns (missed at ss; the trunk alone takes 1.7 ns, specification section 8.3) | 25eb6c3, run 12, final database, sign-off SPEF |
+| Skew in each domain | 0.6 ns | clk_core 0.846 ns at ss (missed), 0.473 ns at tt, 0.308 ns at ff; clk_half, clk_quarter and clk_ring met at every corner | 25eb6c3, run 12, final database |
+| Crossing skew, both ends | 0.6 ns | met at tt and ff; at ss clk_half to clk_core +0.757 ns (missed), clk_core to clk_half and to clk_quarter met by the clock checks; the crossing report reads +0.823 ns on clk_core to clk_quarter at ss | 25eb6c3, run 12, final database |
+| Exported clock against port registers | 0.5 ns | clk_half_out 0.084 ns at ss, 0.060 at tt, 0.046 at ff; clk_quarter_out 0.233, 0.150, 0.100 ns (met) | 25eb6c3, run 12, final database |
+| Global routing overflow | none | 0 before repair (met), 5,207,457 um of wire | 25eb6c3, run 12 |
+| Setup and hold at global routing, one corner a session | not negative | setup -0.151 ns after repair and -0.482 ns (TNS -13.6 ns) at the stage's end at ss, after diodes and incremental routing (missed); hold +0.152 ns at ff | 25eb6c3, run 12 |
+| Flow timing against sign-off | the last stage's figures agree | the ECO stage's one-corner views on the routed database read sign-off's setup WNS (-0.773 ns) and TNS, hold WNS at ss and ff, and the slew and capacitance counts within 1 ps and 0.1 ns (tolerance 10 ps and 1%); the round itself is not yet taken | 25eb6c3, run 12 |
+| Setup and hold with extracted parasitics, both modes | not negative | func: setup -0.773 ns at ss (140 endpoints, missed), hold met at every corner (+0.073 ns at ff); shift: output hold -0.082 ns at tt and -0.077 ns at ff on the uplink (missed), ss met | 25eb6c3, run 12, `signoff run --record` |
+| Slew, capacitance, clock pin slew | Liberty and SDC limits; 150 ps at tt on clock pins | 193 slew pins at ss (tt and ff met), 4 SRAM read outputs over their 27.56 fF, 61 clock pins over 150 ps at tt (worst 350.4 ps); all missed | 25eb6c3, run 12 |
+| Static IR drop | 3% per rail | 0.42% (7.63 mV), passed; power 144.3 mW, the SRAMs' part an estimate from Liberty | 25eb6c3, run 12, `signoff run` |
+| DRC, LVS, antennas | clean | DRC passed with no marker (the SRAMs checked as black boxes, density not checked); LVS and routing clean; antennas: 153 nets with diodes against the global routes only (no round after detailed routing) | 25eb6c3, run 12 |
 
 ## RTL freeze
 
@@ -78,57 +81,39 @@ and the check notes as resting on its random runs.
 
 ## Status
 
-The block is not signed off. Run 11 is the first run with the clock
-structure of the specification's section 8, and it carries the packed
-seed queue array (`runs/11_clock_tap.rst`; run 10 in
-`runs/10_second_pass.rst`):
+The block is not signed off. Run 12 (`runs/12_corner_sessions.rst`) is
+run 11's netlist with the wider middle channel, one-corner repair
+sessions from the clock tree stage on, leaf clusters of 20 sinks and the
+ring branch matched in shift mode:
 
-- The clk_core trunk runs from the pin to a tap at the centre of the core
-  in three clkbuf_16 stages (1.66 ns at ss in the tree stage), and the
-  dividers and their muxes stand at the tap. Delay cells match the divided
-  trees and the clock gates' registers to clk_core. In the tree stage,
-  every crossing between clk_core and a divided clock met 0.6 ns at the
-  slow, typical and fast corners, and both exported clocks met 0.5 ns at
-  typical and fast (clk_half_out read 0.61 ns at slow).
-- The insertion targets are missed: clk_core reaches 6.26 ns at
-  ss in the tree stage against 3.5 ns. The specification's section 8.3
-  derives 5.0 ns from the trunk (1.7 ns) and the tree builder's trees over
-  the core (about 3.3 ns), and the independent review of the structure
-  (`doc/design_review.rst`, section 3) names the stages without fan-out
-  as the first to remove. clk_core's own skew is 0.92 ns at ss, from a few
-  early sinks at the west edge; a trial that matched every leaf buffer
-  made it wider.
-- Sign-off on run 11's final database (every check but drc, with
-  `--record`): 21 checks passed, rtl among them without any retimed entry,
-  and LVS, routing and parasitics are clean (net324's open is gone).
-  Functional setup is -1.011 ns at ss on a compare data path (run 10:
-  -1.546 ns on a crossing), and functional hold misses only one scan path
-  by 23 ps at ff (run 10: -1.421 ns at ss). Open: shift-mode output hold
-  on the ring outputs (-1.061 ns) and port skew (2.34 ns), whose ring
-  branch from the tap has no delay match; 430 slew pins at ss, led by hold
-  buffers that the global routing stage put in against misses that only
-  its two-corner session sees; clock pin slew at tt on 403 pins; 156
-  antenna nets with no round after detailed routing. The clock scripts
-  pass every item at ff; at ss clk_core reaches 6.62 ns with 1.36 ns of
-  skew, two crossing groups miss 0.6 ns by 74 and 6 ps, and clk_half_out
-  misses 0.5 ns by 21 ps. The drc run had not ended when this was
-  written.
-- The flow's stages load both corners in one session, and OpenSTA then
-  gives a divided clock the slow corner's source latency at the fast
-  corner too. On run 11's global routing database the flow read a hold
-  miss of -0.889 ns at ff on a scan input into clk_half that a session
-  with the fast corner alone reads as +0.154 ns. Repair in one session per
-  corner is the next change to the flow.
-- Trial floorplan: the SRAM rows moved out to 200 um from the south and
-  north core edges, which widens the middle channel from 204 to 619 um.
-  At global routing it overflowed 43 edges against 100, with 6.9% less
-  wire, and clk_core's tree came out about 1 ns shorter. It is taken for
-  the next run (`flow/scripts/macros.tcl`); run 11's database is built
-  with the earlier floorplan.
+- Sign-off on run 12's final database (every check but drc, with
+  `--record`): 24 checks passed, LVS, routing and rtl among them. Open:
+  functional setup at ss, -0.773 ns on 140 endpoints of the compare to
+  seed queue paths over the crossbar (run 11: -1.011 ns); shift-mode
+  output hold on the uplink, -0.082 ns at tt, because the clk_quarter tree
+  takes scan_clk beside its divider; 193 slew pins at ss; 4 SRAM read
+  outputs over their own capacitance limit; 61 clock pins over 150 ps of
+  slew at tt; 153 antenna nets. Hold now meets in the functional mode at
+  every corner, and the shift-mode port skew meets. The drc check, run
+  alone, passed with no marker.
+- The clock checks pass every item at tt and ff. At ss clk_core reaches
+  6.00 ns with 0.846 ns of skew, the divided clocks 5.33 and 5.95 ns, and
+  clk_half to clk_core misses 0.6 ns by 157 ps. The insertion targets at
+  ss stay open after three recorded attempts (specification, section
+  8.3). Both exported clocks meet 0.5 ns at every corner.
+- Global routing has no overflow, and detailed routing ended with 0
+  violations in 1 h 44 min.
+- The ECO stage times each corner alone with sign-off's extraction rules,
+  and its views on run 12's routed database read sign-off's figures. Its
+  round has not finished: on run 11's database the detailed routing of
+  1,406 changed nets stood at 14,137 violations after 2 h 18 min. The
+  antenna round on routed wires took run 11's 156 antenna nets to 26 but
+  left 4,343 router markers that were not resolved. Neither is taken.
 - Mutant 8 survives and is equivalent to the design (reasoning in
   `runs/11_clock_tap.rst`); the mutants check passes with 29 of 30.
-- `make signoff` and `make handoff` have not run as single targets from a
-  clean checkout: a whole pass takes about five hours, and run 11 ran its
+- `make handoff` ran as one target on run 12's final database in the
+  working checkout, not from a clean one. `make signoff` has not run as a
+  single target: a whole pass takes about five hours, and run 12 ran its
   stages and checks one by one.
 
 ## Use
@@ -156,8 +141,8 @@ placement with the floorplan check and its failing case, and `signoff run
 | `make bench` | sign-off checks lock, design, bench, coverage, mutants, placement (on the legalized first placement) and goals |
 | `make synth`, `floorplan`, `global_place`, `place` | flow stages to detailed placement |
 | `make cts`, `global_route`, `detail_route`, `route`, `eco`, `finish`, `gds` | scan chains and clock trees, global and detailed routing, antennas and fill, timing ECO on the routed database, final database and GDS |
-| `make handoff` | GDS, abstract LEF, a Liberty timing model and the sign-off SPEF of each corner, netlists with and without supply pins and the synthesized one, both modes' SDC, the crossing report and the timing view table in `build/handoff`, each view read back; `handoff-bad` must fail. Run so far on a copy of run 10's database only |
-| `make signoff` | every result from the checkout to GDS, `signoff run` in both modes at every corner, then the project's checks below; `SIGNOFF_ARGS=--record` writes `runs/signoff.csv`. Not yet run as one target: run 10 ran its steps one by one |
+| `make handoff` | GDS, abstract LEF, a Liberty timing model and the sign-off SPEF of each corner, netlists with and without supply pins and the synthesized one, both modes' SDC, the crossing report and the timing view table in `build/handoff`, each view read back; `handoff-bad` must fail. Run as one target on run 12's final database in the working checkout: each view read back, the three timing models within 0.003 ns of the routed block (tolerance 0.050 ns), and `handoff-bad` failed as it must |
+| `make signoff` | every result from the checkout to GDS, `signoff run` in both modes at every corner, then the project's checks below; `SIGNOFF_ARGS=--record` writes `runs/signoff.csv`. Not yet run as one target: run 12 ran its steps one by one |
 | `make four-state`, `scan-flush`, `scan-select`, `clock-checks`, `crossing-report`, `utilization` | the project's own checks on the final database and netlist |
 | `make four-state-bad`, `scan-flush-bad`, `scan-select-bad`, `clock-checks-bad`, `crossing-report-bad`, `utilization-bad` | each check on its failing case, which must fail |
 | `make check-floorplan`, `check-floorplan-bad` | floorplan targets on the first placement, and on a deliberately wrong floorplan |
