@@ -198,7 +198,9 @@ gatesim, mutants, parasitics, corners, power, exceptions, constrained,
 sdc, ir, routing, rtl, lvs and goals. Power was 144.3 mW and the static
 drop 0.42% (7.63 mV). The slack and clocks checks failed on two pending
 rows whose items now pass (hold, and port skew in shift mode) besides
-their open items, and the list is rewritten for run 12.
+their open items, and the list is rewritten for run 12. A second run of
+the slack, clocks, electrical and antenna checks on the same database with
+the rewritten list gave each of them OPEN, with nothing else failing.
 
 The drc check on run 12's GDS ran alone with its own output folder and
 passed after 53 minutes: the kit's deck found no marker, no shape of the
