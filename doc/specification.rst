@@ -448,7 +448,9 @@ trunk and reaches every tree from the tap, the ring clock mux over a
 branch of its own. clk_ring has its own small tree in the north behind its
 mux, and delay cells ahead of the ring branch bring the ring registers to
 the middle of clk_core's arrivals in shift mode, which leaves the
-functional ring clock as it is.
+functional ring clock as it is. Likewise delay cells ahead of each divided
+mux's test input stand for the divider's clock to output, which scan_clk
+skips.
 
 The targets are an insertion delay of 3.5 ns for clk_core and 4.0 ns for
 the divided clocks, a skew of 0.6 ns within each domain and at both ends

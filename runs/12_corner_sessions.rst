@@ -300,7 +300,13 @@ Next
 ====
 
 * In shift mode, delay ahead of the divided muxes' test inputs equal to
-  the dividers' clock to output, as for the ring branch.
+  the dividers' clock to output, as for the ring branch. The tree stage
+  now does this (commit after this record). A trial of the stage on run
+  12's placement put 5 delay cells ahead of each test input against gaps
+  of 0.767 ns (clk_half) and 0.818 ns (clk_quarter) at ss, which left the
+  test inputs 0.12 and 0.07 ns after the divided inputs and the functional
+  trees as they were (clk_core 5.686 to 6.393 ns). It has not run through
+  routing and sign-off.
 * clk_core skew at ss (0.846 ns): the spread is broad over the register
   tree rather than a few sinks; the skew balance trial above shows that
   the clock gates' enable paths limit delay below the gates.

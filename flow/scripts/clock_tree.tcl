@@ -441,6 +441,24 @@ foreach inst [$block getInsts] {
 # ring port registers came 2.3 ns ahead of the other port registers at the
 # slow corner in run 11 (shift mode port skew and output hold).
 dict set groups ring_branch [list [$ring_branch findITerm A] {}]
+
+# The divided muxes' test inputs skip the dividers in shift mode, so their
+# trees ran early by the divider's clock to output (run 12: the uplink
+# missed output hold in shift by 82 ps at tt). Delay cells ahead of each
+# test input take the divider's place; they stand outside every
+# functional clock path.
+estimate_parasitics -placement
+set test_delays 0
+foreach mux [list $half_mux $quarter_mux] {
+    set gap [expr {[get_property [get_pins [$mux getName]/A0] arrival_max_rise] -
+                   [get_property [get_pins [$mux getName]/A1] arrival_max_rise]}]
+    set count [expr {int($gap / $::env(CLOCK_DELAY_NS) + 0.5)}]
+    for {set cell_index 0} {$cell_index < $count} {incr cell_index} {
+        lappend trunk [add_delay [$mux findITerm A1] clock_test_delay_[incr test_delays]]
+    }
+    puts [format "test input of %s: %d delay cells for %.3f ns" [$mux getName] $count $gap]
+}
+
 proc ring_shift_middle {mux} {
     set test_input [get_property [get_pins [$mux getName]/A1] arrival_max_rise]
     set ring_input [get_property [get_pins [$mux getName]/A0] arrival_max_rise]
@@ -525,6 +543,11 @@ foreach clock {clk_core clk_half clk_quarter} {
 }
 puts $structure [format "%-16s %.3f ns middle, in shift mode over the ring branch" clk_ring \
     [ring_shift_middle $ring_mux]]
+foreach {label mux} [list "clk_half mux" $half_mux "clk_quarter mux" $quarter_mux] {
+    puts $structure [format "%-16s %.3f ns at the divided input, %.3f ns at the test input" $label \
+        [get_property [get_pins [$mux getName]/A0] arrival_max_rise] \
+        [get_property [get_pins [$mux getName]/A1] arrival_max_rise]]
+}
 puts $structure [format "tap at (%.1f, %.1f) um, centre of the sinks at (%.1f, %.1f) um" \
     [ord::dbu_to_microns $tap_x] [ord::dbu_to_microns $tap_y] \
     [ord::dbu_to_microns [expr {$sum_x / $sinks}]] [ord::dbu_to_microns [expr {$sum_y / $sinks}]]]
