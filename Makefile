@@ -64,7 +64,8 @@ PLACE_SETTINGS        := CELL_PAD_DETAIL SCAN_ENABLE_TILE SLEW_MARGIN CAP_MARGIN
 CTS_SETTINGS          := SCAN_BAND SCAN_LOCKUP_CELL CLOCK_ROOT_CELL CLOCK_PORT_CELL CTS_ROOT_CELL CTS_BUFFERS \
                          CLOCK_TRUNK_SPACING CLOCK_DELAY_CELL CLOCK_DELAY_NS CLOCK_MATCH_TOLERANCE CTS_CLUSTER_SIZE \
                          CTS_CLUSTER_DIAMETER HOLD_SLACK_MARGIN
-GLOBAL_ROUTE_SETTINGS := GRT_ADJUST_MET1 GRT_ADJUST_MET2 GRT_ADJUST_MET3 GRT_ADJUST_MET4 GRT_ANTENNA_MARGIN
+GLOBAL_ROUTE_SETTINGS := GRT_ADJUST_MET1 GRT_ADJUST_MET2 GRT_ADJUST_MET3 GRT_ADJUST_MET4 GRT_ANTENNA_MARGIN \
+                         GRT_ANTENNA_ITERATIONS GRT_SETUP_MARGIN MAX_UTILIZATION
 ROUTE_SETTINGS        := OR_SEED ROUTE_THREADS FILL_CELLS
 ANTENNA_SETTINGS      := ANTENNA_ROUNDS
 ECO_SETTINGS          := ECO_ROUNDS ECO_SETUP_MARGIN ECO_HOLD_MARGIN SLEW_MARGIN CAP_MARGIN MAX_UTILIZATION
@@ -249,6 +250,23 @@ eco: $(RESULTS_DIR)/5_4_eco.odb
 # Final views and GDS
 # ============================================================================
 
+# Sign-off parasitics of the final layout, from the sign-off command's
+# parasitics check alone. A failing check still leaves its files, and the
+# whole run judges it again.
+SIGNOFF_CONFIG   := signoff/$(DESIGN).toml
+PARASITICS_OUT   := $(BUILD_DIR)/signoff_parasitics
+SPEF_DIR         ?= $(PARASITICS_OUT)/parasitics
+SIGNOFF_SPEFS    := $(foreach view,ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95,$(SPEF_DIR)/$(view).spef)
+
+$(SIGNOFF_SPEFS) &: $(RESULTS_DIR)/6_final.gds
+	-signoff run $(SIGNOFF_CONFIG) --only parasitics --out $(PARASITICS_OUT)
+	@for spef in $(SIGNOFF_SPEFS); do \
+	    [ -s $$spef ] || { echo "parasitics: $$spef was not written"; exit 1; }; touch $$spef; \
+	done
+
+.PHONY: parasitics
+parasitics: $(SIGNOFF_SPEFS)
+
 $(RESULTS_DIR)/6_final.odb: $(STAMP_DIR)/finish.hash | $(RESULTS_DIR)/5_4_eco.odb
 	@rm -f $(RESULTS_DIR)/6_*
 	$(call run_stage,$(ORFS) run RUN_SCRIPT=$(FLOW_SCRIPTS)/finish.tcl RUN_LOG_NAME_STEM=6_finish,finish)
@@ -266,16 +284,21 @@ gds: $(RESULTS_DIR)/6_final.gds
 # of every corner, the final netlist with and without supply pins, the
 # synthesized netlist, the constraints of both modes, the crossing report and
 # the timing view tables. Each view is read back by the tool that uses it.
-# The SPEF files are the ones that sign-off extracted. The crossing report
-# goes with the hand-off whether or not the crossings meet their targets,
-# and stops it only where it ended before its figures.
+# The SPEF files are the ones that the sign-off command extracts, taken
+# from a run of its parasitics check alone, so that the views exist before
+# the whole sign-off run compares them with the committed ones. The crossing
+# report goes with the hand-off whether or not the crossings meet their
+# targets, and stops it only where it ended before its figures.
+# RELEASE_RUN names the run in the generated tables' headers.
 HANDOFF_DIR     ?= $(BUILD_DIR)/handoff
+RELEASE_RUN     ?=
+export RELEASE_RUN
 HANDOFF_CORNERS := slow typical fast
 TIMING_VIEW_CHECK = TIMING_VIEW_MODEL=$(1) TIMING_VIEW_DATA=$(REPORTS_DIR)/timing_view_$(2).tcl \
                     TIMING_VIEW_RESULT=$(3) sta -no_init -no_splash -exit $(PROJECT_DIR)/scripts/timing_view_check.tcl
 
 .PHONY: handoff
-handoff: $(RESULTS_DIR)/6_final.gds
+handoff: $(RESULTS_DIR)/6_final.gds $(SIGNOFF_SPEFS)
 	@mkdir -p $(HANDOFF_DIR) $(LOG_DIR)
 	@rm -f $(REPORTS_DIR)/timing_view_*.tcl
 	for corner in $(HANDOFF_CORNERS); do \
@@ -302,6 +325,15 @@ handoff: $(RESULTS_DIR)/6_final.gds
 	    cp $(CROSSING_DIR)/crossings_$$corner.rpt $(HANDOFF_DIR)/; \
 	done
 	ls -l $(HANDOFF_DIR)
+
+# The release's abstract LEF and timing models, committed under views/.
+# The sign-off command holds them to the hand-off's ([[rebuilt]]).
+RELEASE_VIEWS := $(DESIGN).lef $(foreach corner,$(HANDOFF_CORNERS),$(DESIGN)_$(corner).lib)
+
+.PHONY: release-views
+release-views: handoff
+	@mkdir -p $(PROJECT_DIR)/views
+	for view in $(RELEASE_VIEWS); do cp $(HANDOFF_DIR)/$$view $(PROJECT_DIR)/views/; done
 
 # The failing case drops every arc of one hit port from the slow corner's
 # timing model, which the read-back must find.
@@ -424,19 +456,17 @@ scan-select-bad: $(FINAL_ODB)
 OPENROAD_SCRIPT := openroad -exit -no_init -no_splash
 FINAL_ODB       ?= $(RESULTS_DIR)/6_final.odb
 CLOCK_DIR       := $(BUILD_DIR)/clock_checks
-SPEF_DIR        ?= $(BUILD_DIR)/signoff/$(DESIGN)/parasitics
 CLOCK_CORNERS   := slow typical fast
 
 # Insertion delay, skew, crossings and exported clocks at every corner, with
-# the sign-off parasitics where a sign-off run has written them. Every
-# corner runs, and the target fails at the end if any corner missed.
+# the sign-off parasitics. Every corner runs, and the target fails at the
+# end if any corner missed.
 .PHONY: clock-checks
-clock-checks: $(FINAL_ODB)
+clock-checks: $(FINAL_ODB) $(SIGNOFF_SPEFS)
 	@mkdir -p $(CLOCK_DIR)
 	@failed=""; for corner in $(CLOCK_CORNERS); do \
 	    case $$corner in slow) view=ss_100C_1v60 ;; typical) view=tt_025C_1v80 ;; fast) view=ff_n40C_1v95 ;; esac; \
-	    spef=$(SPEF_DIR)/$$view.spef; [ -f $$spef ] || spef=""; \
-	    CLOCK_ODB=$(FINAL_ODB) CLOCK_CORNER=$$corner CLOCK_SPEF=$$spef \
+	    CLOCK_ODB=$(FINAL_ODB) CLOCK_CORNER=$$corner CLOCK_SPEF=$(SPEF_DIR)/$$view.spef \
 	    CLOCK_CROSSING_REPORT=$(CLOCK_DIR)/crossings_$$corner.rpt \
 	        $(OPENROAD_SCRIPT) scripts/clock_checks.tcl > $(CLOCK_DIR)/clock_$$corner.log 2>&1 || failed="$$failed $$corner"; \
 	    grep -E '^CLOCK CHECK|FAIL' $(CLOCK_DIR)/clock_$$corner.log | tail -20 | sed "s/^/$$corner: /"; \
@@ -468,7 +498,7 @@ CROSSING_DIR     ?= $(BUILD_DIR)/crossing_report
 CROSSING_CORNERS := slow fast
 
 .PHONY: crossing-report
-crossing-report: $(FINAL_ODB)
+crossing-report: $(FINAL_ODB) $(SIGNOFF_SPEFS)
 	@mkdir -p $(CROSSING_DIR)
 	@failed=""; for corner in $(CROSSING_CORNERS); do \
 	    case $$corner in slow) view=ss_100C_1v60 ;; fast) view=ff_n40C_1v95 ;; esac; \
@@ -482,7 +512,7 @@ crossing-report: $(FINAL_ODB)
 # The failing case cuts the fast corner's timer report short inside a path.
 # The whole report is written first, and its own verdict does not matter here.
 .PHONY: crossing-report-bad
-crossing-report-bad: $(FINAL_ODB)
+crossing-report-bad: $(FINAL_ODB) $(SIGNOFF_SPEFS)
 	@mkdir -p $(CROSSING_DIR)/bad
 	CROSSING_ODB=$(FINAL_ODB) CROSSING_CORNER=fast CROSSING_SPEF=$(SPEF_DIR)/ff_n40C_1v95.spef \
 	    CROSSING_DIR=$(CROSSING_DIR)/bad/whole $(OPENROAD_SCRIPT) scripts/crossing_report.tcl \
@@ -520,7 +550,6 @@ utilization-bad: $(RESULTS_DIR)/3_3_place_gp.odb
 # Sign-off
 # ============================================================================
 
-SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 
 # Design description, testbench, coverage, mutants and the goals. The die
 # area goal takes its figure from the placement check, which CI runs on a
@@ -540,9 +569,10 @@ bench: $(CI_PLACED_ODB)
 early: $(RESULTS_DIR)/3_3_place_gp.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS_DIR)/3_3_place_gp.odb
 
-# Every result rebuilt from the checkout to GDS, the sign-off command in
-# both modes at every corner, then the project's own checks with their
-# failing cases. Every step runs, and the target fails at the end if any
+# Every result rebuilt from the checkout to GDS and the hand-off views, the
+# sign-off command in both modes at every corner, then the project's own
+# checks with their failing cases. The command compares the committed LEF
+# and Liberty views with the hand-off's. Every step runs, and the target fails at the end if any
 # step failed.
 # SIGNOFF_ARGS passes options to the command, --record for a run that writes
 # runs/signoff.csv.
@@ -551,7 +581,7 @@ PROJECT_CHECKS := four-state four-state-bad scan-flush scan-flush-bad scan-selec
                   clock-checks clock-checks-bad crossing-report crossing-report-bad utilization utilization-bad
 
 .PHONY: signoff
-signoff: $(RESULTS_DIR)/6_final.gds
+signoff: $(RESULTS_DIR)/6_final.gds handoff
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
 	for check in $(PROJECT_CHECKS); do \

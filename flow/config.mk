@@ -150,8 +150,14 @@ export GRT_ADJUST_MET3 = 0.10
 export GRT_ADJUST_MET4 = 0.10
 export OR_SEED         = 1
 # Antenna ratio margin, in percent, of the diodes put in against the
-# global routes
-export GRT_ANTENNA_MARGIN = 20
+# global routes, and the repair's iterations (run 12: 20% and one
+# iteration, 60 nets left at global routing, 153 after detailed routing)
+export GRT_ANTENNA_MARGIN     = 30
+export GRT_ANTENNA_ITERATIONS = 5
+# Setup margin of the second repair at global routing: about the loss from
+# the global routing stage's end (-0.482 ns) to sign-off (-0.773 ns) in
+# run 12
+export GRT_SETUP_MARGIN       = 0.30
 # Rounds of diodes and detailed routing on the routed wires. In run 09 the
 # first round inserted 2,614 diodes on 563 nets, and the router then
 # stopped (DRT-1231) at a flop reset pin that had lost every access point,
@@ -178,10 +184,11 @@ export ROUTE_THREADS   = 8
 # The ECO stage extracts the routed wires with the kit's maximum rules for
 # the slow corner and its minimum rules for the fast one, as sign-off does,
 # and repairs each corner in a session of its own with a margin on each
-# side. ECO_ROUNDS = 0 passes the routed database on unchanged. The round
-# has not yet finished on a full database: on run 11's, its detailed
-# routing of 1,406 changed nets stood at 14,137 violations after 2 h 18 min
-# (run 12 record), so run 12 is finished without it.
+# side. ECO_ROUNDS = 0 reports both corners' views of the routed database
+# and passes it on unchanged. The round has not yet finished on a full
+# database: on run 11's, its detailed routing of 1,406 changed nets stood
+# at 14,137 violations after 2 h 18 min (run 12 record), so runs 12 and 13
+# are finished without it.
 export ECO_ROUNDS       = 0
 export ECO_SETUP_MARGIN = 0.10
 export ECO_HOLD_MARGIN  = 0.10

@@ -9,18 +9,6 @@ source $::env(FLOW_SCRIPTS)/route_checks.tcl
 
 set ::clock_tree_built 1
 
-# With no rounds the stage passes the routed database on unchanged.
-if {$::env(ECO_ROUNDS) == 0} {
-    load_stage [stage_file 5_route.odb]
-    puts "eco: no rounds, the routed database passes on unchanged"
-    save_stage 5_4_eco
-    write_sdc -no_timestamp [stage_file 5_4_eco.sdc]
-    exit 0
-}
-if {$::env(ECO_ROUNDS) != 1} {
-    error "ECO_ROUNDS is $::env(ECO_ROUNDS); the stage runs 0 or 1 round"
-}
-
 # ============================================================================
 # Timing view of one corner
 # ============================================================================
@@ -104,6 +92,25 @@ proc run_view {corner input spef label {output ""}} {
     if {$failed} {
         error "eco: the $label view of the $corner corner failed: $message"
     }
+}
+
+# ============================================================================
+# Views without a round
+# ============================================================================
+
+# With no rounds the stage reports both views of the routed database, as
+# sign-off times them, and passes the database on unchanged.
+if {$::env(ECO_ROUNDS) == 0} {
+    run_view fast 5_route.odb 5_4_eco_routed before
+    run_view slow 5_route.odb 5_4_eco_routed before
+    load_stage [stage_file 5_route.odb]
+    puts "eco: no rounds, the routed database passes on unchanged"
+    save_stage 5_4_eco
+    write_sdc -no_timestamp [stage_file 5_4_eco.sdc]
+    exit 0
+}
+if {$::env(ECO_ROUNDS) != 1} {
+    error "ECO_ROUNDS is $::env(ECO_ROUNDS); the stage runs 0 or 1 round"
 }
 
 # ============================================================================

@@ -10,11 +10,6 @@
 
 source $::env(FLOW_SCRIPTS)/load.tcl
 
-if {$::env(ECO_ROUNDS) == 0} {
-    puts "eco: no rounds, no extraction"
-    exit 0
-}
-
 set input [expr {[info exists ::env(ECO_EXTRACT_INPUT)] ? $::env(ECO_EXTRACT_INPUT) : "5_route.odb"}]
 set stem  [expr {[info exists ::env(ECO_EXTRACT_STEM)] ? $::env(ECO_EXTRACT_STEM) : "5_4_eco_routed"}]
 

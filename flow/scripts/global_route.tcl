@@ -96,11 +96,44 @@ global_route -end_incremental -allow_congestion \
 # ============================================================================
 
 # Diodes go in against the global routes, with a margin, so that the round
-# after detailed routing only meets what the detailed wires add. One round
-# here: each reruns global routing incrementally.
+# after detailed routing only meets what the detailed wires add. Each
+# iteration reruns global routing incrementally (about two minutes). In
+# run 12 one iteration at a margin of 20% left 60 nets over the ratio at
+# global routing and 153 after detailed routing.
 check_antennas -report_file [file join $::env(REPORTS_DIR) 5_1_antennas.rpt]
-repair_antennas -iterations 1 -ratio_margin $::env(GRT_ANTENNA_MARGIN) -allow_congestion
+repair_antennas -iterations $::env(GRT_ANTENNA_ITERATIONS) \
+    -ratio_margin $::env(GRT_ANTENNA_MARGIN) -allow_congestion
 check_antennas -report_file [file join $::env(REPORTS_DIR) 5_1_antennas_repaired.rpt]
+check_placement -verbose
+global_connect
+
+# ============================================================================
+# Second setup repair on the rerouted nets
+# ============================================================================
+
+# In run 12 the first repair ended at -0.151 ns, and the stage ended at
+# -0.482 ns once legalisation and incremental routing had moved the new
+# buffers' nets; sign-off then read -0.773 ns on the detailed wires. A
+# second repair runs on the routes of the first, with a margin of about
+# that last difference (GRT_SETUP_MARGIN), and the nets it touches are
+# routed again incrementally. Hold is repaired after it, at the fast corner
+# in a session of its own (corner_hold.tcl).
+estimate_parasitics -global_routing
+report_corner_timing 5_1_grt_before_second
+set root_masters [root_cell_masters]
+repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN) -skip_last_gasp \
+    -max_utilization $::env(MAX_UTILIZATION)
+repair_electrical
+restore_root_cell_masters $root_masters
+global_route -start_incremental
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement
+global_route -end_incremental -allow_congestion \
+    -congestion_report_file [file join $::env(REPORTS_DIR) 5_1_congestion_second.rpt]
+check_antennas -report_file [file join $::env(REPORTS_DIR) 5_1_antennas_second.rpt]
+repair_antennas -iterations $::env(GRT_ANTENNA_ITERATIONS) \
+    -ratio_margin $::env(GRT_ANTENNA_MARGIN) -allow_congestion
+check_antennas -report_file [file join $::env(REPORTS_DIR) 5_1_antennas_final.rpt]
 check_placement -verbose
 global_connect
 
