@@ -335,6 +335,29 @@ release-views: handoff
 	@mkdir -p $(PROJECT_DIR)/views
 	for view in $(RELEASE_VIEWS); do cp $(HANDOFF_DIR)/$$view $(PROJECT_DIR)/views/; done
 
+# Pin map of the integration datasheet, from the release's abstract
+PIN_MAP         ?= $(PROJECT_DIR)/doc/pin_map.rst
+PIN_MAP_BAD_DIR := $(BUILD_DIR)/pin_map_bad
+
+.PHONY: pin-map pin-map-bad
+pin-map: $(PROJECT_DIR)/views/$(DESIGN).lef
+	python3 $(PROJECT_DIR)/scripts/pin_map.py $< --output $(PIN_MAP)
+
+# The failing case is an abstract without its SIZE, which must stop the
+# generator before it writes a table.
+pin-map-bad:
+	@mkdir -p $(PIN_MAP_BAD_DIR)
+	@rm -f $(PIN_MAP_BAD_DIR)/pin_map.rst
+	@if python3 $(PROJECT_DIR)/scripts/pin_map.py $(PROJECT_DIR)/tests/cases/pin_map_no_size.lef \
+	        --output $(PIN_MAP_BAD_DIR)/pin_map.rst > $(PIN_MAP_BAD_DIR)/pin_map.log 2>&1; then \
+	    echo "pin-map-bad: the generator passed an abstract without SIZE"; exit 1; \
+	fi
+	@if [ -e $(PIN_MAP_BAD_DIR)/pin_map.rst ]; then \
+	    echo "pin-map-bad: the generator wrote a table"; exit 1; \
+	fi
+	@grep '^PIN MAP FAIL: .*has no SIZE' $(PIN_MAP_BAD_DIR)/pin_map.log
+	@echo "pin-map-bad: the generator failed as expected"
+
 # The failing case drops every arc of one hit port from the slow corner's
 # timing model, which the read-back must find.
 HANDOFF_BAD_DIR := $(BUILD_DIR)/handoff_bad
@@ -491,6 +514,21 @@ clock-checks-bad: $(RESULTS_DIR)/4_cts.odb
 	@grep 'FAIL' $(CLOCK_DIR)/bad/clock_fast.log | head -20
 	@echo "clock-checks-bad: the check failed as expected"
 
+# The second failing case moves the falling clk_core edge 1 ns ahead of the
+# rising one, which only a latch that launches on the falling edge sees.
+.PHONY: clock-checks-fall-bad
+clock-checks-fall-bad: $(FINAL_ODB) $(SIGNOFF_SPEFS)
+	@mkdir -p $(CLOCK_DIR)/fall_bad
+	@if CLOCK_ODB=$(FINAL_ODB) CLOCK_CORNER=fast CLOCK_SPEF=$(SPEF_DIR)/ff_n40C_1v95.spef \
+	        CLOCK_SDC=$(PROJECT_DIR)/tests/cases/clock_fall_launch.sdc \
+	        CLOCK_CROSSING_REPORT=$(CLOCK_DIR)/fall_bad/crossings_fast.rpt \
+	        $(OPENROAD_SCRIPT) scripts/clock_checks.tcl > $(CLOCK_DIR)/fall_bad/clock_fast.log 2>&1; then \
+	    echo "clock-checks-fall-bad: the check passed an early falling edge"; exit 1; \
+	fi
+	@grep -E '^scan_lockup_[0-9]+/Q .* FAIL$$' $(CLOCK_DIR)/fall_bad/crossings_fast.rpt || \
+	    { tail -20 $(CLOCK_DIR)/fall_bad/clock_fast.log; echo "clock-checks-fall-bad: no latch crossing failed"; exit 1; }
+	@echo "clock-checks-fall-bad: the check failed as expected"
+
 # Every path between clk_core and a divided clock, at the slow and the fast
 # corner with the sign-off parasitics. Both corners run, and the target
 # fails at the end if either missed.
@@ -578,7 +616,7 @@ early: $(RESULTS_DIR)/3_3_place_gp.odb
 # runs/signoff.csv.
 SIGNOFF_ARGS ?=
 PROJECT_CHECKS := four-state four-state-bad scan-flush scan-flush-bad scan-select scan-select-bad \
-                  clock-checks clock-checks-bad crossing-report crossing-report-bad utilization utilization-bad
+                  clock-checks clock-checks-bad clock-checks-fall-bad crossing-report crossing-report-bad utilization utilization-bad
 
 .PHONY: signoff
 signoff: $(RESULTS_DIR)/6_final.gds handoff
