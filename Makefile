@@ -607,24 +607,29 @@ bench: $(CI_PLACED_ODB)
 early: $(RESULTS_DIR)/3_3_place_gp.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS_DIR)/3_3_place_gp.odb
 
-# Every result rebuilt from the checkout to GDS and the hand-off views, the
-# sign-off command in both modes at every corner, then the project's own
-# checks with their failing cases. The command compares the committed LEF
-# and Liberty views with the hand-off's. Every step runs, and the target fails at the end if any
-# step failed.
+# Every result rebuilt from the checkout to GDS and the hand-off views, then
+# the sign-off command in both modes at every corner beside the project's
+# own checks with their failing cases. The command compares the committed
+# LEF and Liberty views with the hand-off's, and its output follows the
+# checks' (it is kept in build/signoff.log). Every step runs, and the target
+# fails at the end if any step failed.
 # SIGNOFF_ARGS passes options to the command, --record for a run that writes
 # runs/signoff.csv.
 SIGNOFF_ARGS ?=
+SIGNOFF_LOG  := $(BUILD_DIR)/signoff.log
 PROJECT_CHECKS := four-state four-state-bad scan-flush scan-flush-bad scan-select scan-select-bad \
-                  clock-checks clock-checks-bad clock-checks-fall-bad crossing-report crossing-report-bad utilization utilization-bad
+                  clock-checks clock-checks-bad clock-checks-fall-bad crossing-report crossing-report-bad \
+                  utilization utilization-bad pin-map-bad
 
 .PHONY: signoff
 signoff: $(RESULTS_DIR)/6_final.gds handoff
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) > $(SIGNOFF_LOG) 2>&1 & command=$$!; \
 	for check in $(PROJECT_CHECKS); do \
 	    $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
 	done; \
+	wait $$command || status=1; \
+	cat $(SIGNOFF_LOG); \
 	exit $$status
 
 # ============================================================================
@@ -636,7 +641,7 @@ ci-flow: global_place check-floorplan check-floorplan-bad
 
 # The test command of the repository
 .PHONY: ci
-ci: bench four-state-rtl four-state-bad ci-flow early
+ci: bench four-state-rtl four-state-bad pin-map-bad ci-flow early
 
 PICTURE_ODB ?= $(RESULTS_DIR)/3_place.odb
 PICTURE_PNG ?= $(PROJECT_DIR)/doc/images/placed.png

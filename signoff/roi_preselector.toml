@@ -25,6 +25,19 @@ odb   = "$odb"
 gds   = "build/orfs/results/sky130hd/roi_preselector/base/6_final.gds"
 
 # ==============================================================================
+# Release views
+# ==============================================================================
+
+# The release's abstract and timing models, which make handoff writes again
+[[rebuilt]]
+committed = "views/roi_preselector.lef"
+built     = "build/handoff/roi_preselector.lef"
+
+[[rebuilt]]
+committed = "views/roi_preselector_*.lib"
+built     = "build/handoff/roi_preselector_*.lib"
+
+# ==============================================================================
 # Modes
 # ==============================================================================
 
