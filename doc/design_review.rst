@@ -129,10 +129,10 @@ the first run built with this structure (``runs/11_clock_tap.rst``).
             and the uplink needs a minimum output delay          outputs, propagated after the tree; the uplink's
                                                                  output budget is [0, 24] ns
 9  should   In shift mode the divided trees skip the divider and Chain hops between trees pass a lockup latch. The     sign-off ``slack`` and ``clocks``
-            run about 0.4 ns early, the ring branch more         ring branch takes delay cells matched in shift        (shift), runs 11 and 12
-                                                                 mode (run 12: port skew met). Open for the divided
-                                                                 trees: the uplink misses output hold in shift by
-                                                                 82 ps at tt (run 12)
+            run about 0.4 ns early, the ring branch more         ring branch and the divided muxes' test inputs take   (shift), runs 11 to 13
+                                                                 delay cells matched in shift mode. Run 12 missed
+                                                                 output hold on the uplink by 82 ps at tt before the
+                                                                 muxes' delay; run 13 meets it at every corner
 10 should   Clock gates behind matching delay cells take time    Timed by sign-off's gating checks                     sign-off ``slack``, run 11
             from the enable path
 11 should   Delay ahead of the clk_core root costs insertion,    Run 11 put none there; the structure report lists     stage log, run 11
@@ -141,6 +141,6 @@ the first run built with this structure (``runs/11_clock_tap.rst``).
                                                                  uncertainty
 13 should   The dividers at the tap and the phase copy on the    Hold into the dividers is repaired by the flow and    sign-off ``slack``, ``gatesim``,
             tree take the stop flag one clock apart              timed by sign-off; the bench checks the strobes       testbench runs
-14 note     The timing view for the deserializer and serializer  Open, with the hand-off views                         ``make handoff`` (not yet run)
-            and the ff derivation are missing
+14 note     The timing view for the deserializer and serializer  Taken: the hand-off gives a timing model and a        ``make handoff``, run 13
+            and the ff derivation are missing                    timing view table for each of ss, tt and ff
 == ======== ==================================================== ===================================================== ====================================

@@ -29,7 +29,9 @@ Row 11r is run 11, from a new netlist (packed seed queue array) with the
 clock trunk and tap, given as row 09r; its antenna figure is without a
 round after detailed routing. Row 12r is run 12, run 11's netlist with the
 wider middle channel and one-corner repair sessions, given as row 09r; its
-hold is the worst at every corner in the functional mode.
+hold is the worst at every corner in the functional mode. Row 13r is run
+13, run 12's placement with a second setup repair at global routing, given
+as row 12r; it is the release run.
 
 === ======= ======= ========= ======== ======== ========= ======== ========== ========== =====
 Run Commit  WINDOWS Stage     WNS (ns) TNS (ns) Hold (ns) Overflow DRC        Area (um2) Util.
@@ -48,6 +50,7 @@ Run Commit  WINDOWS Stage     WNS (ns) TNS (ns) Hold (ns) Overflow DRC        Ar
 10r 6b787ba 12      sign-off  -1.546   -68.6    -0.617    97       0          2,621,183  51%
 11r e6ee519 12      sign-off  -1.011   -24.0    -0.023    100      0          2,598,667  50%
 12r 25eb6c3 12      sign-off  -0.773   -31.1    +0.073    0        0          2,580,959  50%
+13r 9ba10d0 12      sign-off  -0.395   -10.6    +0.097    58       0          2,591,164  50%
 === ======= ======= ========= ======== ======== ========= ======== ========== ========== =====
 
 Run 03b used a crossbar fit rule that was withdrawn afterwards because it
@@ -68,3 +71,4 @@ The records are:
 * ``10_second_pass.rst``: the second pass to GDS with run 09's fixes, one antenna round, the clock root's cells kept at their sizes, the entry_hit array on the rtl check's random runs, and the unrepeated clk_core root wire that the sign-off run found.
 * ``11_clock_tap.rst``: the clock trunk to a central tap with matched trees, the packed seed queue array, detailed routing with diodes against the global routes only, the floorplan trial with a wider middle channel, run 10's DRC, and mutant 8.
 * ``12_corner_sessions.rst``: one-corner repair sessions, the wider middle channel, leaf clusters of 20, the ring branch matched in shift mode, the skew balance trial, the antenna round and ECO stage trials on run 11's database, and the agreement of the ECO stage's views with sign-off.
+* ``13_second_repair.rst``: the second setup repair and five antenna iterations at global routing, shift-mode delay at the divided muxes' test inputs, the clock checks' edge correction, and the release run: ``make signoff`` and ``make handoff`` from a clean checkout.
