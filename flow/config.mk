@@ -185,10 +185,19 @@ export ROUTE_THREADS   = 8
 # the slow corner and its minimum rules for the fast one, as sign-off does,
 # and repairs each corner in a session of its own with a margin on each
 # side. ECO_ROUNDS = 0 reports both corners' views of the routed database
-# and passes it on unchanged. The round has not yet finished on a full
-# database: on run 11's, its detailed routing of 1,406 changed nets stood
-# at 14,137 violations after 2 h 18 min (run 12 record), so runs 12 and 13
-# are finished without it.
-export ECO_ROUNDS       = 0
-export ECO_SETUP_MARGIN = 0.10
-export ECO_HOLD_MARGIN  = 0.10
+# and passes it on unchanged. With one round the slow session first moves
+# clock pins that lie far from their leaf buffer or see a slow edge
+# (ECO_CLOCK_REACH in um, ECO_CLOCK_SLEW in ns at the slow corner), and
+# after repair gives the registers that still miss setup a later clock;
+# the block is then routed again from its global routes. Run 14 took that
+# round on run 13's routed database, and it came out worse than the
+# database that it started from (setup -1.977 ns at ss against -0.395,
+# 118 antenna nets against 91; run 14 record), so the flow stays without
+# a round. An antenna round would route on the routed block, which stalled
+# in run 14's trials, so ECO_ANTENNA_ROUNDS is 0.
+export ECO_ROUNDS         = 0
+export ECO_SETUP_MARGIN   = 0.10
+export ECO_HOLD_MARGIN    = 0.10
+export ECO_ANTENNA_ROUNDS = 0
+export ECO_CLOCK_REACH    = 250
+export ECO_CLOCK_SLEW     = 0.22

@@ -31,7 +31,10 @@ round after detailed routing. Row 12r is run 12, run 11's netlist with the
 wider middle channel and one-corner repair sessions, given as row 09r; its
 hold is the worst at every corner in the functional mode. Row 13r is run
 13, run 12's placement with a second setup repair at global routing, given
-as row 12r; it is the release run.
+as row 12r; it is the release run. Row 14t is run 14, the ECO stage's round
+on run 13's routed database as a trial, given by the ECO stage's views
+(extracted with sign-off's rules, each corner alone) and the router's
+count; it was not taken, and run 13 stays the block's final database.
 
 === ======= ======= ========= ======== ======== ========= ======== ========== ========== =====
 Run Commit  WINDOWS Stage     WNS (ns) TNS (ns) Hold (ns) Overflow DRC        Area (um2) Util.
@@ -51,7 +54,11 @@ Run Commit  WINDOWS Stage     WNS (ns) TNS (ns) Hold (ns) Overflow DRC        Ar
 11r e6ee519 12      sign-off  -1.011   -24.0    -0.023    100      0          2,598,667  50%
 12r 25eb6c3 12      sign-off  -0.773   -31.1    +0.073    0        0          2,580,959  50%
 13r 9ba10d0 12      sign-off  -0.395   -10.6    +0.097    58       0          2,591,164  50%
+14t 9ba10d0 12      ECO view  -1.977   -25.7    +0.051    58       0          2,592,543  50%
 === ======= ======= ========= ======== ======== ========= ======== ========== ========== =====
+
+Run 14's scripts are those of the commit that adds its record; it started
+from the routed database of commit 9ba10d0.
 
 Run 03b used a crossbar fit rule that was withdrawn afterwards because it
 broke the latency requirement, so its slack is not a result of the design.
@@ -72,3 +79,4 @@ The records are:
 * ``11_clock_tap.rst``: the clock trunk to a central tap with matched trees, the packed seed queue array, detailed routing with diodes against the global routes only, the floorplan trial with a wider middle channel, run 10's DRC, and mutant 8.
 * ``12_corner_sessions.rst``: one-corner repair sessions, the wider middle channel, leaf clusters of 20, the ring branch matched in shift mode, the skew balance trial, the antenna round and ECO stage trials on run 11's database, and the agreement of the ECO stage's views with sign-off.
 * ``13_second_repair.rst``: the second setup repair and five antenna iterations at global routing, shift-mode delay at the divided muxes' test inputs, the clock checks' edge correction, and the release run: ``make signoff`` and ``make handoff`` from a clean checkout.
+* ``14_eco_round.rst``: the ECO stage's round on run 13's routed database (clock pins moved to nearer leaves, repair, later capture clocks), the stalled incremental route, the full route that converged with worse timing, and why the round was not taken.

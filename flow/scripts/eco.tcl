@@ -9,6 +9,56 @@ source $::env(FLOW_SCRIPTS)/route_checks.tcl
 
 set ::clock_tree_built 1
 
+# A second pass of the router on a routed database can stop on a pin that
+# has lost every access point (DRT-1231), on a net that nothing touched. In
+# run 09 both the antenna round and the ECO round stopped so at the same
+# flop reset pin; with the wire of that pin's net taken off, the antenna
+# round's router ran again and routed clean. The pins' names are read from
+# the stage's log, since the error carries only its code. One attempt can
+# name several pins (two in run 12's ECO trial, of which the retry took off
+# only the last, and the next attempt stopped on the other after another
+# 30 minutes), so every named pin's net whose wire is still there comes off
+# before the next attempt. This takes the place of load.tcl's procedure of
+# the same name, which takes off only the last named pin's net, in this
+# stage; the earlier stages keep that one, so that their stamps stay.
+proc route_taking_off_blocked_nets {route_args log_file} {
+    set block [ord::get_db_block]
+    for {set retry 0} {$retry < 10} {incr retry} {
+        if {![catch {detailed_route {*}$route_args} message]} {
+            return $retry
+        }
+        if {![string match *DRT-1231* $message]} {
+            error $message
+        }
+        set handle [open $log_file r]
+        set found [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $handle]]
+        close $handle
+        set taken 0
+        foreach {unused pin_name} $found {
+            set slash [string last / $pin_name]
+            set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+            if {$inst eq "NULL"} {
+                error "DRT-1231 on a pin whose instance is not in the block: $pin_name"
+            }
+            set iterm [$inst findITerm [string range $pin_name [expr {$slash + 1}] end]]
+            if {$iterm eq "NULL"} {
+                error "DRT-1231 on a pin that the block does not have: $pin_name"
+            }
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+                continue
+            }
+            odb::dbWire_destroy [$net getWire]
+            incr taken
+            puts "router: $pin_name has no access point, wire of [$net getName] taken off"
+        }
+        if {!$taken} {
+            error "DRT-1231 with no wire left to take off on the pins that the log names: $message"
+        }
+    }
+    error "the router stopped on pins without access point 10 times"
+}
+
 # ============================================================================
 # Timing view of one corner
 # ============================================================================
@@ -46,6 +96,323 @@ proc report_view {corner label} {
     report_clock_latency -scenes $corner -digits 3 >> $report
 }
 
+# ============================================================================
+# Clock sinks far from their leaf buffer
+# ============================================================================
+
+# The tree builder left some clock pins hundreds of microns from the buffer
+# that drives them: on run 13's final database the worst clock pin slew at
+# tt, 376 ps against 150 (g_lane[0].u_hit_interleaver/write_data[15]), was a
+# register 600 um from its leaf buffer, and most of the other 42 pins over
+# were 200 to 800 um from theirs, while another leaf of the same tree stood
+# within 100 um. Such a pin also arrives late, which made the clk_half to
+# clk_core crossings into the hit interleavers' write data registers miss.
+# A clock pin whose slew at the slow corner exceeds ECO_CLOCK_SLEW, or that
+# lies further than ECO_CLOCK_REACH from its leaf buffer, moves to the
+# nearest leaf net of the same tree: same root (the first cell up the tree
+# that is no buffer or inverter) with the same number of inversions, a tree
+# buffer as driver whose arrival at this corner is within 0.15 ns of the
+# old leaf's, within 100 um of the pin and at least 100 um nearer than the
+# old one, and at most 22 pins after the move. On run 13's routed database
+# the clock pins over 140 ps at tt had 0.23 to 0.58 ns at ss, and the
+# others at most 0.215 ns, so ECO_CLOCK_SLEW is 0.22 ns. A register whose
+# pin is over that slew, with no such leaf and with at least 2 ns of setup
+# slack on each of its pins, moves next to its own leaf buffer instead.
+# Returns the number of pins and registers moved.
+proc clock_driver_and_parity {net} {
+    set parity 0
+    while {1} {
+        set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+        if {[llength $driver] != 1} {
+            return [list port:[get_full_name $net] $parity]
+        }
+        set master [get_property [get_lib_cells -of_objects [get_cells -of_objects $driver]] name]
+        if {[regexp {__(clkbuf|buf|clkdlybuf4s\d+|dlygate4sd\d+)_\d+$} $master]} {
+        } elseif {[regexp {__(clkinv|inv)_\d+$} $master]} {
+            set parity [expr {1 - $parity}]
+        } else {
+            return [list [get_full_name $driver] $parity]
+        }
+        set net [get_nets -of_objects [get_pins -of_objects [get_cells -of_objects $driver] -filter "direction==input"]]
+    }
+}
+
+proc inst_xy {inst} {
+    lassign [[sta::sta_to_db_inst $inst] getLocation] x y
+    return [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+}
+
+# Clock pins of the registers, clock gates and SRAMs
+proc clock_sinks {} {
+    set sinks [get_pins -quiet -hierarchical {*/CLK}]
+    foreach macro_pin {clk0 clk1} {
+        set sinks [concat $sinks [get_pins -quiet -hierarchical */u_macro/$macro_pin]]
+    }
+    return $sinks
+}
+
+# Leaf nets, the nets from which clock pins take their clock, with the
+# driver, its place, the tree's root and parity, the driver's arrival at
+# this corner, the pin count and whether a tree buffer drives the net
+proc clock_leaves {sinks} {
+    set tree_buffers $::env(CTS_BUFFERS)
+    set leaves [dict create]
+    foreach pin $sinks {
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net eq "" || [dict exists $leaves [get_full_name $net]]} {
+            continue
+        }
+        set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+        if {[llength $driver] != 1} {
+            continue
+        }
+        set cell [get_cells -of_objects $driver]
+        set master [get_property [get_lib_cells -of_objects $cell] name]
+        dict set leaves [get_full_name $net] [dict create net $net driver [get_full_name $driver] \
+            xy [inst_xy $cell] root [clock_driver_and_parity $net] \
+            arrival [get_property $driver arrival_max_rise] \
+            pins [llength [get_pins -of_objects $net -filter "direction==input"]] \
+            tree [expr {$master in $tree_buffers}]]
+    }
+    return $leaves
+}
+
+proc move_far_clock_sinks {} {
+    set block [ord::get_db_block]
+    set reach $::env(ECO_CLOCK_REACH)
+    set slew_limit $::env(ECO_CLOCK_SLEW)
+    set tree_buffers $::env(CTS_BUFFERS)
+    set sinks [clock_sinks]
+    set leaves [clock_leaves $sinks]
+    set moved_pins 0
+    set moved_registers 0
+    foreach pin $sinks {
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net eq "" || ![dict exists $leaves [get_full_name $net]]} {
+            continue
+        }
+        set leaf [dict get $leaves [get_full_name $net]]
+        set cell [get_cells -of_objects $pin]
+        set iterm [sta::sta_to_db_pin $pin]
+        set box [$iterm getBBox]
+        set px [ord::dbu_to_microns [$box xCenter]]
+        set py [ord::dbu_to_microns [$box yCenter]]
+        lassign [dict get $leaf xy] dx dy
+        set distance [expr {abs($dx - $px) + abs($dy - $py)}]
+        set slew [get_property $pin slew_max]
+        set slow [expr {[string is double -strict $slew] && $slew > $slew_limit}]
+        if {$distance <= $reach && !$slow} {
+            continue
+        }
+        set best ""
+        set best_distance 1e9
+        dict for {name other} $leaves {
+            if {$name eq [get_full_name $net] || ![dict get $other tree] ||
+                [dict get $other root] ne [dict get $leaf root] ||
+                abs([dict get $other arrival] - [dict get $leaf arrival]) > 0.15 ||
+                [dict get $other pins] > 21} {
+                continue
+            }
+            lassign [dict get $other xy] ox oy
+            set d [expr {abs($ox - $px) + abs($oy - $py)}]
+            if {$d <= 100.0 && $d <= $distance - 100.0 && $d < $best_distance} {
+                set best $name
+                set best_distance $d
+            }
+        }
+        if {$best ne ""} {
+            $iterm disconnect
+            $iterm connect [sta::sta_to_db_net [dict get $leaves $best net]]
+            dict set leaves $best pins [expr {[dict get $leaves $best pins] + 1}]
+            dict set leaves [get_full_name $net] pins [expr {[dict get $leaf pins] - 1}]
+            incr moved_pins
+            puts [format "eco: clock pin %s (%.3f ns) moved from %s (%.0f um) to %s (%.0f um)" \
+                [get_full_name $pin] $slew [get_full_name $net] $distance $best $best_distance]
+            continue
+        }
+        if {!$slow} {
+            continue
+        }
+        if {[[[sta::sta_to_db_inst $cell] getMaster] isBlock]} {
+            # An SRAM stays where it is: a tree buffer beside its clock pin,
+            # 5 um out from the macro's edge, drives the pin instead.
+            set macro_box [[sta::sta_to_db_inst $cell] getBBox]
+            set edge [lindex [lsort -real -index 0 [list \
+                [list [expr {$py - [ord::dbu_to_microns [$macro_box yMin]]}] bottom] \
+                [list [expr {[ord::dbu_to_microns [$macro_box yMax]] - $py}] top] \
+                [list [expr {$px - [ord::dbu_to_microns [$macro_box xMin]]}] left] \
+                [list [expr {[ord::dbu_to_microns [$macro_box xMax]] - $px}] right]]] 0 1]
+            set bx $px
+            set by $py
+            switch $edge {
+                bottom { set by [expr {[ord::dbu_to_microns [$macro_box yMin]] - 8.0}] }
+                top    { set by [expr {[ord::dbu_to_microns [$macro_box yMax]] + 5.0}] }
+                left   { set bx [expr {[ord::dbu_to_microns [$macro_box xMin]] - 10.0}] }
+                right  { set bx [expr {[ord::dbu_to_microns [$macro_box xMax]] + 5.0}] }
+            }
+            set name [string map {/ _ . _ [ _ ] _} [get_full_name $pin]]
+            insert_buffer -buffer_cell [lindex $tree_buffers end] -net $net -load_pins $pin \
+                -location [list $bx $by] -buffer_name eco_clock_$name -net_name eco_clock_${name}_net
+            incr moved_pins
+            puts [format "eco: clock pin %s (%.3f ns) %.0f um from its leaf buffer gets a tree buffer at (%.1f, %.1f)" \
+                [get_full_name $pin] $slew $distance $bx $by]
+            continue
+        }
+        set slack 1e9
+        foreach data_pin [get_pins -of_objects $cell] {
+            set pin_slack [get_property $data_pin slack_max]
+            if {[string is double -strict $pin_slack] && $pin_slack < $slack} {
+                set slack $pin_slack
+            }
+        }
+        if {$slack < 2.0} {
+            puts [format "eco: clock pin %s (%.3f ns) stays %.0f um from its leaf buffer, its register has %.3f ns of setup slack" \
+                [get_full_name $pin] $slew $distance $slack]
+            continue
+        }
+        set inst [sta::sta_to_db_inst $cell]
+        lassign [[sta::sta_to_db_inst [get_cells -of_objects [get_pins [dict get $leaf driver]]]] getLocation] lx ly
+        $inst setPlacementStatus PLACED
+        $inst setLocation $lx [expr {$ly + [ord::microns_to_dbu 2.72]}]
+        incr moved_registers
+        puts [format "eco: register %s (%.3f ns) moved %.0f um next to its leaf buffer %s" \
+            [get_full_name $cell] $slew $distance [dict get $leaf driver]]
+    }
+    puts "eco: $moved_pins clock pins moved to a nearer leaf or given a tree buffer, $moved_registers registers moved next to theirs"
+    return [expr {$moved_pins + $moved_registers}]
+}
+
+# ============================================================================
+# Capture clocks of the setup misses
+# ============================================================================
+
+# On run 13's final database the worst setup path, has_even to
+# match_count[5] at -0.395 ns at ss, was captured 0.55 ns before it was
+# launched: its capture register's leaf came out early in the tree, and
+# the logic between crosses to the seed crossbar and back. After repair, a
+# register that still misses setup at a data pin takes its clock later, as
+# long as the paths that it launches keep the added delay and 0.10 ns
+# more: from a leaf of the same tree within 150 um of the pin that arrives
+# later by the miss and a 0.05 ns margin, and by at most 0.5 ns, with at
+# most 22 pins after the move; or else through one delay cell
+# (CLOCK_DELAY_CELL) beside the pin. Scan inputs (SCD, SCE) do not count:
+# the flow times them at the core clock's period with scan_en free
+# (load.tcl), where sign-off times them in shift mode at 40 ns, and in a
+# trial of this step the clk_half divider register took a delay cell for
+# such a miss. Hold at the moved pins is repaired in the fast corner's
+# session, as for every other pin. Returns the number of pins whose clock
+# changed.
+# A delay cell between a register's clock pin and its leaf net. On run 13's
+# routed database one CLOCK_DELAY_CELL there moved the capture edge by
+# 0.148 to 0.162 ns at ss, so the register's launched paths need 0.30 ns
+# of slack for one.
+proc delay_capture_clock {pin net miss launch px py} {
+    set cell [get_cells -of_objects $pin]
+    set name [string map {/ _ . _ [ _ ] _ $ _} [get_full_name $cell]]
+    insert_buffer -buffer_cell $::env(CLOCK_DELAY_CELL) -net $net -load_pins $pin \
+        -location [list $px [expr {$py + 2.72}]] -buffer_name eco_skew_$name -net_name eco_skew_${name}_net
+    set after_miss 1e9
+    foreach data_pin [get_pins -quiet -of_objects $cell -filter "direction==input"] {
+        if {[get_full_name $data_pin] eq [get_full_name $pin]} {
+            continue
+        }
+        set pin_slack [get_property $data_pin slack_max]
+        if {[string is double -strict $pin_slack] && $pin_slack < $after_miss} {
+            set after_miss $pin_slack
+        }
+    }
+    set after_launch 1e9
+    foreach out_pin [get_pins -quiet -of_objects $cell -filter "direction==output"] {
+        set pin_slack [get_property $out_pin slack_max]
+        if {[string is double -strict $pin_slack] && $pin_slack < $after_launch} {
+            set after_launch $pin_slack
+        }
+    }
+    puts [format "eco: setup miss %.3f ns at %s, delay cell before its clock pin: %.3f ns at its data pins,\
+        %.3f ns on its launched paths" $miss [get_full_name $cell] $after_miss $after_launch]
+}
+
+proc skew_setup_misses {} {
+    set sinks [clock_sinks]
+    set leaves [clock_leaves $sinks]
+    set moved 0
+    foreach pin $sinks {
+        set cell [get_cells -of_objects $pin]
+        set data [get_pins -quiet -of_objects $cell -filter "direction==input"]
+        set miss 1e9
+        foreach data_pin $data {
+            if {[get_full_name $data_pin] eq [get_full_name $pin] ||
+                [get_property $data_pin lib_pin_name] in {SCD SCE}} {
+                continue
+            }
+            set pin_slack [get_property $data_pin slack_max]
+            if {[string is double -strict $pin_slack] && $pin_slack < $miss} {
+                set miss $pin_slack
+            }
+        }
+        if {$miss >= 0.0} {
+            continue
+        }
+        set launch 1e9
+        foreach out_pin [get_pins -quiet -of_objects $cell -filter "direction==output"] {
+            set pin_slack [get_property $out_pin slack_max]
+            if {[string is double -strict $pin_slack] && $pin_slack < $launch} {
+                set launch $pin_slack
+            }
+        }
+        set need [expr {-$miss + 0.05}]
+        set room [expr {min($launch - 0.10, 0.5)}]
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net eq "" || ![dict exists $leaves [get_full_name $net]] || $room < $need} {
+            puts [format "eco: setup miss %.3f ns at %s, no skew: its launched paths keep %.3f ns" \
+                $miss [get_full_name $cell] $launch]
+            continue
+        }
+        set leaf [dict get $leaves [get_full_name $net]]
+        set box [[sta::sta_to_db_pin $pin] getBBox]
+        set px [ord::dbu_to_microns [$box xCenter]]
+        set py [ord::dbu_to_microns [$box yCenter]]
+        set best ""
+        set best_later 1e9
+        dict for {name other} $leaves {
+            if {$name eq [get_full_name $net] || ![dict get $other tree] ||
+                [dict get $other root] ne [dict get $leaf root] || [dict get $other pins] > 21} {
+                continue
+            }
+            set later [expr {[dict get $other arrival] - [dict get $leaf arrival]}]
+            lassign [dict get $other xy] ox oy
+            if {$later < $need || $later > $room ||
+                abs($ox - $px) + abs($oy - $py) > 150.0} {
+                continue
+            }
+            if {$later < $best_later} {
+                set best $name
+                set best_later $later
+            }
+        }
+        if {$best eq ""} {
+            if {$launch < 0.30} {
+                puts [format "eco: setup miss %.3f ns at %s, no skew: no leaf within 150 um arrives %.3f to %.3f ns\
+                    later, and its launched paths keep %.3f ns" $miss [get_full_name $cell] $need $room $launch]
+                continue
+            }
+            delay_capture_clock $pin $net $miss $launch $px $py
+            incr moved
+            continue
+        }
+        set iterm [sta::sta_to_db_pin $pin]
+        $iterm disconnect
+        $iterm connect [sta::sta_to_db_net [dict get $leaves $best net]]
+        dict set leaves $best pins [expr {[dict get $leaves $best pins] + 1}]
+        dict set leaves [get_full_name $net] pins [expr {[dict get $leaf pins] - 1}]
+        incr moved
+        puts [format "eco: setup miss %.3f ns at %s, clock from %s, %.3f ns later (launched paths keep %.3f ns)" \
+            $miss [get_full_name $cell] $best $best_later $launch]
+    }
+    puts "eco: $moved capture clock pins take a later clock"
+    return $moved
+}
+
 if {[info exists ::env(ECO_CORNER)]} {
     set corner $::env(ECO_CORNER)
     set ::env(CORNERS) $corner
@@ -66,9 +433,14 @@ if {[info exists ::env(ECO_CORNER)]} {
     remove_fillers
     set root_masters [root_cell_masters]
     if {$corner eq "slow"} {
+        move_far_clock_sinks
         repair_electrical
         repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_last_gasp \
             -max_utilization $::env(MAX_UTILIZATION)
+        if {[skew_setup_misses]} {
+            repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_last_gasp \
+                -max_utilization $::env(MAX_UTILIZATION)
+        }
     }
     repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) \
         -max_utilization $::env(MAX_UTILIZATION)
@@ -181,7 +553,7 @@ set places_before [placements $routed_block]
 set pins_before   [net_pins $routed_block]
 odb::dbDatabase_destroy $routed
 
-# Only new and resized cells move: every unchanged placed cell is locked
+# Only new, resized and moved cells move: every other placed cell is locked
 # around legalization and placed again after it. Tie cells stay free:
 # antenna repair places its diodes without their padding, and in run 10
 # four diodes abutted three conb_1 cells, which fails the padding check of
@@ -194,7 +566,8 @@ foreach inst [$block getInsts] {
         [[$inst getMaster] getName] eq "sky130_fd_sc_hd__conb_1"} {
         continue
     }
-    if {[lindex [dict get $places_before $name] 0] eq [[$inst getMaster] getName]} {
+    if {[dict get $places_before $name] eq \
+        [list [[$inst getMaster] getName] {*}[$inst getOrigin] [$inst getOrient]]} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
     }
@@ -357,6 +730,30 @@ proc check_congested_guides {} {
     }
 }
 
+# The router, run on the routed database with only the changed nets'
+# wires taken off, stalled in both of run 14's trials: from 9,957 and
+# 10,100 markers in its first iteration it came down to 1,917 and 1,988 by
+# the seventh, and the 57 iterations after that took seconds each and
+# removed six and five more, to 1,911 and 1,983 (shorts and spacing on met1
+# to met4, most of them in the middle channel). Taking off the wires of the 1,388 nets that those
+# markers named and routing again began at 11,869 markers and had 1,921
+# left 70% into its third iteration, where it stopped on a pin without
+# access point. So every signal wire comes off, the global routes stay as
+# guides, and the router routes the whole block as the detailed routing
+# stage does. Its markers must all be gone.
+set wires 0
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
+        continue
+    }
+    if {![llength [$net getGuides]]} {
+        error "net [$net getName] has a wire but no route guides"
+    }
+    odb::dbWire_destroy [$net getWire]
+    incr wires
+}
+puts "eco: wires of all $wires routed signal nets taken off for the route"
+
 set route_args [list -output_drc [file join $::env(REPORTS_DIR) 5_4_eco_drc.rpt] \
     -output_maze [file join $::env(RESULTS_DIR) maze_eco.log] \
     -or_seed $::env(OR_SEED) -drc_report_iter_step 5 -verbose 1]
@@ -364,19 +761,26 @@ set log_file [stage_log 5_4_eco]
 set start [clock seconds]
 check_congested_guides
 route_taking_off_blocked_nets $route_args $log_file
+set markers [detailed_route_num_drvs]
 save_stage 5_4_eco_drt
-puts "eco: detailed routing took [expr {[clock seconds] - $start}] s"
+puts "eco: detailed routing took [expr {[clock seconds] - $start}] s and left $markers markers"
+if {$markers} {
+    error "5_4_eco: the router left $markers markers (5_4_eco_drc.rpt)"
+}
 
-# Rerouted long nets can break antenna rules again. Each round runs the
-# router's pin access on the whole block again (37 minutes on two threads
-# in run 10's ECO trial), so the rounds stop once the block has no more
-# violating nets than the routed database. Repair puts at most about
-# eleven diodes on a pin a round, and SRAM inputs with 22 stayed over the
-# ratio in run 11's antenna trial, so the rounds also stop once one leaves
-# as many violations as it met.
+# Rerouted long nets can break antenna rules again, and the routed database
+# kept the nets that the diodes put in against the global routes did not
+# mend (91 in run 13). Each round repairs what the detailed wires break and
+# runs the router's pin access on the whole block again (37 minutes on two
+# threads in run 10's ECO trial), so there are at most ECO_ANTENNA_ROUNDS,
+# and they stop once a round leaves as many violating nets as it met:
+# repair puts at most about eleven diodes on a pin a round, and SRAM inputs
+# with 22 stayed over the ratio in run 11's antenna trial. A round routes
+# the diodes' nets on the routed block, the incremental route that stalled
+# above, so run 14 takes none (ECO_ANTENNA_ROUNDS = 0).
 set start [clock seconds]
 set violations [check_antennas]
-for {set round 0} {$round < 3 && $violations > $routed_antennas} {incr round} {
+for {set round 0} {$round < $::env(ECO_ANTENNA_ROUNDS) && $violations > 0} {incr round} {
     repair_antennas -ratio_margin 30 -allow_congestion
     foreach net [$block getNets] {
         if {[$net getNonDefaultRule] ne "NULL" && [$net getWire] ne "NULL"} {

@@ -133,6 +133,17 @@ meets. Open, each in `signoff/pending`:
 - Global routing left 58 overflow in four tiles at the top edge of two hit
   buffer SRAMs; detailed routing ended with no violation over them.
 
+Run 14 (`runs/14_eco_round.rst`) took the ECO stage's round on run 13's
+routed database as a trial: clock pins far from their leaf buffers moved
+to nearer leaves, slew, capacitance, setup and hold repair with sign-off's
+extraction, and a later clock for the remaining setup misses. The
+incremental detailed route stalled at about 1,900 markers; a full route
+from the global routes converged to none, but the ECO stage's views read
+setup -1.977 ns at ss (two moved registers), 351 slew pins, 24
+capacitance pins and 118 antenna nets, all worse than run 13. The round
+was not taken: the flow keeps `ECO_ROUNDS = 0`, and every figure above is
+still run 13's.
+
 ## Use
 
 The tools are those installed on the machine: the `signoff` command (the
