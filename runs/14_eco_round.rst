@@ -186,4 +186,6 @@ Not done in this run
 * The ECO stage ran again in the flow with ``ECO_ROUNDS = 0`` and its
   changed script and settings, on run 13's routed database (``make
   gds``), so that the stage stamps match the committed files; its views
-  are run 13's (below).
+  read as run 13's: setup -0.395 ns (TNS -10.571 ns) at ss, hold
+  +0.097 ns at ff. The finish stage ran after it; if that run did not end
+  in this session, the next ``make`` repeats it.
