@@ -187,5 +187,5 @@ Not done in this run
   changed script and settings, on run 13's routed database (``make
   gds``), so that the stage stamps match the committed files; its views
   read as run 13's: setup -0.395 ns (TNS -10.571 ns) at ss, hold
-  +0.097 ns at ff. The finish stage ran after it; if that run did not end
-  in this session, the next ``make`` repeats it.
+  +0.097 ns at ff. The finish stage ran after it and wrote the final
+  database and GDS again; no sign-off run was made on them.
