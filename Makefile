@@ -63,9 +63,10 @@ PLACE_SETTINGS        := CELL_PAD_DETAIL SCAN_ENABLE_TILE SLEW_MARGIN CAP_MARGIN
                          SETUP_SLACK_MARGIN MAX_UTILIZATION
 CTS_SETTINGS          := SCAN_BAND SCAN_LOCKUP_CELL CLOCK_ROOT_CELL CLOCK_PORT_CELL CTS_ROOT_CELL CTS_BUFFERS \
                          CLOCK_TRUNK_SPACING CLOCK_DELAY_CELL CLOCK_DELAY_NS CLOCK_MATCH_TOLERANCE CTS_CLUSTER_SIZE \
-                         CTS_CLUSTER_DIAMETER HOLD_SLACK_MARGIN
+                         CTS_CLUSTER_DIAMETER HOLD_SLACK_MARGIN CLOCK_LEAF_REACH CLOCK_LEAF_LATE \
+                         MACRO_OUTPUT_REACH MACRO_OUTPUT_CELL MACRO_INPUT_REACH
 GLOBAL_ROUTE_SETTINGS := GRT_ADJUST_MET1 GRT_ADJUST_MET2 GRT_ADJUST_MET3 GRT_ADJUST_MET4 GRT_ANTENNA_MARGIN \
-                         GRT_ANTENNA_ITERATIONS GRT_SETUP_MARGIN MAX_UTILIZATION
+                         GRT_ANTENNA_ITERATIONS GRT_SETUP_MARGIN GRT_SLEW_MARGIN GRT_CAP_MARGIN MAX_UTILIZATION
 ROUTE_SETTINGS        := OR_SEED ROUTE_THREADS FILL_CELLS
 ANTENNA_SETTINGS      := ANTENNA_ROUNDS
 ECO_SETTINGS          := ECO_ROUNDS ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_ANTENNA_ROUNDS ECO_CLOCK_REACH ECO_CLOCK_SLEW \
@@ -115,7 +116,7 @@ $(STAMP_DIR)/place.hash: $(STAMP_DIR)/global_place.hash FORCE
 	$(call write_stamp,$< $(FLOW_SCRIPTS)/detail_place.tcl $(FLOW_SCRIPTS)/scan_enable.tcl,$(call settings,$(PLACE_SETTINGS)))
 
 $(STAMP_DIR)/cts.hash: $(STAMP_DIR)/place.hash FORCE
-	$(call write_stamp,$< $(FLOW_SCRIPTS)/clock_tree.tcl $(FLOW_SCRIPTS)/scan_stitch.tcl $(FLOW_SCRIPTS)/load.tcl $(FLOW_SCRIPTS)/stage_checks.tcl $(FLOW_SCRIPTS)/root_cells.tcl $(FLOW_SCRIPTS)/corners.tcl $(FLOW_SCRIPTS)/corner_hold.tcl,$(call settings,$(CTS_SETTINGS)))
+	$(call write_stamp,$< $(FLOW_SCRIPTS)/clock_tree.tcl $(FLOW_SCRIPTS)/clock_leaves.tcl $(FLOW_SCRIPTS)/macro_outputs.tcl $(FLOW_SCRIPTS)/scan_stitch.tcl $(FLOW_SCRIPTS)/load.tcl $(FLOW_SCRIPTS)/stage_checks.tcl $(FLOW_SCRIPTS)/root_cells.tcl $(FLOW_SCRIPTS)/corners.tcl $(FLOW_SCRIPTS)/corner_hold.tcl,$(call settings,$(CTS_SETTINGS)))
 
 $(STAMP_DIR)/global_route.hash: $(STAMP_DIR)/cts.hash FORCE
 	$(call write_stamp,$< $(FLOW_SCRIPTS)/global_route.tcl $(FLOW_SCRIPTS)/root_cells.tcl $(FLOW_SCRIPTS)/corners.tcl $(FLOW_SCRIPTS)/corner_hold.tcl,$(call settings,$(GLOBAL_ROUTE_SETTINGS)))

@@ -136,6 +136,17 @@ export CTS_BUFFERS       = sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 s
 export CTS_CLUSTER_SIZE      = 20
 export CTS_CLUSTER_DIAMETER  = 70
 export HOLD_SLACK_MARGIN = 0.15
+# Clock pins further than CLOCK_LEAF_REACH (um) from their leaf buffer get
+# a leaf buffer beside them, unless that makes their register clock pins
+# later by more than CLOCK_LEAF_LATE (ns, ss); SRAM read outputs whose
+# loads lie further than MACRO_OUTPUT_REACH (um) get MACRO_OUTPUT_CELL
+# beside the pin, and so do SRAM inputs driven from further than
+# MACRO_INPUT_REACH (um) (run 15).
+export CLOCK_LEAF_REACH   = 100
+export CLOCK_LEAF_LATE    = 0.10
+export MACRO_OUTPUT_REACH = 100
+export MACRO_OUTPUT_CELL  = sky130_fd_sc_hd__buf_4
+export MACRO_INPUT_REACH  = 100
 
 # ============================================================================
 # Routing
@@ -158,6 +169,12 @@ export GRT_ANTENNA_ITERATIONS = 5
 # the global routing stage's end (-0.482 ns) to sign-off (-0.773 ns) in
 # run 12
 export GRT_SETUP_MARGIN       = 0.30
+# Slew and capacitance margins, in percent, of the repair at global
+# routing. At 10% (the placement's margins) run 13's stage ended with 46
+# slew pins over at ss on its global routes, and sign-off read 153 on the
+# detailed wires.
+export GRT_SLEW_MARGIN        = 20
+export GRT_CAP_MARGIN         = 20
 # Rounds of diodes and detailed routing on the routed wires. In run 09 the
 # first round inserted 2,614 diodes on 563 nets, and the router then
 # stopped (DRT-1231) at a flop reset pin that had lost every access point,

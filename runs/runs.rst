@@ -34,7 +34,12 @@ hold is the worst at every corner in the functional mode. Row 13r is run
 as row 12r; it is the release run. Row 14t is run 14, the ECO stage's round
 on run 13's routed database as a trial, given by the ECO stage's views
 (extracted with sign-off's rules, each corner alone) and the router's
-count; it was not taken, and run 13 stays the block's final database.
+count; it was not taken, and run 13 stays the block's final database. Rows
+15a to 15c are run 15: the release flow rebuilt on a new machine (15a),
+and two variants from its placement (15b, 15c) with setup, hold and TNS
+from the sign-off command's timing groups alone (no whole sign-off run);
+15c is the flow of the commit that adds its record, and 15b that flow
+without the SRAM input buffers.
 
 === ======= ======= ========= ======== ======== ========= ======== ========== ========== =====
 Run Commit  WINDOWS Stage     WNS (ns) TNS (ns) Hold (ns) Overflow DRC        Area (um2) Util.
@@ -55,6 +60,9 @@ Run Commit  WINDOWS Stage     WNS (ns) TNS (ns) Hold (ns) Overflow DRC        Ar
 12r 25eb6c3 12      sign-off  -0.773   -31.1    +0.073    0        0          2,580,959  50%
 13r 9ba10d0 12      sign-off  -0.395   -10.6    +0.097    58       0          2,591,164  50%
 14t 9ba10d0 12      ECO view  -1.977   -25.7    +0.051    58       0          2,592,543  50%
+15a 8cd22c3 12      sign-off  -0.510   -6.7     +0.043    58       0          2,590,974  50%
+15b 8cd22c3 12      sign-off  -0.465   -5.0     +0.088    0        0          2,596,996  50%
+15c see 15  12      sign-off  -0.567   -10.6    +0.069    42       0          2,594,587  50%
 === ======= ======= ========= ======== ======== ========= ======== ========== ========== =====
 
 Run 14's scripts are those of the commit that adds its record; it started
@@ -80,3 +88,4 @@ The records are:
 * ``12_corner_sessions.rst``: one-corner repair sessions, the wider middle channel, leaf clusters of 20, the ring branch matched in shift mode, the skew balance trial, the antenna round and ECO stage trials on run 11's database, and the agreement of the ECO stage's views with sign-off.
 * ``13_second_repair.rst``: the second setup repair and five antenna iterations at global routing, shift-mode delay at the divided muxes' test inputs, the clock checks' edge correction, and the release run: ``make signoff`` and ``make handoff`` from a clean checkout.
 * ``14_eco_round.rst``: the ECO stage's round on run 13's routed database (clock pins moved to nearer leaves, repair, later capture clocks), the stalled incremental route, the full route that converged with worse timing, and why the round was not taken.
+* ``15_leaf_and_macro_buffers.rst``: the release flow rebuilt (it does not repeat run 13 from global routing on), leaf buffers beside far clock pins and buffers beside long SRAM pins.

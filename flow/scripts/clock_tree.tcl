@@ -7,6 +7,8 @@ source $::env(FLOW_SCRIPTS)/load.tcl
 source $::env(FLOW_SCRIPTS)/stage_checks.tcl
 source $::env(FLOW_SCRIPTS)/root_cells.tcl
 source $::env(FLOW_SCRIPTS)/corners.tcl
+source $::env(FLOW_SCRIPTS)/clock_leaves.tcl
+source $::env(FLOW_SCRIPTS)/macro_outputs.tcl
 
 # Tree matching and repair see the slow corner alone (corners.tcl)
 set ::env(CORNERS) slow
@@ -651,6 +653,14 @@ save_stage 4_2_cts_exported
 set ::clock_tree_built 1
 read_constraints $::env(FLOW_SDC_FILE)
 free_scan_enable
+estimate_parasitics -placement
+
+# Leaf buffers beside their clock pins (clock_leaves.tcl) and buffers
+# beside the SRAM pins (macro_outputs.tcl), ahead of repair, so
+# that repair and legalisation take them in
+set leaf_changes [local_clock_leaves]
+set output_buffers [buffer_macro_outputs]
+set input_buffers [buffer_macro_inputs]
 estimate_parasitics -placement
 report_corner_latencies 4_2_cts_latency
 

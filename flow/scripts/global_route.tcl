@@ -11,6 +11,9 @@ source $::env(FLOW_SCRIPTS)/corners.tcl
 # Repair sees the slow corner alone (corners.tcl)
 set ::clock_tree_built 1
 set ::env(CORNERS) slow
+# repair_electrical (load.tcl) takes the stage's own margins
+set ::env(SLEW_MARGIN) $::env(GRT_SLEW_MARGIN)
+set ::env(CAP_MARGIN)  $::env(GRT_CAP_MARGIN)
 load_stage [stage_file 4_cts.odb]
 free_scan_enable
 

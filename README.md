@@ -144,6 +144,19 @@ capacitance pins and 118 antenna nets, all worse than run 13. The round
 was not taken: the flow keeps `ECO_ROUNDS = 0`, and every figure above is
 still run 13's.
 
+Run 15 (`runs/15_leaf_and_macro_buffers.rst`) rebuilt the release flow on
+a new machine (15a: setup -0.510 ns at ss, not run 13's -0.395 ns, since
+the flow does not repeat run 13 from global routing on) and changed the
+flow: leaf buffers beside clock pins far from their leaf, and buffers
+beside SRAM outputs and inputs on long nets (15c). Against 15a, with the
+sign-off command's slack, clocks, electrical and antenna groups only:
+capacitance passes at every corner, slew pins at ss 198 to 51, clock
+pins over 150 ps at tt 52 to 39 (371.6 to 202.9 ps), antenna nets 91 to
+61, setup -0.567 ns (55 endpoints). No whole sign-off run, hand-off or
+clock check has run on run 15's database; `views/` and the table above
+are still release 1.0's (run 13), and `signoff/pending` gives run 15c's
+figures for the groups that ran.
+
 ## Use
 
 The tools are those installed on the machine: the `signoff` command (the
