@@ -446,9 +446,11 @@ the clk_core root buffer. Each exported clock leaves from the leaf of its
 tree that lies nearest to its port. In shift mode scan_clk takes the same
 trunk and reaches every tree from the tap, the ring clock mux over a
 branch of its own. clk_ring has its own small tree in the north behind its
-mux, and delay cells ahead of the ring branch bring the ring registers to
-the middle of clk_core's arrivals in shift mode, which leaves the
-functional ring clock as it is. Likewise delay cells ahead of each divided
+mux. The mux takes the clk_ring pin over an input buffer beside the pin,
+so that the 650 um wire to the mux has a driver inside the block. Delay
+cells ahead of the ring branch bring the ring registers to the middle of
+clk_core's arrivals in shift mode, which leaves the functional ring clock
+as it is. Likewise delay cells ahead of each divided
 mux's test input stand for the divider's clock to output, which scan_clk
 skips.
 
@@ -479,7 +481,12 @@ The flow builds the structure in the clock tree stage
    parasitics of the slow corner. The stage loads the slow corner alone,
    and hold at the fast corner is repaired at its end in a session that
    loads the fast corner alone.
-6. From global routing on, every trunk and root wire carries a rule of
+6. Clock pins more than 100 um from their leaf buffer move to a nearer
+   leaf of the same tree, or get a leaf buffer of their own beside them.
+   A change is taken back where it makes register clock pins more than
+   0.10 ns later and later than the latest register of their clock before
+   the step, so that it widens neither insertion delay nor skew.
+7. From global routing on, every trunk and root wire carries a rule of
    double width and double spacing on met3 and met4.
 
 8.3 Latency by segment

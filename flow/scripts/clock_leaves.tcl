@@ -26,11 +26,28 @@
 # buffers made their pins 0.35 to 0.57 ns later at ss. SRAM clock pins form
 # groups of their own.
 #
-# A change whose register clock pins come out more than CLOCK_LEAF_LATE
-# later at the slow corner (placement parasitics, estimated before and
-# after all changes) is taken back, so that the change does not widen the
-# skew of its domain; in the same trial, moving a divided tree's leaf
-# buffers 150 to 170 um to their pins made them 0.36 ns later, since their
+# Before either, a far group of register pins goes over to another leaf
+# of the same tree (the same first driver above the tree's buffers) whose
+# buffer stands within CLOCK_LEAF_REACH of the group's centre, since that
+# leaf lies at the same level and adds no stage. On run 15's tree stage the
+# event packer's gated tree had two leaves whose ten and twelve registers
+# lay 400 to 560 um east of their buffers, beside eight other leaves of the
+# same gated tree; both of the other remedies made them 0.25 to 0.57 ns
+# later and were taken back, and 39 clock pins stayed over the clock pin
+# slew limit at tt (run 15c). A leaf left without pins is removed.
+#
+# A change whose register clock pins, or the register pins under the other
+# loads of the leaf buffer's input net, come out more than CLOCK_LEAF_LATE
+# later, and later than the latest register clock pin of their clock
+# before the step, is taken back. In run 15c the added leaf buffers loaded
+# their parents' nets, and clk_core's latest registers came 0.3 ns later
+# at ss (skew 1.224 ns against run 13's 0.867 ns), since only the
+# moved pins were judged. Within that bound the step widens
+# neither the insertion delay nor the skew of the domain. Arrivals are
+# those of the slow corner with placement parasitics, estimated before and
+# after all changes. Run 15 took back every change more than
+# CLOCK_LEAF_LATE later; in its trial, moving a divided tree's leaf buffers
+# 150 to 170 um to their pins made them 0.36 ns later, since their
 # parents' nets grew. SRAM clock pins keep their new leaf either way: the
 # macro tree had balanced them with delay buffers against the registers,
 # and their read and write paths are repaired after this step.
@@ -120,6 +137,128 @@ proc pins_latest {pins} {
     return $latest
 }
 
+# The first driver above a leaf that is not one of the tree builder's
+# buffers: a clock gate, a divided clock mux, a clock_* cell or a port
+proc leaf_tree_root {inst tree_masters} {
+    set seen 0
+    while {[incr seen] < 64} {
+        set net [[$inst findITerm A] getNet]
+        if {$net eq "NULL"} {
+            return ""
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return [$net getName]
+        }
+        set inst [$driver getInst]
+        if {[[$inst getMaster] getName] ni $tree_masters || [string match clock_* [$inst getName]]} {
+            return [$inst getName]
+        }
+    }
+    return ""
+}
+
+proc pin_timing {pin} {
+    set name "[[$pin getInst] getName]/[[$pin getMTerm] getName]"
+    set sta_pin [sta::find_pin $name]
+    if {$sta_pin eq "NULL" || $sta_pin eq ""} {
+        error "clock leaves: no timing pin for $name"
+    }
+    return $sta_pin
+}
+
+# Latest register clock pin arrival of each clock, over the leaves' pins
+proc clock_latest {leaves} {
+    set latest [dict create]
+    foreach leaf $leaves {
+        foreach pin [lindex $leaf 2] {
+            if {[[[$pin getInst] getMaster] isBlock]} {
+                continue
+            }
+            set sta_pin [pin_timing $pin]
+            set arrival [get_property $sta_pin arrival_max_rise]
+            if {![string is double -strict $arrival]} {
+                continue
+            }
+            foreach clock [get_property $sta_pin clocks] {
+                set name [get_name $clock]
+                if {![dict exists $latest $name] || $arrival > [dict get $latest $name]} {
+                    dict set latest $name $arrival
+                }
+            }
+        }
+    }
+    return $latest
+}
+
+# A clock gate's clock pin: the gate drives a tree of its own
+proc clock_gate_pin {pin} {
+    set inst [$pin getInst]
+    return [expr {![[$inst getMaster] isBlock] && [$inst findITerm GCLK] ne "NULL"}]
+}
+
+# Whether the register pins of a change stay within CLOCK_LEAF_LATE of
+# their arrival before it, or within the latest arrival of their clocks
+proc leaf_change_kept {pins before bounds} {
+    set registers {}
+    set gates 0
+    foreach pin $pins {
+        if {[clock_gate_pin $pin]} {
+            incr gates
+        } elseif {![[[$pin getInst] getMaster] isBlock]} {
+            lappend registers $pin
+        }
+    }
+    if {![llength $registers] && !$gates} {
+        return 1
+    }
+    set after [pins_latest $pins]
+    if {$after - $before <= $::env(CLOCK_LEAF_LATE)} {
+        return 1
+    }
+    # A clock gate's registers lie a tree further down, so its pin is held
+    # to CLOCK_LEAF_LATE alone
+    if {$gates} {
+        return 0
+    }
+    foreach pin $registers {
+        set sta_pin [pin_timing $pin]
+        set arrival [get_property $sta_pin arrival_max_rise]
+        if {![string is double -strict $arrival]} {
+            continue
+        }
+        foreach clock [get_property $sta_pin clocks] {
+            set name [get_name $clock]
+            if {![dict exists $bounds $name] || $arrival > [dict get $bounds $name]} {
+                return 0
+            }
+        }
+    }
+    return 1
+}
+
+# Register clock pins behind the other loads of a leaf buffer's input net,
+# which a leaf buffer added there or moved away from them makes later
+proc sibling_pins {inst} {
+    set pins {}
+    foreach load [[[$inst findITerm A] getNet] getITerms] {
+        set other [$load getInst]
+        if {![$load isInputSignal] || $other eq $inst} {
+            continue
+        }
+        set output [$other findITerm X]
+        if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+            continue
+        }
+        foreach iterm [[$output getNet] getITerms] {
+            if {[leaf_sink_pin $iterm] && ![[[$iterm getInst] getMaster] isBlock]} {
+                lappend pins $iterm
+            }
+        }
+    }
+    return $pins
+}
+
 proc local_clock_leaves {} {
     set block  [ord::get_db_block]
     set reach  [ord::microns_to_dbu $::env(CLOCK_LEAF_REACH)]
@@ -149,8 +288,19 @@ proc local_clock_leaves {} {
     }
     set moved 0
     set added 0
+    set reassigned 0
     set changed {}
     set undo {}
+    estimate_parasitics -placement
+    set bounds [clock_latest $leaves]
+    set tree_leaves [dict create]
+    foreach leaf $leaves {
+        lassign $leaf net inst pins
+        set root [leaf_tree_root $inst $tree_masters]
+        if {$root ne ""} {
+            dict lappend tree_leaves $root [list $net $inst]
+        }
+    }
     foreach leaf $leaves {
         lassign $leaf net inst pins
         lassign [$inst getLocation] dx dy
@@ -165,6 +315,61 @@ proc local_clock_leaves {} {
         if {![llength $far]} {
             continue
         }
+        # Far register groups to a nearer leaf of the same tree
+        set root [leaf_tree_root $inst $tree_masters]
+        set siblings {}
+        if {$root ne "" && [dict exists $tree_leaves $root]} {
+            set siblings [dict get $tree_leaves $root]
+        }
+        set still_far {}
+        foreach group $far {
+            lassign $group members cx cy
+            set best ""
+            set best_distance $reach
+            foreach sibling $siblings {
+                lassign $sibling other other_inst
+                if {$other eq $net} {
+                    continue
+                }
+                lassign [$other_inst getLocation] ox oy
+                set distance [expr {abs($cx - $ox) + abs($cy - $oy)}]
+                if {$distance <= $best_distance} {
+                    set best $sibling
+                    set best_distance $distance
+                }
+            }
+            set sram 0
+            foreach pin $members {
+                if {[[[$pin getInst] getMaster] isBlock] || [clock_gate_pin $pin]} {
+                    set sram 1
+                }
+            }
+            if {$best eq "" || $sram} {
+                lappend still_far $group
+                continue
+            }
+            lassign $best other other_inst
+            set recipients {}
+            foreach iterm [$other getITerms] {
+                if {[leaf_sink_pin $iterm]} {
+                    lappend recipients $iterm
+                }
+            }
+            lappend undo [list reassign $other_inst $net $members [pins_latest $members] \
+                $recipients [pins_latest $recipients]]
+            foreach pin $members {
+                $pin disconnect
+                $pin connect $other
+            }
+            incr reassigned
+            puts [format "clock leaf %s: %d pins %.0f um from %s to leaf %s, %.0f um from its buffer" \
+                [$net getName] [llength $members] [ord::dbu_to_microns [expr {abs($cx - $dx) + abs($cy - $dy)}]] \
+                [$inst getName] [$other getName] [ord::dbu_to_microns $best_distance]]
+        }
+        if {![llength $still_far]} {
+            continue
+        }
+        set far $still_far
         set others 0
         foreach iterm [$net getITerms] {
             if {[$iterm isInputSignal] && ![leaf_sink_pin $iterm]} {
@@ -173,7 +378,9 @@ proc local_clock_leaves {} {
         }
         if {[llength $groups] == 1 && !$others} {
             lassign [lindex $groups 0] members cx cy
-            lappend undo [list move $inst [list $dx $dy] $members [pins_latest $members]]
+            set siblings [sibling_pins $inst]
+            lappend undo [list move $inst [list $dx $dy] $members [pins_latest $members] \
+                $siblings [pins_latest $siblings]]
             lassign [free_point $cx $cy] x y
             $inst setLocation $x $y
             $inst setPlacementStatus PLACED
@@ -186,6 +393,8 @@ proc local_clock_leaves {} {
         foreach group $far {
             lassign $group members cx cy
             set before [pins_latest $members]
+            set siblings [sibling_pins $inst]
+            set siblings_before [pins_latest $siblings]
             set name cts_leaf_[incr added]
             set buffer [odb::dbInst_create $block [$inst getMaster] $name]
             set output [odb::dbNet_create $block ${name}_out]
@@ -200,7 +409,7 @@ proc local_clock_leaves {} {
             $buffer setLocation $x $y
             $buffer setPlacementStatus PLACED
             lappend changed $buffer
-            lappend undo [list add $buffer $net $members $before]
+            lappend undo [list add $buffer $net $members $before $siblings $siblings_before]
             puts [format "clock leaf %s: %s for %d pins %.0f um from %s" [$net getName] $name \
                 [llength $members] [ord::dbu_to_microns [expr {abs($cx - $dx) + abs($cy - $dy)}]] [$inst getName]]
         }
@@ -208,7 +417,23 @@ proc local_clock_leaves {} {
     estimate_parasitics -placement
     set taken_back 0
     foreach change $undo {
-        lassign $change kind inst where members before
+        lassign $change kind inst where members before recipients recipients_before
+        if {$kind eq "reassign"} {
+            set after [pins_latest $members]
+            set recipients_after [pins_latest $recipients]
+            if {[leaf_change_kept $members $before $bounds]
+                && [leaf_change_kept $recipients $recipients_before $bounds]} {
+                continue
+            }
+            puts [format "clock leaf pins on [$inst getName] taken back: %+.3f ns later, its own pins %+.3f ns" \
+                [expr {$after - $before}] [expr {$recipients_after - $recipients_before}]]
+            foreach pin $members {
+                $pin disconnect
+                $pin connect $where
+            }
+            incr taken_back
+            continue
+        }
         set registers 0
         foreach pin $members {
             if {![[[$pin getInst] getMaster] isBlock]} {
@@ -216,10 +441,12 @@ proc local_clock_leaves {} {
             }
         }
         set after [pins_latest $members]
-        if {!$registers || $after - $before <= $::env(CLOCK_LEAF_LATE)} {
+        if {!$registers || ([leaf_change_kept $members $before $bounds]
+                            && [leaf_change_kept $recipients $recipients_before $bounds])} {
             continue
         }
-        puts [format "clock leaf [$inst getName] taken back: its pins %+.3f ns later" [expr {$after - $before}]]
+        puts [format "clock leaf [$inst getName] taken back: its pins %+.3f ns later, the other pins under its parent %+.3f ns" \
+            [expr {$after - $before}] [expr {[pins_latest $recipients] - $recipients_before}]]
         if {$kind eq "move"} {
             $inst setLocation {*}$where
         } else {
@@ -234,6 +461,40 @@ proc local_clock_leaves {} {
         }
         incr taken_back
     }
-    puts "clock leaves: $moved leaf buffers moved to their pins, $added leaf buffers added, $taken_back of them taken back"
+    # Leaves left without pins
+    set removed 0
+    foreach leaf $leaves {
+        lassign $leaf net inst pins
+        set loads 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                incr loads
+            }
+        }
+        # and the tree buffers above it that are left without loads
+        while {!$loads} {
+            puts "clock leaf [$net getName]: buffer [$inst getName] drives nothing and is removed"
+            set input [[$inst findITerm A] getNet]
+            odb::dbInst_destroy $inst
+            odb::dbNet_destroy $net
+            set changed [lsearch -all -inline -not -exact $changed $inst]
+            incr removed
+            if {$input eq "NULL" || [llength [$input getITerms]] != 1} {
+                break
+            }
+            set driver [$input getFirstOutput]
+            if {$driver eq "NULL"} {
+                break
+            }
+            set inst [$driver getInst]
+            if {[[$inst getMaster] getName] ni $tree_masters || [string match clock_* [$inst getName]]} {
+                break
+            }
+            set net $input
+            set loads 0
+        }
+    }
+    puts "clock leaves: $reassigned pin groups to nearer leaves of their trees, $moved leaf buffers moved to their pins,\
+        $added leaf buffers added, $taken_back of these changes taken back, $removed leaves left without pins removed"
     return $changed
 }

@@ -301,6 +301,26 @@ set ring_branch [new_buffer clock_ring_branch $::env(CLOCK_ROOT_CELL) [out_net $
 $ring_test_pin connect [out_net $ring_branch]
 set trunk [concat $trunk $ring_branch [repeat_long_loads $ring_branch clock_ring_repeater]]
 
+# The ring clock pin drives the ring mux's functional input over a buffer
+# beside the pin and repeaters. Left on the port, the 650 um wire from the
+# north edge to the mux took 38 diodes against the global routes and read
+# 0.807 ns of slew at ss (run 15c), over the 0.750 ns limit, and the
+# repair never sees a clock net.
+set ring_port  [$block findBTerm clk_ring]
+set ring_net   [$ring_port getNet]
+set ring_input [$ring_mux findITerm A0]
+if {[$ring_input getNet] ne $ring_net} {
+    error "the ring clock mux's A0 is not on the clk_ring port"
+}
+set ring_box [[lindex [$ring_port getBPins] 0] getBBox]
+set ring_x   [expr {min(max([$ring_box xCenter], [$core xMin]), [$core xMax] - [microns 10.0])}]
+set ring_y   [expr {min(max([$ring_box yCenter], [$core yMin] + [microns 5.44]), [$core yMax] - [microns 5.44])}]
+$ring_input disconnect
+set ring_root [new_buffer clock_ring_root $::env(CLOCK_ROOT_CELL) $ring_net $ring_x $ring_y]
+$ring_input connect [out_net $ring_root]
+lassign [$ring_mux getLocation] mux_x mux_y
+set trunk [concat $trunk $ring_root [repeat_wire $ring_root [list $ring_input] $mux_x $mux_y clock_ring_trunk]]
+
 # Each divided clock mux drives its tree over a buffer beside it and
 # repeaters to the tree's first buffers.
 foreach {mux name} [list $half_mux half $quarter_mux quarter] {

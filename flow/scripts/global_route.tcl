@@ -140,6 +140,32 @@ check_antennas -report_file [file join $::env(REPORTS_DIR) 5_1_antennas_final.rp
 check_placement -verbose
 global_connect
 
+# ============================================================================
+# Slew and capacitance after the diodes
+# ============================================================================
+
+# The diodes load the long nets that the repair above had just brought
+# within their limits: run 15c's stage ended with 44 slew and 7
+# capacitance pins over at ss on its global routes, and sign-off read 51
+# slew pins, the worst on diodes (0.807 ns against 0.750). A last
+# electrical repair buffers those nets, which also shortens the wire that
+# each gate sees, and the diodes are checked once more on the new routes.
+estimate_parasitics -global_routing
+set root_masters [root_cell_masters]
+repair_electrical
+restore_root_cell_masters $root_masters
+global_route -start_incremental
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement
+global_route -end_incremental -allow_congestion \
+    -congestion_report_file [file join $::env(REPORTS_DIR) 5_1_congestion_electrical.rpt]
+check_antennas -report_file [file join $::env(REPORTS_DIR) 5_1_antennas_electrical.rpt]
+repair_antennas -iterations $::env(GRT_ANTENNA_ITERATIONS) \
+    -ratio_margin $::env(GRT_ANTENNA_MARGIN) -allow_congestion
+check_antennas -report_file [file join $::env(REPORTS_DIR) 5_1_antennas_last.rpt]
+check_placement -verbose
+global_connect
+
 estimate_parasitics -global_routing
 report_design_area
 set findings [report_corner_timing 5_1_grt]
