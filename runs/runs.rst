@@ -39,7 +39,11 @@ count; it was not taken, and run 13 stays the block's final database. Rows
 and two variants from its placement (15b, 15c) with setup, hold and TNS
 from the sign-off command's timing groups alone (no whole sign-off run);
 15c is the flow of the commit that adds its record, and 15b that flow
-without the SRAM input buffers.
+without the SRAM input buffers. Rows 16a to 16d are run 16: run 15c's flow
+rebuilt (16a), and two variants from its placement (16b, 16d), given as
+rows 15a to 15c; 16b's flow was never committed, and its scripts are
+described in run 16's record. Row 16d is the release 1.1 run, given by
+the whole sign-off run of commit 4bf0032.
 
 === ======= ======= ========= ======== ======== ========= ======== ========== ========== =====
 Run Commit  WINDOWS Stage     WNS (ns) TNS (ns) Hold (ns) Overflow DRC        Area (um2) Util.
@@ -63,6 +67,9 @@ Run Commit  WINDOWS Stage     WNS (ns) TNS (ns) Hold (ns) Overflow DRC        Ar
 15a 8cd22c3 12      sign-off  -0.510   -6.7     +0.043    58       0          2,590,974  50%
 15b 8cd22c3 12      sign-off  -0.465   -5.0     +0.088    0        0          2,596,996  50%
 15c see 15  12      sign-off  -0.567   -10.6    +0.069    42       0          2,594,587  50%
+16a 07d757d 12      sign-off  -0.567   -10.6    +0.069    42       0          2,594,587  50%
+16b see 16  12      sign-off  -0.368   -2.5     +0.102    63       0          2,594,338  50%
+16d 4bf0032 12      sign-off  -0.492   -8.3     +0.083    30       0          2,594,152  50%
 === ======= ======= ========= ======== ======== ========= ======== ========== ========== =====
 
 Run 14's scripts are those of the commit that adds its record; it started
@@ -89,3 +96,4 @@ The records are:
 * ``13_second_repair.rst``: the second setup repair and five antenna iterations at global routing, shift-mode delay at the divided muxes' test inputs, the clock checks' edge correction, and the release run: ``make signoff`` and ``make handoff`` from a clean checkout.
 * ``14_eco_round.rst``: the ECO stage's round on run 13's routed database (clock pins moved to nearer leaves, repair, later capture clocks), the stalled incremental route, the full route that converged with worse timing, and why the round was not taken.
 * ``15_leaf_and_macro_buffers.rst``: the release flow rebuilt (it does not repeat run 13 from global routing on), leaf buffers beside far clock pins and buffers beside long SRAM pins.
+* ``16_ring_buffer_and_leaf_bounds.rst``: run 15c rebuilt and its clock checks, the clk_ring input buffer, the bounded leaf step, and the release 1.1 sign-off.

@@ -12,7 +12,7 @@ asynchronous register ring clock and scan_clk in shift mode.
 
 ![Routed layout](doc/images/routed.png)
 
-The picture shows the routed GDS of run 13, the release run (`make
+The picture shows the routed GDS of run 16d, the release 1.1 run (`make
 gds-picture`): met1 in blue, met2 red, met3 green, met4 brown; the red
 blocks are the SRAMs' own met2. The hit buffer SRAMs and the module map
 copies stand in rows about 200 um from the south and north edges, and the
@@ -22,34 +22,38 @@ its east half, and met1 power rails fill the strips that hold no logic.
 `doc/images/placed.png` (`make picture`) shows the placement of run 08's
 global routing stage.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit 93491d4, tagged `v1.0`. Its hand-off is built from
-run 13's final database (flow of commit 9ba10d0,
-`runs/13_second_repair.rst`), and its abstract and timing models are
-committed under `views/`. `make signoff SIGNOFF_ARGS=--record` ran once
-from a clean checkout of 93491d4, with `build/` linked to the stage
-results of run 13, so that no stage ran again; the target built `make
-handoff` first and took 1 h 2 min. The commits after the tag add the
-records of that run (`runs/`, `runs/signoff.csv`, the clock rows of
+Release 1.1 is commit 4bf0032, tagged `v1.1`. Its hand-off is built from
+run 16d's final database (`runs/16_ring_buffer_and_leaf_bounds.rst`), and
+its abstract and timing models are committed under `views/`. `make signoff
+SIGNOFF_ARGS=--record` ran once from a clean checkout of 4bf0032, with
+`build/` linked to the stage results of run 16d, so that no stage ran
+again; the target built `make handoff` first and took 33 min. The commits
+after the tag add the records of that run (`runs/`, `runs/signoff.csv`,
 `signoff/pending`) and the documents, which no flow stage or view reads.
+Release 1.0 (tag `v1.0`, run 13) is the previous release.
 
 **The block is not signed off.** The sign-off command's verdict on the
-release run was SIGNOFF OPEN: 26 checks passed, DRC, LVS, rebuilt, rtl
-and IR drop among them, and antenna, slack, clocks and electrical stayed
-open on their pending rows. Of the project's checks, the clock checks and
-the crossing report failed at ss on the misses below, so `make signoff`
-ended with an error, and every other check and failing case behaved as
-it must. Every miss stands in `signoff/pending` with its figure and
-cause, and the datasheet for chip integration is `doc/integration.rst`.
+release run was SIGNOFF OPEN: 25 checks passed, DRC, LVS, rebuilt, rtl,
+gatesim and IR drop among them, and antenna, slack, clocks and electrical
+stayed open on their pending rows. Lock, frozen, levels, faults and record
+had nothing to judge; the lock check found no lock folder beside the
+clean checkout, and `signoff lock` from the working checkout passed. Of
+the project's checks, the clock checks and the crossing report failed at
+ss on the misses below, so `make signoff` ended with an error, and every
+other check and failing case behaved as it must. Every miss stands in
+`signoff/pending` with its figure and cause, and the datasheet for chip
+integration is `doc/integration.rst`.
 
 ## Targets and results
 
 The figures below come from the runs named in the last column: "release"
-is the clean-checkout `make signoff` of commit 93491d4 on run 13's final
-database, "run 13" the flow run itself (commit 9ba10d0), and "run 12
-placement" the placement that runs 12 and 13 share (commit 25eb6c3).
-Figures that rest on the SRAMs' typical-only timing views are estimates.
+is the clean-checkout `make signoff` of commit 4bf0032 (release 1.1) on
+run 16d's final database, "run 16d" the flow run itself, and "run 12
+placement" the placement that runs 12 to 16 share (commit 25eb6c3; runs
+15 and 16 rebuilt it from synthesis to the same figures). Figures that
+rest on the SRAMs' typical-only timing views are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -58,22 +62,22 @@ Figures that rest on the SRAMs' typical-only timing views are estimates.
 | Coverage, lines and branches | 90% each | 100% (964 lines, 407 branches) | release |
 | Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20; the survivor, mutant 8, is equivalent to the design (`runs/11_clock_tap.rst`) | release |
 | Logic cells at synthesis | about 37,000 (estimate), at most 74,000 | 48,176 at 12 windows (packed seed queue array) | run 11 netlist (commit e6ee519), used by runs 12 and 13 |
-| Utilization at first placement | 46% | 46.41% at the first placement (`scripts/utilization.tcl`); 50.26% on the final database | run 12 placement, release |
-| Placed setup slack, slow corner, ideal clocks | within 0.67 ns of zero | -0.011 ns (TNS -0.011 ns) | run 12 placement, used by run 13 |
+| Utilization at first placement | 46% | 46.41% at the first placement (`scripts/utilization.tcl`); 50.31% on the final database | run 12 placement, release |
+| Placed setup slack, slow corner, ideal clocks | within 0.67 ns of zero | -0.011 ns (TNS -0.011 ns) | run 12 placement |
 | Placed hold slack, fast corner | not negative | +0.055 ns | run 12 placement |
 | Scan chains | eight, balanced, flushed | 8 chains of 1,220 or 1,221 flops, 9,766 flops, 18 lockup latches, flush passed on the final netlist | release, `make scan-flush` |
 | Four-state simulation after reset | no unknown control output | passed on the RTL and on the final netlist | release |
-| Insertion delay, slow corner | 3.5 ns clk_core, 4.0 ns divided | clk_core 6.02 ns (tt 3.41, ff 2.25, both met), clk_half 5.33 ns, clk_quarter 5.90 ns (missed at ss; the trunk alone takes 1.65 ns, specification section 8.3) | release, `make clock-checks` |
-| Skew in each domain | 0.6 ns | clk_core 0.867 ns at ss (missed), 0.485 ns at tt, 0.310 ns at ff; clk_half, clk_quarter and clk_ring met at every corner | release |
-| Crossing skew, both ends | 0.6 ns | met at tt and ff; at ss clk_half to clk_core +0.770 ns and clk_core to clk_quarter +0.822 ns (missed; the latter on a scan connection from a lockup latch); the crossing report and the clock checks agree | release, `make crossing-report` |
-| Exported clock against port registers | 0.5 ns | clk_half_out 0.083 ns at ss, 0.060 at tt, 0.045 at ff; clk_quarter_out 0.223, 0.142, 0.096 ns (met) | release |
-| Global routing overflow | none | 58 before repair, in four tiles at the top edge of two hit buffer SRAMs (missed; detailed routing ended clean), 5,199,984 um of wire | run 13 |
-| Setup and hold at global routing, one corner a session | not negative | setup -0.193 ns after the first repair, +0.022 ns after the second, -0.206 ns (TNS -3.3 ns) at the stage's end at ss (missed); hold +0.152 ns at ff | run 13 |
-| Flow timing against sign-off | the last stage's figures agree | the ECO stage's one-corner views on the routed database read setup -0.395 ns (TNS -10.571 ns) at ss and hold +0.097 ns at ff, sign-off -0.39472 ns and +0.096823 ns: within 1 ps (tolerance 10 ps and 1%) | run 13, release |
-| Setup and hold with extracted parasitics, both modes | not negative | func: setup -0.395 ns at ss (67 endpoints, TNS -10.6 ns, missed), hold met at every corner (+0.097 ns at ff); shift: met at every corner (output hold on the uplink now met) | release, `signoff run --record` |
-| Slew, capacitance, clock pin slew | Liberty and SDC limits; 150 ps at tt on clock pins | 153 slew pins at ss (tt and ff met), 2 SRAM read outputs over their 27.56 fF at ss and 1 at tt, 43 clock pins over 150 ps at tt (worst 376.4 ps); all missed | release |
-| Static IR drop | 3% per rail | 0.42% (7.63 mV), passed; power 144.5 mW, the SRAMs' part an estimate from Liberty and the specification's 8 mW each | release |
-| DRC, LVS, antennas | clean | DRC passed with no marker (the SRAMs checked as black boxes, density not checked); LVS and routing clean; antennas: 91 nets with diodes against the global routes only (no round after detailed routing, missed) | release |
+| Insertion delay, slow corner | 3.5 ns clk_core, 4.0 ns divided | clk_core 5.987 ns (tt 3.391, ff 2.242, both met), clk_half 5.348 ns, clk_quarter 5.904 ns (missed at ss; the trunk alone takes 1.65 ns, specification section 8.3) | release, `make clock-checks` |
+| Skew in each domain | 0.6 ns | clk_core 0.900 ns at ss (missed), 0.517 ns at tt, 0.336 ns at ff; clk_half, clk_quarter and clk_ring met at every corner | release |
+| Crossing skew, both ends | 0.6 ns | met at tt and ff; at ss clk_half to clk_core +0.699 ns and clk_core to clk_quarter +0.739 ns (missed; the latter on a scan connection from a lockup latch); the crossing report and the clock checks agree | release, `make crossing-report` |
+| Exported clock against port registers | 0.5 ns | clk_half_out 0.090 ns at ss, 0.049 at tt, 0.037 at ff; clk_quarter_out 0.288, 0.166, 0.099 ns (met) | release |
+| Global routing overflow | none | 30 before repair, in tiles at the top edge of the lane 1 hit buffer SRAM on its read data nets (missed; detailed routing ended clean), 5,212,411 um of wire | run 16d |
+| Setup and hold at global routing, one corner a session | not negative | setup -0.068 ns (TNS -0.3 ns) at the stage's end at ss (missed); hold met | run 16d |
+| Flow timing against sign-off | the last stage's figures agree | the ECO stage's one-corner views on the routed database read setup -0.492 ns (TNS -8.309 ns) at ss and hold +0.083 ns at ff, sign-off -0.49154 ns and +0.083 ns: within 1 ps (tolerance 10 ps and 1%) | run 16d, release |
+| Setup and hold with extracted parasitics, both modes | not negative | func: setup -0.492 ns at ss (60 endpoints, TNS -8.3 ns, missed), hold met at every corner (+0.083 ns worst); shift: met at every corner | release, `signoff run --record` |
+| Slew, capacitance, clock pin slew | Liberty and SDC limits; 150 ps at tt on clock pins | 4 slew pins at ss on long data nets, worst 0.763 ns (tt and ff met); capacitance met at every corner; 52 clock pins over 150 ps at tt (worst 271.4 ps); slew and clock pin slew missed | release |
+| Static IR drop | 3% per rail | 0.42% (7.64 mV), passed; power 144.8 mW, the SRAMs' part an estimate from Liberty and the specification's 8 mW each | release |
+| DRC, LVS, antennas | clean | DRC passed with no marker (236 KLayout rules, the SRAMs checked as black boxes, density not checked); LVS and routing clean; antennas: 52 nets with diodes against the global routes only (no round after detailed routing, missed) | release |
 | Hand-off views | built and read back | GDS, LEF, three Liberty models (within 0.003 ns of the routed block, tolerance 0.050 ns), SPEF, netlists, SDC, crossing report and timing view; the committed LEF and Liberty equal the built ones (`rebuilt`) | release, `make handoff` |
 
 ## RTL freeze
@@ -105,57 +109,52 @@ and the check notes as resting on its random runs.
 
 ## Status
 
-Run 13 (`runs/13_second_repair.rst`) is run 12's placement with delay
-ahead of the divided clock muxes' test inputs, a second setup repair at
-global routing and five antenna iterations against the global routes. It
-took setup at ss from -0.773 to -0.395 ns, the antenna nets from 153 to
-91 and the slew pins from 193 to 153, and shift-mode output hold now
-meets. Open, each in `signoff/pending`:
+Run 16 (`runs/16_ring_buffer_and_leaf_bounds.rst`) rebuilt run 15c's
+flow on a new machine to the ps (16a), and its hand-off and clock checks,
+the first on run 15's flow, showed that the leaf step of run 15 had made
+clk_core's latest registers 0.3 ns later (skew 1.224 ns at ss). Run 16d
+takes three changes: an input buffer at the clk_ring pin, whose 650 um
+unbuffered wire to the ring clock mux carried 42 of 16a's 51 slew pins; a
+leaf step that first moves far clock pins to a nearer leaf of their own
+tree and takes back any change that makes registers later than their
+clock's latest before the step; and a last slew repair after the diodes
+at global routing. Against 16a: slew pins at ss 51 to 4, antenna nets
+61 to 52, clk_core's latest registers at ss 6.343 to 5.987 ns and its skew 1.224 to 0.900 ns, the
+clock checks at tt passed again, the worst crossing at ss +1.091 to
++0.739 ns, and setup -0.567 to -0.492 ns (60 endpoints). Clock pin slew
+got worse (39 to 52 pins over 150 ps at tt, 271.4 ps): the leaf step
+moved the pins of four clk_quarter leaves onto one buffer, since it
+judges latency and not load. Open, each in `signoff/pending`:
 
-- Functional setup at ss, -0.395 ns on 67 endpoints of the window compare
-  to its match counters. The ECO stage's round, which would repair them on
-  the routed database, has not finished on a full database: on run 11's
-  its detailed routing of 1,406 changed nets stood at 14,137 violations
-  after 2 h 18 min, so runs 12 and 13 are finished without it.
-- 153 slew pins at ss, the worst on the clock pins of two hit buffer
-  SRAMs; 2 SRAM read outputs over their own 27.56 fF limit at ss and 1 at
-  tt; 43 clock pins over 150 ps at tt.
-- 91 antenna nets: no round runs after detailed routing. A trial round on
-  run 11's database took 156 nets to 26 but left 4,343 router markers
-  that were not resolved.
-- The clock checks at ss: clk_core reaches 6.02 ns with 0.867 ns of skew
-  and the divided clocks 5.33 and 5.90 ns (three recorded attempts,
-  specification section 8.3), and two crossings miss 0.6 ns, clk_half to
-  clk_core (+0.770 ns, the hit interleavers' late clk_core registers) and
-  clk_core to clk_quarter (+0.822 ns, a scan connection from a lockup
-  latch). tt and ff meet every item, and both exported clocks meet 0.5 ns
-  at every corner.
-- Global routing left 58 overflow in four tiles at the top edge of two hit
-  buffer SRAMs; detailed routing ended with no violation over them.
+- Functional setup at ss, -0.492 ns on 60 endpoints, from the window
+  compare's current_event to the seed queues (run 16d). Across runs of
+  one placement it spread from -0.368 ns (16b) to -0.567 ns (16a).
+- 4 slew pins at ss on long data nets (0.763 ns against 0.750), and 52
+  clock pins over 150 ps at tt: the uplink registers behind one
+  clk_quarter leaf (208 ps) and a ring register (271.4 ps).
+- 52 antenna nets across the window compare, the loaders and the seed
+  crossbar, the worst on lane 1's SRAM read data on met3 (603.1 against
+  400): diodes go in against the global routes only, and no round runs
+  after detailed routing.
+- The clock checks at ss: clk_core reaches 5.987 ns with 0.900 ns of skew
+  and the divided clocks 5.348 and 5.904 ns (specification section 8.3),
+  and two crossings miss 0.6 ns, clk_half to clk_core (+0.699 ns, the hit
+  interleavers' late clk_core registers) and clk_core to clk_quarter
+  (+0.739 ns, a scan connection from a lockup latch). tt and ff meet every
+  item, and both exported clocks meet 0.5 ns at every corner.
+- Global routing left 30 overflow before repair, at the top edge of the
+  lane 1 hit buffer SRAM on its read data nets; detailed routing ended
+  with no violation.
 
-Run 14 (`runs/14_eco_round.rst`) took the ECO stage's round on run 13's
-routed database as a trial: clock pins far from their leaf buffers moved
-to nearer leaves, slew, capacitance, setup and hold repair with sign-off's
-extraction, and a later clock for the remaining setup misses. The
-incremental detailed route stalled at about 1,900 markers; a full route
-from the global routes converged to none, but the ECO stage's views read
-setup -1.977 ns at ss (two moved registers), 351 slew pins, 24
-capacitance pins and 118 antenna nets, all worse than run 13. The round
-was not taken: the flow keeps `ECO_ROUNDS = 0`, and every figure above is
-still run 13's.
-
-Run 15 (`runs/15_leaf_and_macro_buffers.rst`) rebuilt the release flow on
-a new machine (15a: setup -0.510 ns at ss, not run 13's -0.395 ns, since
-the flow does not repeat run 13 from global routing on) and changed the
-flow: leaf buffers beside clock pins far from their leaf, and buffers
-beside SRAM outputs and inputs on long nets (15c). Against 15a, with the
-sign-off command's slack, clocks, electrical and antenna groups only:
-capacitance passes at every corner, slew pins at ss 198 to 51, clock
-pins over 150 ps at tt 52 to 39 (371.6 to 202.9 ps), antenna nets 91 to
-61, setup -0.567 ns (55 endpoints). No whole sign-off run, hand-off or
-clock check has run on run 15's database; `views/` and the table above
-are still release 1.0's (run 13), and `signoff/pending` gives run 15c's
-figures for the groups that ran.
+Earlier runs tried the open items as follows. Setup: one-corner repair
+sessions (run 12), a second repair at global routing (run 13), the ECO
+stage's round on the routed database (run 14, not taken), SRAM pin
+buffers (run 15). Antennas: one round after detailed routing (run 10),
+diodes against the global routes only (runs 11 to 13), SRAM pin buffers
+(run 15). Clock pin slew: leaf clusters of 20 (run 12), clock pins moved
+in the ECO round (run 14), leaf buffers beside far pins (run 15). Clock
+insertion and skew: the trunk and tap (run 11), matched trees (run 12),
+and the bounded leaf step (run 16).
 
 ## Use
 
@@ -186,7 +185,7 @@ placement. Other targets:
 | `make parasitics` | the sign-off command's parasitics check alone on the final layout, whose SPEF files the hand-off and the clock scripts read |
 | `make handoff` | GDS, abstract LEF, a Liberty timing model and the sign-off SPEF of each corner, netlists with and without supply pins and the synthesized one, both modes' SDC, the crossing report and the timing view table in `build/handoff`, each view read back; `handoff-bad` must fail. `RELEASE_RUN` names the run in the generated tables |
 | `make release-views` | the hand-off's LEF and Liberty copied to `views/`, which the sign-off command holds to the built ones |
-| `make signoff` | every result from the checkout to GDS and the hand-off, then `signoff run` in both modes at every corner beside the project's checks below; `SIGNOFF_ARGS=--record` writes `runs/signoff.csv`. Ran as one target from a clean checkout for release 1.0 (1 h 2 min with the stage results in place) |
+| `make signoff` | every result from the checkout to GDS and the hand-off, then `signoff run` in both modes at every corner beside the project's checks below; `SIGNOFF_ARGS=--record` writes `runs/signoff.csv`. Ran as one target from a clean checkout for release 1.0 (1 h 2 min with the stage results in place) and release 1.1 (33 min) |
 | `make pin-map` | the pin table of the integration datasheet (`doc/pin_map.rst`) from `views/roi_preselector.lef` |
 | `make four-state`, `scan-flush`, `scan-select`, `clock-checks`, `crossing-report`, `utilization` | the project's own checks on the final database and netlist |
 | `make four-state-bad`, `scan-flush-bad`, `scan-select-bad`, `clock-checks-bad`, `clock-checks-fall-bad`, `crossing-report-bad`, `utilization-bad`, `pin-map-bad` | each check on its failing case, which must fail |
