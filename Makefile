@@ -63,7 +63,7 @@ PLACE_SETTINGS        := CELL_PAD_DETAIL SCAN_ENABLE_TILE SLEW_MARGIN CAP_MARGIN
                          SETUP_SLACK_MARGIN MAX_UTILIZATION
 CTS_SETTINGS          := SCAN_BAND SCAN_LOCKUP_CELL CLOCK_ROOT_CELL CLOCK_PORT_CELL CTS_ROOT_CELL CTS_BUFFERS \
                          CLOCK_TRUNK_SPACING CLOCK_DELAY_CELL CLOCK_DELAY_NS CLOCK_MATCH_TOLERANCE CTS_CLUSTER_SIZE \
-                         CTS_CLUSTER_DIAMETER HOLD_SLACK_MARGIN CLOCK_LEAF_REACH CLOCK_LEAF_LATE \
+                         CTS_CLUSTER_DIAMETER HOLD_SLACK_MARGIN CLOCK_LEAF_REACH CLOCK_LEAF_LATE CLOCK_LEAF_SLEW \
                          MACRO_OUTPUT_REACH MACRO_OUTPUT_CELL MACRO_INPUT_REACH
 GLOBAL_ROUTE_SETTINGS := GRT_ADJUST_MET1 GRT_ADJUST_MET2 GRT_ADJUST_MET3 GRT_ADJUST_MET4 GRT_ANTENNA_MARGIN \
                          GRT_ANTENNA_ITERATIONS GRT_SETUP_MARGIN GRT_SLEW_MARGIN GRT_CAP_MARGIN MAX_UTILIZATION
@@ -122,7 +122,7 @@ $(STAMP_DIR)/global_route.hash: $(STAMP_DIR)/cts.hash FORCE
 	$(call write_stamp,$< $(FLOW_SCRIPTS)/global_route.tcl $(FLOW_SCRIPTS)/root_cells.tcl $(FLOW_SCRIPTS)/corners.tcl $(FLOW_SCRIPTS)/corner_hold.tcl,$(call settings,$(GLOBAL_ROUTE_SETTINGS)))
 
 $(STAMP_DIR)/detail_route.hash: $(STAMP_DIR)/global_route.hash FORCE
-	$(call write_stamp,$< $(FLOW_SCRIPTS)/detail_route.tcl,$(call settings,$(ROUTE_SETTINGS)))
+	$(call write_stamp,$< $(FLOW_SCRIPTS)/detail_route.tcl $(FLOW_SCRIPTS)/route_checks.tcl,$(call settings,$(ROUTE_SETTINGS)))
 
 $(STAMP_DIR)/route.hash: $(STAMP_DIR)/detail_route.hash FORCE
 	$(call write_stamp,$< $(FLOW_SCRIPTS)/antennas_fill.tcl $(FLOW_SCRIPTS)/route_checks.tcl,$(call settings,$(ROUTE_SETTINGS) $(ANTENNA_SETTINGS)))
@@ -359,6 +359,20 @@ pin-map-bad:
 	fi
 	@grep '^PIN MAP FAIL: .*has no SIZE' $(PIN_MAP_BAD_DIR)/pin_map.log
 	@echo "pin-map-bad: the generator failed as expected"
+
+# The router's violation count, which stops the detailed routing and antenna
+# stages, on a report in the router's format with three violations left
+ROUTE_DRC_BAD_DIR := $(BUILD_DIR)/route_drc_bad
+
+.PHONY: route-drc-bad
+route-drc-bad:
+	@mkdir -p $(ROUTE_DRC_BAD_DIR)
+	@printf '%s\n' 'source $(FLOW_SCRIPTS)/route_checks.tcl' \
+	    'if {[router_violations $(PROJECT_DIR)/tests/cases/route_drc_short.rpt]} {exit 1}' \
+	    | tclsh > $(ROUTE_DRC_BAD_DIR)/check.log 2>&1 \
+	    && { echo "route-drc-bad: the check passed a report with three violations"; exit 1; } || true
+	@grep '^router violations: 3 in route_drc_short.rpt' $(ROUTE_DRC_BAD_DIR)/check.log
+	@echo "route-drc-bad: the check failed as expected"
 
 # The failing case drops every arc of one hit port from the slow corner's
 # timing model, which the read-back must find.
@@ -643,7 +657,7 @@ ci-flow: global_place check-floorplan check-floorplan-bad
 
 # The test command of the repository
 .PHONY: ci
-ci: bench four-state-rtl four-state-bad pin-map-bad ci-flow early
+ci: bench four-state-rtl four-state-bad pin-map-bad route-drc-bad ci-flow early
 
 PICTURE_ODB ?= $(RESULTS_DIR)/3_place.odb
 PICTURE_PNG ?= $(PROJECT_DIR)/doc/images/placed.png

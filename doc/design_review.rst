@@ -144,3 +144,59 @@ the first run built with this structure (``runs/11_clock_tap.rst``).
 14 note     The timing view for the deserializer and serializer  Taken: the hand-off gives a timing model and a        ``make handoff``, run 13
             and the ff derivation are missing                    timing view table for each of ss, tt and ff
 == ======== ==================================================== ===================================================== ====================================
+
+4 Review of the ring clock input and the leaf step
+==================================================
+
+Two changes to the clock structure after run 15, the clk_ring input buffer
+(section 8.1) and the leaf step (section 8.2, step 6), were reviewed by
+working cases through the requirements and the specification's section 8
+alone, by a reviewer with no part in either change. The reviewer read no
+script, run record or report and ran nothing; the latency table of
+section 8.3 was not part of the text reviewed. The findings are listed
+below with the response and the run or check that covers each. Run 17 is
+the first run built with the responses (``runs/17_leaf_bounds.rst``).
+
+== ======== ==================================================== ===================================================== ====================================
+#  Severity Case                                                 Response                                              Covered by
+== ======== ==================================================== ===================================================== ====================================
+1  must     A change is taken back only where pins come out      Taken in part: run 17's step also takes back a change ``make clock-checks``, ``make
+            later; a pin moved earlier, or later but inside its  that makes register pins more than 0.10 ns earlier    crossing-report``, run 17
+            own clock's window, can widen a crossing's skew past and earlier than their clock's earliest register.
+            0.6 ns                                               Crossings between domains are not judged by the step;
+                                                                 the clock checks and the crossing report judge them
+                                                                 at ss, tt and ff afterwards
+2  must     A new leaf buffer fed from the old leaf adds a level Already so in the flow: it is fed from the old leaf   ``make clock-checks`` (exported
+            and can push a port register past the exported       buffer's input net. The text now says so              clocks), run 17
+            clock's 0.5 ns window
+3  must     SRAM clock pins, clock gate pins and lockup latches  Clock gate pins are held to 0.10 ns either way, and   sign-off ``slack`` and ``clocks``,
+            are not judged, so the step can undo the matching of lockup latches are judged as registers. Open for SRAM run 17
+            step 5                                               clock pins: they keep a new leaf buffer without a
+                                                                 bound, and their read and write paths are repaired
+                                                                 after the step and timed by sign-off
+4  must     "The same tree" is undefined; a gated register could Taken into the text: the same tree is the one below   sign-off ``gatesim`` on the final
+            move to an ungated leaf, or a divider to a clk_core  one clock source, clock gate or divided clock mux.    netlist, run 17
+            leaf                                                 Dividers, the phase copy and the test inputs hang on
+                                                                 the tap's own cells and are no leaves of the tree
+                                                                 builder
+5  must     A pin 180 um away may join a leaf 150 um away; a pin Taken in part: the other leaf drives clock pins alone sign-off ``clocks`` (clock pin slew
+            count ignores an SRAM's load; no transition check    and stands within 100 um of the group, or within half at tt), run 17
+                                                                 the group's distance from its own buffer where that
+                                                                 is more (run 17: registers 825 um from theirs); a
+                                                                 move is taken back where a pin of that leaf sees over
+                                                                 0.20 ns at ss; SRAM pins never move to another leaf
+6  should   The step judges the slow corner in one mode; a       Taken: the clock checks and the crossing report run   ``make clock-checks``, ``make
+            change neutral at ss can widen skew at ff            at ss, tt and ff with the sign-off parasitics, and    crossing-report``, sign-off
+                                                                 sign-off times both modes
+7  should   The flow steps omit the ring clock path: input       Taken into section 8.2, step 4. The ring wires are    stage log (structure report), run 17
+            buffer, mux, repeaters and the wire rule             trunk wires and carry step 7's rule
+8  should   The integrator needs the clk_ring pin's load, the    Already in the integration datasheet (clk_ring        ``make handoff``, timing views
+            input transition, the ring latency and the minimum   latency by corner, ring input budgets of 0 to 40 ns,
+            input delay, and clk_ring's level in shift mode      clk_ring held low while the chains shift) and in the
+                                                                 timing views (pin capacitance)
+9  note     If the one-period bound on the ring's held data      The constraints bound both directions with            sign-off ``sdc``
+            counts clock latency, the input buffer takes part of ``set_max_delay -ignore_clock_latency``
+            it
+10 note     No problem found with the input buffer on insertion, none                                                  none
+            ring skew, resets, exported clocks or shift mode
+== ======== ==================================================== ===================================================== ====================================

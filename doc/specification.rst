@@ -476,16 +476,32 @@ The flow builds the structure in the clock tree stage
 4. The input buffer, the trunk repeaters and the tap buffer are placed
    along an L from the pin to the tap, and the trees' roots, the dividers
    and the test inputs move to the tap. The divided trees' root buffers
-   and their repeaters follow.
+   and their repeaters follow. The clk_ring input buffer stands beside
+   its pin, with repeaters on the wire to the ring mux where it is longer
+   than 1,200 um, and the ring branch from the tap to the mux's test input
+   gets the same repeaters.
 5. The delay cells go in, one round at a time, with the placement
    parasitics of the slow corner. The stage loads the slow corner alone,
    and hold at the fast corner is repaired at its end in a session that
    loads the fast corner alone.
-6. Clock pins more than 100 um from their leaf buffer move to a nearer
-   leaf of the same tree, or get a leaf buffer of their own beside them.
+6. Clock pins more than 100 um from their leaf buffer move to a leaf of
+   the same tree within 100 um of them (or within half their distance
+   from their own buffer, where that is more), or get a leaf buffer of
+   their own beside them.
+   A leaf takes other pins only if it drives clock pins alone, and the
+   move is taken back where a clock pin of that leaf then sees a
+   transition over 0.20 ns at the slow corner. Changes are judged one at
+   a time from the nearest group to the furthest, each with the changes
+   not yet judged in place.
    A change is taken back where it makes register clock pins more than
    0.10 ns later and later than the latest register of their clock before
-   the step, so that it widens neither insertion delay nor skew.
+   the step, or more than 0.10 ns earlier and earlier than the earliest,
+   so that it widens neither insertion delay nor skew. A clock gate's pin
+   is held to 0.10 ns either way. A new leaf buffer is fed from the input
+   net of the leaf buffer it relieves, so that it stands at the leaf's
+   level. "The same tree" is the tree below one clock source, clock gate
+   or divided clock mux; SRAM clock pins and clock gates do not move to
+   another leaf.
 7. From global routing on, every trunk and root wire carries a rule of
    double width and double spacing on met3 and met4.
 

@@ -144,6 +144,12 @@ export HOLD_SLACK_MARGIN = 0.15
 # MACRO_INPUT_REACH (um) (run 15).
 export CLOCK_LEAF_REACH   = 100
 export CLOCK_LEAF_LATE    = 0.10
+# Transition bound, in ns at the slow corner with placement parasitics, on
+# the clock pins of a leaf that takes pins of another: sign-off's limit of
+# 150 ps at tt is about 0.22 ns at ss on these leaves (run 16d's tree stage:
+# 0.385 ns at ss for 0.257 ns at tt), and routed wires read about 5% slower
+# than the placement estimate (run 16d: 271.4 against 257 ps at tt)
+export CLOCK_LEAF_SLEW    = 0.20
 export MACRO_OUTPUT_REACH = 100
 export MACRO_OUTPUT_CELL  = sky130_fd_sc_hd__buf_4
 export MACRO_INPUT_REACH  = 100

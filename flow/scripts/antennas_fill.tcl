@@ -24,7 +24,8 @@ set_input_delay {*}[at_mean_arrival clk_core] -max 0.000 [get_ports scan_en]
 # threads and seed of the detailed routing stage.
 set_thread_count $::env(ROUTE_THREADS)
 
-set route_args [list -output_drc [file join $::env(REPORTS_DIR) 5_2_route_drc_antennas.rpt] \
+set drc_report [file join $::env(REPORTS_DIR) 5_2_route_drc_antennas.rpt]
+set route_args [list -output_drc $drc_report \
     -output_maze [file join $::env(RESULTS_DIR) maze_antennas.log] \
     -or_seed $::env(OR_SEED) -drc_report_iter_step 5 -verbose 1]
 
@@ -48,6 +49,9 @@ for {set round 0} {$round < $::env(ANTENNA_ROUNDS) && [check_antennas]} {incr ro
         }
     }
     route_taking_off_blocked_nets $route_args $log_file
+    if {[set violations [router_violations $drc_report]]} {
+        error "the antenna round's router ended with $violations violations ($drc_report)"
+    }
 }
 check_antennas -report_file [file join $::env(REPORTS_DIR) 5_2_antennas.rpt]
 

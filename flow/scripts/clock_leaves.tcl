@@ -36,16 +36,46 @@
 # later and were taken back, and 39 clock pins stayed over the clock pin
 # slew limit at tt (run 15c). A leaf left without pins is removed.
 #
+# A group further than twice CLOCK_LEAF_REACH from its buffer may also go to
+# a leaf that stands up to half that distance from it. On run 17's tree
+# stage the clk_quarter reset synchronizer's two registers lay 825 um, and
+# three uplink registers 427 um, from their leaf buffer (267 ps at tt), no
+# leaf of the tree stood within CLOCK_LEAF_REACH of them, and the leaf
+# buffers added beside them made their parent net 0.32 to 0.39 ns later.
+#
+# The other leaf must drive clock pins alone, and a move is taken back
+# where a clock pin of that leaf comes out with a transition over
+# CLOCK_LEAF_SLEW at the slow corner. In run 16d, with neither rule, one
+# clk_quarter leaf took the pins of four others (50 uplink registers at
+# 208 ps at tt), and a ring register went onto a level-one buffer of the
+# ring tree that drives the ring's leaf buffers over the whole column
+# (271.4 ps at tt). A bound of the tree builder's cluster size (20 pins)
+# instead left the clk_half decoders' far pins on their leaves (190 ps at
+# tt on run 17's trial tree stage), where run 16d had moved them onto
+# leaves of 29 pins at under 150 ps.
+#
+# Changes are judged one at a time, from the group nearest its old buffer
+# to the furthest, and the parasitics are estimated again after each
+# change taken back, so that a change is judged with the changes still to
+# be judged in place and without those taken back; the furthest groups,
+# which gain most, are judged last. Judged all at once, as in the trial,
+# 17 leaf buffers added on one clk_half parent net made it 0.27 ns later
+# and were all taken back; judged last first, the 427 um uplink group
+# was taken back from a clk_quarter leaf that four nearer groups had
+# loaded.
+#
 # A change whose register clock pins, or the register pins under the other
 # loads of the leaf buffer's input net, come out more than CLOCK_LEAF_LATE
 # later, and later than the latest register clock pin of their clock
-# before the step, is taken back. In run 15c the added leaf buffers loaded
+# before the step, or more than CLOCK_LEAF_LATE earlier and earlier than
+# the earliest, is taken back. In run 15c the added leaf buffers loaded
 # their parents' nets, and clk_core's latest registers came 0.3 ns later
 # at ss (skew 1.224 ns against run 13's 0.867 ns), since only the
 # moved pins were judged. Within that bound the step widens
-# neither the insertion delay nor the skew of the domain. Arrivals are
-# those of the slow corner with placement parasitics, estimated before and
-# after all changes. Run 15 took back every change more than
+# neither the insertion delay nor the skew of the domain; crossings
+# between domains are judged after the run by the clock checks and the
+# crossing report. Arrivals are those of the slow corner with placement
+# parasitics. Run 15 took back every change more than
 # CLOCK_LEAF_LATE later; in its trial, moving a divided tree's leaf buffers
 # 150 to 170 um to their pins made them 0.36 ns later, since their
 # parents' nets grew. SRAM clock pins keep their new leaf either way: the
@@ -137,6 +167,22 @@ proc pins_latest {pins} {
     return $latest
 }
 
+proc pins_earliest {pins} {
+    set earliest 1e9
+    foreach pin $pins {
+        set arrival [get_property [pin_timing $pin] arrival_max_rise]
+        if {[string is double -strict $arrival] && $arrival < $earliest} {
+            set earliest $arrival
+        }
+    }
+    return $earliest
+}
+
+# {latest earliest} arrival over pins
+proc pins_window {pins} {
+    return [list [pins_latest $pins] [pins_earliest $pins]]
+}
+
 # The first driver above a leaf that is not one of the tree builder's
 # buffers: a clock gate, a divided clock mux, a clock_* cell or a port
 proc leaf_tree_root {inst tree_masters} {
@@ -167,9 +213,10 @@ proc pin_timing {pin} {
     return $sta_pin
 }
 
-# Latest register clock pin arrival of each clock, over the leaves' pins
-proc clock_latest {leaves} {
-    set latest [dict create]
+# Latest and earliest register clock pin arrival of each clock, over the
+# leaves' pins
+proc clock_window {leaves} {
+    set window [dict create]
     foreach leaf $leaves {
         foreach pin [lindex $leaf 2] {
             if {[[[$pin getInst] getMaster] isBlock]} {
@@ -182,13 +229,15 @@ proc clock_latest {leaves} {
             }
             foreach clock [get_property $sta_pin clocks] {
                 set name [get_name $clock]
-                if {![dict exists $latest $name] || $arrival > [dict get $latest $name]} {
-                    dict set latest $name $arrival
+                if {![dict exists $window $name]} {
+                    dict set window $name [list $arrival $arrival]
                 }
+                lassign [dict get $window $name] latest earliest
+                dict set window $name [list [expr {max($latest, $arrival)}] [expr {min($earliest, $arrival)}]]
             }
         }
     }
-    return $latest
+    return $window
 }
 
 # A clock gate's clock pin: the gate drives a tree of its own
@@ -198,7 +247,8 @@ proc clock_gate_pin {pin} {
 }
 
 # Whether the register pins of a change stay within CLOCK_LEAF_LATE of
-# their arrival before it, or within the latest arrival of their clocks
+# their latest and earliest arrival before it ({latest earliest}), or
+# within the window of their clocks' arrivals before the step
 proc leaf_change_kept {pins before bounds} {
     set registers {}
     set gates 0
@@ -212,8 +262,10 @@ proc leaf_change_kept {pins before bounds} {
     if {![llength $registers] && !$gates} {
         return 1
     }
-    set after [pins_latest $pins]
-    if {$after - $before <= $::env(CLOCK_LEAF_LATE)} {
+    lassign $before before_latest before_earliest
+    set later   [expr {[pins_latest $pins] - $before_latest > $::env(CLOCK_LEAF_LATE)}]
+    set earlier [expr {$before_earliest - [pins_earliest $pins] > $::env(CLOCK_LEAF_LATE)}]
+    if {!$later && !$earlier} {
         return 1
     }
     # A clock gate's registers lie a tree further down, so its pin is held
@@ -229,12 +281,31 @@ proc leaf_change_kept {pins before bounds} {
         }
         foreach clock [get_property $sta_pin clocks] {
             set name [get_name $clock]
-            if {![dict exists $bounds $name] || $arrival > [dict get $bounds $name]} {
+            if {![dict exists $bounds $name]} {
+                return 0
+            }
+            lassign [dict get $bounds $name] latest earliest
+            if {($later && $arrival > $latest) || ($earlier && $arrival < $earliest)} {
                 return 0
             }
         }
     }
     return 1
+}
+
+# Worst clock transition over pins, at the loaded corner
+proc pins_slew {pins} {
+    set worst 0
+    foreach pin $pins {
+        set sta_pin [pin_timing $pin]
+        foreach property {slew_max_rise slew_max_fall} {
+            set slew [get_property $sta_pin $property]
+            if {[string is double -strict $slew] && $slew > $worst} {
+                set worst $slew
+            }
+        }
+    }
+    return $worst
 }
 
 # Register clock pins behind the other loads of a leaf buffer's input net,
@@ -257,6 +328,36 @@ proc sibling_pins {inst} {
         }
     }
     return $pins
+}
+
+# Clock pins on a leaf net, and the other loads on it that drive further
+# cells. The tree builder's dummy loads (clkload*), whose outputs drive
+# nothing, don't count, so a leaf with them still drives clock pins alone;
+# a level-one net that drives leaf buffers does not.
+proc leaf_load {net} {
+    set pins 0
+    set others 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        if {[leaf_sink_pin $iterm]} {
+            incr pins
+            continue
+        }
+        foreach output [[$iterm getInst] getITerms] {
+            if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+                continue
+            }
+            foreach load [[$output getNet] getITerms] {
+                if {[$load isInputSignal]} {
+                    incr others
+                    break
+                }
+            }
+        }
+    }
+    return [list $pins $others]
 }
 
 proc local_clock_leaves {} {
@@ -292,7 +393,7 @@ proc local_clock_leaves {} {
     set changed {}
     set undo {}
     estimate_parasitics -placement
-    set bounds [clock_latest $leaves]
+    set bounds [clock_window $leaves]
     set tree_leaves [dict create]
     foreach leaf $leaves {
         lassign $leaf net inst pins
@@ -325,10 +426,14 @@ proc local_clock_leaves {} {
         foreach group $far {
             lassign $group members cx cy
             set best ""
-            set best_distance $reach
+            set best_distance [expr {max($reach, (abs($cx - $dx) + abs($cy - $dy)) / 2)}]
             foreach sibling $siblings {
                 lassign $sibling other other_inst
                 if {$other eq $net} {
+                    continue
+                }
+                lassign [leaf_load $other] other_pins other_loads
+                if {$other_loads} {
                     continue
                 }
                 lassign [$other_inst getLocation] ox oy
@@ -355,8 +460,8 @@ proc local_clock_leaves {} {
                     lappend recipients $iterm
                 }
             }
-            lappend undo [list reassign $other_inst $net $members [pins_latest $members] \
-                $recipients [pins_latest $recipients]]
+            lappend undo [list reassign $other_inst $net $members [pins_window $members] \
+                $recipients [pins_window $recipients] [expr {abs($cx - $dx) + abs($cy - $dy)}]]
             foreach pin $members {
                 $pin disconnect
                 $pin connect $other
@@ -379,8 +484,8 @@ proc local_clock_leaves {} {
         if {[llength $groups] == 1 && !$others} {
             lassign [lindex $groups 0] members cx cy
             set siblings [sibling_pins $inst]
-            lappend undo [list move $inst [list $dx $dy] $members [pins_latest $members] \
-                $siblings [pins_latest $siblings]]
+            lappend undo [list move $inst [list $dx $dy] $members [pins_window $members] \
+                $siblings [pins_window $siblings] [expr {abs($cx - $dx) + abs($cy - $dy)}]]
             lassign [free_point $cx $cy] x y
             $inst setLocation $x $y
             $inst setPlacementStatus PLACED
@@ -392,9 +497,9 @@ proc local_clock_leaves {} {
         }
         foreach group $far {
             lassign $group members cx cy
-            set before [pins_latest $members]
+            set before [pins_window $members]
             set siblings [sibling_pins $inst]
-            set siblings_before [pins_latest $siblings]
+            set siblings_before [pins_window $siblings]
             set name cts_leaf_[incr added]
             set buffer [odb::dbInst_create $block [$inst getMaster] $name]
             set output [odb::dbNet_create $block ${name}_out]
@@ -409,29 +514,37 @@ proc local_clock_leaves {} {
             $buffer setLocation $x $y
             $buffer setPlacementStatus PLACED
             lappend changed $buffer
-            lappend undo [list add $buffer $net $members $before $siblings $siblings_before]
+            lappend undo [list add $buffer $net $members $before $siblings $siblings_before \
+                [expr {abs($cx - $dx) + abs($cy - $dy)}]]
             puts [format "clock leaf %s: %s for %d pins %.0f um from %s" [$net getName] $name \
                 [llength $members] [ord::dbu_to_microns [expr {abs($cx - $dx) + abs($cy - $dy)}]] [$inst getName]]
         }
     }
-    estimate_parasitics -placement
     set taken_back 0
-    foreach change $undo {
+    set stale 1
+    foreach change [lsort -integer -index 7 $undo] {
+        if {$stale} {
+            estimate_parasitics -placement
+            set stale 0
+        }
         lassign $change kind inst where members before recipients recipients_before
         if {$kind eq "reassign"} {
             set after [pins_latest $members]
             set recipients_after [pins_latest $recipients]
-            if {[leaf_change_kept $members $before $bounds]
+            set slew [pins_slew [concat $members $recipients]]
+            if {$slew <= $::env(CLOCK_LEAF_SLEW)
+                && [leaf_change_kept $members $before $bounds]
                 && [leaf_change_kept $recipients $recipients_before $bounds]} {
                 continue
             }
-            puts [format "clock leaf pins on [$inst getName] taken back: %+.3f ns later, its own pins %+.3f ns" \
-                [expr {$after - $before}] [expr {$recipients_after - $recipients_before}]]
+            puts [format "clock leaf pins on [$inst getName] taken back: %+.3f ns later, its own pins %+.3f ns, transition %.3f ns" \
+                [expr {$after - [lindex $before 0]}] [expr {$recipients_after - [lindex $recipients_before 0]}] $slew]
             foreach pin $members {
                 $pin disconnect
                 $pin connect $where
             }
             incr taken_back
+            set stale 1
             continue
         }
         set registers 0
@@ -446,7 +559,7 @@ proc local_clock_leaves {} {
             continue
         }
         puts [format "clock leaf [$inst getName] taken back: its pins %+.3f ns later, the other pins under its parent %+.3f ns" \
-            [expr {$after - $before}] [expr {[pins_latest $recipients] - $recipients_before}]]
+            [expr {$after - [lindex $before 0]}] [expr {[pins_latest $recipients] - [lindex $recipients_before 0]}]]
         if {$kind eq "move"} {
             $inst setLocation {*}$where
         } else {
@@ -460,6 +573,7 @@ proc local_clock_leaves {} {
             set changed [lsearch -all -inline -not -exact $changed $inst]
         }
         incr taken_back
+        set stale 1
     }
     # Leaves left without pins
     set removed 0

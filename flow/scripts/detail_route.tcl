@@ -5,6 +5,7 @@
 
 source $::env(FLOW_SCRIPTS)/load.tcl
 source $::env(FLOW_SCRIPTS)/stage_checks.tcl
+source $::env(FLOW_SCRIPTS)/route_checks.tcl
 
 set ::clock_tree_built 1
 load_stage [stage_file 5_1_grt.odb]
@@ -25,8 +26,14 @@ set_input_delay {*}[at_mean_arrival clk_core] -max 0.000 [get_ports scan_en]
 # set_routing_layers gave when the stage was loaded (met1 to met4).
 set_thread_count $::env(ROUTE_THREADS)
 
-set route_args [list -output_drc [file join $::env(REPORTS_DIR) 5_2_route_drc.rpt] \
+set drc_report [file join $::env(REPORTS_DIR) 5_2_route_drc.rpt]
+set route_args [list -output_drc $drc_report \
     -output_maze [file join $::env(RESULTS_DIR) maze.log] \
     -or_seed $::env(OR_SEED) -drc_report_iter_step 5 -verbose 1]
 detailed_route {*}$route_args
+# The router ends with violations left and no error, so its count stops
+# the stage before the database is saved.
+if {[set violations [router_violations $drc_report]]} {
+    error "detailed routing ended with $violations violations ($drc_report)"
+}
 save_stage 5_2_route_drt

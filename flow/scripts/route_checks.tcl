@@ -135,3 +135,30 @@ proc routing_opens {report} {
     puts "routing opens: $checked nets checked, [llength $opens] open[expr {[llength $opens] ? ": [lrange $opens 0 9]" : ""}]"
     return $opens
 }
+
+# Violations in a report that the detailed router wrote with -output_drc,
+# one "violation type:" line each. The router ends a pass with violations
+# left and no error: in run 17's trial of an antenna round on run 16d's
+# routed database it stopped at 400 (324 shorts) after 64 iterations, and
+# the stage had saved the database. A missing report or a line that is
+# neither a violation nor one of its fields stops the check.
+proc router_violations {report} {
+    if {![file isfile $report]} {
+        error "router violations: no report $report"
+    }
+    set handle [open $report r]
+    set count 0
+    set types [dict create]
+    foreach line [split [read $handle] \n] {
+        if {[regexp {^violation type: (.*)$} $line -> type]} {
+            incr count
+            dict incr types [string trim $type]
+        } elseif {[string trim $line] ne "" && ![regexp {^\s+(srcs|bbox|comment):?} $line]} {
+            close $handle
+            error "router violations: unparsed line in $report: $line"
+        }
+    }
+    close $handle
+    puts "router violations: $count in [file tail $report][expr {$count ? " ($types)" : ""}]"
+    return $count
+}
