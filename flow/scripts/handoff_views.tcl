@@ -448,6 +448,7 @@ proc model_pin {pin} {
     }
 
     set items {}
+    set timings {}
     foreach item [lindex $pin 1] {
         if {[lindex $item 0] eq "group" && [group_kind [lrange $item 1 2]] eq "timing"} {
             set timing [lrange $item 1 2]
@@ -479,9 +480,17 @@ proc model_pin {pin} {
             } elseif {$type ni {min_clock_tree_path max_clock_tree_path}} {
                 error "$name has a $type arc from $clock"
             }
-            set item [group_item $timing]
+            lappend timings [list "$clock $type [group_item $timing]" [group_item $timing]]
+            continue
         }
         lappend items $item
+    }
+    # The timer writes a pin's arcs in an order that changes from one
+    # session to the next (release 1.2's sign-off found the two checks of
+    # rst_core_n swapped against the committed view), so the arcs follow the
+    # pin's other items sorted by related pin, type and content.
+    foreach timing [lsort -index 0 $timings] {
+        lappend items [lindex $timing 1]
     }
     return [set_items $pin $items]
 }
