@@ -43,7 +43,9 @@ without the SRAM input buffers. Rows 16a to 16d are run 16: run 15c's flow
 rebuilt (16a), and two variants from its placement (16b, 16d), given as
 rows 15a to 15c; 16b's flow was never committed, and its scripts are
 described in run 16's record. Row 16d is the release 1.1 run, given by
-the whole sign-off run of commit 4bf0032.
+the whole sign-off run of commit 4bf0032. Row 17 is run 17, run 16d's
+placement with the transition-bounded leaf step, given by the whole
+sign-off run of its release (1.2).
 
 === ======= ======= ========= ======== ======== ========= ======== ========== ========== =====
 Run Commit  WINDOWS Stage     WNS (ns) TNS (ns) Hold (ns) Overflow DRC        Area (um2) Util.
@@ -70,6 +72,7 @@ Run Commit  WINDOWS Stage     WNS (ns) TNS (ns) Hold (ns) Overflow DRC        Ar
 16a 07d757d 12      sign-off  -0.567   -10.6    +0.069    42       0          2,594,587  50%
 16b see 16  12      sign-off  -0.368   -2.5     +0.102    63       0          2,594,338  50%
 16d 4bf0032 12      sign-off  -0.492   -8.3     +0.083    30       0          2,594,152  50%
+17  376ad59 12      sign-off  -0.450   -3.1     +0.057    34       0          2,593,173  50%
 === ======= ======= ========= ======== ======== ========= ======== ========== ========== =====
 
 Run 14's scripts are those of the commit that adds its record; it started
@@ -97,3 +100,4 @@ The records are:
 * ``14_eco_round.rst``: the ECO stage's round on run 13's routed database (clock pins moved to nearer leaves, repair, later capture clocks), the stalled incremental route, the full route that converged with worse timing, and why the round was not taken.
 * ``15_leaf_and_macro_buffers.rst``: the release flow rebuilt (it does not repeat run 13 from global routing on), leaf buffers beside far clock pins and buffers beside long SRAM pins.
 * ``16_ring_buffer_and_leaf_bounds.rst``: run 15c rebuilt and its clock checks, the clk_ring input buffer, the bounded leaf step, and the release 1.1 sign-off.
+* ``17_leaf_bounds.rst``: the leaf step bounded by clock transition and judged one change at a time, the router's violation count as a stage check, two antenna round trials, and the release 1.2 sign-off.

@@ -12,7 +12,7 @@ asynchronous register ring clock and scan_clk in shift mode.
 
 ![Routed layout](doc/images/routed.png)
 
-The picture shows the routed GDS of run 16d, the release 1.1 run (`make
+The picture shows the routed GDS of run 17, the release 1.2 run (`make
 gds-picture`): met1 in blue, met2 red, met3 green, met4 brown; the red
 blocks are the SRAMs' own met2. The hit buffer SRAMs and the module map
 copies stand in rows about 200 um from the south and north edges, and the
@@ -22,26 +22,31 @@ its east half, and met1 power rails fill the strips that hold no logic.
 `doc/images/placed.png` (`make picture`) shows the placement of run 08's
 global routing stage.
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 is commit 4bf0032, tagged `v1.1`. Its hand-off is built from
-run 16d's final database (`runs/16_ring_buffer_and_leaf_bounds.rst`), and
-its abstract and timing models are committed under `views/`. `make signoff
-SIGNOFF_ARGS=--record` ran once from a clean checkout of 4bf0032, with
-`build/` linked to the stage results of run 16d, so that no stage ran
-again; the target built `make handoff` first and took 33 min. The commits
+Release 1.2 is commit 376ad59, tagged `v1.2`. Its hand-off is built from
+run 17's final database (`runs/17_leaf_bounds.rst`), and its abstract and
+timing models are committed under `views/`. `make signoff
+SIGNOFF_ARGS=--record` ran once from a clean checkout of 376ad59, with
+`build/` linked to the stage results of run 17, so that no stage ran
+again; the target built `make handoff` first and took 29 min. The commits
 after the tag add the records of that run (`runs/`, `runs/signoff.csv`,
 `signoff/pending`) and the documents, which no flow stage or view reads.
-Release 1.0 (tag `v1.0`, run 13) is the previous release.
+A first sign-off of the release (commit 67079ad) failed `rebuilt`: the
+hand-off wrote the two timing checks of `rst_core_n` in the other order
+than the committed views, since the timer's order of a pin's arcs changes
+between sessions; the hand-off now sorts them, and the tag moved to the
+commit that does. Release 1.1 (tag `v1.1`, run 16d) is the previous
+release, and release 1.0 (tag `v1.0`, run 13) the one before.
 
 **The block is not signed off.** The sign-off command's verdict on the
 release run was SIGNOFF OPEN: 25 checks passed, DRC, LVS, rebuilt, rtl,
 gatesim and IR drop among them, and antenna, slack, clocks and electrical
 stayed open on their pending rows. Lock, frozen, levels, faults and record
 had nothing to judge; the lock check found no lock folder beside the
-clean checkout, and `signoff lock` from the working checkout passed. Of
-the project's checks, the clock checks and the crossing report failed at
-ss on the misses below, so `make signoff` ended with an error, and every
+clean checkout, and `signoff lock` from the working checkout passed. Of the
+project's checks, the clock checks and the crossing report failed at ss
+on the misses below, so `make signoff` ended with an error, and every
 other check and failing case behaved as it must. Every miss stands in
 `signoff/pending` with its figure and cause, and the datasheet for chip
 integration is `doc/integration.rst`.
@@ -49,9 +54,9 @@ integration is `doc/integration.rst`.
 ## Targets and results
 
 The figures below come from the runs named in the last column: "release"
-is the clean-checkout `make signoff` of commit 4bf0032 (release 1.1) on
-run 16d's final database, "run 16d" the flow run itself, and "run 12
-placement" the placement that runs 12 to 16 share (commit 25eb6c3; runs
+is the clean-checkout `make signoff` of commit 376ad59 (release 1.2) on
+run 17's final database, "run 17" the flow run itself, and "run 12
+placement" the placement that runs 12 to 17 share (commit 25eb6c3; runs
 15 and 16 rebuilt it from synthesis to the same figures). Figures that
 rest on the SRAMs' typical-only timing views are estimates.
 
@@ -67,15 +72,15 @@ rest on the SRAMs' typical-only timing views are estimates.
 | Placed hold slack, fast corner | not negative | +0.055 ns | run 12 placement |
 | Scan chains | eight, balanced, flushed | 8 chains of 1,220 or 1,221 flops, 9,766 flops, 18 lockup latches, flush passed on the final netlist | release, `make scan-flush` |
 | Four-state simulation after reset | no unknown control output | passed on the RTL and on the final netlist | release |
-| Insertion delay, slow corner | 3.5 ns clk_core, 4.0 ns divided | clk_core 5.987 ns (tt 3.391, ff 2.242, both met), clk_half 5.348 ns, clk_quarter 5.904 ns (missed at ss; the trunk alone takes 1.65 ns, specification section 8.3) | release, `make clock-checks` |
-| Skew in each domain | 0.6 ns | clk_core 0.900 ns at ss (missed), 0.517 ns at tt, 0.336 ns at ff; clk_half, clk_quarter and clk_ring met at every corner | release |
-| Crossing skew, both ends | 0.6 ns | met at tt and ff; at ss clk_half to clk_core +0.699 ns and clk_core to clk_quarter +0.739 ns (missed; the latter on a scan connection from a lockup latch); the crossing report and the clock checks agree | release, `make crossing-report` |
-| Exported clock against port registers | 0.5 ns | clk_half_out 0.090 ns at ss, 0.049 at tt, 0.037 at ff; clk_quarter_out 0.288, 0.166, 0.099 ns (met) | release |
-| Global routing overflow | none | 30 before repair, in tiles at the top edge of the lane 1 hit buffer SRAM on its read data nets (missed; detailed routing ended clean), 5,212,411 um of wire | run 16d |
-| Setup and hold at global routing, one corner a session | not negative | setup -0.068 ns (TNS -0.3 ns) at the stage's end at ss (missed); hold met | run 16d |
-| Flow timing against sign-off | the last stage's figures agree | the ECO stage's one-corner views on the routed database read setup -0.492 ns (TNS -8.309 ns) at ss and hold +0.083 ns at ff, sign-off -0.49154 ns and +0.083 ns: within 1 ps (tolerance 10 ps and 1%) | run 16d, release |
-| Setup and hold with extracted parasitics, both modes | not negative | func: setup -0.492 ns at ss (60 endpoints, TNS -8.3 ns, missed), hold met at every corner (+0.083 ns worst); shift: met at every corner | release, `signoff run --record` |
-| Slew, capacitance, clock pin slew | Liberty and SDC limits; 150 ps at tt on clock pins | 4 slew pins at ss on long data nets, worst 0.763 ns (tt and ff met); capacitance met at every corner; 52 clock pins over 150 ps at tt (worst 271.4 ps); slew and clock pin slew missed | release |
+| Insertion delay, slow corner | 3.5 ns clk_core, 4.0 ns divided | clk_core 6.010 ns (tt 3.401, ff 2.248, both met), clk_half 5.371 ns, clk_quarter 5.866 ns (missed at ss; the trunk alone takes 1.65 ns, specification section 8.3) | release, `make clock-checks` |
+| Skew in each domain | 0.6 ns | clk_core 0.923 ns at ss (missed), 0.527 ns at tt, 0.343 ns at ff; clk_half, clk_quarter and clk_ring met at every corner | release |
+| Crossing skew, both ends | 0.6 ns | met at tt and ff; at ss clk_half to clk_core +0.685 ns and clk_core to clk_quarter +0.828 ns (missed; the latter on a scan connection from a lockup latch); the crossing report and the clock checks agree | release, `make crossing-report` |
+| Exported clock against port registers | 0.5 ns | clk_half_out 0.088 ns at ss, 0.050 at tt, 0.036 at ff; clk_quarter_out 0.104, 0.058, 0.037 ns (met) | release |
+| Global routing overflow | none | 34 before repair, in tiles at the top edge of the lane 1 hit buffer SRAM on its read data nets (missed; detailed routing ended clean), 5,215,606 um of wire | run 17 |
+| Setup and hold at global routing, one corner a session | not negative | setup -0.031 ns (TNS -0.031 ns) at the stage's end at ss (missed); hold met | run 17 |
+| Flow timing against sign-off | the last stage's figures agree | the ECO stage's one-corner views on the routed database read setup -0.450 ns (TNS -3.081 ns) at ss and hold +0.057 ns at ff, sign-off -0.45044 ns and +0.0569 ns: within 1 ps (tolerance 10 ps and 1%) | run 17, release |
+| Setup and hold with extracted parasitics, both modes | not negative | func: setup -0.450 ns at ss (30 endpoints, TNS -3.1 ns, missed), hold met at every corner (+0.057 ns worst); shift: met at every corner | release, `signoff run --record` |
+| Slew, capacitance, clock pin slew | Liberty and SDC limits; 150 ps at tt on clock pins | 70 slew pins at ss, 69 of them on one lane 1 data net with 61 diodes, worst 0.915 ns (tt and ff met); capacitance met at every corner; 2 clock pins over 150 ps at tt (worst 150.13 ps); slew and clock pin slew missed | release |
 | Static IR drop | 3% per rail | 0.42% (7.64 mV), passed; power 144.8 mW, the SRAMs' part an estimate from Liberty and the specification's 8 mW each | release |
 | DRC, LVS, antennas | clean | DRC passed with no marker (236 KLayout rules, the SRAMs checked as black boxes, density not checked); LVS and routing clean; antennas: 52 nets with diodes against the global routes only (no round after detailed routing, missed) | release |
 | Hand-off views | built and read back | GDS, LEF, three Liberty models (within 0.003 ns of the routed block, tolerance 0.050 ns), SPEF, netlists, SDC, crossing report and timing view; the committed LEF and Liberty equal the built ones (`rebuilt`) | release, `make handoff` |
@@ -109,52 +114,53 @@ and the check notes as resting on its random runs.
 
 ## Status
 
-Run 16 (`runs/16_ring_buffer_and_leaf_bounds.rst`) rebuilt run 15c's
-flow on a new machine to the ps (16a), and its hand-off and clock checks,
-the first on run 15's flow, showed that the leaf step of run 15 had made
-clk_core's latest registers 0.3 ns later (skew 1.224 ns at ss). Run 16d
-takes three changes: an input buffer at the clk_ring pin, whose 650 um
-unbuffered wire to the ring clock mux carried 42 of 16a's 51 slew pins; a
-leaf step that first moves far clock pins to a nearer leaf of their own
-tree and takes back any change that makes registers later than their
-clock's latest before the step; and a last slew repair after the diodes
-at global routing. Against 16a: slew pins at ss 51 to 4, antenna nets
-61 to 52, clk_core's latest registers at ss 6.343 to 5.987 ns and its skew 1.224 to 0.900 ns, the
-clock checks at tt passed again, the worst crossing at ss +1.091 to
-+0.739 ns, and setup -0.567 to -0.492 ns (60 endpoints). Clock pin slew
-got worse (39 to 52 pins over 150 ps at tt, 271.4 ps): the leaf step
-moved the pins of four clk_quarter leaves onto one buffer, since it
-judges latency and not load. Open, each in `signoff/pending`:
+Run 17 (`runs/17_leaf_bounds.rst`) took run 16d's placement and a new
+leaf step in the clock tree stage. The step moves far clock pins only onto
+leaves that drive clock pins alone, takes back a move that gives a pin of
+that leaf more than 0.20 ns of transition at ss, bounds the earliest
+register of each clock as well as the latest, and judges its changes one
+at a time from the nearest group to the furthest. Against run 16d: clock
+pins over 150 ps at tt 52 to 2 (271.4 to 150.13 ps), setup -0.492 to
+-0.450 ns (TNS -8.3 to -3.1 ns), clk_ring skew at ss 0.543 to 0.111 ns,
+and the other clock figures within 0.09 ns. Slew at ss got worse, 4 to 70
+pins, all but one on a single lane 1 net that took 61 diodes at global
+routing. The detailed routing and antenna stages now stop on the router's
+own violation count, which two trials of an antenna round after detailed
+routing showed they had not read. Open, each in `signoff/pending`:
 
-- Functional setup at ss, -0.492 ns on 60 endpoints, from the window
-  compare's current_event to the seed queues (run 16d). Across runs of
-  one placement it spread from -0.368 ns (16b) to -0.567 ns (16a).
-- 4 slew pins at ss on long data nets (0.763 ns against 0.750), and 52
-  clock pins over 150 ps at tt: the uplink registers behind one
-  clk_quarter leaf (208 ps) and a ring register (271.4 ps).
-- 52 antenna nets across the window compare, the loaders and the seed
-  crossbar, the worst on lane 1's SRAM read data on met3 (603.1 against
-  400): diodes go in against the global routes only, and no round runs
-  after detailed routing.
-- The clock checks at ss: clk_core reaches 5.987 ns with 0.900 ns of skew
-  and the divided clocks 5.348 and 5.904 ns (specification section 8.3),
-  and two crossings miss 0.6 ns, clk_half to clk_core (+0.699 ns, the hit
+- Functional setup at ss, -0.450 ns on 30 endpoints, from the window
+  compare's current_event to its match counters and the seed queues
+  (run 17). Across runs of one placement it spread from -0.368 ns (16b)
+  to -0.567 ns (16a).
+- 70 slew pins at ss (0.915 ns against 0.750), 69 on
+  `g_lane[1].u_hit_interleaver/net6579`, whose 61 diodes came from six
+  antenna iterations at global routing and whose detailed route runs
+  through the overflow tiles at the lane 1 hit buffer SRAM; and 2 clock
+  pins over 150 ps at tt (150.13 ps, the run enable synchronizer).
+- 52 antenna nets, the worst on SRAM read data on met3: diodes go in
+  against the global routes only. One round after detailed routing took
+  run 16d's 52 nets to 2 but left the router at 400 violations (shorts on
+  the repaired nets), so the flow takes none.
+- The clock checks at ss: clk_core reaches 6.010 ns with 0.923 ns of skew
+  and the divided clocks 5.371 and 5.866 ns (specification section 8.3),
+  and two crossings miss 0.6 ns, clk_half to clk_core (+0.685 ns, the hit
   interleavers' late clk_core registers) and clk_core to clk_quarter
-  (+0.739 ns, a scan connection from a lockup latch). tt and ff meet every
+  (+0.828 ns, a scan connection from a lockup latch). tt and ff meet every
   item, and both exported clocks meet 0.5 ns at every corner.
-- Global routing left 30 overflow before repair, at the top edge of the
+- Global routing left 34 overflow before repair, at the top edge of the
   lane 1 hit buffer SRAM on its read data nets; detailed routing ended
   with no violation.
 
 Earlier runs tried the open items as follows. Setup: one-corner repair
 sessions (run 12), a second repair at global routing (run 13), the ECO
 stage's round on the routed database (run 14, not taken), SRAM pin
-buffers (run 15). Antennas: one round after detailed routing (run 10),
-diodes against the global routes only (runs 11 to 13), SRAM pin buffers
-(run 15). Clock pin slew: leaf clusters of 20 (run 12), clock pins moved
-in the ECO round (run 14), leaf buffers beside far pins (run 15). Clock
+buffers (run 15). Antennas: one round after detailed routing (run 10, and
+trials in runs 12 and 17), diodes against the global routes only (runs 11
+to 17), SRAM pin buffers (run 15). Clock pin slew: leaf clusters of 20
+(run 12), clock pins moved in the ECO round (run 14), leaf buffers beside
+far pins (run 15), the bounded leaf step (runs 16 and 17). Clock
 insertion and skew: the trunk and tap (run 11), matched trees (run 12),
-and the bounded leaf step (run 16).
+and the bounded leaf step (runs 16 and 17).
 
 ## Use
 
@@ -185,7 +191,7 @@ placement. Other targets:
 | `make parasitics` | the sign-off command's parasitics check alone on the final layout, whose SPEF files the hand-off and the clock scripts read |
 | `make handoff` | GDS, abstract LEF, a Liberty timing model and the sign-off SPEF of each corner, netlists with and without supply pins and the synthesized one, both modes' SDC, the crossing report and the timing view table in `build/handoff`, each view read back; `handoff-bad` must fail. `RELEASE_RUN` names the run in the generated tables |
 | `make release-views` | the hand-off's LEF and Liberty copied to `views/`, which the sign-off command holds to the built ones |
-| `make signoff` | every result from the checkout to GDS and the hand-off, then `signoff run` in both modes at every corner beside the project's checks below; `SIGNOFF_ARGS=--record` writes `runs/signoff.csv`. Ran as one target from a clean checkout for release 1.0 (1 h 2 min with the stage results in place) and release 1.1 (33 min) |
+| `make signoff` | every result from the checkout to GDS and the hand-off, then `signoff run` in both modes at every corner beside the project's checks below; `SIGNOFF_ARGS=--record` writes `runs/signoff.csv`. Ran as one target from a clean checkout for release 1.0 (1 h 2 min with the stage results in place), release 1.1 (33 min) and release 1.2 (29 min) |
 | `make pin-map` | the pin table of the integration datasheet (`doc/pin_map.rst`) from `views/roi_preselector.lef` |
 | `make four-state`, `scan-flush`, `scan-select`, `clock-checks`, `crossing-report`, `utilization` | the project's own checks on the final database and netlist |
 | `make four-state-bad`, `scan-flush-bad`, `scan-select-bad`, `clock-checks-bad`, `clock-checks-fall-bad`, `crossing-report-bad`, `utilization-bad`, `pin-map-bad`, `route-drc-bad` | each check on its failing case, which must fail; `route-drc-bad` holds the router's violation count, which stops the detailed routing and antenna stages, to a report with three violations |
