@@ -70,6 +70,7 @@ GLOBAL_ROUTE_SETTINGS := GRT_ADJUST_MET1 GRT_ADJUST_MET2 GRT_ADJUST_MET3 GRT_ADJ
 ROUTE_SETTINGS        := OR_SEED ROUTE_THREADS FILL_CELLS
 ANTENNA_SETTINGS      := ANTENNA_ROUNDS
 ECO_SETTINGS          := ECO_ROUNDS ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_ANTENNA_ROUNDS ECO_CLOCK_REACH ECO_CLOCK_SLEW \
+                         ECO_ELECTRICAL ECO_CLOCK_PIN_SLEW ECO_WIRE_LENGTH ECO_SLEW_MARGIN ECO_DRIVER_BUFFER \
                          CTS_BUFFERS CLOCK_DELAY_CELL SLEW_MARGIN CAP_MARGIN MAX_UTILIZATION
 # Paths inside the checkout are written relative to it, so that a checkout
 # at another path gets the same stamps.
@@ -128,7 +129,7 @@ $(STAMP_DIR)/route.hash: $(STAMP_DIR)/detail_route.hash FORCE
 	$(call write_stamp,$< $(FLOW_SCRIPTS)/antennas_fill.tcl $(FLOW_SCRIPTS)/route_checks.tcl,$(call settings,$(ROUTE_SETTINGS) $(ANTENNA_SETTINGS)))
 
 $(STAMP_DIR)/eco.hash: $(STAMP_DIR)/route.hash FORCE
-	$(call write_stamp,$< $(FLOW_SCRIPTS)/eco_extract.tcl $(FLOW_SCRIPTS)/eco.tcl $(FLOW_SCRIPTS)/route_checks.tcl,$(call settings,$(ROUTE_SETTINGS) $(ECO_SETTINGS)))
+	$(call write_stamp,$< $(FLOW_SCRIPTS)/eco_extract.tcl $(FLOW_SCRIPTS)/eco.tcl $(FLOW_SCRIPTS)/eco_electrical.tcl $(FLOW_SCRIPTS)/net_names.tcl $(FLOW_SCRIPTS)/route_checks.tcl,$(call settings,$(ROUTE_SETTINGS) $(ECO_SETTINGS)))
 
 $(STAMP_DIR)/finish.hash: $(STAMP_DIR)/eco.hash FORCE
 	$(call write_stamp,$< $(FLOW_SCRIPTS)/finish.tcl $(FLOW_SCRIPTS)/route_checks.tcl,)

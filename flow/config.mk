@@ -208,7 +208,9 @@ export ROUTE_THREADS   = 8
 # the slow corner and its minimum rules for the fast one, as sign-off does,
 # and repairs each corner in a session of its own with a margin on each
 # side. ECO_ROUNDS = 0 reports both corners' views of the routed database
-# and passes it on unchanged. With one round the slow session first moves
+# and passes it on to the electrical round below, or unchanged without
+# it; the electrical round runs only with no timing round. With one round
+# the slow session first moves
 # clock pins that lie far from their leaf buffer or see a slow edge
 # (ECO_CLOCK_REACH in um, ECO_CLOCK_SLEW in ns at the slow corner), and
 # after repair gives the registers that still miss setup a later clock;
@@ -224,3 +226,18 @@ export ECO_HOLD_MARGIN    = 0.10
 export ECO_ANTENNA_ROUNDS = 0
 export ECO_CLOCK_REACH    = 250
 export ECO_CLOCK_SLEW     = 0.22
+
+# The electrical round (eco_electrical.tcl) repairs the slew, capacitance
+# and fanout misses that the routed wires show at the slow corner, on
+# placement estimates with a margin (ECO_SLEW_MARGIN, percent) and a
+# longest wire (ECO_WIRE_LENGTH, um), gives clock leaves whose pins read
+# over ECO_CLOCK_PIN_SLEW (ns) at tt the next larger tree buffer, or
+# moves such a pin a level down where its driver is the largest, and
+# routes only the nets that changed, with the clock trunk nets (run 18). A
+# missing net that the estimates pass gets its driver's largest size or a
+# buffer (ECO_DRIVER_BUFFER) beside its driver.
+export ECO_ELECTRICAL     = 1
+export ECO_CLOCK_PIN_SLEW = 0.140
+export ECO_WIRE_LENGTH    = 500
+export ECO_SLEW_MARGIN    = 20
+export ECO_DRIVER_BUFFER  = sky130_fd_sc_hd__buf_8

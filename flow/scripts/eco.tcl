@@ -6,6 +6,7 @@
 source $::env(FLOW_SCRIPTS)/load.tcl
 source $::env(FLOW_SCRIPTS)/stage_checks.tcl
 source $::env(FLOW_SCRIPTS)/route_checks.tcl
+source $::env(FLOW_SCRIPTS)/net_names.tcl
 
 set ::clock_tree_built 1
 
@@ -417,6 +418,7 @@ if {[info exists ::env(ECO_CORNER)]} {
     set corner $::env(ECO_CORNER)
     set ::env(CORNERS) $corner
     load_stage [stage_file $::env(ECO_VIEW_INPUT)]
+    rename_nets_apart_from_cells
     free_scan_enable
     set_input_delay {*}[at_mean_arrival clk_core] -max 0.000 [get_ports scan_en]
     read_spef -corner $corner [stage_file $::env(ECO_VIEW_SPEF)_$corner.spef]
@@ -471,11 +473,17 @@ proc run_view {corner input spef label {output ""}} {
 # ============================================================================
 
 # With no rounds the stage reports both views of the routed database, as
-# sign-off times them, and passes the database on unchanged.
+# sign-off times them. With ECO_ELECTRICAL the electrical round
+# (eco_electrical.tcl) follows; without it the database passes on with its
+# nets renamed apart from cells (net_names.tcl) and otherwise unchanged.
 if {$::env(ECO_ROUNDS) == 0} {
     run_view fast 5_route.odb 5_4_eco_routed before
     run_view slow 5_route.odb 5_4_eco_routed before
+    if {$::env(ECO_ELECTRICAL)} {
+        source $::env(FLOW_SCRIPTS)/eco_electrical.tcl
+    }
     load_stage [stage_file 5_route.odb]
+    rename_nets_apart_from_cells
     puts "eco: no rounds, the routed database passes on unchanged"
     save_stage 5_4_eco
     write_sdc -no_timestamp [stage_file 5_4_eco.sdc]

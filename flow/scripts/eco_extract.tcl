@@ -9,6 +9,7 @@
 # own result (ECO_EXTRACT_INPUT and ECO_EXTRACT_STEM).
 
 source $::env(FLOW_SCRIPTS)/load.tcl
+source $::env(FLOW_SCRIPTS)/net_names.tcl
 
 set input [expr {[info exists ::env(ECO_EXTRACT_INPUT)] ? $::env(ECO_EXTRACT_INPUT) : "5_route.odb"}]
 set stem  [expr {[info exists ::env(ECO_EXTRACT_STEM)] ? $::env(ECO_EXTRACT_STEM) : "5_4_eco_routed"}]
@@ -16,6 +17,7 @@ set stem  [expr {[info exists ::env(ECO_EXTRACT_STEM)] ? $::env(ECO_EXTRACT_STEM
 set start [clock seconds]
 read_db [stage_file $input]
 set_layers
+puts "eco: [rename_nets_apart_from_cells] nets renamed apart from cells"
 
 # Antennas of the wires as read, ahead of extraction. The stage's antenna
 # rounds stop once the result has no more violating nets than the routed
