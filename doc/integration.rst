@@ -19,9 +19,9 @@ macro in sky130hd, implemented for 75 MHz at the slow corner (ss, 1.60 V,
 100 C), with seven SRAM macros inside. The ports and registers are defined
 in the interface document and the design behind them in the specification.
 
-Figures marked (run 17) were measured on implementation run 17, the
-release run, built with the flow of commit 376ad59, and in the sign-off of
-release 1.2 on its final database. The hand-off views were written from
+Figures marked (run 18) were measured on implementation run 18, the
+release run, built with the flow of commit b969c66, and in the sign-off of
+release 1.3 on its final database. The hand-off views were written from
 that database with the parasitics that sign-off extracted from it. The
 outline, pins and power grid below are those of the release.
 
@@ -75,7 +75,7 @@ File                                 Content
 Every signal pin lies on the die edge of its interface. West and east pins
 are met3 shapes of 2.0 x 0.3 um, and south and north pins met2 shapes of
 0.28 x 2.0 um, all on the routing track grid. The table below is generated
-from the hand-off abstract (run 17). Positions are pin centres in um from
+from the hand-off abstract (run 18). Positions are pin centres in um from
 the die's south-west corner, y on the west and east edges and x on the
 south and north edges. Count is the number of pins, and for VDD and VSS the
 number of feed pins on that edge.
@@ -146,7 +146,7 @@ sustained workload run simulated on the final netlist at the sign-off
 period.
 
 ==================== ==================== =====
-Figure               Run 17               Limit
+Figure               Run 18               Limit
 ==================== ==================== =====
 Power                144.8 mW
 Power of the SRAMs   81.4 mW
@@ -156,10 +156,10 @@ Static drop on VSS   0.42% (7.64 mV)      3%
 
 Each SRAM is taken at the power of its typical Liberty view plus 8 mW, as
 the specification's limits require, so the SRAMs' 81.4 mW holds 56.0 mW of
-allowance and 25.4 mW from Liberty (run 17). Power and drop are therefore
+allowance and 25.4 mW from Liberty (run 18). Power and drop are therefore
 estimates. Glitch power is left out, because the activity comes from a
 simulation without cell delays. The worst drop on both nets lies at the
-hit buffer SRAM of lane 1, at (1,274.77, 420.78) um (run 17). The drop of
+hit buffer SRAM of lane 1, at (1,274.77, 420.78) um (run 18). The drop of
 the chip grid up to the feed pins adds to the block's own.
 
 4 Clocks and resets
@@ -190,28 +190,28 @@ mode both exported pins carry scan_clk, and clk_ring is not used.
 
 The latency of each exported clock from the rising edge of clk_core at its
 pin to the rising edge at the exported pin is given below, from early to
-late, with the derates of the functional constraints (run 17). The timing
+late, with the derates of the functional constraints (run 18). The timing
 view in section 6.1 gives both edges.
 
 =================== ============== ============== ==============
 Clock               Slow (ns)      Typical (ns)   Fast (ns)
 =================== ============== ============== ==============
-``clk_half_out``    4.983 to 5.511 2.736 to 3.025 1.808 to 1.999
-``clk_quarter_out`` 5.273 to 5.831 2.874 to 3.178 1.890 to 2.090
+``clk_half_out``    5.018 to 5.549 2.759 to 3.050 1.821 to 2.014
+``clk_quarter_out`` 5.346 to 5.912 2.927 to 3.237 1.920 to 2.124
 =================== ============== ============== ==============
 
 The clock checks on the final database with the sign-off parasitics gave
-the figures listed below (run 17). Latencies run from the clock's input pin
+the figures listed below (run 18). Latencies run from the clock's input pin
 to its sinks, SRAM clock pins included, and from ``clk_core`` for the
 divided clocks.
 
 ========================================== ============== ============== ============== ======
 Figure (ns)                                Slow           Typical        Fast           Target
 ========================================== ============== ============== ============== ======
-clk_core latency                           5.087 to 6.010 2.874 to 3.401 1.905 to 2.248 3.5
-clk_half latency                           5.229 to 5.371 2.868 to 2.957 1.893 to 1.959 4.0
-clk_quarter latency                        5.519 to 5.866 3.005 to 3.202 1.977 to 2.093 4.0
-clk_ring latency                           2.226 to 2.338 1.232 to 1.301 0.812 to 0.863
+clk_core latency                           5.125 to 6.050 2.896 to 3.423 1.919 to 2.262 3.5
+clk_half latency                           5.266 to 5.408 2.892 to 2.982 1.907 to 1.973 4.0
+clk_quarter latency                        5.596 to 5.944 3.061 to 3.258 2.009 to 2.126 4.0
+clk_ring latency                           2.267 to 2.379 1.259 to 1.329 0.827 to 0.878
 ``clk_half_out`` against port registers    0.088          0.050          0.036          0.5
 ``clk_quarter_out`` against port registers 0.104          0.058          0.037          0.5
 ========================================== ============== ============== ============== ======
@@ -270,7 +270,7 @@ and ``clk_ring`` low while the chains shift.
 Eight chains run from ``scan_in[c]`` to ``scan_out[c]``, stitched by
 placement (specification, section 4.5). The scan flush simulation of the
 final netlist shifted a pattern through every chain, each in exactly as
-many cycles as it has flops. Their lengths are given below (run 17).
+many cycles as it has flops. Their lengths are given below (run 18).
 
 ===== ===== ===== ===== ===== ===== ===== ===== =====
 Chain 0     1     2     3     4     5     6     7
@@ -280,7 +280,7 @@ Flops 1,220 1,221 1,221 1,221 1,220 1,221 1,221 1,221
 
 The hand-off netlist holds 9,766 scan flops and 18 lockup latches
 (sky130_fd_sc_hd__dlxtn) where a chain passes from one clock tree to the
-next (run 17).
+next (run 18).
 
 6 Interface timing
 ==================
@@ -290,7 +290,7 @@ next (run 17).
 
 The port budgets that the block is timed against are given in the
 interface document, section 1. The timing view below is generated from the
-routed block of run 17 for the owners of the deserializers, the serializer,
+routed block of run 18 for the owners of the deserializers, the serializer,
 the trigger interface and the register ring.
 
 .. include:: timing_view.rst
@@ -299,29 +299,29 @@ the trigger interface and the register ring.
 -----------------------------------------------------
 
 The crossing report (``crossings_slow.rpt``, ``crossings_fast.rpt``, in the
-hand-off and, for release 1.2, in the doc folder) lists
+hand-off and, for release 1.3, in the doc folder) lists
 every path between clk_core and a divided clock with its launch and capture
 latency, skew and setup and hold slack, at the slow and the fast corner.
 Latencies are taken midway between the setup and the hold path, and skew is
 the capture latency less the launch latency. The totals by clock pair are
-given below, with the worst slack and skew of each pair in ns (run 17).
+given below, with the worst slack and skew of each pair in ns (run 18).
 
 =========== =========== ===== ========= ========== ========= ========= ========== ========= =========
 Launch      Capture     Paths Endpoints Slow setup Slow hold Slow skew Fast setup Fast hold Fast skew
 =========== =========== ===== ========= ========== ========= ========= ========== ========= =========
-clk_core    clk_half    291   291       +2.965     +1.153    -0.521    +4.845     +0.398    -0.248
-clk_core    clk_quarter 62    61        +2.595     +0.578    +0.827    +4.184     +0.154    +0.192
-clk_half    clk_core    225   217       +8.660     +0.557    +0.685    +11.633    +0.057    +0.308
+clk_core    clk_half    291   291       +2.970     +1.142    -0.523    +4.848     +0.391    -0.248
+clk_core    clk_quarter 62    61        +2.665     +0.508    +0.899    +4.215     +0.120    +0.225
+clk_half    clk_core    225   217       +8.663     +0.545    +0.689    +11.633    +0.025    +0.309
 clk_quarter clk_core    0     0
 =========== =========== ===== ========= ========== ========= ========= ========== ========= =========
 
 Every path has positive setup and hold slack at both corners. The skew
 target is 0.6 ns at both ends of every path. At the slow corner 10 paths
-exceed it, the worst at +0.827 ns (clk_core to clk_quarter, a scan
+exceed it, the worst at +0.899 ns (clk_core to clk_quarter, a scan
 connection from the lockup latch ``scan_lockup_17`` into the scan input of
 the clk_quarter reset synchronizer, which carries data in shift mode only),
-and at the fast corner every path meets it, the worst at +0.308 ns (run
-17). The other 9 are clk_half to clk_core paths into the hit
+and at the fast corner every path meets it, the worst at +0.309 ns (run
+18). The other 9 are clk_half to clk_core paths into the hit
 interleavers' write data registers, whose clk_core leaves are among the
 latest of the tree. Five paths start at an input port or lie under a path
 delay bound, and have no skew.
@@ -340,28 +340,26 @@ timing figure that rests on an SRAM arc is therefore an estimate, and so
 are power and IR drop (section 3.3). The SRAM views also limit the slew
 at address and write mask pins to 0.04 ns, which no cell of the library
 meets, so the constraints hold those pins to the design limit of 0.750 ns.
-DRC checked the SRAMs as black boxes, and density was not checked (run 17).
+DRC checked the SRAMs as black boxes, and density was not checked (run 18).
 
 7.2 Open items
 --------------
 
 The block is not signed off. The sign-off command and the project's clock
-checks left the items below open on the final database of run 17 in the
-sign-off of release 1.2. Each stands in the sign-off configuration's
-pending list with its figure.
+checks left the items below open on the final database of run 18 in the
+sign-off of release 1.3. Each stands in the sign-off configuration's
+pending list with its figure. Slew and clock pin slew, open in
+release 1.2, meet their limits in release 1.3.
 
 ======================= ============================================================ ====================
-Item                    Figure (run 17)                                              Limit
+Item                    Figure (run 18)                                              Limit
 ======================= ============================================================ ====================
-Setup, func mode        -0.450 ns at ss on 30 of 25,208 endpoints (TNS -3.1 ns),     0
+Setup, func mode        -0.459 ns at ss on 39 of 25,208 endpoints (TNS -4.0 ns),     0
                         window compare to its match counters and the seed queues
-Slew                    70 pins over at ss, 69 on one lane 1 data net with 61        Liberty and SDC
-                        diodes, worst 0.915 ns, tt and ff met
-Clock pin slew          2 of 9,784 clock pins over at tt, worst 150.13 ps            150 ps at tt
-Antennas                52 nets over the ratio, no repair after detailed routing     none
+Antennas                51 nets over the ratio, no repair after detailed routing     none
 Clock insertion         clk_core, clk_half and clk_quarter at ss (section 4.1), tt   3.5 ns, 4.0 ns
                         and ff met
-Clock skew              clk_core 0.923 ns at ss, tt and ff met                       0.6 ns
+Clock skew              clk_core 0.925 ns at ss, tt and ff met                       0.6 ns
 Crossing skew           clk_half to clk_core and clk_core to clk_quarter at ss       0.6 ns
                         (section 6.2), tt and ff met
 ======================= ============================================================ ====================
@@ -412,4 +410,4 @@ block's port delays and loads, and compared with the routed block at
 nominal delays on 32 figures: both exported clock latencies, early and late,
 and the setup and hold slack of 14 ports across the interfaces. The
 tolerance is 0.050 ns. The largest difference was +0.003 ns at the slow
-corner, +0.001 ns at the typical and +0.001 ns at the fast corner (run 17).
+corner, +0.002 ns at the typical and +0.001 ns at the fast corner (run 18).

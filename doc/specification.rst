@@ -504,6 +504,14 @@ The flow builds the structure in the clock tree stage
    another leaf.
 7. From global routing on, every trunk and root wire carries a rule of
    double width and double spacing on met3 and met4.
+8. On the routed database, a clock pin whose transition at the typical
+   corner, with the routed wires, exceeds 0.140 ns takes the next larger
+   tree buffer as its driver; where the driver is the largest tree buffer
+   already and the pin hangs on a net of the tree's upper levels beside
+   tree buffers, it moves to the leaf net of the nearest of those buffers
+   that drives clock pins alone, and so takes its clock one leaf buffer
+   later, like the registers around it (run 18). The trunk and root wires
+   are routed again with the changed nets.
 
 8.3 Latency by segment
 ----------------------

@@ -45,7 +45,10 @@ rows 15a to 15c; 16b's flow was never committed, and its scripts are
 described in run 16's record. Row 16d is the release 1.1 run, given by
 the whole sign-off run of commit 4bf0032. Row 17 is run 17, run 16d's
 placement with the transition-bounded leaf step, given by the whole
-sign-off run of its release (1.2).
+sign-off run of its release (1.2). Row 18 is run 18, run 17's routed
+database through the ECO stage's electrical round, given by the whole
+sign-off run of its release (1.3); its overflow is run 17's global
+routing, which it keeps.
 
 === ======= ======= ========= ======== ======== ========= ======== ========== ========== =====
 Run Commit  WINDOWS Stage     WNS (ns) TNS (ns) Hold (ns) Overflow DRC        Area (um2) Util.
@@ -73,6 +76,7 @@ Run Commit  WINDOWS Stage     WNS (ns) TNS (ns) Hold (ns) Overflow DRC        Ar
 16b see 16  12      sign-off  -0.368   -2.5     +0.102    63       0          2,594,338  50%
 16d 4bf0032 12      sign-off  -0.492   -8.3     +0.083    30       0          2,594,152  50%
 17  376ad59 12      sign-off  -0.450   -3.1     +0.057    34       0          2,593,173  50%
+18  b969c66 12      sign-off  -0.459   -4.0     +0.025    34       0          2,593,258  50%
 === ======= ======= ========= ======== ======== ========= ======== ========== ========== =====
 
 Run 14's scripts are those of the commit that adds its record; it started
@@ -101,3 +105,4 @@ The records are:
 * ``15_leaf_and_macro_buffers.rst``: the release flow rebuilt (it does not repeat run 13 from global routing on), leaf buffers beside far clock pins and buffers beside long SRAM pins.
 * ``16_ring_buffer_and_leaf_bounds.rst``: run 15c rebuilt and its clock checks, the clk_ring input buffer, the bounded leaf step, and the release 1.1 sign-off.
 * ``17_leaf_bounds.rst``: the leaf step bounded by clock transition and judged one change at a time, the router's violation count as a stage check, two antenna round trials, and the release 1.2 sign-off.
+* ``18_eco_electrical.rst``: the ECO stage's electrical round on run 17's routed database (slew and clock pin repair, only the changed nets routed again), its three trials, the nets renamed apart from cells, and the release 1.3 sign-off.

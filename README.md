@@ -12,7 +12,7 @@ asynchronous register ring clock and scan_clk in shift mode.
 
 ![Routed layout](doc/images/routed.png)
 
-The picture shows the routed GDS of run 17, the release 1.2 run (`make
+The picture shows the routed GDS of run 18, the release 1.3 run (`make
 gds-picture`): met1 in blue, met2 red, met3 green, met4 brown; the red
 blocks are the SRAMs' own met2. The hit buffer SRAMs and the module map
 copies stand in rows about 200 um from the south and north edges, and the
@@ -22,42 +22,41 @@ its east half, and met1 power rails fill the strips that hold no logic.
 `doc/images/placed.png` (`make picture`) shows the placement of run 08's
 global routing stage.
 
-## Release 1.2
+## Release 1.3
 
-Release 1.2 is commit 376ad59, tagged `v1.2`. Its hand-off is built from
-run 17's final database (`runs/17_leaf_bounds.rst`), and its abstract and
-timing models are committed under `views/`. `make signoff
-SIGNOFF_ARGS=--record` ran once from a clean checkout of 376ad59, with
-`build/` linked to the stage results of run 17, so that no stage ran
-again; the target built `make handoff` first and took 29 min. The commits
-after the tag add the records of that run (`runs/`, `runs/signoff.csv`,
-`signoff/pending`) and the documents, which no flow stage or view reads.
-A first sign-off of the release (commit 67079ad) failed `rebuilt`: the
-hand-off wrote the two timing checks of `rst_core_n` in the other order
-than the committed views, since the timer's order of a pin's arcs changes
-between sessions; the hand-off now sorts them, and the tag moved to the
-commit that does. Release 1.1 (tag `v1.1`, run 16d) is the previous
-release, and release 1.0 (tag `v1.0`, run 13) the one before.
+Release 1.3 is commit b969c66, tagged `v1.3`. Its hand-off is built from
+run 18's final database (`runs/18_eco_electrical.rst`), run 17's routed
+database through the ECO stage's new electrical round, and its abstract
+and timing models are committed under `views/`. `make signoff
+SIGNOFF_ARGS=--record` ran once from a clean checkout of b969c66, with
+`build/` linked to the stage results of run 18, so that no stage ran
+again; the target built `make handoff` first and took 31 min. The
+commits after the tag add the records of that run (`runs/`,
+`runs/signoff.csv`, the project's rows in `signoff/pending`) and the
+documents, which no flow stage or view reads. Release 1.2 (tag `v1.2`,
+run 17) is the previous release, release 1.1 (tag `v1.1`, run 16d) and
+release 1.0 (tag `v1.0`, run 13) the ones before.
 
 **The block is not signed off.** The sign-off command's verdict on the
-release run was SIGNOFF OPEN: 25 checks passed, DRC, LVS, rebuilt, rtl,
-gatesim and IR drop among them, and antenna, slack, clocks and electrical
-stayed open on their pending rows. Lock, frozen, levels, faults and record
-had nothing to judge; the lock check found no lock folder beside the
-clean checkout, and `signoff lock` from the working checkout passed. Of the
-project's checks, the clock checks and the crossing report failed at ss
-on the misses below, so `make signoff` ended with an error, and every
-other check and failing case behaved as it must. Every miss stands in
-`signoff/pending` with its figure and cause, and the datasheet for chip
-integration is `doc/integration.rst`.
+release run was SIGNOFF OPEN: 27 checks passed, DRC, LVS, electrical,
+clocks, rebuilt, rtl, gatesim and IR drop among them, and antenna and
+slack stayed open on their pending rows. Lock, frozen, levels, faults and
+record had nothing to judge; the lock check found no lock folder beside
+the clean checkout, and `signoff lock` from the working checkout passed.
+Of the project's checks, the clock checks and the crossing report failed
+at ss on the misses below, so `make signoff` ended with an error, and
+every other check and failing case behaved as it must. Every miss stands
+in `signoff/pending` with its figure and cause, and the datasheet for
+chip integration is `doc/integration.rst`.
 
 ## Targets and results
 
 The figures below come from the runs named in the last column: "release"
-is the clean-checkout `make signoff` of commit 376ad59 (release 1.2) on
-run 17's final database, "run 17" the flow run itself, and "run 12
-placement" the placement that runs 12 to 17 share (commit 25eb6c3; runs
-15 and 16 rebuilt it from synthesis to the same figures). Figures that
+is the clean-checkout `make signoff` of commit b969c66 (release 1.3) on
+run 18's final database, "run 18" the flow run itself, "run 17" the run
+whose placement and routes run 18 kept, and "run 12 placement" the
+placement that runs 12 to 18 share (commit 25eb6c3; runs 15 and 16
+rebuilt it from synthesis to the same figures). Figures that
 rest on the SRAMs' typical-only timing views are estimates.
 
 | Target | Limit | Measured | Run |
@@ -67,22 +66,22 @@ rest on the SRAMs' typical-only timing views are estimates.
 | Coverage, lines and branches | 90% each | 100% (964 lines, 407 branches) | release |
 | Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20; the survivor, mutant 8, is equivalent to the design (`runs/11_clock_tap.rst`) | release |
 | Logic cells at synthesis | about 37,000 (estimate), at most 74,000 | 48,176 at 12 windows (packed seed queue array) | run 11 netlist (commit e6ee519), used by runs 12 and 13 |
-| Utilization at first placement | 46% | 46.41% at the first placement (`scripts/utilization.tcl`); 50.31% on the final database | run 12 placement, release |
+| Utilization at first placement | 46% | 46.41% at the first placement (`scripts/utilization.tcl`); 50.30% on the final database | run 12 placement, release |
 | Placed setup slack, slow corner, ideal clocks | within 0.67 ns of zero | -0.011 ns (TNS -0.011 ns) | run 12 placement |
 | Placed hold slack, fast corner | not negative | +0.055 ns | run 12 placement |
 | Scan chains | eight, balanced, flushed | 8 chains of 1,220 or 1,221 flops, 9,766 flops, 18 lockup latches, flush passed on the final netlist | release, `make scan-flush` |
 | Four-state simulation after reset | no unknown control output | passed on the RTL and on the final netlist | release |
-| Insertion delay, slow corner | 3.5 ns clk_core, 4.0 ns divided | clk_core 6.010 ns (tt 3.401, ff 2.248, both met), clk_half 5.371 ns, clk_quarter 5.866 ns (missed at ss; the trunk alone takes 1.65 ns, specification section 8.3) | release, `make clock-checks` |
-| Skew in each domain | 0.6 ns | clk_core 0.923 ns at ss (missed), 0.527 ns at tt, 0.343 ns at ff; clk_half, clk_quarter and clk_ring met at every corner | release |
-| Crossing skew, both ends | 0.6 ns | met at tt and ff; at ss clk_half to clk_core +0.685 ns and clk_core to clk_quarter +0.828 ns (missed; the latter on a scan connection from a lockup latch); the crossing report and the clock checks agree | release, `make crossing-report` |
-| Exported clock against port registers | 0.5 ns | clk_half_out 0.088 ns at ss, 0.050 at tt, 0.036 at ff; clk_quarter_out 0.104, 0.058, 0.037 ns (met) | release |
+| Insertion delay, slow corner | 3.5 ns clk_core, 4.0 ns divided | clk_core 6.050 ns (tt 3.423, ff 2.262, both met), clk_half 5.408 ns, clk_quarter 5.944 ns (missed at ss; the trunk alone takes 1.65 ns, specification section 8.3) | release, `make clock-checks` |
+| Skew in each domain | 0.6 ns | clk_core 0.925 ns at ss (missed), 0.528 ns at tt, 0.343 ns at ff; clk_half, clk_quarter and clk_ring met at every corner | release |
+| Crossing skew, both ends | 0.6 ns | met at tt and ff; at ss clk_half to clk_core +0.689 ns and clk_core to clk_quarter +0.899 ns (missed; the latter on a scan connection from a lockup latch); the crossing report and the clock checks agree | release, `make crossing-report` |
+| Exported clock against port registers | 0.5 ns | clk_half_out 0.088 ns at ss, 0.050 at tt, 0.035 at ff; clk_quarter_out 0.104, 0.058, 0.037 ns (met) | release |
 | Global routing overflow | none | 34 before repair, in tiles at the top edge of the lane 1 hit buffer SRAM on its read data nets (missed; detailed routing ended clean), 5,215,606 um of wire | run 17 |
 | Setup and hold at global routing, one corner a session | not negative | setup -0.031 ns (TNS -0.031 ns) at the stage's end at ss (missed); hold met | run 17 |
-| Flow timing against sign-off | the last stage's figures agree | the ECO stage's one-corner views on the routed database read setup -0.450 ns (TNS -3.081 ns) at ss and hold +0.057 ns at ff, sign-off -0.45044 ns and +0.0569 ns: within 1 ps (tolerance 10 ps and 1%) | run 17, release |
-| Setup and hold with extracted parasitics, both modes | not negative | func: setup -0.450 ns at ss (30 endpoints, TNS -3.1 ns, missed), hold met at every corner (+0.057 ns worst); shift: met at every corner | release, `signoff run --record` |
-| Slew, capacitance, clock pin slew | Liberty and SDC limits; 150 ps at tt on clock pins | 70 slew pins at ss, 69 of them on one lane 1 data net with 61 diodes, worst 0.915 ns (tt and ff met); capacitance met at every corner; 2 clock pins over 150 ps at tt (worst 150.13 ps); slew and clock pin slew missed | release |
+| Flow timing against sign-off | the last stage's figures agree | the ECO stage's one-corner views after its electrical round read setup -0.459 ns (TNS -4.033 ns) at ss and hold +0.025 ns at ff, sign-off -0.45858 ns and +0.024828 ns: within 1 ps (tolerance 10 ps and 1%) | run 18, release |
+| Setup and hold with extracted parasitics, both modes | not negative | func: setup -0.459 ns at ss (39 endpoints, TNS -4.0 ns, missed), hold met at every corner (+0.025 ns worst); shift: met at every corner | release, `signoff run --record` |
+| Slew, capacitance, clock pin slew | Liberty and SDC limits; 150 ps at tt on clock pins | met at every corner in both modes; no clock pin over 150 ps at tt (run 17: 70 slew pins at ss and 2 clock pins at 150.13 ps, repaired by the ECO stage's electrical round) | release |
 | Static IR drop | 3% per rail | 0.42% (7.64 mV), passed; power 144.8 mW, the SRAMs' part an estimate from Liberty and the specification's 8 mW each | release |
-| DRC, LVS, antennas | clean | DRC passed with no marker (236 KLayout rules, the SRAMs checked as black boxes, density not checked); LVS and routing clean; antennas: 52 nets with diodes against the global routes only (no round after detailed routing, missed) | release |
+| DRC, LVS, antennas | clean | DRC passed with no marker (236 KLayout rules, the SRAMs checked as black boxes, density not checked); LVS and routing clean; antennas: 51 nets with diodes against the global routes only (no round after detailed routing, missed) | release |
 | Hand-off views | built and read back | GDS, LEF, three Liberty models (within 0.003 ns of the routed block, tolerance 0.050 ns), SPEF, netlists, SDC, crossing report and timing view; the committed LEF and Liberty equal the built ones (`rebuilt`) | release, `make handoff` |
 
 ## RTL freeze
@@ -114,51 +113,53 @@ and the check notes as resting on its random runs.
 
 ## Status
 
-Run 17 (`runs/17_leaf_bounds.rst`) took run 16d's placement and a new
-leaf step in the clock tree stage. The step moves far clock pins only onto
-leaves that drive clock pins alone, takes back a move that gives a pin of
-that leaf more than 0.20 ns of transition at ss, bounds the earliest
-register of each clock as well as the latest, and judges its changes one
-at a time from the nearest group to the furthest. Against run 16d: clock
-pins over 150 ps at tt 52 to 2 (271.4 to 150.13 ps), setup -0.492 to
--0.450 ns (TNS -8.3 to -3.1 ns), clk_ring skew at ss 0.543 to 0.111 ns,
-and the other clock figures within 0.09 ns. Slew at ss got worse, 4 to 70
-pins, all but one on a single lane 1 net that took 61 diodes at global
-routing. The detailed routing and antenna stages now stop on the router's
-own violation count, which two trials of an antenna round after detailed
-routing showed they had not read. Open, each in `signoff/pending`:
+Run 18 (`runs/18_eco_electrical.rst`) took run 17's routed database
+through the ECO stage with a new electrical round. The round reads the
+routed parasitics to find the slew, capacitance and fanout misses,
+repairs those nets alone on placement estimates with a margin and a
+longest wire, gives a stronger driver to a net that the estimates pass,
+moves clock pins that read over 140 ps at tt a level down the tree where
+their driver is the largest tree buffer, and routes only the changed
+nets and the clock trunk on the routed block. Against run 17: slew pins
+at ss 70 to 0, clock pins over 150 ps at tt 2 to 0, antenna nets 52 to
+51, setup -0.450 to -0.459 ns (TNS -3.1 to -4.0 ns) and hold at ff
++0.057 to +0.025 ns; the clock trunk, routed again, came out about
+0.04 ns later at ss. Three trials of the round on copies of run 17's
+routed database decided its form (the run record). Open, each in
+`signoff/pending`:
 
-- Functional setup at ss, -0.450 ns on 30 endpoints, from the window
+- Functional setup at ss, -0.459 ns on 39 endpoints, from the window
   compare's current_event to its match counters and the seed queues
-  (run 17). Across runs of one placement it spread from -0.368 ns (16b)
+  (run 18). Across runs of one placement it spread from -0.368 ns (16b)
   to -0.567 ns (16a).
-- 70 slew pins at ss (0.915 ns against 0.750), 69 on
-  `g_lane[1].u_hit_interleaver/net6579`, whose 61 diodes came from six
-  antenna iterations at global routing and whose detailed route runs
-  through the overflow tiles at the lane 1 hit buffer SRAM; and 2 clock
-  pins over 150 ps at tt (150.13 ps, the run enable synchronizer).
-- 52 antenna nets, the worst on SRAM read data on met3: diodes go in
+- 51 antenna nets, the worst on SRAM read data on met3: diodes go in
   against the global routes only. One round after detailed routing took
   run 16d's 52 nets to 2 but left the router at 400 violations (shorts on
-  the repaired nets), so the flow takes none.
-- The clock checks at ss: clk_core reaches 6.010 ns with 0.923 ns of skew
-  and the divided clocks 5.371 and 5.866 ns (specification section 8.3),
-  and two crossings miss 0.6 ns, clk_half to clk_core (+0.685 ns, the hit
+  the repaired nets), and diodes on run 17's routed database in run 18's
+  electrical round (a trial) left reset pins of the lane 1 hit buffer
+  without access points, so the flow takes none.
+- The clock checks at ss: clk_core reaches 6.050 ns with 0.925 ns of skew
+  and the divided clocks 5.408 and 5.944 ns (specification section 8.3),
+  and two crossings miss 0.6 ns, clk_half to clk_core (+0.689 ns, the hit
   interleavers' late clk_core registers) and clk_core to clk_quarter
-  (+0.828 ns, a scan connection from a lockup latch). tt and ff meet every
+  (+0.899 ns, a scan connection from a lockup latch). tt and ff meet every
   item, and both exported clocks meet 0.5 ns at every corner.
-- Global routing left 34 overflow before repair, at the top edge of the
-  lane 1 hit buffer SRAM on its read data nets; detailed routing ended
-  with no violation.
+- Global routing left 34 overflow before repair (run 17, whose routes
+  run 18 keeps), at the top edge of the lane 1 hit buffer SRAM on its
+  read data nets; detailed routing ended with no violation.
 
 Earlier runs tried the open items as follows. Setup: one-corner repair
 sessions (run 12), a second repair at global routing (run 13), the ECO
 stage's round on the routed database (run 14, not taken), SRAM pin
 buffers (run 15). Antennas: one round after detailed routing (run 10, and
 trials in runs 12 and 17), diodes against the global routes only (runs 11
-to 17), SRAM pin buffers (run 15). Clock pin slew: leaf clusters of 20
+to 18), SRAM pin buffers (run 15), diodes on the routed database in the
+electrical round (run 18 trial). Clock pin slew, closed in run 18: leaf clusters of 20
 (run 12), clock pins moved in the ECO round (run 14), leaf buffers beside
-far pins (run 15), the bounded leaf step (runs 16 and 17). Clock
+far pins (run 15), the bounded leaf step (runs 16 and 17), clock pins
+moved a level down in the electrical round (run 18). Slew, closed in
+run 18: a last electrical repair after the diodes at global routing
+(run 16), the electrical round on the routed database (run 18). Clock
 insertion and skew: the trunk and tap (run 11), matched trees (run 12),
 and the bounded leaf step (runs 16 and 17).
 
@@ -187,11 +188,11 @@ placement. Other targets:
 |---|---|
 | `make bench` | sign-off checks lock, design, bench, coverage, mutants, placement (on the legalized first placement) and goals |
 | `make synth`, `floorplan`, `global_place`, `place` | flow stages to detailed placement |
-| `make cts`, `global_route`, `detail_route`, `route`, `eco`, `finish`, `gds` | scan chains and clock trees, global and detailed routing, antennas and fill, timing ECO on the routed database, final database and GDS |
+| `make cts`, `global_route`, `detail_route`, `route`, `eco`, `finish`, `gds` | scan chains and clock trees, global and detailed routing, antennas and fill, the ECO stage's views and electrical round on the routed database, final database and GDS |
 | `make parasitics` | the sign-off command's parasitics check alone on the final layout, whose SPEF files the hand-off and the clock scripts read |
 | `make handoff` | GDS, abstract LEF, a Liberty timing model and the sign-off SPEF of each corner, netlists with and without supply pins and the synthesized one, both modes' SDC, the crossing report and the timing view table in `build/handoff`, each view read back; `handoff-bad` must fail. `RELEASE_RUN` names the run in the generated tables |
 | `make release-views` | the hand-off's LEF and Liberty copied to `views/`, which the sign-off command holds to the built ones |
-| `make signoff` | every result from the checkout to GDS and the hand-off, then `signoff run` in both modes at every corner beside the project's checks below; `SIGNOFF_ARGS=--record` writes `runs/signoff.csv`. Ran as one target from a clean checkout for release 1.0 (1 h 2 min with the stage results in place), release 1.1 (33 min) and release 1.2 (29 min) |
+| `make signoff` | every result from the checkout to GDS and the hand-off, then `signoff run` in both modes at every corner beside the project's checks below; `SIGNOFF_ARGS=--record` writes `runs/signoff.csv`. Ran as one target from a clean checkout for release 1.0 (1 h 2 min with the stage results in place), release 1.1 (33 min), release 1.2 (29 min) and release 1.3 (31 min) |
 | `make pin-map` | the pin table of the integration datasheet (`doc/pin_map.rst`) from `views/roi_preselector.lef` |
 | `make four-state`, `scan-flush`, `scan-select`, `clock-checks`, `crossing-report`, `utilization` | the project's own checks on the final database and netlist |
 | `make four-state-bad`, `scan-flush-bad`, `scan-select-bad`, `clock-checks-bad`, `clock-checks-fall-bad`, `crossing-report-bad`, `utilization-bad`, `pin-map-bad`, `route-drc-bad` | each check on its failing case, which must fail; `route-drc-bad` holds the router's violation count, which stops the detailed routing and antenna stages, to a report with three violations |
