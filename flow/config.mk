@@ -241,3 +241,9 @@ export ECO_CLOCK_PIN_SLEW = 0.140
 export ECO_WIRE_LENGTH    = 500
 export ECO_SLEW_MARGIN    = 20
 export ECO_DRIVER_BUFFER  = sky130_fd_sc_hd__buf_8
+# With ECO_SETUP_SIZING = 1 the round first resizes cells for setup at ss
+# on the routed parasitics, to ECO_SETUP_MARGIN, with no new cell. Run 19
+# did so on run 17's routed database: the repair read -0.450 to -0.236 ns,
+# and once its 211 nets were routed again the stage read -0.661 ns (TNS
+# -9.6 ns) against run 18's -0.459 ns, so the flow resizes nothing.
+export ECO_SETUP_SIZING   = 0

@@ -25,8 +25,10 @@
 # with the kit's nominal extraction rules, take the next larger tree buffer;
 # where the driver is the largest already, such a pin moves a level down
 # the tree (nearest_child_leaf).
-# The nets that changed, and the clock trunk nets under their non-default
-# rule, are routed again on the routed block; every other wire stays.
+# With ECO_SETUP_SIZING the session first resizes cells for setup on the
+# routed parasitics (ECO_SETUP_MARGIN, ns). The nets that changed, and the
+# clock trunk nets under their non-default rule, are routed again on the
+# routed block; every other wire stays.
 
 source $::env(FLOW_SCRIPTS)/net_names.tcl
 
@@ -55,9 +57,11 @@ proc electrical_clock_drivers {} {
     set ::env(CORNERS) typical
     set ::env(TYPICAL_LIB_FILES) [concat \
         $::env(PLATFORM_DIR)/lib/sky130_fd_sc_hd__tt_025C_1v80.lib $::env(ADDITIONAL_LIBS)]
+    # The constraints give the port budgets from the built tree only when
+    # ::clock_tree_built is set before they are read.
+    set ::clock_tree_built 1
     load_stage [stage_file 5_route.odb]
     rename_nets_apart_from_cells
-    set ::clock_tree_built 1
     set_cut_resistances
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file \
@@ -245,15 +249,36 @@ proc strengthen_driver {net} {
 
 proc electrical_repair {} {
     set ::env(CORNERS) slow
+    set ::clock_tree_built 1
     load_stage [stage_file 5_route.odb]
     rename_nets_apart_from_cells
-    set ::clock_tree_built 1
     free_scan_enable
     set_input_delay {*}[at_mean_arrival clk_core] -max 0.000 [get_ports scan_en]
     read_spef -corner slow [stage_file 5_4_eco_routed_slow.spef]
     set block [ord::get_db_block]
     set missing [electrical_violation_nets]
     remove_fillers
+
+    # Setup by resizing alone, on the routed parasitics: a resized cell
+    # keeps its nets, whose parasitics stay valid but for its pin
+    # capacitances, where a new buffer's nets would have none. In probes
+    # on run 18's final database, repair_timing stopped three times with
+    # SIGSEGV in GlobalRouter::addDirtyNet on its first resize, and ran
+    # once incremental global routing had started, so that starts first.
+    # With a margin of 0.05 ns it took setup at ss from -0.459 to
+    # -0.174 ns (TNS -4.03 to -0.41 ns), 51 cells one size up and pins
+    # swapped on 9. In run 19 (margin 0.10 ns, on run 17's routed
+    # database) it read -0.450 to -0.236 ns, and the stage read -0.661 ns
+    # once the changed nets were routed again (run 19 record), so the flow
+    # leaves it off (ECO_SETUP_SIZING = 0).
+    if {$::env(ECO_SETUP_SIZING)} {
+        global_route -start_incremental
+        set before [sta::time_sta_ui [sta::worst_slack_cmd max]]
+        repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence "sizeup,swap" \
+            -max_utilization $::env(MAX_UTILIZATION)
+        puts [format "eco: setup at ss on the routed parasitics %.3f ns before resizing, %.3f ns after" \
+            $before [sta::time_sta_ui [sta::worst_slack_cmd max]]]
+    }
 
     # Clock leaves one size up within the tree's buffers
     set handle [open [stage_file 5_4_eco_electrical_clock_drivers.txt] r]
