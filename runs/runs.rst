@@ -48,7 +48,11 @@ placement with the transition-bounded leaf step, given by the whole
 sign-off run of its release (1.2). Row 18 is run 18, run 17's routed
 database through the ECO stage's electrical round, given by the whole
 sign-off run of its release (1.3); its overflow is run 17's global
-routing, which it keeps.
+routing, which it keeps. Row 19t is run 19, the electrical round with setup
+resizing on run 17's routed database as a trial, given by its sign-off
+timing groups (setup, TNS) and the ECO stage's view at ff (hold); its
+scripts are those of commit ae72122 with ECO_SETUP_SIZING = 1, and it
+was not taken.
 
 === ======= ======= ========= ======== ======== ========= ======== ========== ========== =====
 Run Commit  WINDOWS Stage     WNS (ns) TNS (ns) Hold (ns) Overflow DRC        Area (um2) Util.
@@ -77,6 +81,7 @@ Run Commit  WINDOWS Stage     WNS (ns) TNS (ns) Hold (ns) Overflow DRC        Ar
 16d 4bf0032 12      sign-off  -0.492   -8.3     +0.083    30       0          2,594,152  50%
 17  376ad59 12      sign-off  -0.450   -3.1     +0.057    34       0          2,593,173  50%
 18  b969c66 12      sign-off  -0.459   -4.0     +0.025    34       0          2,593,258  50%
+19t ae72122 12      ECO stage -0.661   -9.6     +0.030    34       0          n/a        n/a
 === ======= ======= ========= ======== ======== ========= ======== ========== ========== =====
 
 Run 14's scripts are those of the commit that adds its record; it started
@@ -106,3 +111,4 @@ The records are:
 * ``16_ring_buffer_and_leaf_bounds.rst``: run 15c rebuilt and its clock checks, the clk_ring input buffer, the bounded leaf step, and the release 1.1 sign-off.
 * ``17_leaf_bounds.rst``: the leaf step bounded by clock transition and judged one change at a time, the router's violation count as a stage check, two antenna round trials, and the release 1.2 sign-off.
 * ``18_eco_electrical.rst``: the ECO stage's electrical round on run 17's routed database (slew and clock pin repair, only the changed nets routed again), its three trials, the nets renamed apart from cells, and the release 1.3 sign-off.
+* ``19_eco_sizing.rst``: setup by resizing in the electrical round (not taken), the constraints read before the tree flag in the round's sessions, run 19b with the flow as it stands, and the padded antenna diode trial.

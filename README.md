@@ -151,10 +151,13 @@ routed database decided its form (the run record). Open, each in
 Earlier runs tried the open items as follows. Setup: one-corner repair
 sessions (run 12), a second repair at global routing (run 13), the ECO
 stage's round on the routed database (run 14, not taken), SRAM pin
-buffers (run 15). Antennas: one round after detailed routing (run 10, and
+buffers (run 15), resizing on the routed parasitics in the electrical
+round (run 19, not taken: -0.450 to -0.236 ns in its repair session, and
+-0.661 ns at sign-off once the changed nets were routed again). Antennas: one round after detailed routing (run 10, and
 trials in runs 12 and 17), diodes against the global routes only (runs 11
 to 18), SRAM pin buffers (run 15), diodes on the routed database in the
-electrical round (run 18 trial). Clock pin slew, closed in run 18: leaf clusters of 20
+electrical round (run 18 trial, and run 19's trial with the new diodes
+padded). Clock pin slew, closed in run 18: leaf clusters of 20
 (run 12), clock pins moved in the ECO round (run 14), leaf buffers beside
 far pins (run 15), the bounded leaf step (runs 16 and 17), clock pins
 moved a level down in the electrical round (run 18). Slew, closed in
