@@ -92,8 +92,17 @@ read the constraints, on run 17's routed database. The stage took
 (setup -0.459 ns at ss, hold +0.025 ns at ff, no slew miss, 51 antenna
 nets). The final DEF and both final netlists equal run 18's byte for
 byte. The GDS files differ in their checksum; a GDS holds the time at
-which it was written, and their shapes were not compared. Release 1.3's
-views and sign-off therefore stand for the flow as it is now.
+which it was written, and their shapes were not compared.
+
+``make signoff SIGNOFF_ARGS=--record RELEASE_RUN='run 18'`` then ran from
+a clean checkout of commit 1a3cd44, in an empty environment, with
+``build/`` linked to run 19b's stage results. No flow stage ran again;
+the target extracted the sign-off parasitics of run 19b's GDS and took
+41 min. The sign-off command's verdict was SIGNOFF OPEN with the same 27
+passed checks and the same open items (slack, antenna) as release 1.3's
+run, ``rebuilt`` passed against the committed views, and the figures it
+wrote to ``runs/signoff.csv`` equal release 1.3's. The project's checks
+gave the same results as in release 1.3's run.
 
 Antenna trial
 =============

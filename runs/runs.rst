@@ -52,7 +52,9 @@ routing, which it keeps. Row 19t is run 19, the electrical round with setup
 resizing on run 17's routed database as a trial, given by its sign-off
 timing groups (setup, TNS) and the ECO stage's view at ff (hold); its
 scripts are those of commit ae72122 with ECO_SETUP_SIZING = 1, and it
-was not taken.
+was not taken. Row 20t is run 20, the SRAMs 0.35 um lower as a trial,
+given by the overflow of its first global route; its floorplan change was
+never committed and is described in its record, and it was not taken.
 
 === ======= ======= ========= ======== ======== ========= ======== ========== ========== =====
 Run Commit  WINDOWS Stage     WNS (ns) TNS (ns) Hold (ns) Overflow DRC        Area (um2) Util.
@@ -82,6 +84,7 @@ Run Commit  WINDOWS Stage     WNS (ns) TNS (ns) Hold (ns) Overflow DRC        Ar
 17  376ad59 12      sign-off  -0.450   -3.1     +0.057    34       0          2,593,173  50%
 18  b969c66 12      sign-off  -0.459   -4.0     +0.025    34       0          2,593,258  50%
 19t ae72122 12      ECO stage -0.661   -9.6     +0.030    34       0          n/a        n/a
+20t 1a3cd44 12      global rt                   32       n/a        n/a        n/a
 === ======= ======= ========= ======== ======== ========= ======== ========== ========== =====
 
 Run 14's scripts are those of the commit that adds its record; it started
@@ -112,3 +115,4 @@ The records are:
 * ``17_leaf_bounds.rst``: the leaf step bounded by clock transition and judged one change at a time, the router's violation count as a stage check, two antenna round trials, and the release 1.2 sign-off.
 * ``18_eco_electrical.rst``: the ECO stage's electrical round on run 17's routed database (slew and clock pin repair, only the changed nets routed again), its three trials, the nets renamed apart from cells, and the release 1.3 sign-off.
 * ``19_eco_sizing.rst``: setup by resizing in the electrical round (not taken), the constraints read before the tree flag in the round's sessions, run 19b with the flow as it stands, and the padded antenna diode trial.
+* ``20_sram_edge_trial.rst``: the SRAM top edges 0.80 um above a routing tile line, judged at the first global route (not taken).

@@ -33,7 +33,8 @@ SIGNOFF_ARGS=--record` ran once from a clean checkout of b969c66, with
 again; the target built `make handoff` first and took 31 min. The
 commits after the tag add the records of that run (`runs/`,
 `runs/signoff.csv`, the project's rows in `signoff/pending`) and the
-documents, which no flow stage or view reads. Release 1.2 (tag `v1.2`,
+documents, which no flow stage or view reads, and run 19's change to the
+ECO stage (below). Release 1.2 (tag `v1.2`,
 run 17) is the previous release, release 1.1 (tag `v1.1`, run 16d) and
 release 1.0 (tag `v1.0`, run 13) the ones before.
 
@@ -48,6 +49,15 @@ at ss on the misses below, so `make signoff` ended with an error, and
 every other check and failing case behaved as it must. Every miss stands
 in `signoff/pending` with its figure and cause, and the datasheet for
 chip integration is `doc/integration.rst`.
+
+The same target ran once more from a clean checkout of commit 1a3cd44,
+whose flow differs from the tag's only in the ECO stage's electrical
+round (run 19's resizing, left off, and the order in which its sessions
+read the constraints), with `build/` linked to run 19b's stage results.
+Run 19b's final DEF and netlists equal run 18's byte for byte
+(`runs/19_eco_sizing.rst`). The verdict, the 27 passed checks, every
+figure in `runs/signoff.csv` and `rebuilt` came out the same; the target
+extracted the sign-off parasitics again and took 41 min.
 
 ## Targets and results
 
@@ -146,7 +156,10 @@ routed database decided its form (the run record). Open, each in
   item, and both exported clocks meet 0.5 ns at every corner.
 - Global routing left 34 overflow before repair (run 17, whose routes
   run 18 keeps), at the top edge of the lane 1 hit buffer SRAM on its
-  read data nets; detailed routing ended with no violation.
+  read data nets; detailed routing ended with no violation. The SRAMs'
+  top edges 0.35 um nearer the routing tile line gave 32 in the same tile
+  row (run 20, a trial judged at global routing); the wider middle channel
+  (run 11) took it from 100 to 43, and run 12 had none.
 
 Earlier runs tried the open items as follows. Setup: one-corner repair
 sessions (run 12), a second repair at global routing (run 13), the ECO
