@@ -375,6 +375,22 @@ route-drc-bad:
 	@grep '^router violations: 3 in route_drc_short.rpt' $(ROUTE_DRC_BAD_DIR)/check.log
 	@echo "route-drc-bad: the check failed as expected"
 
+# The ECO stage's electrical round reads the timer's report of slew,
+# capacitance and fanout violators, and stops where the timer counts
+# violations that it read none of. The case gives a report in the timer's
+# format, which must be read, and the same lines without their
+# "(VIOLATED)" mark, which must stop it.
+ECO_REPORT_BAD_DIR := $(BUILD_DIR)/eco_report_bad
+
+.PHONY: eco-report-bad
+eco-report-bad:
+	@mkdir -p $(ECO_REPORT_BAD_DIR)
+	@status=0; tclsh $(PROJECT_DIR)/tests/cases/electrical_report_reformatted.tcl $(FLOW_SCRIPTS) \
+	    > $(ECO_REPORT_BAD_DIR)/check.log 2>&1 || status=$$?; cat $(ECO_REPORT_BAD_DIR)/check.log; \
+	    [ $$status -eq 1 ] || { echo "eco-report-bad: the case ended with status $$status, not the check's failure"; exit 1; }
+	@grep -q '^ELECTRICAL REPORT CHECK FAIL: the timer counts 3' $(ECO_REPORT_BAD_DIR)/check.log
+	@echo "eco-report-bad: the check failed as expected"
+
 # The failing case drops every arc of one hit port from the slow corner's
 # timing model, which the read-back must find.
 HANDOFF_BAD_DIR := $(BUILD_DIR)/handoff_bad
@@ -658,7 +674,7 @@ ci-flow: global_place check-floorplan check-floorplan-bad
 
 # The test command of the repository
 .PHONY: ci
-ci: bench four-state-rtl four-state-bad pin-map-bad route-drc-bad ci-flow early
+ci: bench four-state-rtl four-state-bad pin-map-bad route-drc-bad eco-report-bad ci-flow early
 
 PICTURE_ODB ?= $(RESULTS_DIR)/3_place.odb
 PICTURE_PNG ?= $(PROJECT_DIR)/doc/images/placed.png

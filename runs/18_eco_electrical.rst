@@ -196,7 +196,9 @@ Not done
   stopped the router, and the timing round of run 14 rerouted the whole
   block and came out worse.
 * The check that the electrical report was read whole (the timer counts
-  violations and none was parsed) has not been seen to fail on a bad
-  input.
+  violations and none was parsed) was not seen to fail on a bad input in
+  this run; ``make eco-report-bad`` (``tests/cases/electrical_report_reformatted.tcl``,
+  in ``make ci``), added after run 20, shows it failing on the timer's
+  lines without their "(VIOLATED)" mark, and reading them with it.
 * The round's placement and routing code repeats that of the timing
   round (``ECO_ROUNDS = 1``) in ``eco.tcl`` rather than sharing it.

@@ -197,7 +197,8 @@ coverage, the mutants, the placement check on a legalized copy of the
 first placement (it gives the die area) and the goals, the four-state
 simulation of the RTL with its failing case, the flow through global
 placement with the floorplan check and its failing case, the pin map
-generator's and the router violation count's failing cases, and `signoff run --early` on the first
+generator's, the router violation count's and the ECO stage's violator
+report reading's failing cases, and `signoff run --early` on the first
 placement. Other targets:
 
 | Target | Result |
@@ -211,7 +212,7 @@ placement. Other targets:
 | `make signoff` | every result from the checkout to GDS and the hand-off, then `signoff run` in both modes at every corner beside the project's checks below; `SIGNOFF_ARGS=--record` writes `runs/signoff.csv`. Ran as one target from a clean checkout for release 1.0 (1 h 2 min with the stage results in place), release 1.1 (33 min), release 1.2 (29 min) and release 1.3 (31 min) |
 | `make pin-map` | the pin table of the integration datasheet (`doc/pin_map.rst`) from `views/roi_preselector.lef` |
 | `make four-state`, `scan-flush`, `scan-select`, `clock-checks`, `crossing-report`, `utilization` | the project's own checks on the final database and netlist |
-| `make four-state-bad`, `scan-flush-bad`, `scan-select-bad`, `clock-checks-bad`, `clock-checks-fall-bad`, `crossing-report-bad`, `utilization-bad`, `pin-map-bad`, `route-drc-bad` | each check on its failing case, which must fail; `route-drc-bad` holds the router's violation count, which stops the detailed routing and antenna stages, to a report with three violations |
+| `make four-state-bad`, `scan-flush-bad`, `scan-select-bad`, `clock-checks-bad`, `clock-checks-fall-bad`, `crossing-report-bad`, `utilization-bad`, `pin-map-bad`, `route-drc-bad`, `eco-report-bad` | each check on its failing case, which must fail; `route-drc-bad` holds the router's violation count, which stops the detailed routing and antenna stages, to a report with three violations; `eco-report-bad` gives the electrical round's reading of the timer's violator report the same lines without their "(VIOLATED)" mark while the timer counts three violations |
 | `make check-floorplan`, `check-floorplan-bad` | floorplan targets on the first placement, and on a deliberately wrong floorplan |
 | `make early` | `signoff run --early` on the first placement |
 | `make picture`, `gds-picture` | the placement picture of a stage database, and the picture of the routed GDS |
