@@ -92,9 +92,15 @@ Reset          Effect
                dividers finish their current clk_quarter period and then hold
                ``clk_half_out`` and ``clk_quarter_out`` low, so no short pulse
                leaves the block. They restart two to three core cycles after
-               release, with both clocks rising together.
-``rst_ring_n`` clears the ring node. Ring bytes are neither taken nor forwarded
-               until two clk_ring cycles after release.
+               release, with both clocks rising together. The stop and
+               restart hold for a core reset that is low on at least four
+               rising edges of ``clk_core``, as a reset of five core cycles
+               always is. After a shorter one the divided clocks may run on
+               without a pause. Hit words on the first two rising edges of
+               ``clk_half_out`` after release are discarded.
+``rst_ring_n`` clears the ring node. Ring bytes are taken again from the third
+               rising ``clk_ring`` edge after release, and the first byte
+               taken starts a packet.
 ============== ================================================================
 
 While a port's logic is in reset the port takes nothing: ``seed_ready`` is
@@ -129,7 +135,8 @@ A crossing header starts crossing T of its stream. The hits that follow
 belong to T until the next crossing header. A module header sets the module
 of the hits that follow, in this and later crossings. After reset the module
 is 0. Hit words before the first crossing header after reset or after the
-stream is enabled are discarded. Module headers are taken at any time.
+stream is enabled are discarded. Module headers are taken at any time while
+the stream is enabled.
 
 3.2 The 32-bit hit
 ------------------
@@ -159,9 +166,11 @@ are expected to increase by one per crossing. A stream may skip tags.
 
 A stream whose bit in ``stream_enable`` is 0 is disabled. Its words are
 discarded and it has finished every crossing (section 5.2). An enabled
-stream that delivers no word for 512 core cycles is silent. It is treated as
-having finished every crossing and its ``stream_silent`` bit is set until its
-next word.
+stream that delivers no word for 512 core cycles is silent. A silent stream
+still passes the hits that it holds of the event's crossing, and has then
+finished the event. It stays silent until the fourth rising clk_core edge
+after its next word is captured, and its ``stream_silent`` bit is set while
+it is silent. The ``stream_silent`` bit of a disabled stream is 0.
 
 4 Seed port
 ===========
@@ -178,8 +187,9 @@ slot is free.
 -----------------
 
 Each event is a start word followed by exactly as many window words as the
-start word gives. The word after the last window starts the next event. The
-start word is listed below. Bits not listed are ignored.
+start word gives. The word after the last window starts the next event, and
+the first seed word after a core reset is a start word. The start word is
+listed below. Bits not listed are ignored.
 
 ==== ===== ===========================================
 Bits Field Content
@@ -375,11 +385,11 @@ arrived, with ``ring_out_valid`` as it came in. Bytes of packets that are
 not for this block leave unchanged, except that a write or a read with a
 hop count above 0 leaves with the hop count one lower. A write or a read
 with hop count 0 is for this block. It leaves as a reply: operation 11 and
-hop count 0, the same address, the data read or written, and a status byte
-with done set. A reply, a packet of operation 00, and a cut packet
-(``ring_in_valid`` low before its eighth byte) are forwarded unchanged and
-cause no access. A packet for this block is cut-through, so the next packet
-may follow with no gap.
+hop count 0, the same address, the data read, or the data of the write as
+it arrived, and a status byte with done set and bits 7:2 clear. A reply, a
+packet of operation 00, and a cut packet (``ring_in_valid`` low before its
+eighth byte) are forwarded unchanged and cause no access. A packet for this
+block is cut-through, so the next packet may follow with no gap.
 
 7.3 Register map
 ----------------
@@ -400,6 +410,9 @@ Address       Name               Access Reset        Content
 0x0106        ``max_latency``    RW     0            worst capture-to-queue latency in core cycles, saturates at 255; any write clears it
 0x0107        ``identification`` RO     0x524F49 and N  0x524F49 in [31:8], N in [7:0]
 ============= ================== ====== ============ ====================================================================================
+
+Bits not named read 0. Writes to read-only registers and read-only bits are
+ignored, with done set.
 
 A module map write changes both copies in the same core cycle. A lookup in
 the same cycle does not happen, because the lanes pause for it (rule 8 of

@@ -138,7 +138,7 @@ test mode the muxes pass clk_core. The generated clocks are defined at the
 mux outputs.
 
 The dividers have no asynchronous reset. The core reset reaches them
-through a ``sync_bit``, and while it is asserted they advance until the state
+through a ``sync_bit``, and while it is seen they advance until the state
 is 00 and then hold it. Both clocks therefore stop low at the end of a full
 clk_quarter period and a reset never cuts a pulse short. Any state outside
 the four above, as after power-up, goes to 00 at the next edge. On the
@@ -292,7 +292,8 @@ compares the head record's tag h with its event's tag T:
   write pointer, are readable.
 * h newer than T, or h equal to T with no entry left and a next record
   present: the stream has finished the event.
-* a disabled or silent stream has finished every event.
+* a disabled stream has finished every event. A silent stream has finished
+  the event once it holds no entry of T and no crossing older than T.
 
 When both streams have finished event k, the lane sends an end marker for
 k down the pipeline in a cycle without a read, carrying the OR of both
