@@ -20,6 +20,8 @@ module hit_buffer (
   input  logic [1:0]      skip_all,
   input  logic [1:0]      finish,
   input  logic [1:0][7:0] event_tag,
+  input  logic [1:0]      event_stale,
+  input  logic [1:0]      flush,
 
   // Head crossing of each stream, compared with the crossing of each bank
   output logic [1:0]      head_valid,
@@ -43,6 +45,7 @@ module hit_buffer (
   logic [1:0][7:0] stream_write_ptr;
   logic [1:0][7:0] stream_read_ptr;
   logic [1:0]      loss_now;
+  logic [1:0]      range_loss;
   logic [1:0][1:0] bank_hit;
 
   // ==========================================================================
@@ -57,6 +60,8 @@ module hit_buffer (
     logic [7:0] record_start [RECORDS];
     logic [3:0] record_count;
     logic [7:0] newest_tag;
+    logic       waiting;
+    logic [3:0] expire;
 
     logic       is_stream_write;
     logic       push;
@@ -73,6 +78,9 @@ module hit_buffer (
     logic       drop;
     logic       pop;
     logic       overwrite;
+    logic [7:0] tag_step;
+    logic       rewind;
+    logic       expiring;
 
     // Head status
     assign has_next     = (record_count >= 4'd2);
@@ -81,27 +89,35 @@ module hit_buffer (
     assign read_ptr_inc = read_ptr + 8'd1;
     assign last         = has_next & (read_ptr_inc == record_start[1]);
     assign full         = ((write_ptr + 8'd1) == read_ptr);
-    assign far          = has_next & ((newest_tag - record_tag[0]) >= 8'd128);
+    assign far          = has_next & (((newest_tag - record_tag[0]) >= 8'd128) | expiring);
 
-    assign head_valid[s] = (record_count != 4'd0);
+    // The crossings held behind a header that is not newer than the newest
+    // one lie 128 or more behind it, whatever their tags say, so they are
+    // dropped one a cycle and hidden from the reader meanwhile.
+    assign expiring      = (expire != 4'd0);
+    assign head_valid[s] = (record_count != 4'd0) & ~expiring;
     assign head_next[s]  = has_next;
     assign head_avail[s] = avail;
 
-    // Actions this cycle
+    // Actions this cycle. A flushed stream takes no hit before its next
+    // crossing header.
     assign is_stream_write = write_valid & (write_stream == s[0]);
     assign push            = is_stream_write & write_header;
-    assign hit_write       = is_stream_write & ~write_header;
+    assign hit_write       = is_stream_write & ~write_header & ~waiting & ~flush[s];
     assign read_here       = read_enable & (read_stream == s[0]);
+    assign tag_step        = write_data[7:0] - newest_tag;
+    assign rewind          = push & (record_count != 4'd0) & ((tag_step == 8'd0) | tag_step[7]);
 
     // A head crossing with no entry left and a later record leaves one
     // cycle after its last read, so the pop never waits for the read choice.
     // A crossing that is dropped while its last entry is read loses nothing.
     assign empty_pop  = has_next & ~avail;
-    assign drop       = ((push & (record_count == RECORDS[3:0])) | far) & avail & ~skip_next[s];
+    assign drop       = ((push & (record_count == RECORDS[3:0])) | far) & avail & ~skip_next[s] & ~flush[s];
     assign pop        = skip_next[s] | empty_pop | drop;
     assign overwrite  = hit_write & full & ~(read_here | ((skip_next[s] | skip_all[s]) & avail) | drop);
 
-    assign loss_now[s] = (drop & ~(read_here & last)) | overwrite;
+    assign range_loss[s] = ((drop & ~(read_here & last)) | overwrite) & ~expiring;
+    assign loss_now[s]   = (drop & ~(read_here & last)) | overwrite;
 
     // Pointers
     always_ff @(posedge clk or negedge rst_n) begin
@@ -112,7 +128,9 @@ module hit_buffer (
         if (hit_write) begin
           write_ptr <= write_ptr + 8'd1;
         end
-        if (overwrite) begin
+        if (flush[s]) begin
+          read_ptr <= write_ptr;
+        end else if (overwrite) begin
           read_ptr <= read_ptr_inc;
         end else if (skip_next[s] || drop) begin
           read_ptr <= record_start[1];
@@ -136,6 +154,17 @@ module hit_buffer (
         end
         record_count <= 4'd0;
         newest_tag   <= 8'd0;
+        waiting      <= 1'b0;
+        expire       <= 4'd0;
+      end else if (flush[s]) begin
+        record_tag[0]   <= write_data[7:0];
+        record_start[0] <= write_ptr;
+        record_count    <= {3'd0, push};
+        waiting         <= ~push;
+        expire          <= 4'd0;
+        if (push) begin
+          newest_tag <= write_data[7:0];
+        end
       end else begin
         for (int i = 0; i < RECORDS; i++) begin
           if (push && (pop ? (record_count == 4'(i + 1)) : (record_count == 4'(i)))) begin
@@ -149,6 +178,12 @@ module hit_buffer (
         record_count <= record_count + {3'd0, push} - {3'd0, pop};
         if (push) begin
           newest_tag <= write_data[7:0];
+          waiting    <= 1'b0;
+        end
+        if (rewind) begin
+          expire <= record_count - {3'd0, pop};
+        end else if (pop) begin
+          expire <= expire - {3'd0, expiring};
         end
       end
     end
@@ -162,7 +197,7 @@ module hit_buffer (
     // copy, which is one cycle old as well.
     logic [7:0] next_head_tag;
 
-    assign next_head_tag = pop ? record_tag[1] : ((record_count == 4'd0) ? write_data[7:0] : record_tag[0]);
+    assign next_head_tag = (pop & ~flush[s]) ? record_tag[1] : ((flush[s] | (record_count == 4'd0)) ? write_data[7:0] : record_tag[0]);
 
     for (genvar b = 0; b < 2; b++) begin : g_compare
       logic [7:0] distance;
@@ -195,9 +230,12 @@ module hit_buffer (
     logic [7:0] loss_tag;
     logic       pending;
     logic [7:0] pending_tag;
+    logic       pending_take;
     logic [7:0] loss_span;
     logic [7:0] event_offset;
     logic       clear;
+    logic       clear_event;
+    logic       clear_aged;
     logic [7:0] tag_ahead;
     logic       tag_newer;
     logic [7:0] wide_newest;
@@ -215,15 +253,22 @@ module hit_buffer (
         pending     <= 1'b0;
         pending_tag <= 8'd0;
       end else begin
-        pending     <= loss_now[s];
+        pending     <= range_loss[s];
         pending_tag <= loss_tag;
       end
     end
 
+    // Tags 128 or more behind the stream's newest crossing cannot be told
+    // from the same tags one wrap later, so a range never holds them. A
+    // stale event leaves the range alone, since its tag says nothing of the
+    // crossings that the stream still holds.
+    assign pending_take  = pending & ((newest_tag - pending_tag) < 8'd128);
     assign loss_span     = loss_newest - loss_oldest;
     assign event_offset  = event_tag[s] - loss_oldest;
-    assign event_loss[s] = (loss_valid & (event_offset <= loss_span)) | (pending & (pending_tag == event_tag[s]));
-    assign clear         = finish[s] & loss_valid & ((event_tag[s] - loss_newest) < 8'd128);
+    assign event_loss[s] = (loss_valid & (event_offset <= loss_span)) | (pending_take & (pending_tag == event_tag[s]));
+    assign clear_event   = finish[s] & ~event_stale[s] & ((event_tag[s] - loss_newest) < 8'd128);
+    assign clear_aged    = (newest_tag - loss_newest) >= 8'd128;
+    assign clear         = loss_valid & (clear_event | clear_aged);
 
     // A tag newer than the range's newest extends it upwards even when it
     // lies 128 beyond the oldest, which the clamp below then moves up.
@@ -238,7 +283,9 @@ module hit_buffer (
         loss_valid  <= 1'b0;
         loss_oldest <= 8'd0;
         loss_newest <= 8'd0;
-      end else if (pending) begin
+      end else if (flush[s]) begin
+        loss_valid <= 1'b0;
+      end else if (pending_take) begin
         loss_valid <= 1'b1;
         if (!loss_valid || clear) begin
           loss_oldest <= pending_tag;

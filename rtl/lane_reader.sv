@@ -15,7 +15,9 @@ module lane_reader (
   input  logic [1:0]      bank_valid,
   input  logic [1:0][1:0] bank_seq,
   input  logic [1:0][7:0] bank_tag,
+  input  logic [1:0]      bank_stale,
   input  logic [1:0]      packer_seq,
+  input  logic            events_open,
   input  logic [2:0]      match_count,
   input  logic            map_hold,
 
@@ -33,6 +35,8 @@ module lane_reader (
   output logic [1:0]      skip_all,
   output logic [1:0]      finish,
   output logic [1:0][7:0] event_tag,
+  output logic [1:0]      event_stale,
+  output logic [1:0]      flush,
 
   // Pipeline
   output logic            lookup_enable,
@@ -55,19 +59,25 @@ module lane_reader (
   // event and the packer count only grows.
   logic [3:0]      start_ok;
   logic [1:0][7:0] bank_tag_q;
+  logic [1:0]      bank_stale_q;
   logic [1:0]      enable_q;
+  logic            open_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      start_ok   <= 4'd0;
-      bank_tag_q <= '0;
-      enable_q   <= 2'b00;
+      start_ok     <= 4'd0;
+      bank_tag_q   <= '0;
+      bank_stale_q <= 2'b00;
+      enable_q     <= 2'b00;
+      open_q       <= 1'b0;
     end else begin
       for (int k = 0; k < 4; k++) begin
         start_ok[k] <= bank_valid[k % 2] & (bank_seq[k % 2] == 2'(k)) & ((2'(k) - packer_seq) <= 2'd1);
       end
-      bank_tag_q <= bank_tag;
-      enable_q   <= stream_enable;
+      bank_tag_q   <= bank_tag;
+      bank_stale_q <= bank_stale;
+      enable_q     <= stream_enable;
+      open_q       <= events_open;
     end
   end
 
@@ -95,26 +105,38 @@ module lane_reader (
     logic       quiet_done;
     logic [8:0] quiet_count;
     logic       silent;
+    logic       stale;
+    logic       wake;
 
     assign bank   = number[0];
     assign ready  = start_ok[number];
     assign active = ready & enable_q[s];
 
-    assign event_tag[s] = bank_tag_q[bank];
-    assign same         = head_same[s][bank];
-    assign older        = head_older[s][bank];
+    assign event_tag[s]   = bank_tag_q[bank];
+    assign event_stale[s] = stale;
+    assign stale          = bank_stale_q[bank];
+    assign same           = head_same[s][bank];
+    assign older          = head_older[s][bank];
 
-    // Head crossing against the event's crossing
-    assign can_read[s]  = active & head_valid[s] & same & head_avail[s];
-    assign skip_next[s] = active & head_valid[s] & older & head_next[s];
-    assign skip_all[s]  = active & head_valid[s] & older & ~head_next[s] & head_avail[s];
+    // A stale event moves no stream, because its tag cannot say which of
+    // the crossings held lie behind it.
+    assign can_read[s]  = active & ~stale & head_valid[s] & same & head_avail[s];
+    assign skip_next[s] = active & ~stale & head_valid[s] & older & head_next[s];
+    assign skip_all[s]  = active & ~stale & head_valid[s] & older & ~head_next[s] & head_avail[s];
 
     // Silence stands for the announcement of a later crossing, so a silent
     // stream still hands over the entries of the event that it holds.
     assign beyond     = head_valid[s] & ~older & ~same;
     assign emptied    = head_valid[s] & same & ~head_avail[s] & (head_next[s] | silent);
     assign quiet_done = silent & ~(head_valid[s] & head_avail[s]) & ~(head_valid[s] & older & head_next[s]);
-    assign finish[s]  = ready & (~enable_q[s] | beyond | emptied | quiet_done);
+    assign finish[s]  = ready & (~enable_q[s] | stale | beyond | emptied | quiet_done);
+
+    // A stream whose silence ends while no event is open drops the
+    // crossings that it holds, as a disable does, because their tags may
+    // have come round while it was away. While events are open, each event
+    // passes them in tag order and no tag can come round unseen.
+    assign wake     = enable_q[s] & silent & word_strobe[s];
+    assign flush[s] = ~enable_q[s] | (wake & ~open_q);
 
     // A stream that finishes the marked event now joins the marker in this cycle.
     assign done[s]             = (number != mark_event) | finish[s];

@@ -92,6 +92,10 @@ module roi_preselector #(
   logic [1:0]       bank_valid;
   logic [1:0][1:0]  bank_seq;
   logic [1:0][7:0]  bank_tag;
+  logic [1:0]       bank_stale;
+  logic             slots_held;
+  logic             events_open;
+  logic             packer_open;
   logic [1:0]       packer_seq;
 
   // Registers
@@ -148,6 +152,8 @@ module roi_preselector #(
     logic [1:0]       ring_head_next;
     logic [1:0]       ring_head_avail;
     logic [1:0]       event_loss;
+    logic [1:0]       event_stale;
+    logic [1:0]       flush;
     logic [1:0][1:0]  ring_head_same;
     logic [1:0][1:0]  ring_head_older;
     logic [31:0]      read_data;
@@ -214,6 +220,8 @@ module roi_preselector #(
       .skip_all      (skip_all),
       .finish        (finish),
       .event_tag     (event_tag),
+      .event_stale   (event_stale),
+      .flush         (flush),
       .head_valid    (ring_head_valid),
       .head_same     (ring_head_same),
       .head_older    (ring_head_older),
@@ -239,7 +247,9 @@ module roi_preselector #(
       .bank_valid    (bank_valid),
       .bank_seq      (bank_seq),
       .bank_tag      (bank_tag),
+      .bank_stale    (bank_stale),
       .packer_seq    (packer_seq),
+      .events_open   (events_open),
       .match_count   (match_count[l]),
       .map_hold      (map_hold),
       .head_valid    (ring_head_valid),
@@ -255,6 +265,8 @@ module roi_preselector #(
       .skip_all      (skip_all),
       .finish        (finish),
       .event_tag     (event_tag),
+      .event_stale   (event_stale),
+      .flush         (flush),
       .lookup_enable (lookup_enable[l]),
       .pipe_valid    (pipe_valid),
       .pipe_marker   (pipe_marker),
@@ -318,7 +330,6 @@ module roi_preselector #(
   logic                             desc_stale;
   logic [1:0]                       desc_seq;
   logic                             desc_release;
-  logic [1:0]                       bank_stale;
   logic [1:0][WINDOWS-1:0][31:0]    bank_window;
   logic [1:0][WINDOWS-1:0]          bank_enable;
   logic [1:0][WINDOWS-1:0]          bank_wrap;
@@ -342,7 +353,6 @@ module roi_preselector #(
   logic [3:0]                       marker_valid;
   logic [3:0]                       marker_event;
   logic [3:0]                       marker_loss;
-  logic                             packer_open;
 
   seed_loader #(.WINDOWS(WINDOWS)) u_seed_loader (
     .clk          (clk_core),
@@ -359,8 +369,12 @@ module roi_preselector #(
     .desc_count   (desc_count),
     .desc_stale   (desc_stale),
     .desc_seq     (desc_seq),
-    .desc_release (desc_release)
+    .desc_release (desc_release),
+    .slots_held   (slots_held)
   );
+
+  // Some event is taken and not yet closed by the packer
+  assign events_open = slots_held | (|bank_valid) | packer_open;
 
   window_table u_window_table (
     .clk          (clk_core),

@@ -23,7 +23,8 @@ module seed_loader #(
   output logic [4:0]  desc_count,
   output logic        desc_stale,
   output logic [1:0]  desc_seq,
-  input  logic        desc_release
+  input  logic        desc_release,
+  output logic        slots_held
 );
 
   localparam int WINDOW_BITS = $clog2(WINDOWS);
@@ -192,5 +193,6 @@ module seed_loader #(
   assign desc_count  = slot_count[head_slot];
   assign desc_stale  = slot_stale[head_slot];
   assign desc_seq    = slot_seq[head_slot];
+  assign slots_held  = (slots_used != '0);
 
 endmodule

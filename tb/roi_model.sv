@@ -14,6 +14,7 @@ package roi_model_pkg;
   localparam int TABLE_EVENTS  = 256 / SLOT_WINDOWS;
   localparam int STREAMS       = 8;
   localparam int SILENT_CYCLES = 512;
+  localparam int WAKE_CYCLES   = 513;
 
   localparam logic [7:0] CODE_HEADER  = 8'hF0;
   localparam logic [7:0] CODE_CLOSING = 8'hF1;
@@ -132,6 +133,7 @@ package roi_model_pkg;
     logic [15:0] places[$];
     longint      cycles[$];
     bit          dropped = 0;
+    int          flushed_for = -1;
   endclass
 
   class stream_state;
@@ -258,6 +260,7 @@ package roi_model_pkg;
 
     string        errors[$];
     bit           trace = 0;
+    longint       now = 0;
 
     function new();
       foreach (map_entry[i]) map_entry[i] = '0;
@@ -290,7 +293,11 @@ package roi_model_pkg;
 
     function void set_enables(logic [7:0] mask);
       foreach (streams[s]) begin
-        if (mask[s] && !streams[s].enabled) streams[s].waiting_header = 1;
+        if (mask[s] && !streams[s].enabled) begin
+          streams[s].waiting_header = 1;
+          streams[s].last_word_cycle = now;
+        end
+        if (!mask[s]) flush_stream(s);
         streams[s].enabled = mask[s];
       end
     endfunction
@@ -299,6 +306,17 @@ package roi_model_pkg;
       logic [7:0] mask;
       foreach (streams[s]) mask[s] = streams[s].enabled;
       return mask;
+    endfunction
+
+    // A flush reaches the events taken from now on. The events taken
+    // before it may have passed the crossings already.
+    function void flush_stream(int s);
+      foreach (streams[s].crossings[i])
+        if (streams[s].crossings[i].flushed_for < 0) streams[s].crossings[i].flushed_for = events_taken;
+    endfunction
+
+    function void tick(longint cycle);
+      now = cycle;
     endfunction
 
     function void restart_silence(longint cycle);
@@ -315,8 +333,27 @@ package roi_model_pkg;
       logic [31:0]    entry;
       stream = streams[s];
       if (!stream.enabled) return;
+
+      // The first word after a silence flushes the crossings held while no
+      // event is open. The bench keeps its gaps clear of the threshold,
+      // where the capture edge's place against clk_core decides.
+      if (cycle - stream.last_word_cycle > WAKE_CYCLES - 4 && cycle - stream.last_word_cycle < WAKE_CYCLES + 4)
+        error($sformatf("stream %0d word after a gap of %0d core cycles, too close to the silence threshold", s, cycle - stream.last_word_cycle));
+      if (cycle - stream.last_word_cycle >= WAKE_CYCLES && taken.size() == 0) begin
+        if (trace) $display("TRACE stream %0d wakes with %0d crossings", s, stream.crossings.size());
+        flush_stream(s);
+        stream.waiting_header = 1;
+      end
       stream.last_word_cycle = cycle;
       if (word[15:14] == 2'b11) begin
+
+        // A header not newer than the newest crossing held drops them all.
+        // Crossings 128 or more behind the new one leave the ring.
+        if (stream.crossings.size() > 0 && stream.crossings[$].flushed_for < 0
+            && !tag_newer(word[7:0], stream.crossings[$].tag))
+          flush_stream(s);
+        while (stream.crossings.size() > 0 && 8'(word[7:0] - stream.crossings[0].tag) >= 8'd128)
+          void'(stream.crossings.pop_front());
         crossing = new();
         crossing.tag = word[7:0];
         stream.crossings.push_back(crossing);
@@ -478,9 +515,14 @@ package roi_model_pkg;
       if (closing[23:16] != 8'(item.observed.size()))
         error($sformatf("event %0d (tag %02h) closing counts %0d hits, %0d were sent", item.number, item.tag, closing[23:16], item.observed.size()));
 
-      // Each stream passes its crossings older than the tag and reads the crossing of the tag
+      // Each stream passes its crossings older than the tag and reads the
+      // crossing of the tag. A stale event moves no stream.
       for (s = 0; s < STREAMS; s++) begin
         nonmatching[s] = 0;
+        if (item.stale) continue;
+        while (streams[s].crossings.size() > 0 && streams[s].crossings[0].flushed_for >= 0
+               && item.number >= streams[s].crossings[0].flushed_for)
+          void'(streams[s].crossings.pop_front());
         while (streams[s].crossings.size() > 1 && tag_older(streams[s].crossings[0].tag, item.tag))
           void'(streams[s].crossings.pop_front());
 
@@ -606,6 +648,7 @@ package roi_model_pkg;
       fresh = new();
       fresh.tag = crossing.tag;
       fresh.dropped = 1;
+      fresh.flushed_for = crossing.flushed_for;
       return fresh;
     endfunction
 

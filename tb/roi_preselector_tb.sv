@@ -106,7 +106,10 @@ module roi_preselector_tb;
     end
   end
 
-  always @(posedge clk_core) core_cycle++;
+  always @(posedge clk_core) begin
+    core_cycle++;
+    if (model != null) model.tick(core_cycle);
+  end
 
   // ==========================================================================
   // Errors
@@ -1431,6 +1434,47 @@ module roi_preselector_tb;
     endtask
 
     // ========================================================================
+    // Loss ranges far behind
+    // ========================================================================
+
+    // Crossing base is dropped 200 tags behind the newest, where its tag
+    // cannot be told from the same tag one wrap later, so it enters no range.
+    // The events up to base + 262 follow, and the one of tag base is intact.
+    task range_far_behind(int base);
+      for (int s = 0; s < STREAMS; s++) begin
+        push_header(s, base);
+        push_module(s, module_of(s, 3));
+        push_hits(s, base, 2, 0);
+        push_header(s, base + 100);
+        push_hits(s, base + 100, 2, 0);
+        push_header(s, base + 200);
+        push_hits(s, base + 200, 2, 0);
+      end
+      release_stage();
+      wait_streams_idle();
+      wait_cycles(20);
+      for (int s = 0; s < STREAMS; s++) model.drop_crossing(s, 8'(base));
+      model.losses += STREAMS;
+      paced_events(base + 201, base + 263, 8'hFF, base + 200, base + 262, "overrun range far behind");
+    endtask
+
+    // Crossing base is dropped by the eighth header after it and enters the
+    // range. The range is cleared once the streams' newest crossing lies 128
+    // beyond it, with no event in between, and the event of tag base one
+    // wrap later is intact.
+    task range_ages(int base);
+      for (int s = 0; s < STREAMS; s++) begin
+        push_header(s, base);
+        push_hits(s, base, 3, 0);
+      end
+      release_stage();
+      bare_headers(base + 1, base + 255, 8'hFF);
+      for (int s = 0; s < STREAMS; s++) model.drop_crossing(s, 8'(base));
+      model.losses += STREAMS;
+      paced_events(base + 256, base + 259, 8'hFF, base + 256, base + 258, "overrun range aged");
+    endtask
+
+    // ========================================================================
     // Test: overrun
     // ========================================================================
 
@@ -1572,6 +1616,10 @@ module roi_preselector_tb;
       end
 
       clean_phase(660, 4, 30, 30, 16, "overrun clean");
+
+      // Loss ranges that lie 128 or more behind
+      range_far_behind(8'hE0);
+      range_ages(8'hE0 + 264);
       final_checks("overrun end");
     endtask
 
@@ -1843,6 +1891,84 @@ module roi_preselector_tb;
     // Test: seeds
     // ========================================================================
 
+    // ========================================================================
+    // Paced crossings with full-window events
+    // ========================================================================
+
+    // Crossings first to last on the streams of the mask, one hit in each
+    // crossing that has an event and none in the others, paced below the
+    // uplink's rate so that no ring drops a crossing. Events first_event to
+    // last_event take one full window each.
+    task paced_events(int first, int last, logic [7:0] mask, int first_event, int last_event, string where);
+      event_record item;
+      for (int c = first_event; c <= last_event; c++) begin
+        item = new(8'(c), 1);
+        item.windows.push_back(WINDOW_ALL);
+        push_event(item);
+      end
+      for (int c = first; c <= last; c++) begin
+        for (int s = 0; s < STREAMS; s++) begin
+          if (!mask[s]) continue;
+          push_header(s, c);
+          if (c <= last_event) push_hits(s, c, 1, 0);
+          push_idle(s, 16);
+        end
+      end
+      release_stage();
+      finish_phase(where);
+    endtask
+
+    // Headers first to last with no hit on the streams of the mask
+    task bare_headers(int first, int last, logic [7:0] mask);
+      for (int c = first; c <= last; c++)
+        for (int s = 0; s < STREAMS; s++) if (mask[s]) push_header(s, c);
+      release_stage();
+      wait_streams_idle();
+    endtask
+
+    // ========================================================================
+    // Stale events far behind
+    // ========================================================================
+
+    // Event base - back is stale, 127 or 128 tags behind base, and base + 1
+    // is stale against it. Neither moves a stream, so the regular events
+    // base + 2 and base + 3 after them take their 16 hits each.
+    task stale_far_behind(int base, int back);
+      event_record items[5];
+      int          tags[5];
+      int          expected;
+      tags = '{base, base - back, base + 1, base + 2, base + 3};
+      for (int s = 0; s < STREAMS; s++) begin
+        push_header(s, base);
+        push_module(s, module_of(s, 2));
+        push_hits(s, base, 2, 0);
+        for (int c = base + 1; c <= base + 3; c++) begin
+          push_header(s, c);
+          push_hits(s, c, 2, 0);
+        end
+      end
+      release_stage();
+      wait_streams_idle();
+      foreach (tags[i]) begin
+        items[i] = new(8'(tags[i]), 1);
+        items[i].windows.push_back(WINDOW_ALL);
+        push_event(items[i]);
+      end
+      wait_cycles(150);
+      for (int s = 0; s < STREAMS; s++) begin
+        repeat (6) push_module(s, module_of(s, 2));
+        push_header(s, base + 4);
+      end
+      release_stage();
+      finish_phase("seeds stale far behind");
+      foreach (items[i]) begin
+        expected = (i == 1 || i == 2) ? 0 : 2 * STREAMS;
+        if (items[i].observed.size() != expected)
+          fail($sformatf("seeds: event %02h after a stale event %0d tags behind sent %0d hits, %0d expected",
+                         tags[i], back, items[i].observed.size(), expected));
+      end
+    endtask
+
     task test_seeds();
       event_record items[$];
       event_record item;
@@ -1991,12 +2117,72 @@ module roi_preselector_tb;
       release_stage();
       finish_phase("seeds before wrap");
       clean_phase(250, 12, 30, 20, 16, "seeds wrap");
+
+      // Stale events 127 and 128 tags behind
+      stale_far_behind(8'h76, 127);
+      stale_far_behind(8'h7B, 128);
       final_checks("seeds end");
     endtask
 
     // ========================================================================
     // Test: streams
     // ========================================================================
+
+    // ========================================================================
+    // Crossings held across a tag wrap
+    // ========================================================================
+
+    // Stream 3 holds crossings base to base + 3 with three hits each and
+    // then stops taking part: disabled, silent, or awake on module headers
+    // alone. The other streams go on for 256 crossings, and stream 3 comes
+    // back with the tag of base. No hit of its old crossings may leave with
+    // the events of the same tags.
+    task wrap_hold(int base, string how);
+      logic [31:0] losses_before;
+      logic [31:0] value;
+      for (int c = base; c <= base + 3; c++) begin
+        push_header(3, c);
+        push_hits(3, c, 3, 0);
+      end
+      for (int s = 0; s < STREAMS; s++) if (s != 3) push_header(s, base);
+      release_stage();
+      wait_streams_idle();
+      ring_read(ADDRESS_LOSSES, losses_before);
+      if (how == "disabled") begin
+        ring_write(ADDRESS_ENABLE, 32'h0000_00F7);
+        paced_events(base + 1, base + 256, 8'hF7, base, base + 255, "streams wrap while disabled");
+        ring_write(ADDRESS_ENABLE, 32'h0000_00FF);
+      end else if (how == "silent") begin
+        bare_headers(base + 1, base + 256, 8'hF7);
+        wait_cycles(100);
+      end else begin
+        for (int i = 0; i < 10; i++) begin
+          push_idle(3, 29);
+          push_module(3, module_of(3, 1));
+        end
+        bare_headers(base + 1, base + 256, 8'hF7);
+      end
+
+      // Stream 3 returns with the old tag of base, or from silence with
+      // base + 260, one tag on from its newest, before the events are taken
+      if (how == "silent") begin
+        push_header(3, base + 260);
+        release_stage();
+        wait_streams_idle();
+        paced_events(base + 257, base + 260, 8'hF7, base + 256, base + 259, "streams return after a wrap, silent");
+      end else begin
+        push_header(3, base + 256);
+        release_stage();
+        wait_streams_idle();
+        paced_events(base + 257, base + 260, 8'hFF, base + 256, base + 259, {"streams return after a wrap, ", how});
+      end
+      ring_read(ADDRESS_LOSSES, value);
+
+      // Awake, stream 3 drops its four crossings as 128 or more behind
+      if (how == "awake") model.losses += 4;
+      if (value - losses_before != ((how == "awake") ? 32'd4 : 32'd0))
+        fail($sformatf("streams: loss_count grew by %0d when stream 3 came back after a wrap, %s", value - losses_before, how));
+    endtask
 
     localparam logic [7:0] SILENT_SET = 8'h62;
 
@@ -2059,6 +2245,18 @@ module roi_preselector_tb;
       check_silent("streams after stream 5 returned");
       moderate_phase(84, 5, 10, 18, 30, 12);
       finish_phase("streams back");
+
+      // Crossings held across a tag wrap
+      wrap_hold(90, "disabled");
+      wrap_hold(90 + 261, "silent");
+      wrap_hold(90 + 2 * 261, "awake");
+
+      // Every stream comes back from silence with a crossing header
+      wait_cycles(700);
+      for (int s = 0; s < STREAMS; s++) push_header(s, 873);
+      release_stage();
+      wait_streams_idle();
+      paced_events(874, 876, 8'hFF, 874, 875, "streams back on a header");
       final_checks("streams end");
     endtask
 
