@@ -43,6 +43,21 @@ module seed_crossbar #(
     return count;
   endfunction
 
+  // The same count for a queue with room for exactly `room` entries of the
+  // next event. A lower offer of the next event counts only when fewer than
+  // `room` offers precede it, since the cap refuses it otherwise.
+  function automatic logic [3:0] kept_count(logic [3:0] offers, logic [3:0] later, int lane, int room);
+    logic [3:0] count;
+    logic [3:0] preceding;
+    count     = 4'b0001;
+    preceding = 4'b0001;
+    for (int other = 0; other < lane; other++) begin
+      count     = count << (offers[other] & (~later[other] | (|(preceding & ((4'b0001 << room) - 4'b0001)))));
+      preceding = preceding << offers[other];
+    end
+    return count;
+  endfunction
+
   logic [3:0] head_hit;
   logic [3:0] accept;
 
@@ -52,11 +67,12 @@ module seed_crossbar #(
   // Fit and accept
   // ==========================================================================
 
-  // A hit fits a queue when the offers of the lower lanes to that queue,
-  // plus one, fit its room, whether or not those lower hits are written.
-  // The count of lower offers is one-hot and is combined with the head's
-  // event first. The queue's room arrives last and meets them in one
-  // AND-OR, with no adder or multiplexer behind it.
+  // A hit fits a queue when the counted offers of the lower lanes to that
+  // queue, plus one, fit its room, whether or not those lower hits are
+  // written. An offer of the next event that the queue's cap refuses is not
+  // counted, because it is written nowhere. The counts are one-hot and are
+  // combined with the head's event first. The queue's room arrives last and
+  // meets them in one AND-OR, with no adder or multiplexer behind it.
   for (genvar lane = 0; lane < 4; lane++) begin : g_lane
     logic [WINDOWS-1:0] fit;
 
@@ -64,12 +80,30 @@ module seed_crossbar #(
       logic [3:0] lower;
       logic [3:0] lower_current;
       logic [3:0] lower_next;
+      logic [lane:0] current_fit;
 
       assign queue_offer[seed][lane] = head_hit[lane] & head_match[lane][seed];
       assign lower                   = lower_count(queue_offer[seed], lane);
       assign lower_current           = lower & {4{~head_next_event[lane]}};
       assign lower_next              = lower & {4{ head_next_event[lane]}};
-      assign fit[seed]               = |(queue_room_current[seed] & lower_current) | |(queue_room_next[seed] & lower_next);
+      assign current_fit[lane]       = |(queue_room_current[seed] & lower_current);
+
+      // The cap refuses a next-event offer exactly when the room for the
+      // next event is no more than the number of offers before it, whatever
+      // was counted, so lower_next keeps the plain count. For a hit of the
+      // current event a count is formed for each room r below the lane
+      // number, and its term needs a room of at most r. A larger room counts
+      // every lower offer, as the plain term does. The count only grows with
+      // r, so the term at the actual room decides, and the room still meets
+      // the counts last.
+      for (genvar room = 0; room < lane; room++) begin : g_room
+        logic [3:0] kept_current;
+
+        assign kept_current      = kept_count(queue_offer[seed], head_next_event, lane, room) & {4{~head_next_event[lane]}};
+        assign current_fit[room] = ~queue_room_next[seed][room] & |(queue_room_current[seed] & kept_current);
+      end
+
+      assign fit[seed]               = (|current_fit) | |(queue_room_next[seed] & lower_next);
       assign queue_write[seed][lane] = accept[lane] & head_match[lane][seed];
     end
 

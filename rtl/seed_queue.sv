@@ -123,8 +123,12 @@ module seed_queue (
   // ==========================================================================
 
   // Lane l writes the free place whose rank among the free places equals
-  // the number of lower lanes offering to this queue. The crossbar's fit
-  // rule keeps that rank below the number of free places.
+  // the number of lower lanes whose offers count here. An offer of the next
+  // event counts when fewer offers precede it than the cap leaves, as in
+  // the crossbar. One that the cap refuses is written nowhere, so it loads
+  // no place. The crossbar's fit rule keeps the rank below the number of
+  // free places.
+  logic [3:0]          lane_kept;
   logic [1:0]          lane_rank [4];
   logic [PLACES-1:0]   place_load;
   logic [PLACES-1:0]   place_write;
@@ -132,7 +136,11 @@ module seed_queue (
   logic [23:0]         place_hit [PLACES];
 
   for (genvar lane = 0; lane < 4; lane++) begin : g_lane
-    assign lane_rank[lane] = 2'(count_below({4'd0, offer}, lane));
+    logic later;
+
+    assign later           = lane_event[lane] ^ current_event;
+    assign lane_kept[lane] = offer[lane] & (~later | room_next[2'(count_below({4'd0, offer}, lane))]);
+    assign lane_rank[lane] = 2'(count_below({4'd0, lane_kept}, lane));
   end
 
   for (genvar place = 0; place < PLACES; place++) begin : g_place
@@ -142,7 +150,7 @@ module seed_queue (
     assign free_order = count_below(~entry_valid, place);
 
     for (genvar lane = 0; lane < 4; lane++) begin : g_source
-      assign source[lane] = offer[lane] & ~entry_valid[place] & (free_order == {2'd0, lane_rank[lane]});
+      assign source[lane] = lane_kept[lane] & ~entry_valid[place] & (free_order == {2'd0, lane_rank[lane]});
     end
 
     assign place_load[place]  = |source;

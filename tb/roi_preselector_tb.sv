@@ -258,6 +258,11 @@ module roi_preselector_tb;
   bit          uplink_armed = 0;
   longint      uplink_words = 0;
 
+  // Every clk_quarter cycle while the watch is on, with or without a word
+  bit          uplink_watch = 0;
+  bit          watched_valid[$];
+  logic [63:0] watched_word[$];
+
   initial begin
     logic        sample_valid;
     logic [63:0] sample_data;
@@ -270,6 +275,10 @@ module roi_preselector_tb;
       sample_resets = core_resets;
       @(posedge clk_quarter_out);
       if (!uplink_armed || sample_resets != core_resets || !rst_core_n) continue;
+      if (uplink_watch) begin
+        watched_valid.push_back(sample_valid === 1'b1);
+        watched_word.push_back(sample_data);
+      end
       if (sample_valid === 1'b1) begin
         uplink_words++;
         model.uplink_word(sample_data);
@@ -1754,7 +1763,89 @@ module roi_preselector_tb;
       next_event_bursts(80);
       interleaved_events(130);
       clean_phase(130 + INTERLEAVED_CROSSINGS + 2, 5, 30, 30, 18, "queues clean");
+      full_queue_events(130 + INTERLEAVED_CROSSINGS + 8);
       final_checks("queues end");
+    endtask
+
+    // Four events of N full windows with 12 hits on every stream each, so
+    // that every hit goes into every queue and the queues stay full. Lanes
+    // that have finished an event offer hits of the next one, which the
+    // queues refuse once they hold four of them, while the other lanes still
+    // write hits of the current event.
+    task full_queue_events(int first);
+      event_record item;
+      int          first_hit[4];
+      int          closing[4];
+      int          current;
+      bit          started;
+      logic [31:0] slot;
+      int          idle;
+      string       per_event;
+      wake_streams(first);
+      for (int c = first; c < first + 4; c++) begin
+        item = new(8'(c), WINDOWS);
+        for (int w = 0; w < WINDOWS; w++) item.windows.push_back(WINDOW_ALL);
+        for (int s = 0; s < STREAMS; s++) begin
+          push_hits(s, c, 12, 0);
+          push_header(s, c + 1);
+        end
+        push_event(item);
+      end
+      watched_valid.delete();
+      watched_word.delete();
+      uplink_watch = 1;
+      wait_cycles(120);
+      release_stage();
+      finish_phase("queues full");
+      uplink_watch = 0;
+
+      // Word of each event's first hit slot and of its closing
+      foreach (first_hit[e]) begin
+        first_hit[e] = -1;
+        closing[e] = -1;
+      end
+      current = -1;
+      started = 0;
+      foreach (watched_word[i]) begin
+        if (!watched_valid[i]) continue;
+        for (int position = 0; position < 2; position++) begin
+          slot = watched_word[i][32 * position +: 32];
+          if (slot[31:24] == CODE_HEADER) begin
+            current = int'(slot[7:0] - 8'(first));
+            started = 0;
+          end else if (current < 0 || current > 3) begin
+            continue;
+          end else if (slot[31:24] < 8'(WINDOWS) && !started) begin
+            first_hit[current] = i;
+            started = 1;
+          end else if (slot[31:24] == CODE_CLOSING) begin
+            closing[current] = i;
+          end
+        end
+      end
+
+      // Every clk_quarter cycle from the first hit slot to the last closing
+      // carries a word, the cycles at the event boundaries included
+      foreach (first_hit[e]) begin
+        if (first_hit[e] < 0 || closing[e] < 0) begin
+          fail($sformatf("queues full: event %02h sent no hit slot or no closing while watched", 8'(first + e)));
+          return;
+        end
+      end
+      idle = 0;
+      per_event = "";
+      for (int e = 0; e < 4; e++) begin
+        int last;
+        int idle_event;
+        last = (e < 3) ? first_hit[e + 1] - 1 : closing[e];
+        idle_event = 0;
+        for (int i = first_hit[e]; i <= last; i++) idle_event += int'(!watched_valid[i]);
+        idle += idle_event;
+        per_event = {per_event, $sformatf(" %0d", idle_event)};
+      end
+      if (idle > 0)
+        fail($sformatf("queues full: %0d of the %0d clk_quarter cycles from the first hit slot of event %02h to the closing of event %02h carry no uplink word (per event%s)",
+                       idle, closing[3] - first_hit[0] + 1, 8'(first), 8'(first + 3), per_event));
     endtask
 
     // A random set of streams sends one hit each on the same clk_half edge,
