@@ -21,7 +21,7 @@ module clock_reset (
   output logic       rst_ring_sync_n,
   output logic       half_edge,
   output logic       quarter_edge,
-  output logic [7:0] stamp
+  output logic [8:0] stamp
 );
 
   logic divider_run;
@@ -169,7 +169,7 @@ module clock_reset (
     if (!rst_core_sync_n) begin
       stamp <= '0;
     end else begin
-      stamp <= stamp + 8'd1;
+      stamp <= stamp + 9'd1;
     end
   end
 

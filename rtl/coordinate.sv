@@ -12,6 +12,7 @@ module coordinate (
   input  logic        pipe_event,
   input  logic        pipe_loss,
   input  logic [31:0] pipe_data,
+  input  logic        pipe_old,
   input  logic [7:0]  eta_base,
   input  logic [7:0]  phi_base,
 
@@ -20,7 +21,8 @@ module coordinate (
   output logic        tok_event,
   output logic        tok_loss,
   output logic [23:0] tok_hit,
-  output logic [7:0]  tok_stamp,
+  output logic [8:0]  tok_stamp,
+  output logic        tok_old,
   output logic [7:0]  tok_eta,
   output logic [7:0]  tok_phi
 );
@@ -34,6 +36,7 @@ module coordinate (
   logic        align_event;
   logic        align_loss;
   logic [31:0] align_data;
+  logic        align_old;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -63,8 +66,10 @@ module coordinate (
 
   always_ff @(posedge clk) begin
     align_data <= pipe_data;
-    tok_stamp  <= align_data[31:24];
-    tok_hit    <= align_data[23:0];
+    align_old  <= pipe_old;
+    tok_old    <= align_old;
+    tok_stamp  <= {align_data[3], align_data[31:24]};
+    tok_hit    <= {align_data[23:4], 1'b0, align_data[2:0]};
     tok_eta    <= eta_base + {2'b00, align_data[15:10]};
     tok_phi    <= phi_base + {2'b00, align_data[9:4]};
   end

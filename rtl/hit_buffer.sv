@@ -32,6 +32,10 @@ module hit_buffer (
   output logic [1:0]      event_loss,
   output logic [31:0]     read_data,
 
+  // Age of the entry under each read pointer
+  input  logic [8:0]      stamp,
+  output logic [1:0]      read_old,
+
   // Loss reports, chained through the lanes
   input  logic [1:0][7:0] bank_tag,
   input  logic [1:0]      bank_loss_in,
@@ -328,6 +332,38 @@ module hit_buffer (
 
   assign bank_loss_out = bank_loss_in | lane_bank_loss;
   assign loss_inc_out  = loss_inc_in + {2'd0, lane_loss_count};
+
+  // ==========================================================================
+  // Entry age
+  // ==========================================================================
+
+  // Each stream keeps its write pointer from the last three stamp ticks,
+  // 128 core cycles apart. An entry written before the oldest of them is
+  // more than 256 cycles old and is marked old. Any other was written less
+  // than 385 cycles ago, so its nine-bit stamp still gives its age. A
+  // stream writes fewer than 200 entries in that time, so the pointer
+  // distances below never wrap.
+  logic tick;
+
+  assign tick = (stamp[6:0] == 7'd0);
+
+  for (genvar s = 0; s < 2; s++) begin : g_age
+    logic [2:0][7:0] checkpoint;
+    logic [7:0]      entry_distance;
+    logic [7:0]      checkpoint_distance;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        checkpoint <= '0;
+      end else if (tick) begin
+        checkpoint <= {checkpoint[1:0], stream_write_ptr[s]};
+      end
+    end
+
+    assign entry_distance      = stream_write_ptr[s] - stream_read_ptr[s];
+    assign checkpoint_distance = stream_write_ptr[s] - checkpoint[2];
+    assign read_old[s]         = (entry_distance > checkpoint_distance);
+  end
 
   // ==========================================================================
   // Ring memory

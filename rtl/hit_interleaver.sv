@@ -7,7 +7,7 @@ module hit_interleaver (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        half_edge,
-  input  logic [7:0]  stamp,
+  input  logic [8:0]  stamp,
 
   input  logic [31:0] a_data,
   input  logic        a_hit,
@@ -72,14 +72,16 @@ module hit_interleaver (
   // Both words were captured at their port three core edges before this
   // one. The stamp is taken here, in the core domain, because a clk_half
   // register sampling the core counter on a shared edge races in simulation.
-  logic [7:0] capture_stamp;
+  // Bit 3 of a hit, the zero above its size, carries the stamp's top bit.
+  // A header keeps its tag there.
+  logic [8:0] capture_stamp;
 
-  assign capture_stamp = stamp - 8'd3;
+  assign capture_stamp = stamp - 9'd3;
 
   always_ff @(posedge clk) begin
     if (take) begin
-      write_data <= {capture_stamp, a_data[23:0]};
-      hold_data  <= {capture_stamp, b_data[23:0]};
+      write_data <= {capture_stamp[7:0], a_data[23:4], a_header ? a_data[3] : capture_stamp[8], a_data[2:0]};
+      hold_data  <= {capture_stamp[7:0], b_data[23:4], b_header ? b_data[3] : capture_stamp[8], b_data[2:0]};
     end else begin
       write_data <= hold_data;
     end

@@ -44,7 +44,11 @@ module lane_reader (
   output logic            pipe_marker,
   output logic            pipe_event,
   output logic            pipe_loss,
-  output logic [31:0]     pipe_data
+  output logic [31:0]     pipe_data,
+
+  // Age flag of the entry read
+  input  logic [1:0]      read_old,
+  output logic            pipe_old
 );
 
   localparam logic [2:0] BUFFER_ROOM = 3'd6;
@@ -259,6 +263,14 @@ module lane_reader (
   // Ring read data is registered with no logic in front.
   always_ff @(posedge clk) begin
     pipe_data <= read_data;
+  end
+
+  // Age flag, beside the read data
+  logic issue_old;
+
+  always_ff @(posedge clk) begin
+    issue_old <= read_stream ? read_old[1] : read_old[0];
+    pipe_old  <= issue_old;
   end
 
 endmodule

@@ -46,7 +46,7 @@ module roi_preselector #(
   logic       rst_ring_sync_n;
   logic       half_edge;
   logic       quarter_edge;
-  logic [7:0] stamp;
+  logic [8:0] stamp;
 
   clock_reset u_clock_reset (
     .clk_core           (clk_core),
@@ -82,7 +82,8 @@ module roi_preselector #(
   logic [3:0]       tok_event;
   logic [3:0]       tok_loss;
   logic [3:0][23:0] tok_hit;
-  logic [3:0][7:0]  tok_stamp;
+  logic [3:0][8:0]  tok_stamp;
+  logic [3:0]       tok_old;
   logic [3:0][7:0]  tok_eta;
   logic [3:0][7:0]  tok_phi;
   logic [1:0]       bank_loss;
@@ -162,6 +163,8 @@ module roi_preselector #(
     logic             pipe_event;
     logic             pipe_loss;
     logic [31:0]      pipe_data;
+    logic [1:0]       read_old;
+    logic             pipe_old;
 
     hit_decoder u_hit_decoder_a (
       .clk_half       (clk_half),
@@ -229,6 +232,8 @@ module roi_preselector #(
       .head_avail    (ring_head_avail),
       .event_loss    (event_loss),
       .read_data     (read_data),
+      .stamp         (stamp),
+      .read_old      (read_old),
       .bank_tag      (bank_tag),
       .bank_loss_in  (bank_loss_chain[l]),
       .bank_loss_out (bank_loss_chain[l+1]),
@@ -272,7 +277,9 @@ module roi_preselector #(
       .pipe_marker   (pipe_marker),
       .pipe_event    (pipe_event),
       .pipe_loss     (pipe_loss),
-      .pipe_data     (pipe_data)
+      .pipe_data     (pipe_data),
+      .read_old      (read_old),
+      .pipe_old      (pipe_old)
     );
 
     coordinate u_coordinate (
@@ -283,6 +290,7 @@ module roi_preselector #(
       .pipe_event  (pipe_event),
       .pipe_loss   (pipe_loss),
       .pipe_data   (pipe_data),
+      .pipe_old    (pipe_old),
       .eta_base    (eta_base[l]),
       .phi_base    (phi_base[l]),
       .tok_valid   (tok_valid[l]),
@@ -291,6 +299,7 @@ module roi_preselector #(
       .tok_loss    (tok_loss[l]),
       .tok_hit     (tok_hit[l]),
       .tok_stamp   (tok_stamp[l]),
+      .tok_old     (tok_old[l]),
       .tok_eta     (tok_eta[l]),
       .tok_phi     (tok_phi[l])
     );
@@ -341,7 +350,8 @@ module roi_preselector #(
   logic [3:0]                       head_any;
   logic [3:0][WINDOWS-1:0]          head_match;
   logic [3:0][23:0]                 head_hit;
-  logic [3:0][7:0]                  head_stamp;
+  logic [3:0][8:0]                  head_stamp;
+  logic [3:0]                       head_old;
   logic [3:0]                       head_take;
   logic [WINDOWS-1:0][3:0]          queue_offer;
   logic [WINDOWS-1:0][3:0]          queue_write;
@@ -422,6 +432,8 @@ module roi_preselector #(
     .tok_loss      (tok_loss),
     .tok_hit       (tok_hit),
     .tok_stamp     (tok_stamp),
+    .tok_old       (tok_old),
+    .stamp         (stamp),
     .tok_eta       (tok_eta),
     .tok_phi       (tok_phi),
     .bank_window   (bank_window),
@@ -438,6 +450,7 @@ module roi_preselector #(
     .head_match    (head_match),
     .head_hit      (head_hit),
     .head_stamp    (head_stamp),
+    .head_old      (head_old),
     .match_count   (match_count),
     .compared_inc  (compared_inc)
   );
@@ -453,6 +466,7 @@ module roi_preselector #(
     .head_any      (head_any),
     .head_match    (head_match),
     .head_stamp    (head_stamp),
+    .head_old      (head_old),
     .stamp         (stamp),
     .queue_room_current (queue_room_current),
     .queue_room_next    (queue_room_next),

@@ -16,8 +16,9 @@ module seed_crossbar #(
   input  logic [3:0]                   head_loss,
   input  logic [3:0]                   head_any,
   input  logic [3:0][WINDOWS-1:0]      head_match,
-  input  logic [3:0][7:0]              head_stamp,
-  input  logic [7:0]                   stamp,
+  input  logic [3:0][8:0]              head_stamp,
+  input  logic [3:0]                   head_old,
+  input  logic [8:0]                   stamp,
 
   input  logic [WINDOWS-1:0][3:0]      queue_room_current,
   input  logic [WINDOWS-1:0][3:0]      queue_room_next,
@@ -132,12 +133,17 @@ module seed_crossbar #(
     end
   end
 
+  // An old hit and any age above 255 give the register's limit
   for (genvar lane = 0; lane < 4; lane++) begin : g_latency
+    logic [8:0] age;
+
+    assign age = stamp - head_stamp[lane];
+
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n)
         lat_cycles[lane] <= 8'd0;
       else
-        lat_cycles[lane] <= stamp - head_stamp[lane];
+        lat_cycles[lane] <= (head_old[lane] | age[8]) ? 8'd255 : age[7:0];
     end
   end
 

@@ -14,7 +14,9 @@ module window_compare #(
   input  logic [3:0]                       tok_event,
   input  logic [3:0]                       tok_loss,
   input  logic [3:0][23:0]                 tok_hit,
-  input  logic [3:0][7:0]                  tok_stamp,
+  input  logic [3:0][8:0]                  tok_stamp,
+  input  logic [3:0]                       tok_old,
+  input  logic [8:0]                       stamp,
   input  logic [3:0][7:0]                  tok_eta,
   input  logic [3:0][7:0]                  tok_phi,
 
@@ -33,7 +35,8 @@ module window_compare #(
   output logic [3:0]                       head_any,
   output logic [3:0][WINDOWS-1:0]          head_match,
   output logic [3:0][23:0]                 head_hit,
-  output logic [3:0][7:0]                  head_stamp,
+  output logic [3:0][8:0]                  head_stamp,
+  output logic [3:0]                       head_old,
 
   output logic [3:0][2:0]                  match_count,
   output logic [2:0]                       compared_inc
@@ -112,10 +115,11 @@ module window_compare #(
     logic [PLACES-1:0]   entry_marker;
     logic [PLACES-1:0]   entry_event;
     logic [PLACES-1:0]   entry_loss;
+    logic [PLACES-1:0]   entry_old;
     logic [PLACES-1:0]   entry_any;
     logic [WINDOWS-1:0]  entry_match [PLACES];
     logic [23:0]         entry_hit   [PLACES];
-    logic [7:0]          entry_stamp [PLACES];
+    logic [8:0]          entry_stamp [PLACES];
     logic [PAIRS-1:0]    entry_older;
 
     logic [PLACES-1:0]   first_even;
@@ -245,14 +249,14 @@ module window_compare #(
 
     // Head outputs
     logic [23:0]        head_hit_lane;
-    logic [7:0]         head_stamp_lane;
+    logic [8:0]         head_stamp_lane;
 
     always_comb begin
       head_hit_lane   = '0;
       head_stamp_lane = '0;
       for (int place = 0; place < PLACES; place++) begin
         head_hit_lane   |= entry_hit[place]   & {24{head_place[place]}};
-        head_stamp_lane |= entry_stamp[place] & {8{head_place[place]}};
+        head_stamp_lane |= entry_stamp[place] & {9{head_place[place]}};
       end
     end
 
@@ -265,6 +269,7 @@ module window_compare #(
     assign head_match[lane]      = head_front[WINDOWS-1:0];
     assign head_hit[lane]        = head_hit_lane;
     assign head_stamp[lane]      = head_stamp_lane;
+    assign head_old[lane]        = |(head_place & entry_old);
 
     // Entry state
     logic [2:0] count_kept;
@@ -320,6 +325,25 @@ module window_compare #(
               entry_older[pair_index(place, other)] <= ~entry_valid[other];
           end
         end
+      end
+    end
+
+    // Entry age
+    // An entry is marked old once its age reaches 256 core cycles, so the
+    // crossbar never takes a nine-bit age that has wrapped. An entry that
+    // the ring did not mark is less than 400 cycles old on arrival.
+    logic [PLACES-1:0] entry_aged;
+
+    for (genvar place = 0; place < PLACES; place++) begin : g_age
+      assign entry_aged[place] = ((stamp - entry_stamp[place]) >= 9'd256);
+    end
+
+    always_ff @(posedge clk) begin
+      for (int place = 0; place < PLACES; place++) begin
+        if (insert_place[place])
+          entry_old[place] <= tok_old[lane];
+        else if (entry_aged[place])
+          entry_old[place] <= 1'b1;
       end
     end
 

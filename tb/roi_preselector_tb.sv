@@ -2355,6 +2355,126 @@ module roi_preselector_tb;
     // Test: registers
     // ========================================================================
 
+    // Every enabled stream sends a module header every 30 clk_half cycles
+    // until the given core cycle, so that none falls silent
+    task keep_awake(longint last_cycle);
+      while (core_cycle < last_cycle) begin
+        for (int s = 0; s < STREAMS; s++) begin
+          if (model.streams[s].enabled && stream_queue[s].size() == 0) begin
+            repeat (29) stream_queue[s].push_back(-1);
+            stream_queue[s].push_back(int'(module_word(plan_module[s], ignored_bits())));
+          end
+        end
+        @(posedge clk_core);
+      end
+    endtask
+
+    // Streams of the mask announce a crossing at once, dropping the idle
+    // words that keep them awake
+    task announce(int crossing, logic [7:0] mask);
+      for (int s = 0; s < STREAMS; s++) begin
+        if (!mask[s]) continue;
+        while (stream_queue[s].size() > 0 && stream_queue[s][0] == -1) void'(stream_queue[s].pop_front());
+        stream_queue[s].push_back(int'(crossing_word(8'(crossing), ignored_bits())));
+      end
+    endtask
+
+    function longint last_capture(int s);
+      crossing_record crossing;
+      crossing = model.streams[s].crossings[model.streams[s].crossings.size() - 1];
+      return crossing.cycles[crossing.cycles.size() - 1];
+    endfunction
+
+    function event_record full_window_event(int crossing);
+      event_record item;
+      item = new(8'(crossing), 1);
+      item.windows.push_back(WINDOW_ALL);
+      return item;
+    endfunction
+
+    // One hit of stream 0 waits in its ring until the seed words of its
+    // crossing are taken, taken cycles after its capture. The queue write
+    // follows the last seed word by a fixed delay, which the first call
+    // measures (delay below 0) and later calls expect.
+    task latency_in_ring(int crossing, int taken, inout int delay, input string where);
+      logic [31:0] value;
+      longint      captured;
+      longint      waited;
+      int          expected;
+      latency_clear();
+      push_header(0, crossing);
+      push_module(0, plan_module[0]);
+      push_random_hit(0, crossing);
+      for (int s = 1; s < STREAMS; s++) push_header(s, crossing);
+      release_stage();
+      wait_streams_idle();
+      captured = last_capture(0);
+      keep_awake(captured + longint'(taken) - 2);
+      push_event(full_window_event(crossing));
+      while (!seeds_idle()) keep_awake(core_cycle + 1);
+      waited = core_cycle - captured;
+      announce(crossing + 1, 8'hFF);
+      wait_events_closed(where);
+      wait_streams_idle();
+      ring_read(ADDRESS_LATENCY, value);
+      if (delay < 0) begin
+        delay = int'(value) - int'(waited);
+        if (delay < 10 || delay > 40)
+          fail($sformatf("%s: max_latency reads %0d core cycles for a hit that waited %0d for its event", where, value, waited));
+      end else begin
+        expected = int'(waited) + delay;
+        if (expected > 255) expected = 255;
+        if (value != 32'(expected))
+          fail($sformatf("%s: max_latency reads %0d core cycles, expected %0d for a queue write %0d cycles after capture",
+                         where, value, expected, int'(waited) + delay));
+      end
+      note($sformatf("%s: max_latency %0d core cycles, seed words taken %0d cycles after capture", where, value, waited));
+    endtask
+
+    // Stream 0 sends six hits of the crossing after first, and the events
+    // of both crossings are taken at once. Stream 7 stays in first until
+    // held core cycles after the capture. A queue keeps four places for the
+    // next event, so the last two hits wait in the match buffer until event
+    // first closes.
+    task latency_in_buffer(int first, int held, string where);
+      logic [31:0] value;
+      longint      captured;
+      latency_clear();
+      for (int s = 0; s < STREAMS; s++) push_header(s, first);
+      for (int s = 0; s < STREAMS - 1; s++) push_header(s, first + 1);
+      push_module(0, plan_module[0]);
+      for (int i = 0; i < 6; i++) push_random_hit(0, first + 1);
+      release_stage();
+      wait_streams_idle();
+      captured = last_capture(0);
+      push_event(full_window_event(first));
+      push_event(full_window_event(first + 1));
+      keep_awake(captured + longint'(held));
+      if (model.open_events() != 2)
+        fail($sformatf("%s: %0d events open while stream 7 holds the first, expected 2", where, model.open_events()));
+      announce(first + 1, 8'h80);
+      announce(first + 2, 8'hFF);
+      wait_events_closed(where);
+      wait_streams_idle();
+      ring_read(ADDRESS_LATENCY, value);
+      if (value != 32'd255)
+        fail($sformatf("%s: max_latency reads %0d core cycles for hits held about %0d cycles, expected 255", where, value, held));
+      note($sformatf("%s: max_latency %0d core cycles", where, value));
+    endtask
+
+    task latency_saturation();
+      int delay;
+      delay = -1;
+      latency_in_ring(130, 100, delay, "registers latency 100");
+      latency_in_ring(132, 230, delay, "registers latency 230");
+      latency_in_ring(134, 272 - delay, delay, "registers latency 272");
+      latency_in_ring(136, 400 - delay, delay, "registers latency 400");
+      latency_in_ring(138, 510 - delay, delay, "registers latency 510");
+      latency_in_ring(140, 700 - delay, delay, "registers latency 700");
+      latency_in_buffer(142, 300, "registers latency held 300");
+      latency_in_buffer(145, 600, "registers latency held 600");
+    endtask
+
     task test_registers();
       logic [31:0] value;
       logic [7:0]  target[4];
@@ -2444,6 +2564,9 @@ module roi_preselector_tb;
       wait_cycles(20);
       ring_write(ADDRESS_LATENCY, 32'hFFFF_FFFF);
       expect_register(ADDRESS_LATENCY, 32'h0, "registers max_latency after write");
+
+      // max_latency saturates for hits that wait in the ring or the match buffer
+      latency_saturation();
       final_checks("registers end");
       access_in_core_reset(16'(target[3]), "registers in core reset");
     endtask
