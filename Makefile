@@ -57,11 +57,12 @@ SYNTH_SETTINGS        := DESIGN_NAME PLATFORM VERILOG_FILES SDC_FILE ADDITIONAL_
                          SYNTH_HDL_FRONTEND SYNTH_HIERARCHICAL SYNTH_ARGS ABC_AREA ABC_CLOCK_PERIOD_IN_PS
 FLOORPLAN_SETTINGS    := CORNERS SLOW_LIB_FILES FAST_LIB_FILES FLOW_SDC_FILE DIE_AREA CORE_AREA \
                          MACRO_HALO CHANNEL_MOUTH TAP_DISTANCE TIE_SEPARATION MIN_ROUTING_LAYER \
-                         MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER
+                         MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER SCAN_CHAIN_COUNT
 GLOBAL_PLACE_SETTINGS := PLACE_DENSITY GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN CELL_PAD_GLOBAL PORT_BUFFER
 PLACE_SETTINGS        := CELL_PAD_DETAIL SCAN_ENABLE_TILE SLEW_MARGIN CAP_MARGIN PLACE_REPAIR_TIMING \
                          SETUP_SLACK_MARGIN MAX_UTILIZATION
-CTS_SETTINGS          := SCAN_BAND SCAN_LOCKUP_CELL SCAN_DIODE_CELL SCAN_DIODE_HOP CLOCK_ROOT_CELL CLOCK_PORT_CELL CTS_ROOT_CELL CTS_BUFFERS \
+CTS_SETTINGS          := SCAN_CHAIN_COUNT SCAN_IN_PORT SCAN_OUT_PORT SCAN_BAND SCAN_LOCKUP_CELL SCAN_DIODE_CELL SCAN_DIODE_HOP \
+                         CLOCK_ROOT_CELL CLOCK_PORT_CELL CTS_ROOT_CELL CTS_BUFFERS \
                          CLOCK_TRUNK_SPACING CLOCK_DELAY_CELL CLOCK_DELAY_NS CLOCK_MATCH_TOLERANCE CTS_CLUSTER_SIZE \
                          CTS_CLUSTER_DIAMETER HOLD_SLACK_MARGIN CLOCK_LEAF_REACH CLOCK_LEAF_LATE CLOCK_LEAF_SLEW \
                          MACRO_OUTPUT_REACH MACRO_OUTPUT_CELL MACRO_INPUT_REACH CLOCK_STRUCTURE \
@@ -417,21 +418,24 @@ handoff-bad: $(HANDOFF_DIR)/$(DESIGN)_slow.lib
 # Checks
 # ============================================================================
 
-# Floorplan targets on the first placement
-CHECK_ODB ?= $(RESULTS_DIR)/3_3_place_gp.odb
+# Floorplan and scan chain targets on the first placement. A chain file in
+# CHECK_SCAN_CHAINS is judged too.
+CHECK_ODB         ?= $(RESULTS_DIR)/3_3_place_gp.odb
+CHECK_SCAN_CHAINS ?=
 
 .PHONY: check-floorplan
 check-floorplan: $(CHECK_ODB)
 	$(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan \
-	    CHECK_ODB=$(CHECK_ODB)
+	    CHECK_ODB=$(CHECK_ODB) CHECK_SCAN_CHAINS=$(CHECK_SCAN_CHAINS)
 
 # The check must reject a floorplan that breaks its rules. The case starts
 # from this variant's netlist, moves macros and pins by a script of its own
-# and asks for signals on met5, and the check runs on its floorplan.
+# and asks for signals on met5 and seven scan chains, and the check runs on
+# its floorplan.
 BAD_CASE     := $(PROJECT_DIR)/tests/cases/floorplan_bad.tcl
 BAD_LOG      := $(BUILD_DIR)/check_floorplan_bad.log
 BAD_SETTINGS := FLOW_VARIANT=floorplan_bad FLOORPLAN_OVERRIDES=$(BAD_CASE) MAX_ROUTING_LAYER=met5 \
-                SYNTH_ODB=$(RESULTS_DIR)/1_synth.odb
+                SCAN_CHAIN_COUNT=7 SYNTH_ODB=$(RESULTS_DIR)/1_synth.odb
 
 .PHONY: check-floorplan-bad
 check-floorplan-bad: $(RESULTS_DIR)/1_synth.odb
@@ -443,6 +447,9 @@ check-floorplan-bad: $(RESULTS_DIR)/1_synth.odb
 	@if ! grep -q '^FLOORPLAN CHECK FAILED' $(BAD_LOG); then \
 	    tail -20 $(BAD_LOG); \
 	    echo "check-floorplan-bad: the run stopped before the check judged the floorplan"; exit 1; \
+	fi
+	@if ! grep -q '^FAIL  SCAN_CHAIN_COUNT 7 chains' $(BAD_LOG); then \
+	    echo "check-floorplan-bad: the check did not reject seven scan chains"; exit 1; \
 	fi
 	@grep '^FAIL' $(BAD_LOG)
 	@echo "check-floorplan-bad: the check failed as expected"

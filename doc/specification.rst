@@ -200,7 +200,7 @@ stitches the chains after detailed placement. The flops are grouped by
 clock tree (each clock source, mux or clock gate before the trees are
 built), the trees are taken from west to east, and within a tree the flops
 follow 30 um bands of the placement, west to east and back. The sequence is
-cut into eight chains of equal length (1,220 to 1,227 elements). A
+cut into eight chains of equal length, within one element. A
 sky130_fd_sc_hd__dlxtn_1 lockup latch, clocked by the launching tree and
 placed beside its last flop, joins two trees. The dividers form a tree of
 their own on the clock root and end the last chain, and a chain whose last
@@ -794,8 +794,9 @@ Make target         Check                                                       
                     endpoint, held to 0.6 ns of skew and no negative slack
 ``utilization``     utilization by the definition of section 7 at the first       core grown by 10% each way
                     placement, outline of the final database
-``check-floorplan`` macros, pin sides, keep-outs and routing layers of the        macros and pins moved, met5 signals
-                    first placement
+``check-floorplan`` macros, pin sides, keep-outs and routing layers of the        macros and pins moved, met5 signals,
+                    first placement, the flow's scan chain settings, and the      seven scan chains
+                    chains where the database has them stitched
 =================== ============================================================ =====================================
 
 The crossing report (``scripts/crossing_report.tcl``) lists every path

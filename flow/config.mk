@@ -80,6 +80,11 @@ export MIN_ROUTING_LAYER     = met1
 export MAX_ROUTING_LAYER     = met4
 export MIN_CLK_ROUTING_LAYER = met3
 
+# Scan chains and their port buses, bit n of each for chain n
+export SCAN_CHAIN_COUNT = 8
+export SCAN_IN_PORT     = scan_in
+export SCAN_OUT_PORT    = scan_out
+
 # ============================================================================
 # Placement
 # ============================================================================

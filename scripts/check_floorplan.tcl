@@ -1,6 +1,6 @@
 # ============================================================================
 # check_floorplan.tcl
-# Floorplan, pin and routing layer targets of a database
+# Floorplan, pin, layer and scan chain targets
 # ============================================================================
 
 read_db $::env(CHECK_ODB)
@@ -192,6 +192,257 @@ judge [expr {$::env(MIN_ROUTING_LAYER) eq "met1" && $::env(MAX_ROUTING_LAYER) eq
     "signal routing layers $::env(MIN_ROUTING_LAYER) to $::env(MAX_ROUTING_LAYER) (met1 to met4)"
 judge [expr {$::env(MIN_CLK_ROUTING_LAYER) in {met1 met2 met3 met4} && $::env(MAX_ROUTING_LAYER) eq "met4"}] \
     "clock routing layers $::env(MIN_CLK_ROUTING_LAYER) to $::env(MAX_ROUTING_LAYER) (within met1 to met4)"
+
+# ============================================================================
+# Scan chains
+# ============================================================================
+
+# Specification section 4.5
+set chain_target 8
+set in_target    scan_in
+set out_target   scan_out
+
+set chain_count $::env(SCAN_CHAIN_COUNT)
+set in_port     $::env(SCAN_IN_PORT)
+set out_port    $::env(SCAN_OUT_PORT)
+
+judge [expr {$chain_count == $chain_target}] "SCAN_CHAIN_COUNT $chain_count chains ($chain_target)"
+judge [expr {$in_port eq $in_target && $out_port eq $out_target}] \
+    "SCAN_IN_PORT $in_port and SCAN_OUT_PORT $out_port ($in_target and $out_target)"
+
+# Width of a bus port whose bits run from 0 in one direction, or -1
+proc bus_width {name direction} {
+    set bits {}
+    foreach port [[ord::get_db_block] getBTerms] {
+        if {![regexp {^(.*)\[(\d+)\]$} [$port getName] -> base bit] || $base ne $name} {
+            continue
+        }
+        if {[$port getIoType] ne $direction} {
+            return -1
+        }
+        lappend bits $bit
+    }
+    set bits [lsort -integer $bits]
+    if {![llength $bits] || [lindex $bits 0] != 0 || [lindex $bits end] != [llength $bits] - 1} {
+        return -1
+    }
+    return [llength $bits]
+}
+
+set out_width [bus_width $out_port OUTPUT]
+foreach {name width direction} [list $in_port [bus_width $in_port INPUT] input $out_port $out_width output] {
+    if {$width < 0} {
+        judge 0 "$name $direction bus missing or not numbered from bit 0"
+    } else {
+        judge [expr {$width == $chain_target}] "$name $direction bus $width bits wide ($chain_target)"
+    }
+}
+
+set scan_flops {}
+foreach inst [$block getInsts] {
+    if {[$inst findITerm SCD] ne "NULL" && ![[$inst getMaster] isBlock]} {
+        lappend scan_flops $inst
+    }
+}
+set flop_count [llength $scan_flops]
+if {$chain_count > 0 && $flop_count >= $chain_count} {
+    judge 1 [format "%d scan flops cut into %d chains of %d to %d flops (within one flop)" $flop_count $chain_count \
+        [expr {$flop_count / $chain_count}] [expr {($flop_count + $chain_count - 1) / $chain_count}]]
+} else {
+    judge 0 "$flop_count scan flops for $chain_count chains"
+}
+
+# Chain tracing
+proc is_buffer {master} {
+    return [regexp {__(buf|bufbuf|clkbuf|clkdlybuf\w*|dlygate\w*|dlymetal\w*)_\d+$} [$master getName]]
+}
+
+proc input_net {inst} {
+    foreach pin [$inst getITerms] {
+        if {[$pin isInputSignal]} {
+            return [$pin getNet]
+        }
+    }
+    return NULL
+}
+
+# Driver of a net behind buffers: {port NAME}, {pin ITERM} or {none {}}
+proc source_of {net} {
+    for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+        foreach port [$net getBTerms] {
+            if {[$port getIoType] eq "INPUT"} {
+                return [list port [$port getName]]
+            }
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            break
+        }
+        if {![is_buffer [[$driver getInst] getMaster]]} {
+            return [list pin $driver]
+        }
+        set net [input_net [$driver getInst]]
+    }
+    return {none {}}
+}
+
+# A scan_out bit traced back through its output gate, the flops and lockup
+# latches, and any buffers that repair put on the chain. Returns the
+# elements from scan_in on, the input port reached and what stopped the trace.
+proc trace_chain {port_name} {
+    set net      [[[ord::get_db_block] findBTerm $port_name] getNet]
+    set elements {}
+    set seen     [dict create]
+    while {1} {
+        lassign [source_of $net] kind source
+        if {$kind eq "port"} {
+            return [list [lreverse $elements] $source ""]
+        }
+        if {$kind eq "none"} {
+            return [list [lreverse $elements] "" "a net without driver"]
+        }
+        set inst [$source getInst]
+        set name [$inst getName]
+        set cell [[$inst getMaster] getName]
+        set pin  [[$source getMTerm] getName]
+        if {[dict exists $seen $name]} {
+            return [list [lreverse $elements] "" "a loop at $name"]
+        }
+        dict set seen $name 1
+        if {$pin eq "Q" && [$inst findITerm SCD] ne "NULL"} {
+            lappend elements [list $name flop]
+            set net [[$inst findITerm SCD] getNet]
+        } elseif {$pin eq "Q" && [$inst findITerm GATE_N] ne "NULL" && [$inst findITerm D] ne "NULL"} {
+            lappend elements [list $name lockup]
+            set net [[$inst findITerm D] getNet]
+        } elseif {[regexp {__and2_\d+$} $cell] && ![llength $elements]} {
+            # The output gate's other input comes from the test_mode port.
+            set chain_nets {}
+            foreach input {A B} {
+                set input_net [[$inst findITerm $input] getNet]
+                if {[lindex [source_of $input_net] 0] ne "port"} {
+                    lappend chain_nets $input_net
+                }
+            }
+            if {[llength $chain_nets] != 1} {
+                return [list {} "" "$name with [llength $chain_nets] inputs off the ports"]
+            }
+            set net [lindex $chain_nets 0]
+        } else {
+            return [list [lreverse $elements] "" "$name ($cell)"]
+        }
+    }
+}
+
+# Stitched flops take their scan input from another cell than themselves.
+set stitched_flops 0
+foreach inst $scan_flops {
+    lassign [source_of [[$inst findITerm SCD] getNet]] kind source
+    if {$kind ne "pin" || [$source getInst] ne $inst} {
+        incr stitched_flops
+    }
+}
+
+# Chains of the database
+set chains   [dict create]
+set problems {}
+for {set bit 0} {$bit < $out_width} {incr bit} {
+    lassign [trace_chain "$out_port\[$bit\]"] elements start problem
+    if {$problem eq "" && $start eq "$in_port\[$bit\]"} {
+        dict set chains $bit $elements
+    } elseif {$problem eq ""} {
+        lappend problems "$out_port\[$bit\] traced back to $start after [llength $elements] elements"
+    } elseif {[llength $elements]} {
+        lappend problems "$out_port\[$bit\] traced back to $problem after [llength $elements] elements"
+    }
+}
+
+if {![dict size $chains] && ![llength $problems] && !$stitched_flops} {
+    puts "NOTE  scan chains judged on the settings only, because [file tail $::env(CHECK_ODB)] has no stitched chains"
+} else {
+    foreach problem $problems {
+        judge 0 $problem
+    }
+    judge [expr {[dict size $chains] == $chain_count}] \
+        "[dict size $chains] chains stitched from $in_port\[n\] to $out_port\[n\] ($chain_count)"
+
+    set on_chains [dict create]
+    set lengths   {}
+    dict for {bit elements} $chains {
+        set length 0
+        foreach element $elements {
+            lassign $element name kind
+            if {$kind eq "flop"} {
+                dict incr on_chains $name
+                incr length
+            }
+        }
+        lappend lengths $length
+    }
+    set repeated 0
+    dict for {name count} $on_chains {
+        if {$count > 1} {
+            incr repeated
+        }
+    }
+    judge [expr {[dict size $on_chains] == $flop_count && !$repeated}] \
+        "[dict size $on_chains] of $flop_count scan flops on the chains, $repeated on more than one"
+    if {[llength $lengths]} {
+        set lengths [lsort -integer $lengths]
+        judge [expr {[lindex $lengths end] - [lindex $lengths 0] <= 1}] \
+            "stitched chains of [lindex $lengths 0] to [lindex $lengths end] flops (within one flop)"
+    }
+}
+
+# Chain file
+# A chain file is judged only when given (CHECK_SCAN_CHAINS), and held to
+# the database's chains where it has them.
+set chain_file [expr {[info exists ::env(CHECK_SCAN_CHAINS)] ? $::env(CHECK_SCAN_CHAINS) : ""}]
+if {$chain_file ne "" && ![file readable $chain_file]} {
+    judge 0 "chain file $chain_file is missing"
+} elseif {$chain_file ne ""} {
+    set file_name [file tail $chain_file]
+    set listed    [dict create]
+    set lines     0
+    set unparsed  0
+    set handle    [open $chain_file r]
+    foreach line [split [read $handle] "\n"] {
+        set line [string trim $line]
+        if {$line eq "" || [string index $line 0] eq "#"} {
+            continue
+        }
+        incr lines
+        if {[regexp {^(\d+)\s+(\d+)\s+(\S+)\s+(flop|lockup)$} $line -> chain position name kind]} {
+            dict lappend listed [scan $chain %d] [list [scan $position %d] $name $kind]
+        } else {
+            incr unparsed
+        }
+    }
+    close $handle
+    judge [expr {$lines && !$unparsed}] \
+        "$file_name: $lines element lines, $unparsed not of the form <chain> <position> <instance> <flop|lockup>"
+
+    set lengths  {}
+    set matching 0
+    dict for {chain entries} $listed {
+        set elements {}
+        foreach entry [lsort -integer -index 0 $entries] {
+            lappend elements [lrange $entry 1 2]
+        }
+        lappend lengths [llength [lsearch -all -index 1 $elements flop]]
+        if {[dict exists $chains $chain] && [dict get $chains $chain] eq $elements} {
+            incr matching
+        }
+    }
+    set lengths [lsort -integer $lengths]
+    judge [expr {[dict size $listed] == $chain_count && [llength $lengths] \
+                 && [lindex $lengths end] - [lindex $lengths 0] <= 1}] \
+        "$file_name: [dict size $listed] chains ($chain_count) of [lindex $lengths 0] to [lindex $lengths end] flops (within one flop)"
+    if {[dict size $chains]} {
+        judge [expr {$matching == [dict size $listed] && $matching == [dict size $chains]}] \
+            "$file_name: $matching of [dict size $chains] stitched chains listed element for element"
+    }
+}
 
 # ============================================================================
 # Verdict

@@ -3,7 +3,7 @@
 # Scan flop replacement ahead of placement
 # ============================================================================
 
-set_dft_config -max_chains 8 -clock_mixing clock_mix
+set_dft_config -max_chains $::env(SCAN_CHAIN_COUNT) -clock_mixing clock_mix
 scan_replace
 
 set block [ord::get_db_block]

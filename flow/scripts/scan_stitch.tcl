@@ -4,7 +4,7 @@
 # ============================================================================
 
 set block       [ord::get_db_block]
-set chain_count 8
+set chain_count $::env(SCAN_CHAIN_COUNT)
 set band        [ord::microns_to_dbu $::env(SCAN_BAND)]
 set lockup      [[ord::get_db] findMaster $::env(SCAN_LOCKUP_CELL)]
 
@@ -139,16 +139,17 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 
     # Chain input
     # scan_in drove nothing before stitching, so its port buffer is added here.
-    lassign [port_side_net "scan_in\[$chain\]" in] in_buffer in_net
+    set in_port "$::env(SCAN_IN_PORT)\[$chain\]"
+    lassign [port_side_net $in_port in] in_buffer in_net
     if {$in_buffer eq "NULL"} {
         if {[llength [$in_net getITerms]]} {
-            error "scan_in\[$chain\] already drives logic"
+            error "$in_port already drives logic"
         }
         set in_buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(PORT_BUFFER)] scan_in_${chain}_input]
         [$in_buffer findITerm A] connect $in_net
         set buffered [odb::dbNet_create $block scan_in_${chain}_buffered]
         [$in_buffer findITerm X] connect $buffered
-        set pin_box [[lindex [[$block findBTerm "scan_in\[$chain\]"] getBPins] 0] getBBox]
+        set pin_box [[lindex [[$block findBTerm $in_port] getBPins] 0] getBBox]
         $in_buffer setLocation [$pin_box xMin] [expr {[[$block getCoreArea] yMin] + [ord::microns_to_dbu 2.0]}]
         $in_buffer setPlacementStatus PLACED
         set in_net $buffered
@@ -207,11 +208,12 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     # Chain output
     # Before stitching a tie cell drove scan_out, so its port buffer is added
     # here when placement left none.
-    lassign [port_side_net "scan_out\[$chain\]" out] out_buffer out_net
+    set out_port "$::env(SCAN_OUT_PORT)\[$chain\]"
+    lassign [port_side_net $out_port out] out_buffer out_net
     if {$out_buffer eq "NULL"} {
         set tie_net $out_net
         set out_net [odb::dbNet_create $block scan_out_${chain}_port]
-        set port [$block findBTerm "scan_out\[$chain\]"]
+        set port [$block findBTerm $out_port]
         $port disconnect
         $port connect $out_net
         set out_buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(PORT_BUFFER)] scan_out_${chain}_output]

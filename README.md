@@ -215,7 +215,7 @@ placement. Other targets:
 | `make pin-map` | the pin table of the integration datasheet (`doc/pin_map.rst`) from `views/roi_preselector.lef` |
 | `make four-state`, `scan-flush`, `scan-select`, `clock-checks`, `crossing-report`, `utilization` | the project's own checks on the final database and netlist |
 | `make four-state-bad`, `scan-flush-bad`, `scan-select-bad`, `clock-checks-bad`, `clock-checks-fall-bad`, `crossing-report-bad`, `utilization-bad`, `pin-map-bad`, `route-drc-bad`, `eco-report-bad` | each check on its failing case, which must fail; `route-drc-bad` holds the router's violation count, which stops the detailed routing and antenna stages, to a report with three violations; `eco-report-bad` gives the electrical round's reading of the timer's violator report the same lines without their "(VIOLATED)" mark while the timer counts three violations |
-| `make check-floorplan`, `check-floorplan-bad` | floorplan targets on the first placement, and on a deliberately wrong floorplan |
+| `make check-floorplan`, `check-floorplan-bad` | floorplan and scan chain targets on the first placement, and on a deliberately wrong floorplan and chain count |
 | `make early` | `signoff run --early` on the first placement |
 | `make picture`, `gds-picture` | the placement picture of a stage database, and the picture of the routed GDS |
 | `make congestion-picture` | the overflow markers of a global routing report over the macros (`doc/images/congestion.png`) |
