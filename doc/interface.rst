@@ -159,18 +159,30 @@ Bits  Field  Content
 
 Tags are eight bits and wrap. Tag a is newer than tag b when (a - b) mod 256
 lies in 1 to 127, and older when it lies in 128 to 255. Each stream's tags
-are expected to increase by one per crossing. A stream may skip tags.
+are expected to increase by one per crossing. A stream may skip tags. A
+crossing header that is not newer than the stream's newest crossing is
+taken as 128 or more crossings on, so every crossing that the stream holds
+is dropped (rule 2 of section 5.2).
 
 3.4 Stream control
 ------------------
 
 A stream whose bit in ``stream_enable`` is 0 is disabled. Its words are
-discarded and it has finished every crossing (section 5.2). An enabled
-stream that delivers no word for 512 core cycles is silent. A silent stream
-still passes the hits that it holds of the event's crossing, and has then
-finished the event. It stays silent until the fourth rising clk_core edge
-after its next word is captured, and its ``stream_silent`` bit is set while
-it is silent. The ``stream_silent`` bit of a disabled stream is 0.
+discarded, the crossings, hits and loss range that it holds are discarded
+with no loss counted, and it has finished every crossing (section 5.2). An
+enabled stream that delivers no word for 512 core cycles is silent. A
+silent stream still passes the hits that it holds of the event's crossing,
+and has then finished the event. It stays silent until the fourth rising
+clk_core edge after its next word is captured, and its ``stream_silent``
+bit is set while it is silent. The ``stream_silent`` bit of a disabled
+stream is 0.
+
+A stream whose silence ends while no event is open (every event taken at
+the seed port has been closed) discards the crossings, hits and loss range
+that it holds, with no loss counted, because their tags may have come round
+while it was silent. While an event is open, the events pass its crossings
+in tag order and it keeps them. After a disable or such a silence, hit
+words before the stream's next crossing header are discarded.
 
 4 Seed port
 ===========
@@ -228,9 +240,12 @@ slot taken, ``seed_ready`` stays low until a slot is freed.
 
 Events are processed and sent in the order of their start words. An event
 whose tag is not newer than the tag of the event before it is stale. A stale
-event is processed like any other, but the streams have already passed its
-crossing, so it finds no hits. Its header and closing slots carry the stale
-flag. The first event after reset is never stale.
+event is processed like any other, but no stream reads or skips a crossing
+for it, so it finds no hits and sends none, and it leaves the loss ranges as
+they are. Hits of its crossing that a stream still holds are skipped by the
+next event that is not stale (rule 3 of section 5.2). Its header and
+closing slots carry the stale flag. The first event after reset is never
+stale.
 
 5 Selection
 ===========
@@ -266,9 +281,13 @@ The rules below decide every case in which requests meet.
 2. Each ring keeps up to eight crossing records (tag and start address). A
    crossing header that finds eight records drops the oldest crossing and
    its hits, and counts a loss. A crossing whose tag lies 128 or more
-   behind the stream's newest crossing is dropped the same way.
+   behind the stream's newest crossing is dropped the same way. A crossing
+   header that is not newer than the newest crossing drops every crossing
+   held the same way, one per core cycle, and no event reads them
+   meanwhile.
 3. A stream starting event E skips every crossing older than T in one core
-   cycle per crossing, without reading the hits.
+   cycle per crossing, without reading the hits. For a stale event it skips
+   nothing.
 4. A stream may start event E only when E's windows are loaded and the
    packer has closed event E-2. Two streams of one lane may be on different
    events, so the hits of event E+1 from one stream can pass while the
@@ -276,15 +295,17 @@ The rules below decide every case in which requests meet.
 5. The window loader loads E+2 into E's bank only after every lane has
    passed the end of E through the compare stage.
 6. A seed queue takes up to four hits in one core cycle, in lane order.
-   The hit of lane l fits a queue when the hits that the lower lanes offer
-   to that queue, plus one, fit its free places, whether or not those lower
-   hits are written. The free places are counted at the start of the core
-   cycle, so a place that the packer frees in that cycle is not written
-   before the next one. Entries of the event after the packer's current one
-   may take at most four places of a queue, so the current event can always
-   use the rest. A hit is written into all the queues it lies in, or into
-   none. A lane whose hit is not written keeps it and tries again in the
-   next cycle. The other lanes go on.
+   Entries of the event after the packer's current one may take at most
+   four places of a queue, so the current event can always use the rest.
+   The hit of lane l fits a queue when the counted hits that the lower
+   lanes offer to that queue, plus one, fit its free places and, for a hit
+   of the next event, the places left to that event. A lower offer is
+   counted whether or not it is written, except an offer of the next event
+   that does not fit the queue itself. The free places are counted at the
+   start of the core cycle, so a place that the packer frees in that cycle
+   is not written before the next one. A hit is written into all the
+   queues it lies in, or into none. A lane whose hit is not written keeps
+   it and tries again in the next cycle. The other lanes go on.
 7. Within a queue, the packer takes the oldest entry of its current event.
    Entries of one event leave a queue in the order in which they came.
 8. A module map write, and a module map read from the ring, take one core
@@ -298,9 +319,14 @@ The rules below decide every case in which requests meet.
 Each stream records the oldest and the newest tag of the hits it has lost
 by ring overwrite or by a dropped crossing. An event whose crossing lies in
 a stream's range, when the stream finishes the event, closes with the loss
-flag. A range is cleared when its stream finishes an event whose crossing
-is not older than the range's newest tag, and its oldest tag is moved up so
-that the range never spans 128 tags or more.
+flag. A lost crossing whose tag lies 128 or more behind the stream's newest
+crossing, or that a header not newer than the newest dropped (rule 2 of
+section 5.2), counts in ``loss_count`` but does not enter the range,
+because its tag cannot be told from the same tag one wrap later. A range is
+cleared when its stream finishes an event that is not stale and whose
+crossing is not older than the range's newest tag, or when the stream's
+newest crossing lies 128 or more beyond the range's newest tag. Its oldest
+tag is moved up so that the range never spans 128 tags or more.
 
 5.4 Latency
 -----------
@@ -444,7 +470,9 @@ core reset. The first packet after either reset ends is served normally.
 ``compared_hits`` counts hits that reached the match register, markers
 aside. ``accepted_hits`` counts each hit once however many queues took it.
 ``max_latency`` compares the core cycle at which each hit is written into
-its queues with the one at which its port register captured it.
+its queues with the one at which its port register captured it. A hit
+written 255 or more core cycles after its capture counts as 255, however
+long it waited in its ring or its match buffer.
 
 8 Timing view for the deserializers and the serializer
 ======================================================

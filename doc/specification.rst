@@ -100,8 +100,9 @@ Instance                          Macro                             Size (um)   
 
 Each wrapper holds one macro as ``u_macro``. The macro area is 1.710 mm2.
 
-A ring entry holds the hit with its crossing tag replaced by an eight-bit
-capture stamp (section 6.3). The tag of every entry is known from the
+A ring entry holds the hit with its crossing tag replaced by bits 7:0 of
+the nine-bit capture stamp, and holds stamp bit 8 in bit 3, the zero above
+the size field (section 6.3). The tag of every entry is known from the
 ring's crossing records, so it is not stored twice.
 
 4 Clocks, resets and modes
@@ -150,7 +151,7 @@ known state.
 Two core-domain strobes tell the logic where the divided edges fall.
 ``half_edge`` is high in a core cycle that ends with a rising edge of
 clk_half, and ``quarter_edge`` in one that ends with a rising edge of
-clk_quarter. ``stamp`` is an eight-bit counter that advances every core
+clk_quarter. ``stamp`` is a nine-bit counter that advances every core
 cycle.
 
 4.3 Resets
@@ -260,8 +261,9 @@ In the core cycle after a clk_half edge the interleaver takes both decoder
 outputs of its pair, registers stream A's and holds stream B's, and
 registers stream B's one cycle later. It adds the capture stamp, the
 current stamp less three, since both words were captured at their port
-three core edges earlier. A ring write word is a hit or a
-crossing header (tag only) with its stream bit.
+three core edges earlier. A hit carries stamp bits 7:0 in bits 31:24 and
+stamp bit 8 in bit 3. A ring write word is a hit or a crossing header (tag
+in bits 7:0) with its stream bit.
 
 6.3 Hit buffer
 --------------
@@ -269,14 +271,41 @@ crossing header (tag only) with its stream bit.
 Each stream has a ring of 256 entries (address bit 8 is the stream) with a
 write pointer, a read pointer and up to eight crossing records. A record
 holds a crossing tag and the write pointer at its header. The ring entry
-is the hit with the stamp in bits 31:24.
+is the hit with stamp bits 7:0 in bits 31:24 and stamp bit 8 in bit 3.
 
 The record at the head is the crossing of the hit under the read pointer.
 It leaves as soon as the read pointer has reached the start of the next
 record. A new header with eight records present drops the head crossing:
 the read pointer jumps to the next record's start and a loss is counted for
-the dropped tag. A full ring (255 entries) drops its oldest entry on a
-write, unless a read frees one in the same cycle.
+the dropped tag. A head record 128 or more behind the newest is dropped the
+same way. A header whose tag is not newer than the newest record's sets a
+count of the records held before it, which are then dropped one a cycle
+the same way while the reader sees no head record. A full ring (255
+entries) drops its oldest entry on a write, unless a read frees one in the
+same cycle.
+
+A flush empties the stream's records, moves the read pointer to the write
+pointer and clears the loss range, counting no loss. The stream then writes
+no hit before its next header, which may arrive in the flush cycle. The
+lane reader flushes a stream in every cycle in which it is disabled, and in
+the cycle in which a word ends the stream's silence while no event is open
+(a slot of the window table taken, a window bank valid or the packer's
+event open).
+
+The loss range holds the oldest and newest tag of the stream's losses. A
+loss enters it one cycle after it happens, unless its tag lies 128 or more
+behind the newest record or it was dropped by a rewinding header. The range
+is cleared when the stream finishes an event that is not stale and whose
+tag is not older than the range's newest, or when the newest record lies
+128 or more beyond the range's newest.
+
+Each stream also keeps its write pointer at the last three stamp ticks
+(stamp bits 6:0 zero), 128 core cycles apart. An entry is read as old when
+it lies further behind the write pointer than the oldest of the three. An
+old entry was written more than 256 cycles before its read. Any other was
+written less than 385 cycles before it, so its nine-bit stamp gives its age
+exactly. A stream writes at most one entry per clk_half cycle, so the
+pointer distances modulo 256 are exact.
 
 6.4 Lane reader
 ---------------
@@ -294,12 +323,15 @@ compares the head record's tag h with its event's tag T:
   present: the stream has finished the event.
 * a disabled stream has finished every event. A silent stream has finished
   the event once it holds no entry of T and no crossing older than T.
+* a stale event is finished at once, and the stream reads and skips
+  nothing for it.
 
 When both streams have finished event k, the lane sends an end marker for
 k down the pipeline in a cycle without a read, carrying the OR of both
 streams' loss flags for k. Each cycle the lane reads at most one entry, from
 the stream that did not read last when both can, and only when its match
 buffer has room for everything in flight and no module map access is due.
+The old flag of the entry read goes down the pipeline with its data.
 
 6.5 Module map and coordinate unit
 ----------------------------------
@@ -308,7 +340,7 @@ Lane l looks up the module field taken straight from its ring's read data.
 Lanes 0 and 1 use copy A, lanes 2 and 3 copy B. A ring access takes port 0
 of both copies in one cycle, after one cycle in which no lane issues a read.
 Reads are served from copy A. The coordinate unit adds the bases to row and
-column modulo 256.
+column modulo 256, and clears bit 3 of the hit, which held stamp bit 8.
 
 6.6 Seed loader, window table and window loader
 -----------------------------------------------
@@ -326,8 +358,12 @@ the match buffer write.
 
 Each lane's hit is compared with the N windows of the bank that its event
 bit names. Window i of an event with fewer than i+1 windows never matches.
-The match vector, the hit fields, the stamp and the event bit go into the
-lane's seven-entry match buffer. End markers pass through the same buffer.
+The match vector, the hit fields, the stamp, the old flag and the event bit
+go into the lane's seven-entry match buffer. End markers pass through the
+same buffer. An entry becomes old in any cycle in which its age, the stamp
+less its own modulo 512, is 256 or more. An entry that the ring did not
+mark arrives less than 400 cycles after capture, so it is marked before its
+age can exceed 511.
 
 The buffer keeps in registers the place of the oldest entry of each event
 bit, whether each event bit has an entry, and the match vector and flags of
@@ -351,15 +387,26 @@ Each lane offers the oldest entry of the packer's current event from its
 match buffer, or else its oldest entry. A marker is taken at once and
 reported to the packer. A hit with an empty match vector is taken and
 dropped. A hit is written into every queue of its match vector when, for
-each such queue, the hits offered by lower lanes to that queue, plus one,
+each such queue, the counted offers of lower lanes to that queue, plus one,
 fit the queue's free places. For a hit of the next event the free places
-are at most four less the queue's entries of the next event. The free
-places are those at the start of the cycle, so a place that the packer
-frees in the same cycle can be written from the next cycle on. The number
-of lower lanes offering to a queue is formed one-hot and combined with the
-head's event before the queue's room meets it in one AND-OR, with no adder
-in the decision. Each queue has its own clock gate, enabled in cycles with
-an offer, a take or an event close.
+are at most four less the queue's entries of the next event. A lower offer
+of the next event that does not fit the queue by this rule is not counted,
+because it is written nowhere, and every other lower offer is counted
+whether or not it is written. The free places are those at the start of
+the cycle, so a place that the packer frees in the same cycle can be
+written from the next cycle on. The count of lower offers is formed one-hot
+and combined with the head's event before the queue's room meets it in one
+AND-OR, with no adder in the decision. For a hit of the current event a
+count is formed for each room of the next event below the lane number, and
+the room selects among them in the same AND-OR, so it stays the last
+input. Each queue forms the counted offers from its own room and entry
+flags, and lane l writes the free place whose rank equals the number of
+counted lower offers. Each queue has its own clock gate, enabled in cycles
+with an offer, a take or an event close.
+
+In the cycle of the write, the hit's latency is the stamp less the hit's
+stamp modulo 512, or 255 when the hit is old or the difference is 256 or
+more. ``max_latency`` keeps the largest.
 
 A queue entry holds the hit fields and a flag that is set when the entry
 belongs to the event after the packer's current one. Every entry flips the
@@ -765,11 +812,16 @@ Run            Content
                triggered, at most 28 accepted copies per crossing; power activity
 ``offset``     paired streams that change crossing on different words with unequal counts
 ``sparse``     one crossing in ten triggered at the input peak
-``overrun``    ring overrun and dropped crossings, loss flags on the right events
-``queues``     multicast bursts into one queue, full queues and lane stalls
-``seeds``      full window table at N, events with no windows, late, out-of-order and wrapping tags
-``streams``    disabled and silent streams
-``registers``  ring register access and module map writes during traffic
+``overrun``    ring overrun and dropped crossings, loss flags on the right events, loss ranges
+               128 or more behind
+``queues``     multicast bursts into one queue, full queues and lane stalls, an uplink word in
+               every clk_quarter cycle while next-event offers are refused
+``seeds``      full window table at N, events with no windows, late, out-of-order and wrapping tags,
+               stale events 127 and 128 tags behind
+``streams``    disabled and silent streams, crossings held across a tag wrap while disabled,
+               silent or awake
+``registers``  ring register access and module map writes during traffic, max_latency of hits
+               that wait in the ring or the match buffer
 ``reset_core`` core reset alone in mid-traffic after an odd number of ring accesses
 ``reset_ring`` ring reset alone in mid-traffic, ring access in the first cycle after release
 ``random``     long random traffic
