@@ -660,6 +660,44 @@ utilization-bad: $(RESULTS_DIR)/3_3_place_gp.odb
 	@echo "utilization-bad: the check failed as expected"
 
 # ============================================================================
+# Module map port 0 and resets
+# ============================================================================
+
+# Every clocked cell behind a port-0 input of either module map copy takes
+# clk_core alone and has no asynchronous set or clear, and no port reaches
+# those inputs through logic alone, so no reset changes them between edges.
+# CI runs the check on the synthesized netlist, sign-off on the final
+# database (map-reset-check-final). The failing case moves addr0[3] of copy
+# B onto a module map flop that the core reset clears asynchronously.
+MAP_RESET_ODB     ?= $(RESULTS_DIR)/1_synth.odb
+MAP_RESET_BAD_DIR := $(BUILD_DIR)/map_reset_bad
+MAP_RESET_RUN      = $(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/map_reset_check.tcl \
+                     RUN_LOG_NAME_STEM=$(2) MAP_RESET_ODB=$(1)
+
+.PHONY: map-reset-check map-reset-check-final map-reset-check-bad
+map-reset-check: $(MAP_RESET_ODB) | views
+	$(call MAP_RESET_RUN,$(MAP_RESET_ODB),map_reset_check)
+
+map-reset-check-final: $(FINAL_ODB) | views
+	$(call MAP_RESET_RUN,$(FINAL_ODB),map_reset_check_final)
+
+map-reset-check-bad: $(RESULTS_DIR)/1_synth.odb | views
+	@mkdir -p $(MAP_RESET_BAD_DIR)
+	CASE_ODB=$(RESULTS_DIR)/1_synth.odb CASE_RESULT=$(MAP_RESET_BAD_DIR)/address_cleared.odb \
+	    $(OPENROAD_SCRIPT) tests/cases/map_reset_address_cleared.tcl > $(MAP_RESET_BAD_DIR)/case.log 2>&1
+	@if $(call MAP_RESET_RUN,$(MAP_RESET_BAD_DIR)/address_cleared.odb,map_reset_check_bad) \
+	        > $(MAP_RESET_BAD_DIR)/check.log 2>&1; then \
+	    echo "map-reset-check-bad: the check passed an address pin driven by a cleared flop"; exit 1; \
+	fi
+	@if ! grep -q '^FAIL .*u_copy_b/u_macro addr0' $(MAP_RESET_BAD_DIR)/check.log || \
+	    ! grep -q '^MAP RESET CHECK FAIL' $(MAP_RESET_BAD_DIR)/check.log; then \
+	    tail -20 $(MAP_RESET_BAD_DIR)/check.log; \
+	    echo "map-reset-check-bad: the run stopped before the check judged copy B's address"; exit 1; \
+	fi
+	@grep '^FAIL\|^MAP RESET CHECK' $(MAP_RESET_BAD_DIR)/check.log
+	@echo "map-reset-check-bad: the check failed as expected"
+
+# ============================================================================
 # Sign-off
 # ============================================================================
 
@@ -693,6 +731,7 @@ early: $(RESULTS_DIR)/3_3_place_gp.odb
 SIGNOFF_ARGS ?=
 SIGNOFF_LOG  := $(BUILD_DIR)/signoff.log
 PROJECT_CHECKS := four-state four-state-bad scan-flush scan-flush-bad scan-select scan-select-bad \
+                  map-reset-check-final map-reset-check-bad \
                   clock-checks clock-checks-bad clock-checks-fall-bad crossing-report crossing-report-bad \
                   utilization utilization-bad pin-map-bad
 
@@ -712,7 +751,7 @@ signoff: $(RESULTS_DIR)/6_final.gds handoff
 # ============================================================================
 
 .PHONY: ci-flow
-ci-flow: global_place check-floorplan check-floorplan-bad
+ci-flow: global_place check-floorplan check-floorplan-bad map-reset-check map-reset-check-bad
 
 # The test command of the repository
 .PHONY: ci

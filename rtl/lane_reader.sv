@@ -242,7 +242,6 @@ module lane_reader (
       issue_marker  <= 1'b0;
       issue_event   <= 1'b0;
       issue_loss    <= 1'b0;
-      lookup_enable <= 1'b0;
       pipe_valid    <= 1'b0;
       pipe_marker   <= 1'b0;
       pipe_event    <= 1'b0;
@@ -252,12 +251,18 @@ module lane_reader (
       issue_marker  <= send_marker;
       issue_event   <= send_marker ? mark_event[0] : (read_stream ? event_number[1][0] : event_number[0][0]);
       issue_loss    <= send_marker & (|marker_loss_part);
-      lookup_enable <= read_enable;
       pipe_valid    <= issue_valid;
       pipe_marker   <= issue_marker;
       pipe_event    <= issue_event;
       pipe_loss     <= issue_loss;
     end
+  end
+
+  // The lookup enable drives port 0 of a module map copy, whose controls
+  // must not change between clock edges, so it has no asynchronous clear.
+  // read_enable is low throughout a reset, since start_ok is cleared.
+  always_ff @(posedge clk) begin
+    lookup_enable <= read_enable;
   end
 
   // Ring read data is registered with no logic in front.

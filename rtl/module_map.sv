@@ -35,15 +35,21 @@ module module_map (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       map_hold <= 1'b0;
-      access   <= 1'b0;
       reply    <= 1'b0;
       map_ack  <= 1'b0;
     end else begin
       map_hold <= map_req;
-      access   <= map_hold;
       reply    <= access;
       map_ack  <= reply;
     end
+  end
+
+  // Port 0 of both copies is driven from access, so it carries no
+  // asynchronous clear. A clear between edges could change the address of
+  // a write that the macros are about to register. The cleared map_hold
+  // brings it to 0 at the first edge of a reset.
+  always_ff @(posedge clk) begin
+    access <= map_hold;
   end
 
   // ==========================================================================

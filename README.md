@@ -198,7 +198,8 @@ It runs the sign-off tool on the design description, the testbench,
 coverage, the mutants, the placement check on a legalized copy of the
 first placement (it gives the die area) and the goals, the four-state
 simulation of the RTL with its failing case, the flow through global
-placement with the floorplan check and its failing case, the pin map
+placement with the floorplan check and its failing case, the module map
+reset check on the synthesized netlist with its failing case, the pin map
 generator's, the router violation count's and the ECO stage's violator
 report reading's failing cases, and `signoff run --early` on the first
 placement. Other targets:
@@ -216,6 +217,7 @@ placement. Other targets:
 | `make four-state`, `scan-flush`, `scan-select`, `clock-checks`, `crossing-report`, `utilization` | the project's own checks on the final database and netlist |
 | `make four-state-bad`, `scan-flush-bad`, `scan-select-bad`, `clock-checks-bad`, `clock-checks-fall-bad`, `crossing-report-bad`, `utilization-bad`, `pin-map-bad`, `route-drc-bad`, `eco-report-bad` | each check on its failing case, which must fail; `route-drc-bad` holds the router's violation count, which stops the detailed routing and antenna stages, to a report with three violations; `eco-report-bad` gives the electrical round's reading of the timer's violator report the same lines without their "(VIOLATED)" mark while the timer counts three violations |
 | `make check-floorplan`, `check-floorplan-bad` | floorplan and scan chain targets on the first placement, and on a deliberately wrong floorplan and chain count |
+| `make map-reset-check`, `map-reset-check-final`, `map-reset-check-bad` | every clocked cell behind a port-0 input of either module map copy takes clk_core alone with no asynchronous set or clear, on the synthesized netlist (or `MAP_RESET_ODB`) and on the final database; the failing case moves copy B's `addr0[3]` onto an asynchronously cleared flop |
 | `make early` | `signoff run --early` on the first placement |
 | `make picture`, `gds-picture` | the placement picture of a stage database, and the picture of the routed GDS |
 | `make congestion-picture` | the overflow markers of a global routing report over the macros (`doc/images/congestion.png`) |
@@ -233,7 +235,7 @@ does.
 | `tb/` | reference model, testbench, four-state and scan flush benches |
 | `constraints/` | `func.sdc` and `shift.sdc` |
 | `flow/` | stage settings (`config.mk`) and the Tcl scripts of each stage |
-| `scripts/` | floorplan, clock, crossing, utilization, four-state and scan flush checks, timing view and pin map tables |
+| `scripts/` | floorplan, clock, crossing, utilization, module map reset, four-state and scan flush checks, timing view and pin map tables |
 | `tests/cases/` | the failing cases of those checks |
 | `signoff/` | sign-off configuration, the specification's limits, open items |
 | `doc/` | specification, interface, integration datasheet, design review, layout picture |
