@@ -459,6 +459,7 @@ check-floorplan-bad: $(RESULTS_DIR)/1_synth.odb
 # ============================================================================
 
 FINAL_NETLIST ?= $(RESULTS_DIR)/6_final.v
+FINAL_ODB     ?= $(RESULTS_DIR)/6_final.odb
 SCAN_CHAINS   ?= $(RESULTS_DIR)/scan_chains.txt
 
 # No control output may be unknown after reset, in the RTL and in the final
@@ -534,7 +535,6 @@ scan-select-bad: $(FINAL_ODB)
 # ============================================================================
 
 OPENROAD_SCRIPT := openroad -exit -no_init -no_splash
-FINAL_ODB       ?= $(RESULTS_DIR)/6_final.odb
 CLOCK_DIR       := $(BUILD_DIR)/clock_checks
 CLOCK_CORNERS   := slow typical fast
 

@@ -110,8 +110,10 @@ the register handshake tells the other side of its reset (section 7.4).
 
 After the core reset each decoder discards hit words until the first
 crossing header of its stream. Windows and module map entries are not
-cleared, because they live in SRAM. The module map must be written again
-after power-up.
+cleared, because they live in SRAM. No reset changes a module map entry. A
+module map write under way when the core reset is asserted changes its own
+entry in both copies or in neither, and no other entry. The module map must
+be written again after power-up.
 
 3 Hit streams
 =============
@@ -455,8 +457,9 @@ reset of either side, the start is tried again on each following byte, up
 to byte 7 for a read and for two cycles for a write. An access that cannot
 start in that time, or is not completed before its data or status byte
 leaves, because the core was in reset or entered reset, is answered with
-error set and done clear, and its effect is undefined. A read answered with
-error leaves its data bytes as they arrived. An access never happens twice,
+error set and done clear, and its effect is undefined, except that a module
+map write then changes its own entry in both copies or in neither. A read
+answered with error leaves its data bytes as they arrived. An access never happens twice,
 and no access happens that the ring did not ask for. ``ring_out_data`` is 0
 while ``ring_out_valid`` is low.
 

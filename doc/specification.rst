@@ -167,6 +167,12 @@ fed by it, so they leave reset two core cycles after the rest of the core
 domain. No hit reaches the crossbar that early after a reset. The effect of
 each reset alone is given in the interface document.
 
+The registers that drive port 0 of the module map copies, the access stage
+and each lane's lookup enable, have no asynchronous clear. The cleared hold
+stage and start flags bring them to 0 on the first clk_core edge of a
+reset, so a reset never changes a port-0 input between edges and a module
+map write that a reset interrupts is either completed or not made.
+
 4.4 Register handshake across clk_ring and clk_core
 ---------------------------------------------------
 
@@ -849,6 +855,10 @@ Make target         Check                                                       
 ``check-floorplan`` macros, pin sides, keep-outs and routing layers of the        macros and pins moved, met5 signals,
                     first placement, the flow's scan chain settings, and the      seven scan chains
                     chains where the database has them stitched
+``map-reset-check`` every clocked cell behind a port-0 input of a module map      copy B's ``addr0[3]`` moved onto an
+                    copy takes clk_core alone and has no asynchronous set or      asynchronously cleared flop
+                    clear, and no port reaches those inputs through logic, on
+                    the synthesized netlist and the final database
 =================== ============================================================ =====================================
 
 The crossing report (``scripts/crossing_report.tcl``) lists every path
