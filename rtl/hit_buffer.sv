@@ -198,25 +198,38 @@ module hit_buffer (
 
     // The comparison is made with the head of the next cycle and registered,
     // so the read choice starts from flops. It matches the reader's bank
-    // copy, which is one cycle old as well.
-    logic [7:0] next_head_tag;
+    // copy, which is one cycle old as well. Each candidate head is compared
+    // on its own and the late pop only selects a result.
+    logic take_next;
+    logic take_write;
 
-    assign next_head_tag = (pop & ~flush[s]) ? record_tag[1] : ((flush[s] | (record_count == 4'd0)) ? write_data[7:0] : record_tag[0]);
+    assign take_next  = pop & ~flush[s];
+    assign take_write = flush[s] | (record_count == 4'd0);
 
     for (genvar b = 0; b < 2; b++) begin : g_compare
-      logic [7:0] distance;
+      logic [7:0] next_distance;
+      logic [7:0] head_distance;
+      logic [7:0] write_distance;
       logic       same;
       logic       older;
 
-      assign distance = next_head_tag - bank_tag[b];
+      assign next_distance  = record_tag[1] - bank_tag[b];
+      assign head_distance  = record_tag[0] - bank_tag[b];
+      assign write_distance = write_data[7:0] - bank_tag[b];
 
       always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
           same  <= 1'b0;
           older <= 1'b0;
+        end else if (take_next) begin
+          same  <= (record_tag[1] == bank_tag[b]);
+          older <= next_distance[7];
+        end else if (take_write) begin
+          same  <= (write_data[7:0] == bank_tag[b]);
+          older <= write_distance[7];
         end else begin
-          same  <= (distance == 8'd0);
-          older <= distance[7];
+          same  <= (record_tag[0] == bank_tag[b]);
+          older <= head_distance[7];
         end
       end
 
@@ -234,7 +247,6 @@ module hit_buffer (
     logic [7:0] loss_tag;
     logic       pending;
     logic [7:0] pending_tag;
-    logic       pending_take;
     logic [7:0] loss_span;
     logic [7:0] event_offset;
     logic       clear;
@@ -252,24 +264,30 @@ module hit_buffer (
 
     // The range takes a loss one cycle after it happens, so the pending
     // loss is checked on its own against the event's crossing.
+    // Tags 128 or more behind the stream's newest crossing cannot be told
+    // from the same tags one wrap later, so a range never holds them. The
+    // test uses the newest tag as it stands after this cycle's header. A
+    // stale event leaves the range alone, since its tag says nothing of the
+    // crossings that the stream still holds.
+    logic [7:0] newest_next;
+    logic [7:0] loss_behind;
+
+    assign newest_next = push ? write_data[7:0] : newest_tag;
+    assign loss_behind = newest_next - loss_tag;
+
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         pending     <= 1'b0;
         pending_tag <= 8'd0;
       end else begin
-        pending     <= range_loss[s];
+        pending     <= range_loss[s] & ~loss_behind[7];
         pending_tag <= loss_tag;
       end
     end
 
-    // Tags 128 or more behind the stream's newest crossing cannot be told
-    // from the same tags one wrap later, so a range never holds them. A
-    // stale event leaves the range alone, since its tag says nothing of the
-    // crossings that the stream still holds.
-    assign pending_take  = pending & ((newest_tag - pending_tag) < 8'd128);
     assign loss_span     = loss_newest - loss_oldest;
     assign event_offset  = event_tag[s] - loss_oldest;
-    assign event_loss[s] = (loss_valid & (event_offset <= loss_span)) | (pending_take & (pending_tag == event_tag[s]));
+    assign event_loss[s] = (loss_valid & (event_offset <= loss_span)) | (pending & (pending_tag == event_tag[s]));
     assign clear_event   = finish[s] & ~event_stale[s] & ((event_tag[s] - loss_newest) < 8'd128);
     assign clear_aged    = (newest_tag - loss_newest) >= 8'd128;
     assign clear         = loss_valid & (clear_event | clear_aged);
@@ -289,7 +307,7 @@ module hit_buffer (
         loss_newest <= 8'd0;
       end else if (flush[s]) begin
         loss_valid <= 1'b0;
-      end else if (pending_take) begin
+      end else if (pending) begin
         loss_valid <= 1'b1;
         if (!loss_valid || clear) begin
           loss_oldest <= pending_tag;

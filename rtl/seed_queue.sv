@@ -47,12 +47,12 @@ module seed_queue (
     return result;
   endfunction
 
-  // Set bits below a position
-  function automatic logic [3:0] count_below(logic [PLACES-1:0] bits, int position);
+  // Bit k is set when exactly k of the bits below a position are set
+  function automatic logic [3:0] onehot_below(logic [PLACES-1:0] bits, int position);
     logic [3:0] count;
-    count = 4'd0;
+    count = 4'b0001;
     for (int place = 0; place < position; place++)
-      count = count + 4'(bits[place]);
+      count = count << bits[place];
     return count;
   endfunction
 
@@ -127,9 +127,10 @@ module seed_queue (
   // event counts when fewer offers precede it than the cap leaves, as in
   // the crossbar. One that the cap refuses is written nowhere, so it loads
   // no place. The crossbar's fit rule keeps the rank below the number of
-  // free places.
+  // free places. Counts and ranks are one-hot, so no adder sits behind the
+  // offers.
   logic [3:0]          lane_kept;
-  logic [1:0]          lane_rank [4];
+  logic [3:0]          lane_rank [4];
   logic [PLACES-1:0]   place_load;
   logic [PLACES-1:0]   place_write;
   logic [PLACES-1:0]   place_event;
@@ -139,18 +140,18 @@ module seed_queue (
     logic later;
 
     assign later           = lane_event[lane] ^ current_event;
-    assign lane_kept[lane] = offer[lane] & (~later | room_next[2'(count_below({4'd0, offer}, lane))]);
-    assign lane_rank[lane] = 2'(count_below({4'd0, lane_kept}, lane));
+    assign lane_kept[lane] = offer[lane] & (~later | (|(room_next & onehot_below({4'd0, offer}, lane))));
+    assign lane_rank[lane] = onehot_below({4'd0, lane_kept}, lane);
   end
 
   for (genvar place = 0; place < PLACES; place++) begin : g_place
     logic [3:0] free_order;
     logic [3:0] source;
 
-    assign free_order = count_below(~entry_valid, place);
+    assign free_order = onehot_below(~entry_valid, place);
 
     for (genvar lane = 0; lane < 4; lane++) begin : g_source
-      assign source[lane] = lane_kept[lane] & ~entry_valid[place] & (free_order == {2'd0, lane_rank[lane]});
+      assign source[lane] = lane_kept[lane] & ~entry_valid[place] & (|(free_order & lane_rank[lane]));
     end
 
     assign place_load[place]  = |source;
