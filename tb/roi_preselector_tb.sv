@@ -1764,7 +1764,29 @@ module roi_preselector_tb;
       interleaved_events(130);
       clean_phase(130 + INTERLEAVED_CROSSINGS + 2, 5, 30, 30, 18, "queues clean");
       full_queue_events(130 + INTERLEAVED_CROSSINGS + 8);
+      four_lanes_one_queue(130 + INTERLEAVED_CROSSINGS + 14);
       final_checks("queues end");
+    endtask
+
+    // One hit from every stream into queue 0 of an empty queue set. The four
+    // lanes' hits of each cycle fit together, lane 3 behind three lower
+    // offers among them, and leave in the order in which they arrived.
+    task four_lanes_one_queue(int crossing);
+      event_record item;
+      wake_streams(crossing);
+      item = new(8'(crossing), 1);
+      item.windows.push_back(WINDOW_ALL);
+      item.timed_order = 1;
+      push_event(item);
+      wait_cycles(100);
+      for (int s = 0; s < STREAMS; s++) begin
+        push_hits(s, crossing, 1, 0);
+        push_header(s, crossing + 1);
+      end
+      release_stage();
+      finish_phase("queues four lanes into one queue");
+      if (item.observed.size() != STREAMS)
+        fail($sformatf("queues: %0d of the %0d hits sent into one queue came", item.observed.size(), STREAMS));
     endtask
 
     // Four events of N full windows with 12 hits on every stream each, so
@@ -1989,14 +2011,17 @@ module roi_preselector_tb;
     // Crossings first to last on the streams of the mask, one hit in each
     // crossing that has an event and none in the others, paced below the
     // uplink's rate so that no ring drops a crossing. Events first_event to
-    // last_event take one full window each.
-    task paced_events(int first, int last, logic [7:0] mask, int first_event, int last_event, string where);
+    // last_event take one full window each, and the streams start lead
+    // cycles after them.
+    task paced_events(int first, int last, logic [7:0] mask, int first_event, int last_event, string where,
+                      int lead = 0);
       event_record item;
       for (int c = first_event; c <= last_event; c++) begin
         item = new(8'(c), 1);
         item.windows.push_back(WINDOW_ALL);
         push_event(item);
       end
+      wait_cycles(lead);
       for (int c = first; c <= last; c++) begin
         for (int s = 0; s < STREAMS; s++) begin
           if (!mask[s]) continue;
@@ -2228,10 +2253,10 @@ module roi_preselector_tb;
     // alone. The other streams go on for 256 crossings, and stream 3 comes
     // back with the tag of base. No hit of its old crossings may leave with
     // the events of the same tags.
-    task wrap_hold(int base, string how);
+    task wrap_hold(int base, string how, int held = 4);
       logic [31:0] losses_before;
       logic [31:0] value;
-      for (int c = base; c <= base + 3; c++) begin
+      for (int c = base; c <= base + held - 1; c++) begin
         push_header(3, c);
         push_hits(3, c, 3, 0);
       end
@@ -2261,18 +2286,67 @@ module roi_preselector_tb;
         release_stage();
         wait_streams_idle();
         paced_events(base + 257, base + 260, 8'hF7, base + 256, base + 259, "streams return after a wrap, silent");
-      end else begin
+      end else if (how == "disabled") begin
         push_header(3, base + 256);
+        push_hits(3, base + 256, 2, 0);
         release_stage();
         wait_streams_idle();
-        paced_events(base + 257, base + 260, 8'hFF, base + 256, base + 259, {"streams return after a wrap, ", how});
+        paced_events(base + 257, base + 260, 8'hFF, base + 256, base + 259, "streams return after a wrap, disabled", 100);
+      end else begin
+
+        // Awake, stream 3 comes back with the tag of its newest crossing, so
+        // no crossing that it holds lies 128 or more behind by its tag
+        push_header(3, base + 255 + held);
+        push_hits(3, base + 255 + held, 2, 0);
+        release_stage();
+        wait_streams_idle();
+        paced_events(base + 256 + held, base + 259 + held, 8'hFF, base + 255 + held, base + 258 + held,
+                     "streams return after a wrap, awake", 100);
       end
       ring_read(ADDRESS_LOSSES, value);
 
-      // Awake, stream 3 drops its four crossings as 128 or more behind
-      if (how == "awake") model.losses += 4;
-      if (value - losses_before != ((how == "awake") ? 32'd4 : 32'd0))
+      // Awake, stream 3 drops its crossings as 128 or more behind
+      if (how == "awake") model.losses += held;
+      if (value - losses_before != ((how == "awake") ? 32'(held) : 32'd0))
         fail($sformatf("streams: loss_count grew by %0d when stream 3 came back after a wrap, %s", value - losses_before, how));
+    endtask
+
+    // Stream 3 holds eight crossings up to tag T and sends T again, a wrap
+    // later. An event of T is taken just after that header and becomes ready
+    // while the eight crossings are still being dropped, one a cycle. It
+    // must take the two new hits of T and none of the old ones.
+    task rewind_with_event(int tag);
+      event_record item;
+      logic [31:0] losses_before;
+      logic [31:0] value;
+      for (int c = tag - 7; c <= tag; c++) begin
+        push_header(3, c);
+        push_hits(3, c, 2, 0);
+      end
+      for (int s = 0; s < STREAMS; s++) begin
+        if (s == 3) continue;
+        push_header(s, tag);
+        push_hits(s, tag, 1, 0);
+      end
+      release_stage();
+      wait_streams_idle();
+      ring_read(ADDRESS_LOSSES, losses_before);
+      push_header(3, tag);
+      push_hits(3, tag, 2, 0);
+      release_stage();
+      wait_header_driven(3, headers_driven[3] + 1);
+      wait_cycles(2);
+      item = new(8'(tag), 1);
+      item.windows.push_back(WINDOW_ALL);
+      push_event(item);
+      wait_cycles(60);
+      for (int s = 0; s < STREAMS; s++) push_header(s, tag + 1);
+      release_stage();
+      finish_phase("streams rewind with an event waiting");
+      model.losses += 8;
+      ring_read(ADDRESS_LOSSES, value);
+      if (value - losses_before != 32'd8)
+        fail($sformatf("streams: loss_count grew by %0d when stream 3 sent a tag a wrap later over eight crossings", value - losses_before));
     endtask
 
     localparam logic [7:0] SILENT_SET = 8'h62;
@@ -2340,14 +2414,15 @@ module roi_preselector_tb;
       // Crossings held across a tag wrap
       wrap_hold(90, "disabled");
       wrap_hold(90 + 261, "silent");
-      wrap_hold(90 + 2 * 261, "awake");
+      wrap_hold(90 + 2 * 261, "awake", 3);
+      rewind_with_event(90 + 2 * 261 + 272);
 
       // Every stream comes back from silence with a crossing header
       wait_cycles(700);
-      for (int s = 0; s < STREAMS; s++) push_header(s, 873);
+      for (int s = 0; s < STREAMS; s++) push_header(s, 900);
       release_stage();
       wait_streams_idle();
-      paced_events(874, 876, 8'hFF, 874, 875, "streams back on a header");
+      paced_events(901, 903, 8'hFF, 901, 902, "streams back on a header");
       final_checks("streams end");
     endtask
 
