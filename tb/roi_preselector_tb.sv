@@ -2311,30 +2311,30 @@ module roi_preselector_tb;
         fail($sformatf("streams: loss_count grew by %0d when stream 3 came back after a wrap, %s", value - losses_before, how));
     endtask
 
-    // Stream 3 holds eight crossings up to tag T and sends T again, a wrap
+    // Stream r holds seven crossings up to tag T and sends T again, a wrap
     // later. An event of T is taken just after that header and becomes ready
-    // while the eight crossings are still being dropped, one a cycle. It
+    // while the seven crossings are still being dropped, one a cycle. It
     // must take the two new hits of T and none of the old ones.
-    task rewind_with_event(int tag);
+    task rewind_with_event(int tag, int r);
       event_record item;
       logic [31:0] losses_before;
       logic [31:0] value;
-      for (int c = tag - 7; c <= tag; c++) begin
-        push_header(3, c);
-        push_hits(3, c, 2, 0);
+      for (int c = tag - 6; c <= tag; c++) begin
+        push_header(r, c);
+        push_hits(r, c, 2, 0);
       end
       for (int s = 0; s < STREAMS; s++) begin
-        if (s == 3) continue;
+        if (s == r) continue;
         push_header(s, tag);
         push_hits(s, tag, 1, 0);
       end
       release_stage();
       wait_streams_idle();
       ring_read(ADDRESS_LOSSES, losses_before);
-      push_header(3, tag);
-      push_hits(3, tag, 2, 0);
+      push_header(r, tag);
+      push_hits(r, tag, 2, 0);
       release_stage();
-      wait_header_driven(3, headers_driven[3] + 1);
+      wait_header_driven(r, headers_driven[r] + 1);
       wait_cycles(2);
       item = new(8'(tag), 1);
       item.windows.push_back(WINDOW_ALL);
@@ -2343,10 +2343,11 @@ module roi_preselector_tb;
       for (int s = 0; s < STREAMS; s++) push_header(s, tag + 1);
       release_stage();
       finish_phase("streams rewind with an event waiting");
-      model.losses += 8;
+      model.losses += 7;
       ring_read(ADDRESS_LOSSES, value);
-      if (value - losses_before != 32'd8)
-        fail($sformatf("streams: loss_count grew by %0d when stream 3 sent a tag a wrap later over eight crossings", value - losses_before));
+      if (value - losses_before != 32'd7)
+        fail($sformatf("streams: loss_count grew by %0d when stream %0d sent a tag a wrap later over seven crossings",
+                       value - losses_before, r));
     endtask
 
     localparam logic [7:0] SILENT_SET = 8'h62;
@@ -2415,14 +2416,14 @@ module roi_preselector_tb;
       wrap_hold(90, "disabled");
       wrap_hold(90 + 261, "silent");
       wrap_hold(90 + 2 * 261, "awake", 3);
-      rewind_with_event(90 + 2 * 261 + 272);
+      for (int r = 0; r < STREAMS; r++) rewind_with_event(90 + 2 * 261 + 272 + 8 * r, r);
 
       // Every stream comes back from silence with a crossing header
       wait_cycles(700);
-      for (int s = 0; s < STREAMS; s++) push_header(s, 900);
+      for (int s = 0; s < STREAMS; s++) push_header(s, 960);
       release_stage();
       wait_streams_idle();
-      paced_events(901, 903, 8'hFF, 901, 902, "streams back on a header");
+      paced_events(961, 963, 8'hFF, 961, 962, "streams back on a header");
       final_checks("streams end");
     endtask
 
