@@ -69,8 +69,8 @@ estimates.
 |---|---|---|---|
 | Compare throughput, sustained workload | at least 3,900 hits per kcycle | 3,937 | release, `make bench` |
 | Port capture to queue latency | at most 12 core cycles | 11 (10 for the first stream of a lane) | release |
-| Coverage, lines and branches | 90% each | 100% (968 lines, 416 branches) | release |
-| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20; the survivor (the window loader's fill_valid never reset, mutant 7 of this run's draw, 8 in earlier ones) is equivalent to the design (`runs/11_clock_tap.rst`) | release |
+| Coverage, lines and branches | 90% each | 100% (1,024 lines, 434 branches) | release |
+| Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20; both survivors are equivalent to the design: the window loader's fill_valid never reset (`runs/11_clock_tap.rst`), and bit 3 of lane 2's kept count in the crossbar inverted, a bit that lane 2, with two lower lanes, never sets and whose term needs four free places, which every lower term then has too | release |
 | Logic cells at synthesis | about 37,000 (estimate), at most 74,000 | 49,252 without buffers and ties (restructured match loop) | run 22 (commit 06c8fcc's RTL) |
 | Utilization at first placement | 46% | 46.73% at the first placement (`scripts/utilization.tcl`); 51.08% on the final database | release |
 | Placed setup slack, slow corner, ideal clocks | within 0.67 ns of zero | +0.080 ns after detailed placement (setup margin 0.10 ns) | run 22 |
@@ -131,6 +131,30 @@ keep event bits relative to their own current event. The behaviour is
 the same cycle for cycle: the bench, with its checks unchanged, gives 11
 cycles and 3,937 hits per kcycle as before, coverage stays at 100% and
 the mutants at 29 of 30 with the known survivor.
+
+Commits 97c08e1 to 762f189 change the RTL a third time, each for bench
+phases or a netlist check that fail on the RTL before them:
+
+* a stale event moves no stream and leaves the loss ranges alone;
+  crossings held by a disabled stream, by a stream whose silence ends while
+  no event is open, or behind a header that is not newer than the stream's
+  newest, are dropped, so none aliases with its tag one wrap later; a loss
+  range never takes or keeps a tag 128 or more behind the stream's newest
+  crossing (`hit_buffer`, `lane_reader`, `seed_loader`);
+* the crossbar and the queues count only the next-event offers that a
+  queue's cap admits, so the uplink no longer idles while the current
+  event's hits wait (`seed_crossbar`, `seed_queue`);
+* `max_latency` saturates at 255 for hits of any age, with a nine-bit
+  stamp and age checkpoints of the rings' write pointers (`clock_reset`,
+  `hit_interleaver`, `hit_buffer`, `lane_reader`, `coordinate`,
+  `window_compare`, `seed_crossbar`);
+* the registers that drive port 0 of the module map copies have no
+  asynchronous clear, so a core reset never changes those inputs between
+  clock edges (`module_map`, `lane_reader`; `make map-reset-check`).
+
+Commit 788142c shortens three paths that these changes left short of the
+period at the first placement, with the behaviour unchanged cycle for
+cycle. The bench keeps 11 cycles and 3,937 hits per kcycle.
 
 ## Status
 
