@@ -60,7 +60,8 @@ and the ECO stage's electrical round off, given by its sign-off run from
 a clean checkout of commit b43cf8c (not a release). Row 22 is run 22,
 from synthesis with the restructured match loop and the tree's leaf
 elements matched, given as row 18 by the sign-off run of its release
-(1.4).
+(1.4). Row 23 is run 23, from synthesis with the selection mends, given as
+row 18 by the sign-off run of its release (1.5).
 
 === ======= ======= ========= ======== ======== ========= ======== ========== ========== =====
 Run Commit  WINDOWS Stage     WNS (ns) TNS (ns) Hold (ns) Overflow DRC        Area (um2) Util.
@@ -93,6 +94,7 @@ Run Commit  WINDOWS Stage     WNS (ns) TNS (ns) Hold (ns) Overflow DRC        Ar
 20t 1a3cd44 12      global rt                             32       n/a        n/a        n/a
 21  b43cf8c 12      sign-off  -0.370   -4.8     +0.103    22       0          n/a        n/a
 22  6871ed7 12      sign-off  -0.319   -3.0     +0.041    17       0          2,633,561  51%
+23  9334db6 12      sign-off  -0.451   -3.6     +0.127    0        0          2,702,786  52%
 === ======= ======= ========= ======== ======== ========= ======== ========== ========== =====
 
 Run 14's scripts are those of the commit that adds its record; it started
@@ -126,3 +128,4 @@ The records are:
 * ``20_sram_edge_trial.rst``: the SRAM top edges 0.80 um above a routing tile line, judged at the first global route (not taken).
 * ``21_clock_drop_points.rst``: the drop-point clock structure on run 17's placement, its tree stage at ss, tt and ff, and its sign-off run.
 * ``22_leaf_match.rst``: the restructured match loop, the scan-input false paths and the tree's leaf elements matched, from synthesis to the release 1.4 sign-off.
+* ``23_selection_mends.rst``: the selection mends and the module map's reset rule from synthesis, three shortened paths, and the release 1.5 sign-off.

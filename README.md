@@ -12,7 +12,7 @@ asynchronous register ring clock and scan_clk in shift mode.
 
 ![Routed layout](doc/images/routed.png)
 
-The picture shows the routed GDS of run 22, the release 1.4 run (`make
+The picture shows the routed GDS of run 23, the release 1.5 run (`make
 gds-picture`): met1 in blue, met2 red, met3 green, met4 brown; the red
 blocks are the SRAMs' own met2. The hit buffer SRAMs and the module map
 copies stand in rows about 200 um from the south and north edges, and the
@@ -21,49 +21,42 @@ match core fill the 619 um middle channel between the rows, densest in
 its east half, and met1 power rails fill the strips that hold no logic.
 `doc/images/placed.png` (`make picture`) shows the placement of run 08's
 global routing stage, and `doc/images/congestion.png` (`make
-congestion-picture`) the overflow of run 22's first global route.
+congestion-picture`) the overflow markers of run 23's global routing stage
+report, which holds the stage's last incremental route.
 
-## Release 1.4
+## Release 1.5
 
-Release 1.4 is commit 6871ed7, tagged `v1.4`. Its hand-off is built from
-run 22's final database (`runs/22_leaf_match.rst`), the first run from
-synthesis since run 17: it carries the restructured match loop, the
-functional mode's false paths from the lockup latches through the scan
-inputs into another clock (proved by `make scan-select`), and the
-drop-point clock structure of the specification's section 8 with its
-leaf elements matched by delay. Its abstract and timing models are
-committed under `views/`. `make signoff SIGNOFF_ARGS=--record` ran once
-from a clean checkout of 6871ed7, with `build/` linked to run 22's stage
-results, so that no stage ran again; the target built `make handoff`
-first and took 39 min. The commits after the tag add the records of that
-run (`runs/`, `runs/signoff.csv`, `signoff/pending`), the documents,
-which no flow stage or view reads, and one flow change made after the
-release (the hold session's congestion report file, below). Release 1.3
-(tag `v1.3`, run 18) is the previous release, and releases 1.2 (run 17),
-1.1 (run 16d) and 1.0 (run 13) the ones before.
+Release 1.5 is commit 9334db6, tagged `v1.5`. Its hand-off is built from
+run 23's final database (`runs/23_selection_mends.rst`), a run from
+synthesis of the RTL with the selection mends and the module map reset
+rule (below, under RTL freeze), with run 22's flow. Its abstract and
+timing models are committed under `views/`. `make signoff
+SIGNOFF_ARGS=--record` ran once at that commit, with `build/` holding run
+23's stage results, so that no flow stage ran again. The commits after the
+tag add the records of that run (`runs/`, `runs/signoff.csv`,
+`signoff/pending`) and the documents, which no flow stage or view reads.
+Release 1.4 (tag `v1.4`, run 22) is the previous release, and releases 1.3
+(run 18), 1.2 (run 17), 1.1 (run 16d) and 1.0 (run 13) the ones before.
+No ECO script or metal patch of an earlier layout exists, so none is kept
+outside the build.
 
 **The block is not signed off.** The sign-off command's verdict on the
-release run was SIGNOFF OPEN: 28 checks passed, DRC, LVS, electrical,
-clocks, rebuilt, rtl, gatesim and IR drop among them, and antenna and
-slack stayed open on their pending rows. Frozen, levels, faults and
-record had nothing to judge. Of the project's checks, the clock checks
-failed at ss on clk_core's skew (0.662 ns against 0.6), so `make signoff`
-ended with an error; the crossing report passed, and every other check
-and failing case behaved as it must. Every miss stands in
-`signoff/pending` with its figure, cause and attempts, and the datasheet
-for chip integration is `doc/integration.rst`. Run 21
-(`runs/21_clock_drop_points.rst`) built the drop-point structure on run
-17's placement and has a sign-off run of its own (SIGNOFF FAIL on slew),
-and is not a release.
+release run was SIGNOFF FAIL: 27 checks passed, DRC, LVS, clocks, rebuilt,
+rtl, gatesim, equiv and IR drop among them; antenna and slack stayed open
+on their pending rows, and electrical failed on two SRAM read data pins
+over their capacitance limit, which now stand in `signoff/pending` as
+well. Frozen, levels, faults and record had nothing to judge. Every
+project check passed, the clock checks at every corner for the first time,
+and every failing case behaved as it must; `make signoff` ended with an
+error because of the sign-off command's verdict. The datasheet for chip
+integration is `doc/integration.rst`.
 
 ## Targets and results
 
 The figures below come from the runs named in the last column: "release"
-is the clean-checkout `make signoff` of commit 6871ed7 (release 1.4) on
-run 22's final database, "run 22" the flow run itself (commit e929d5b's
-flow), and "run 22 tree stage" its clock tree stage on placement
-parasitics. Figures that rest on the SRAMs' typical-only timing views are
-estimates.
+is the `make signoff` of commit 9334db6 (release 1.5) on run 23's final
+database, and "run 23" the flow run itself. Figures that rest on the
+SRAMs' typical-only timing views are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -71,24 +64,25 @@ estimates.
 | Port capture to queue latency | at most 12 core cycles | 11 (10 for the first stream of a lane) | release |
 | Coverage, lines and branches | 90% each | 100% (1,024 lines, 434 branches) | release |
 | Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20; both survivors are equivalent to the design: the window loader's fill_valid never reset (`runs/11_clock_tap.rst`), and bit 3 of lane 2's kept count in the crossbar inverted, a bit that lane 2, with two lower lanes, never sets and whose term needs four free places, which every lower term then has too | release |
-| Logic cells at synthesis | about 37,000 (estimate), at most 74,000 | 49,252 without buffers and ties (restructured match loop) | run 22 (commit 06c8fcc's RTL) |
-| Utilization at first placement | 46% | 46.73% at the first placement (`scripts/utilization.tcl`); 51.08% on the final database | release |
-| Placed setup slack, slow corner, ideal clocks | within 0.67 ns of zero | +0.080 ns after detailed placement (setup margin 0.10 ns) | run 22 |
-| Placed hold slack, fast corner | not negative | +0.058 ns | run 22 |
-| Scan chains | eight, balanced, flushed | 8 chains of 1,252 or 1,253 flops, 10,018 flops, 18 lockup latches, flush passed on the final netlist | release, `make scan-flush` |
+| Logic cells at synthesis | about 37,000 (estimate), at most 74,000 | 54,975 without buffers and ties | run 23 |
+| Utilization at first placement | 46% | 47.60% at the first placement (`scripts/utilization.tcl`, within the check's 2 points); 52% on the final database | run 23, release |
+| Placed setup slack, slow corner, ideal clocks | within 0.67 ns of zero | +0.046 ns after detailed placement (setup margin 0.10 ns) | run 23 |
+| Placed hold slack, fast corner | not negative | +0.056 ns | run 23 |
+| Scan chains | eight, balanced, flushed | 8 chains of 1,291 or 1,292 flops, 10,335 flops, 18 lockup latches, flush passed on the final netlist | release, `make scan-flush` |
 | Four-state simulation after reset | no unknown control output | passed on the RTL and on the final netlist | release |
-| Insertion delay, slow corner | 3.5 ns clk_core, 4.0 ns divided | clk_core 3.476 ns, clk_half 3.451 ns, clk_quarter 3.834 ns (met at every corner; tree stage 3.443, 3.628, 3.782 ns; derivation 3.39, 3.50, 3.80 ns, specification section 8.3) | release, `make clock-checks` |
-| Skew in each domain | 0.6 ns | clk_core 0.662 ns at ss (missed; tree stage 0.371 ns), 0.374 ns at tt, 0.234 ns at ff; clk_half, clk_quarter and clk_ring met at every corner | release |
-| Crossing skew, both ends | 0.6 ns | met at every corner, largest +0.512 ns at ss (clk_core to clk_quarter); the crossing report and the clock checks agree | release, `make crossing-report` |
-| Exported clock against port registers | 0.5 ns | clk_half_out 0.143 ns at ss, 0.090 at tt, 0.064 at ff; clk_quarter_out 0.095, 0.053, 0.036 ns (met) | release |
-| Clock pin transition at tt | 150 ps | 0.129 ns (0.128 ns at the tree stage) | release, run 22 tree stage |
-| Global routing overflow | none | 17 at the first global route, two tiles on the top edge of lane 0's hit buffer SRAM on its read data nets (missed; detailed routing ended clean) | run 22 |
-| Setup and hold at global routing, one corner a session | not negative | setup -0.061 ns (TNS -0.091 ns) at the stage's end at ss (missed); hold met | run 22 |
-| Flow timing against sign-off | the last stage's figures agree | the ECO stage's one-corner views read setup -0.319 ns (TNS -2.950 ns) at ss and hold +0.041 ns at ff, sign-off -0.31901 ns and +0.041113 ns | run 22, release |
-| Setup and hold with extracted parasitics, both modes | not negative | func: setup -0.319 ns at ss (27 endpoints, TNS -2.95 ns, missed, 0.403 ns of it clock skew), hold met at every corner (+0.041 ns worst); shift: met at every corner | release, `signoff run --record` |
-| Slew, capacitance, clock pin slew | Liberty and SDC limits; 150 ps at tt on clock pins | met at every corner in both modes | release |
-| Static IR drop | 3% per rail | 0.43% (7.72 mV), passed; power 151.1 mW, the SRAMs' part an estimate from Liberty and the specification's 8 mW each | release |
-| DRC, LVS, antennas | clean | DRC passed with no marker (the SRAMs checked as black boxes, density not checked); LVS and routing clean; antennas: 41 nets with diodes and jumpers against the global routes only (missed) | release |
+| Module map port 0 under reset | no reset changes an input between edges | passed on the synthesized netlist and the final database | release, `make map-reset-check` |
+| Insertion delay, slow corner | 3.5 ns clk_core, 4.0 ns divided | clk_core 3.468 ns, clk_half 3.386 ns, clk_quarter 3.680 ns (met at every corner) | release, `make clock-checks` |
+| Skew in each domain | 0.6 ns | clk_core 0.583 ns at ss, 0.327 ns at tt, 0.207 ns at ff; clk_half, clk_quarter and clk_ring met at every corner | release |
+| Crossing skew, both ends | 0.6 ns | met at every corner, largest +0.376 ns at ss (clk_core to clk_quarter); the crossing report and the clock checks agree | release, `make crossing-report` |
+| Exported clock against port registers | 0.5 ns | clk_half_out 0.180 ns at ss, 0.104 at tt, 0.070 at ff; clk_quarter_out 0.093, 0.052, 0.036 ns (met) | release |
+| Clock pin transition at tt | 150 ps | 0.141 ns | release |
+| Global routing overflow | none | none at the first global route; the stage's last incremental route left 3 (two on the top edge of lane 1's hit buffer SRAM, one in the channel); detailed routing ended clean | run 23 |
+| Setup and hold at global routing, one corner a session | not negative | setup -0.339 ns (TNS -0.572 ns) at the stage's end at ss (missed); hold met | run 23 |
+| Flow timing against sign-off | the last stage's figures agree | the ECO stage's one-corner views read setup -0.451 ns (TNS -3.647 ns) at ss and hold +0.127 ns at ff, sign-off -0.4513 ns and +0.1269 ns | run 23, release |
+| Setup and hold with extracted parasitics, both modes | not negative | func: setup -0.451 ns at ss (35 endpoints, TNS -3.65 ns, missed), hold met at every corner (+0.127 ns worst); shift: met at every corner | release, `signoff run --record` |
+| Slew, capacitance, clock pin slew | Liberty and SDC limits; 150 ps at tt on clock pins | slew and clock pin slew met; capacitance missed on two SRAM read data pins (62.07 and 30.01 fF against 27.56 fF at ss) | release |
+| Static IR drop | 3% per rail | 0.43% (7.79 mV), passed; power 153.5 mW, the SRAMs' part an estimate from Liberty and the specification's 8 mW each | release |
+| DRC, LVS, antennas | clean | DRC passed with no marker (the SRAMs checked as black boxes, density not checked); LVS and routing clean; antennas: 63 nets with diodes and jumpers against the global routes only (missed) | release |
 | Hand-off views | built and read back | GDS, LEF, three Liberty models (within 0.002 ns of the routed block, tolerance 0.050 ns), SPEF, netlists, SDC, crossing report and timing view; the committed LEF and Liberty equal the built ones (`rebuilt`) | release, `make handoff` |
 
 ## RTL freeze
@@ -158,52 +152,58 @@ cycle. The bench keeps 11 cycles and 3,937 hits per kcycle.
 
 ## Status
 
-Run 22 (`runs/22_leaf_match.rst`, release 1.4) closed clock insertion
-and crossing skew at sign-off and keeps slew and capacitance met. The drop-point clock
-structure of the specification's section 8 replaced the tap structure in
-run 21: clk_core's insertion at ss fell from 6.050 ns (release 1.3) to
-3.476 ns. The functional mode no longer times the scan steps from a
-lockup latch into another clock, whose scan input carries no data while
-scan_en is 0, and the slew and capacitance margins of 30% at global
-routing left no pin over. Open, each in `signoff/pending` with its
-attempts:
+Run 23 (`runs/23_selection_mends.rst`, release 1.5) lays out the mended
+RTL and meets every clock target at sign-off for the first time: clk_core's
+skew at ss is 0.583 ns (run 22: 0.662 ns) with its insertion at 3.468 ns,
+and the first global route has no overflow. Open, each in
+`signoff/pending` with its attempts:
 
-- clk_core skew at ss, 0.662 ns against 0.6 (run 22; tt and ff meet).
-  The tree stage read 0.371 ns on placement parasitics, but the delay
-  cells that match its drop points came out faster with the extracted
-  wires, and one drop point's long net slower. Matching again on the
-  global routes is the next step.
-- Functional setup at ss, -0.319 ns on 27 endpoints, in the window
-  compare's match loop (run 22). The worst path loses 0.403 ns to the
-  same clock skew, and its data path alone would meet the period by about
-  0.08 ns.
-- 41 antenna nets, 32 of them in the channel: the detailed router runs
-  their long segments on met3 where the global route spread them over
-  met2 to met4, so the diodes and jumpers put in against the global
-  routes do not reach them. No round after detailed routing is taken,
-  since diodes there stopped the router at reset pins without access
-  points in three trials.
-- Global routing left 17 overflow at its first route (run 22), in two
-  tiles on the top edge of lane 0's hit buffer SRAM on its read data
-  nets; detailed routing ended with no violation.
+- Functional setup at ss, -0.451 ns on 35 endpoints, in the match loop
+  from a match buffer's head flags over the crossbar's fit and accept into
+  a seed queue (run 22: -0.319 ns). The crossbar's fit for a current-event
+  hit now forms a count for each room of the next event, two to three gate
+  levels more on the paths from the head's event flag.
+- Capacitance on two SRAM read data pins (lane 1's dout1[21] at 62.07 fF
+  and lane 0's dout1[0] at 30.01 fF, against 27.56 fF at ss). The ECO
+  stage's electrical round, which cured such pins in run 18, is off since
+  run 21, and no round was run for run 23.
+- 63 antenna nets (run 22: 41): the detailed router runs long segments on
+  met3 where the global route spread them over met2 to met4, so the diodes
+  and jumpers put in against the global routes do not reach them. No round
+  after detailed routing is taken, since diodes there stopped the router
+  at reset pins without access points in three trials.
+- The global routing stage's last incremental route left 3 overflow
+  markers, two on the top edge of lane 1's hit buffer SRAM; its first
+  route had none, and detailed routing ended with no violation. The
+  stage's report file holds the last incremental route, because the later
+  routes write the first route's file whatever name they are given.
 
 Earlier runs tried the open items as follows. Setup: one-corner repair
 sessions (run 12), a second repair at global routing (run 13), the ECO
 stage's round on the routed database (run 14, not taken), SRAM pin
 buffers (run 15), resizing on the routed parasitics (run 19, not taken),
 the match loop restructure, a setup margin of 0.10 ns and the leaf match
-(run 22). Antennas: one round after detailed routing (run 10, and trials
-in runs 12 and 17), diodes against the global routes only (runs 11 to
-22), SRAM pin buffers (runs 15 and 21), diodes on long scan hops and
-jumpers at global routing (runs 21 and 22), diodes on the routed database
-(run 18 and 19 trials). Clock skew: the trunk and tap with matched trees
-(runs 11 to 18), the drop-point structure (run 21) and its leaf match
-(run 22).
+(run 22), one-hot counts in the queues (run 23). Antennas: one round after
+detailed routing (run 10, and trials in runs 12 and 17), diodes against
+the global routes only (runs 11 to 23), SRAM pin buffers (runs 15 and
+21), diodes on long scan hops and jumpers at global routing (runs 21 to
+23), diodes on the routed database (run 18 and 19 trials).
 
-The global routing stage's fast-corner hold session wrote its congestion
-report over the first route's; from the commit after the tag it writes a
-file of its own (`5_1_congestion_hold.rpt`), which changes that stage's
-inputs, so `make` builds run 22's database again from global routing on.
+The selection mends leave these weaknesses, found by reasoning and not by
+a failing test:
+
+- A stream that holds crossings and stays silent, or awake on module
+  headers alone, while no event comes for 128 crossings or more, can pass
+  its old hits to an event of the same tag one wrap later if that event
+  arrives before the stream sends its next crossing header. While events
+  come, they pass its crossings in tag order and no tag can come round.
+- A header not newer than a stream's newest crossing drops the crossing
+  that the stream's current event is reading, if any; the loss is counted
+  but, kept out of the loss range by the same rule, does not flag that
+  event.
+- The module map's access stage samples a hold flag that the core reset
+  clears asynchronously, so that flop can go metastable at reset
+  assertion; it has one core cycle to settle before the SRAMs sample it.
 
 ## Use
 
@@ -236,7 +236,7 @@ placement. Other targets:
 | `make parasitics` | the sign-off command's parasitics check alone on the final layout, whose SPEF files the hand-off and the clock scripts read |
 | `make handoff` | GDS, abstract LEF, a Liberty timing model and the sign-off SPEF of each corner, netlists with and without supply pins and the synthesized one, both modes' SDC, the crossing report and the timing view table in `build/handoff`, each view read back; `handoff-bad` must fail. `RELEASE_RUN` names the run in the generated tables |
 | `make release-views` | the hand-off's LEF and Liberty copied to `views/`, which the sign-off command holds to the built ones |
-| `make signoff` | every result from the checkout to GDS and the hand-off, then `signoff run` in both modes at every corner beside the project's checks below; `SIGNOFF_ARGS=--record` writes `runs/signoff.csv`. Ran as one target from a clean checkout for release 1.0 (1 h 2 min with the stage results in place), release 1.1 (33 min), release 1.2 (29 min), release 1.3 (31 min) and release 1.4 (39 min) |
+| `make signoff` | every result from the checkout to GDS and the hand-off, then `signoff run` in both modes at every corner beside the project's checks below; `SIGNOFF_ARGS=--record` writes `runs/signoff.csv`. Ran as one target from a clean checkout for release 1.0 (1 h 2 min with the stage results in place), release 1.1 (33 min), release 1.2 (29 min), release 1.3 (31 min) and release 1.4 (39 min), and in the main checkout for release 1.5 (40 min) |
 | `make pin-map` | the pin table of the integration datasheet (`doc/pin_map.rst`) from `views/roi_preselector.lef` |
 | `make four-state`, `scan-flush`, `scan-select`, `clock-checks`, `crossing-report`, `utilization` | the project's own checks on the final database and netlist |
 | `make four-state-bad`, `scan-flush-bad`, `scan-select-bad`, `clock-checks-bad`, `clock-checks-fall-bad`, `crossing-report-bad`, `utilization-bad`, `pin-map-bad`, `route-drc-bad`, `eco-report-bad` | each check on its failing case, which must fail; `route-drc-bad` holds the router's violation count, which stops the detailed routing and antenna stages, to a report with three violations; `eco-report-bad` gives the electrical round's reading of the timer's violator report the same lines without their "(VIOLATED)" mark while the timer counts three violations |
