@@ -19,8 +19,8 @@ macro in sky130hd, implemented for 75 MHz at the slow corner (ss, 1.60 V,
 100 C), with seven SRAM macros inside. The ports and registers are defined
 in the interface document and the design behind them in the specification.
 
-Figures marked (run 23) were measured on implementation run 23, the
-release run, and in the sign-off of release 1.5 on its final database. The
+Figures marked (run 24) were measured on implementation run 24, the
+release run, and in the sign-off of release 1.6 on its final database. The
 hand-off views were written from that database with the parasitics that
 sign-off extracted from it. The outline, pins and power grid below are
 those of the release.
@@ -75,7 +75,7 @@ File                                 Content
 Every signal pin lies on the die edge of its interface. West and east pins
 are met3 shapes of 2.0 x 0.3 um, and south and north pins met2 shapes of
 0.28 x 2.0 um, all on the routing track grid. The table below is generated
-from the hand-off abstract (run 23). Positions are pin centres in um from
+from the hand-off abstract (run 24). Positions are pin centres in um from
 the die's south-west corner, y on the west and east edges and x on the
 south and north edges. Count is the number of pins, and for VDD and VSS the
 number of feed pins on that edge.
@@ -146,20 +146,20 @@ sustained workload run simulated on the final netlist at the sign-off
 period.
 
 ==================== ==================== =====
-Figure               Run 23               Limit
+Figure               Run 24               Limit
 ==================== ==================== =====
-Power                153.5 mW
+Power                155.7 mW
 Power of the SRAMs   81.4 mW
-Static drop on VDD   0.43% (7.77 mV)      3%
-Static drop on VSS   0.43% (7.79 mV)      3%
+Static drop on VDD   0.43% (7.79 mV)      3%
+Static drop on VSS   0.43% (7.82 mV)      3%
 ==================== ==================== =====
 
 Each SRAM is taken at the power of its typical Liberty view plus 8 mW, as
 the specification's limits require, so the SRAMs' 81.4 mW holds 56.0 mW of
-allowance and 25.4 mW from Liberty (run 23). Power and drop are therefore
+allowance and 25.4 mW from Liberty (run 24). Power and drop are therefore
 estimates. Glitch power is left out, because the activity comes from a
 simulation without cell delays. The worst drop on both nets lies at the
-hit buffer SRAM of lane 1, at (1,274.77, 420.78) um (run 23). The drop of
+hit buffer SRAM of lane 1, at (1,274.77, 420.78) um (run 24). The drop of
 the chip grid up to the feed pins adds to the block's own.
 
 4 Clocks and resets
@@ -191,31 +191,31 @@ mode both exported pins carry scan_clk, and clk_ring is not used.
 
 The latency of each exported clock from the rising edge of clk_core at its
 pin to the rising edge at the exported pin is given below, from early to
-late, with the derates of the functional constraints (run 23). The timing
+late, with the derates of the functional constraints (run 24). The timing
 view in section 6.1 gives both edges.
 
 =================== ============== ============== ==============
 Clock               Slow (ns)      Typical (ns)   Fast (ns)
 =================== ============== ============== ==============
-``clk_half_out``    3.119 to 3.449 1.699 to 1.878 1.138 to 1.258
-``clk_quarter_out`` 3.425 to 3.788 1.878 to 2.077 1.257 to 1.391
+``clk_half_out``    3.114 to 3.444 1.693 to 1.872 1.134 to 1.253
+``clk_quarter_out`` 3.504 to 3.874 1.924 to 2.128 1.288 to 1.424
 =================== ============== ============== ==============
 
 The clock checks on the final database with the sign-off parasitics gave
-the figures listed below (run 23). Latencies run from the clock's input pin
+the figures listed below (run 24). Latencies run from the clock's input pin
 to its sinks, SRAM clock pins included, and from ``clk_core`` for the
 divided clocks.
 
 ========================================== ============== ============== ============== ======
 Figure (ns)                                Slow           Typical        Fast           Target
 ========================================== ============== ============== ============== ======
-clk_core latency                           2.885 to 3.468 1.626 to 1.953 1.104 to 1.311 3.5
-clk_half latency                           3.189 to 3.386 1.729 to 1.848 1.156 to 1.239 4.0
-clk_quarter latency                        3.611 to 3.680 1.977 to 2.019 1.322 to 1.353 4.0
-clk_ring latency                           1.728 to 2.037 0.937 to 1.121 0.617 to 0.745
-clk_core skew                              0.583          0.327          0.207          0.6
-``clk_half_out`` against port registers    0.180          0.104          0.070          0.5
-``clk_quarter_out`` against port registers 0.093          0.052          0.036          0.5
+clk_core latency                           2.840 to 3.433 1.597 to 1.928 1.083 to 1.299 3.5
+clk_half latency                           3.201 to 3.394 1.741 to 1.855 1.164 to 1.243 4.0
+clk_quarter latency                        3.694 to 3.759 2.026 to 2.066 1.355 to 1.384 4.0
+clk_ring latency                           1.710 to 2.082 0.927 to 1.152 0.611 to 0.766
+clk_core skew                              0.593          0.331          0.216          0.6
+``clk_half_out`` against port registers    0.171          0.092          0.062          0.5
+``clk_quarter_out`` against port registers 0.095          0.053          0.036          0.5
 ========================================== ============== ============== ============== ======
 
 4.2 Resets
@@ -275,17 +275,17 @@ and ``clk_ring`` low while the chains shift.
 Eight chains run from ``scan_in[c]`` to ``scan_out[c]``, stitched by
 placement (specification, section 4.5). The scan flush simulation of the
 final netlist shifted a pattern through every chain, each in exactly as
-many cycles as it has flops. Their lengths are given below (run 23).
+many cycles as it has flops. Their lengths are given below (run 24).
 
 ===== ===== ===== ===== ===== ===== ===== ===== =====
 Chain 0     1     2     3     4     5     6     7
 ===== ===== ===== ===== ===== ===== ===== ===== =====
-Flops 1,291 1,292 1,292 1,292 1,292 1,292 1,292 1,292
+Flops 1,334 1,335 1,335 1,335 1,335 1,335 1,335 1,335
 ===== ===== ===== ===== ===== ===== ===== ===== =====
 
-The hand-off netlist holds 10,335 scan flops and 18 lockup latches
+The hand-off netlist holds 10,679 scan flops and 18 lockup latches
 (sky130_fd_sc_hd__dlxtn) where a chain passes from one clock tree to the
-next (run 23).
+next (run 24).
 
 6 Interface timing
 ==================
@@ -295,7 +295,7 @@ next (run 23).
 
 The port budgets that the block is timed against are given in the
 interface document, section 1. The timing view below is generated from the
-routed block of run 23 for the owners of the deserializers, the serializer,
+routed block of run 24 for the owners of the deserializers, the serializer,
 the trigger interface and the register ring.
 
 .. include:: timing_view.rst
@@ -304,26 +304,26 @@ the trigger interface and the register ring.
 -----------------------------------------------------
 
 The crossing report (``crossings_slow.rpt``, ``crossings_fast.rpt``, in the
-hand-off and, for release 1.5, in the doc folder) lists
+hand-off and, for release 1.6, in the doc folder) lists
 every path between clk_core and a divided clock with its launch and capture
 latency, skew and setup and hold slack, at the slow and the fast corner.
 Latencies are taken midway between the setup and the hold path, and skew is
 the capture latency less the launch latency. The totals by clock pair are
-given below, with the worst slack and skew of each pair in ns (run 23).
+given below, with the worst slack and skew of each pair in ns (run 24).
 
 =========== =========== ===== ========= ========== ========= ========= ========== ========= =========
 Launch      Capture     Paths Endpoints Slow setup Slow hold Slow skew Fast setup Fast hold Fast skew
 =========== =========== ===== ========= ========== ========= ========= ========== ========= =========
-clk_core    clk_half    291   291       +3.598     +0.956    -0.159    +5.072     +0.329    -0.119
-clk_core    clk_quarter 61    61        +8.890     +0.541    +0.376    +10.871    +0.127    +0.105
-clk_half    clk_core    232   216       +9.026     +0.945    -0.384    +11.741    +0.198    -0.099
+clk_core    clk_half    291   291       +3.663     +0.891    +0.292    +5.100     +0.301    +0.053
+clk_core    clk_quarter 61    61        +8.888     +1.255    +0.448    +10.864    +0.379    +0.135
+clk_half    clk_core    232   216       +9.514     +1.007    -0.446    +11.857    +0.209    -0.129
 clk_quarter clk_core    0     0
 =========== =========== ===== ========= ========== ========= ========= ========== ========= =========
 
 Every path has positive setup and hold slack at both corners, and every
 path meets the skew target of 0.6 ns at both ends. The worst skew is
--0.384 ns at the slow corner (clk_half to clk_core) and -0.119 ns at the
-fast corner (clk_core to clk_half, run 23). The steps of the scan chains
++0.448 ns at the slow corner and +0.135 ns at the fast corner, both from
+clk_core to clk_quarter (run 24). The steps of the scan chains
 from a lockup latch into the scan input of a flop on another clock carry
 data in shift mode only and are false paths of the functional constraints,
 so the report does not list them. Paths that start at an input port or lie under a path delay bound
@@ -343,38 +343,36 @@ timing figure that rests on an SRAM arc is therefore an estimate, and so
 are power and IR drop (section 3.3). The SRAM views also limit the slew
 at address and write mask pins to 0.04 ns, which no cell of the library
 meets, so the constraints hold those pins to the design limit of 0.750 ns.
-DRC checked the SRAMs as black boxes, and density was not checked (run 23).
+DRC checked the SRAMs as black boxes, and density was not checked (run 24).
 
 7.2 Open items
 --------------
 
-The block is not signed off. The sign-off of release 1.5 on the final
-database of run 23 left the items below open or failed, and each stands in
-the sign-off configuration's pending list with its figure. Clock insertion
-delay, clock skew (clk_core 0.583 ns at ss against 0.6 ns, section 4.1),
-crossing skew and clock slew meet their limits, and the project's clock
-checks pass at every corner.
+The block is not signed off. The sign-off of release 1.6 on the final
+database of run 24 left the items below open, and each stands in the
+sign-off configuration's pending list with its figure. Clock insertion
+delay, clock skew (clk_core 0.593 ns at ss against 0.6 ns, section 4.1),
+crossing skew, clock slew, slew and capacitance meet their limits, and the
+project's clock checks pass at every corner.
 
 ================ ================================================================= ======== ======
-Item             Figure (run 23)                                                   Limit    Status
+Item             Figure (run 24)                                                   Limit    Status
 ================ ================================================================= ======== ======
-Setup, func mode -0.451 ns at ss on 35 of 27,212 endpoints (TNS -3.647 ns), in the 0        open
-                 window compare's match loop
-Antennas         63 nets over the ratio                                            none     open
-Capacitance      two SRAM read data pins of the hit buffers, ``dout1[21]`` of      27.56 fF failed
-                 lane 1 at 62.07 fF and ``dout1[0]`` of lane 0 at 30.01 fF at ss,
-                 and the first at 51.66 fF at ff
+Setup, func mode -0.206 ns at ss on 16 of 27,945 endpoints (TNS -0.696 ns), in the 0        open
+                 match loop
+Antennas         72 nets over the ratio                                            none     open
 ================ ================================================================= ======== ======
 
-The worst setup path lies inside the clk_core domain and runs from a head
-flag of the window compare (``u_window_compare/g_lane[1].has_even``) to an
-entry valid flag of a seed queue (``g_seed[4].u_queue/entry_valid[2]``).
-Hold in the functional mode is met at every corner, the worst at +0.127 ns
-at ff, and shift mode meets setup and hold at every corner.
+The worst setup path lies inside the clk_core domain and runs from a seed
+queue's state (``g_seed[4].u_queue/entry_later[7]``) over the seed
+crossbar to an entry valid flag of another seed queue
+(``g_seed[10].u_queue/entry_valid[4]``). Hold in the functional mode is met
+at every corner, the worst at +0.107 ns at ff, and shift mode meets setup
+and hold at every corner.
 
-The first global route had no overflow, and the last incremental route of
-the global routing stage left 3 overflow markers. Detailed routing ended
-with no violation.
+The first global route left 29 overflow markers, and the last incremental
+route of the global routing stage 2, on the top edges of the hit buffer
+SRAMs of lanes 0 and 1. Detailed routing ended with no violation.
 
 8 Timing model
 ==============
@@ -417,4 +415,4 @@ block's port delays and loads, and compared with the routed block at
 nominal delays on 32 figures: both exported clock latencies, early and late,
 and the setup and hold slack of 14 ports across the interfaces. The
 tolerance is 0.050 ns. The largest difference was +0.002 ns at the slow
-corner, +0.001 ns at the typical and +0.001 ns at the fast corner (run 23).
+corner, +0.001 ns at the typical and +0.001 ns at the fast corner (run 24).

@@ -43,9 +43,70 @@ Six SRAM output nets had global routes more than two tiles beyond their
 pins and were given straight guides (``macro_guides.tcl``), among them
 lane 0's read_data[0]. The router ended with no violation.
 
+ECO stage and final database
+============================
+
+The ECO stage extracted the routed wires and read them one corner a
+session: setup -0.206 ns (TNS -0.696 ns) at ss, hold +0.107 ns at ff, and
+no slew or capacitance miss at either corner. With ECO_ROUNDS and
+ECO_ELECTRICAL at 0 the database passed on unchanged. The antenna check
+of the routed database found 72 nets over the ratio (82 pins): 53 on met3,
+14 on met1 and 5 on met2, 16 of them within 10% of the ratio and 40 more
+than 25% over it. The global routing stage had ended with one net over
+the ratio, so the router's layers, not the global routes, put them there.
+The final database holds no routing open (80,808 nets checked), and its
+design area is 2,746,021 um2 (53% of the core).
+
+Sign-off
+========
+
+``make release-views RELEASE_RUN=24`` built the hand-off from the final
+database (timing view check within 0.002 ns at each corner, GDS read
+back, crossing report passed at ss and ff), and ``make signoff
+SIGNOFF_ARGS=--record RELEASE_RUN=24`` ran once on it with the
+``signoff/pending`` rows of run 23. The verdict was SIGNOFF FAIL with 27
+checks passed:
+
+* slack stayed open: setup at ss in the functional mode -0.2056 ns on 16
+  of 27,945 endpoints (-0.696 ns in all), against -0.451 ns in run 23
+  and -0.319 ns in run 22; hold met at every corner (+0.107 ns worst at
+  ff); the shift mode met at every corner;
+* antenna stayed open with the 72 nets above (run 23: 63, run 22: 41);
+* electrical failed only because its six capacitance rows found nothing
+  to fail: the two SRAM read data pins of run 23 and every other pin meet
+  their capacitance limits at every corner and in both modes;
+* DRC passed with no marker, LVS, routing and parasitics were clean, and
+  rtl, equiv, gatesim, clocks, crossings, IR drop (0.43%, 7.79 mV) and
+  power (155.7 mW at tt) passed, as did bench (11 cycles, 3,937 hits per
+  kcycle), coverage (1,117 of 1,117 lines, 470 of 470 branches) and the
+  mutants (29 of 30, survivor 9; 20 of 20).
+
+The project checks of ``make signoff`` passed but one: the clock checks at
+ss, tt and ff (clk_core insertion 3.433 ns and skew 0.593 ns at ss;
+clk_half 3.394 ns, 0.193 ns; clk_quarter 3.759 ns, 0.064 ns; exported
+clocks within 0.171 ns of their port registers), the crossing report,
+scan flush on the final netlist (eight chains of 1,334 or 1,335 flops,
+10,679 flops), scan select, four-state on the RTL and the final netlist,
+the module map reset check on the final database, and each check's
+failing case. The utilization check failed at 48.23%, the listed miss
+above.
+
+Worst setup paths
+=================
+
+``runs/reports/run24_path_summaries.rpt`` (``make path-summaries`` on the
+final database with the sign-off parasitics) lists the ten worst
+endpoints of each mode. All ten at ss in the functional mode start at
+seed queue 4's entry_later[7] and run through the queue's room count, the
+seed crossbar's fit and a row of repeaters across the crossbar to seed
+queue 10's entry_valid or to lane 3's match buffer registers in the
+window compare. The worst path's data takes 12.190 ns, within the
+period, and it loses 0.444 ns to clock skew: its launch leaf, behind two
+delay cells of the tree's drop 19, sees the clock at 3.473 ns, and the
+capture leaf at 3.029 ns.
+
 Not run
 =======
 
-The ECO stage, the final database, the hand-off views and the sign-off
-run had not run when this record was written, so no sign-off figure of
-this RTL exists yet.
+No ECO round or electrical round ran on this database, and no antenna
+round after detailed routing.

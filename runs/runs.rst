@@ -61,7 +61,10 @@ a clean checkout of commit b43cf8c (not a release). Row 22 is run 22,
 from synthesis with the restructured match loop and the tree's leaf
 elements matched, given as row 18 by the sign-off run of its release
 (1.4). Row 23 is run 23, from synthesis with the selection mends, given as
-row 18 by the sign-off run of its release (1.5).
+row 18 by the sign-off run of its release (1.5). Row 24 is run 24, from
+synthesis with the age reference, ring framing and match loop mends,
+given as row 18 by the sign-off run of its release (1.6, the commit tagged
+``v1.6``).
 
 === ======= ======= ========= ======== ======== ========= ======== ========== ========== =====
 Run Commit  WINDOWS Stage     WNS (ns) TNS (ns) Hold (ns) Overflow DRC        Area (um2) Util.
@@ -95,6 +98,7 @@ Run Commit  WINDOWS Stage     WNS (ns) TNS (ns) Hold (ns) Overflow DRC        Ar
 21  b43cf8c 12      sign-off  -0.370   -4.8     +0.103    22       0          n/a        n/a
 22  6871ed7 12      sign-off  -0.319   -3.0     +0.041    17       0          2,633,561  51%
 23  9334db6 12      sign-off  -0.451   -3.6     +0.127    0        0          2,702,786  52%
+24  v1.6    12      sign-off  -0.206   -0.7     +0.107    29       0          2,746,021  53%
 === ======= ======= ========= ======== ======== ========= ======== ========== ========== =====
 
 Run 14's scripts are those of the commit that adds its record; it started
@@ -129,4 +133,4 @@ The records are:
 * ``21_clock_drop_points.rst``: the drop-point clock structure on run 17's placement, its tree stage at ss, tt and ff, and its sign-off run.
 * ``22_leaf_match.rst``: the restructured match loop, the scan-input false paths and the tree's leaf elements matched, from synthesis to the release 1.4 sign-off.
 * ``23_selection_mends.rst``: the selection mends and the module map's reset rule from synthesis, three shortened paths, and the release 1.5 sign-off.
-* ``24_age_reference.rst``: the age reference, ring framing and match loop restructure from synthesis to detailed routing, utilization 48.23% at the first placement.
+* ``24_age_reference.rst``: the age reference, ring framing and match loop restructure from synthesis, utilization 48.23% at the first placement, and the release 1.6 sign-off.

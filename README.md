@@ -12,7 +12,7 @@ asynchronous register ring clock and scan_clk in shift mode.
 
 ![Routed layout](doc/images/routed.png)
 
-The picture shows the routed GDS of run 23, the release 1.5 run (`make
+The picture shows the routed GDS of run 24, the release 1.6 run (`make
 gds-picture`): met1 in blue, met2 red, met3 green, met4 brown; the red
 blocks are the SRAMs' own met2. The hit buffer SRAMs and the module map
 copies stand in rows about 200 um from the south and north edges, and the
@@ -21,68 +21,71 @@ match core fill the 619 um middle channel between the rows, densest in
 its east half, and met1 power rails fill the strips that hold no logic.
 `doc/images/placed.png` (`make picture`) shows the placement of run 08's
 global routing stage, and `doc/images/congestion.png` (`make
-congestion-picture`) the overflow markers of run 23's global routing stage
+congestion-picture`) the overflow markers of run 24's global routing stage
 report, which holds the stage's last incremental route.
 
-## Release 1.5
+## Release 1.6
 
-Release 1.5 is commit 9334db6, tagged `v1.5`. Its hand-off is built from
-run 23's final database (`runs/23_selection_mends.rst`), a run from
-synthesis of the RTL with the selection mends and the module map reset
-rule (below, under RTL freeze), with run 22's flow. Its abstract and
-timing models are committed under `views/`. `make signoff
-SIGNOFF_ARGS=--record` ran once at that commit, with `build/` holding run
-23's stage results, so that no flow stage ran again. The commits after the
-tag add the records of that run (`runs/`, `runs/signoff.csv`,
-`signoff/pending`) and the documents, which no flow stage or view reads.
-Release 1.4 (tag `v1.4`, run 22) is the previous release, and releases 1.3
+Release 1.6 is the commit tagged `v1.6`. Its hand-off is built from run
+24's final database (`runs/24_age_reference.rst`), a run from synthesis of
+the RTL at the head of the repository, with the fourth RTL change (below,
+under RTL freeze), and run 23's flow with straight guides on SRAM output
+nets in detailed routing. Its abstract and timing models are committed
+under `views/`. `make release-views RELEASE_RUN=24` and `make signoff
+SIGNOFF_ARGS=--record` ran once on that database, with `build/` holding
+run 24's stage results, so that no flow stage ran again; the tagged
+commit adds the views, the records of that run (`runs/`,
+`runs/signoff.csv`, `signoff/pending`) and the documents. Release 1.5 (tag
+`v1.5`, run 23) is the previous release, and releases 1.4 (run 22), 1.3
 (run 18), 1.2 (run 17), 1.1 (run 16d) and 1.0 (run 13) the ones before.
 No ECO script or metal patch of an earlier layout exists, so none is kept
 outside the build.
 
 **The block is not signed off.** The sign-off command's verdict on the
-release run was SIGNOFF FAIL: 27 checks passed, DRC, LVS, clocks, rebuilt,
-rtl, gatesim, equiv and IR drop among them; antenna and slack stayed open
-on their pending rows, and electrical failed on two SRAM read data pins
-over their capacitance limit, which now stand in `signoff/pending` as
-well. Frozen, levels, faults and record had nothing to judge. Every
-project check passed, the clock checks at every corner for the first time,
-and every failing case behaved as it must; `make signoff` ended with an
-error because of the sign-off command's verdict. The datasheet for chip
-integration is `doc/integration.rst`.
+release run was SIGNOFF FAIL: 27 checks passed, DRC, LVS, clocks,
+crossings, rebuilt, rtl, gatesim, equiv and IR drop among them; antenna
+and slack stayed open on their pending rows. Electrical failed only
+because its six capacitance rows of release 1.5 found nothing left to
+fail: every pin now meets its capacitance limit, and the rows are removed
+from `signoff/pending`. Frozen, levels, faults and record had nothing to
+judge. Every project check passed but the utilization check, which fails
+at 48.23% against 46.0% +/- 2.0 points (a listed miss, below), and every
+failing case behaved as it must; `make signoff` ended with an error
+because of these verdicts. The datasheet for chip integration is
+`doc/integration.rst`.
 
 ## Targets and results
 
 The figures below come from the runs named in the last column: "release"
-is the `make signoff` of commit 9334db6 (release 1.5) on run 23's final
-database, and "run 23" the flow run itself. Figures that rest on the
+is the `make signoff` of release 1.6 on run 24's final database, and "run
+24" the flow run itself. Figures that rest on the
 SRAMs' typical-only timing views are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Compare throughput, sustained workload | at least 3,900 hits per kcycle | 3,937 | release, `make bench` |
 | Port capture to queue latency | at most 12 core cycles | 11 (10 for the first stream of a lane) | release |
-| Coverage, lines and branches | 90% each | 100% (1,024 lines, 434 branches) | release |
-| Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20; both survivors are equivalent to the design: the window loader's fill_valid never reset (`runs/11_clock_tap.rst`), and bit 3 of lane 2's kept count in the crossbar inverted, a bit that lane 2, with two lower lanes, never sets and whose term needs four free places, which every lower term then has too | release |
-| Logic cells at synthesis | about 37,000 (estimate), at most 74,000 | 54,975 without buffers and ties | run 23 |
-| Utilization at first placement | 46% | 47.60% at the first placement (`scripts/utilization.tcl`, within the check's 2 points); 52% on the final database | run 23, release |
-| Placed setup slack, slow corner, ideal clocks | within 0.67 ns of zero | +0.046 ns after detailed placement (setup margin 0.10 ns) | run 23 |
-| Placed hold slack, fast corner | not negative | +0.056 ns | run 23 |
-| Scan chains | eight, balanced, flushed | 8 chains of 1,291 or 1,292 flops, 10,335 flops, 18 lockup latches, flush passed on the final netlist | release, `make scan-flush` |
+| Coverage, lines and branches | 90% each | 100% (1,117 lines, 470 branches) | release |
+| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20; the survivor, the window loader's fill_valid never reset, is equivalent to the design (`runs/11_clock_tap.rst`) | release |
+| Logic cells at synthesis | about 37,000 (estimate), at most 74,000 | 57,205 without buffers and ties | run 24 |
+| Utilization at first placement | 46% | 48.23% at the first placement (`scripts/utilization.tcl`), 0.23 points beyond the check's 2 (missed, listed in `signoff/pending`); 53% on the final database | run 24, release |
+| Placed setup slack, slow corner, ideal clocks | within 0.67 ns of zero | -0.015 ns after detailed placement (setup margin 0.10 ns) | run 24 |
+| Placed hold slack, fast corner | not negative | +0.056 ns | run 24 |
+| Scan chains | eight, balanced, flushed | 8 chains of 1,334 or 1,335 flops, 10,679 flops, 18 lockup latches, flush passed on the final netlist | release, `make scan-flush` |
 | Four-state simulation after reset | no unknown control output | passed on the RTL and on the final netlist | release |
 | Module map port 0 under reset | no reset changes an input between edges | passed on the synthesized netlist and the final database | release, `make map-reset-check` |
-| Insertion delay, slow corner | 3.5 ns clk_core, 4.0 ns divided | clk_core 3.468 ns, clk_half 3.386 ns, clk_quarter 3.680 ns (met at every corner) | release, `make clock-checks` |
-| Skew in each domain | 0.6 ns | clk_core 0.583 ns at ss, 0.327 ns at tt, 0.207 ns at ff; clk_half, clk_quarter and clk_ring met at every corner | release |
-| Crossing skew, both ends | 0.6 ns | met at every corner, largest +0.376 ns at ss (clk_core to clk_quarter); the crossing report and the clock checks agree | release, `make crossing-report` |
-| Exported clock against port registers | 0.5 ns | clk_half_out 0.180 ns at ss, 0.104 at tt, 0.070 at ff; clk_quarter_out 0.093, 0.052, 0.036 ns (met) | release |
-| Clock pin transition at tt | 150 ps | 0.141 ns | release |
-| Global routing overflow | none | none at the first global route; the stage's last incremental route left 3 (two on the top edge of lane 1's hit buffer SRAM, one in the channel); detailed routing ended clean | run 23 |
-| Setup and hold at global routing, one corner a session | not negative | setup -0.339 ns (TNS -0.572 ns) at the stage's end at ss (missed); hold met | run 23 |
-| Flow timing against sign-off | the last stage's figures agree | the ECO stage's one-corner views read setup -0.451 ns (TNS -3.647 ns) at ss and hold +0.127 ns at ff, sign-off -0.4513 ns and +0.1269 ns | run 23, release |
-| Setup and hold with extracted parasitics, both modes | not negative | func: setup -0.451 ns at ss (35 endpoints, TNS -3.65 ns, missed), hold met at every corner (+0.127 ns worst); shift: met at every corner | release, `signoff run --record` |
-| Slew, capacitance, clock pin slew | Liberty and SDC limits; 150 ps at tt on clock pins | slew and clock pin slew met; capacitance missed on two SRAM read data pins (62.07 and 30.01 fF against 27.56 fF at ss) | release |
-| Static IR drop | 3% per rail | 0.43% (7.79 mV), passed; power 153.5 mW, the SRAMs' part an estimate from Liberty and the specification's 8 mW each | release |
-| DRC, LVS, antennas | clean | DRC passed with no marker (the SRAMs checked as black boxes, density not checked); LVS and routing clean; antennas: 63 nets with diodes and jumpers against the global routes only (missed) | release |
+| Insertion delay, slow corner | 3.5 ns clk_core, 4.0 ns divided | clk_core 3.433 ns, clk_half 3.394 ns, clk_quarter 3.759 ns (met at every corner) | release, `make clock-checks` |
+| Skew in each domain | 0.6 ns | clk_core 0.593 ns at ss, 0.331 ns at tt, 0.216 ns at ff; clk_half, clk_quarter and clk_ring met at every corner | release |
+| Crossing skew, both ends | 0.6 ns | met at every corner, largest +0.448 ns at ss (clk_core to clk_quarter); the crossing report and the clock checks agree | release, `make crossing-report` |
+| Exported clock against port registers | 0.5 ns | clk_half_out 0.171 ns at ss, 0.092 at tt, 0.062 at ff; clk_quarter_out 0.095, 0.053, 0.036 ns (met) | release |
+| Clock pin transition at tt | 150 ps | 0.136 ns | release |
+| Global routing overflow | none | 29 at the first global route (missed); the stage's last incremental route left 2, on the top edges of lane 0's and lane 1's hit buffer SRAMs; detailed routing ended clean | run 24 |
+| Setup and hold at global routing, one corner a session | not negative | setup -0.096 ns (TNS -0.096 ns) at the stage's end at ss (missed); hold met | run 24 |
+| Flow timing against sign-off | the last stage's figures agree | the ECO stage's one-corner views read setup -0.206 ns (TNS -0.696 ns) at ss and hold +0.107 ns at ff, sign-off -0.2056 ns and +0.1065 ns | run 24, release |
+| Setup and hold with extracted parasitics, both modes | not negative | func: setup -0.206 ns at ss (16 endpoints, TNS -0.70 ns, missed), hold met at every corner (+0.107 ns worst); shift: met at every corner | release, `signoff run --record` |
+| Slew, capacitance, clock pin slew | Liberty and SDC limits; 150 ps at tt on clock pins | met in both modes at every corner | release |
+| Static IR drop | 3% per rail | 0.43% (7.82 mV), passed; power 155.7 mW, the SRAMs' part an estimate from Liberty and the specification's 8 mW each | release |
+| DRC, LVS, antennas | clean | DRC passed with no marker (the SRAMs checked as black boxes, density not checked); LVS and routing clean; antennas: 72 nets with diodes and jumpers against the global routes only (missed) | release |
 | Hand-off views | built and read back | GDS, LEF, three Liberty models (within 0.002 ns of the routed block, tolerance 0.050 ns), SPEF, netlists, SDC, crossing report and timing view; the committed LEF and Liberty equal the built ones (`rebuilt`) | release, `make handoff` |
 
 ## RTL freeze
@@ -174,59 +177,54 @@ bench phases that fail on the RTL before them:
 
 ## Status
 
-The RTL at the head of the repository carries the mends of commits
-4615a09 to 8638ce2 (below, under RTL freeze) and has no signed-off layout
-yet; the release figures in the table above are those of release 1.5,
-the previous RTL. On the new RTL the bench gives 11 cycles and 3,937 hits
-per kcycle, coverage is 100% of lines and branches, and the mutants are 29
-of 30 (survivor 9, the equivalent one below) and 20 of 20 (`signoff run
---only bench,coverage,mutants`). Run 24 (`runs/24_age_reference.rst`)
-lays the new RTL out from synthesis: its first placement reads 48.23%
-utilization, a miss of the floorplan check's band that `signoff/pending`
-lists, its global routing stage ended at -0.096 ns of setup at ss on one
-endpoint (run 23: -0.339 ns) with 29 overflow markers at the first route,
-and detailed routing, with straight guides on six SRAM output nets, ended
-with no violation. Its ECO stage, final database, hand-off views and
-sign-off had not run when this was written.
+Release 1.6 (run 24) lays out the RTL with the fourth change from
+synthesis. Against release 1.5 (run 23) functional setup at ss improves
+from -0.451 ns to -0.206 ns, and every pin now meets its capacitance
+limit; antenna nets rise from 63 to 72. On this RTL the bench gives 11
+cycles and 3,937 hits per kcycle, coverage is 100% of lines and branches,
+and the mutants are 29 of 30 (survivor 9, the equivalent one) and 20 of
+20. Open, each in `signoff/pending` with its attempts:
 
-Release 1.5's open items follow.
-
-Run 23 (`runs/23_selection_mends.rst`, release 1.5) lays out the mended
-RTL and meets every clock target at sign-off for the first time: clk_core's
-skew at ss is 0.583 ns (run 22: 0.662 ns) with its insertion at 3.468 ns,
-and the first global route has no overflow. Open, each in
-`signoff/pending` with its attempts:
-
-- Functional setup at ss, -0.451 ns on 35 endpoints, in the match loop
-  from a match buffer's head flags over the crossbar's fit and accept into
-  a seed queue (run 22: -0.319 ns). The crossbar's fit for a current-event
-  hit now forms a count for each room of the next event, two to three gate
-  levels more on the paths from the head's event flag.
-- Capacitance on two SRAM read data pins (lane 1's dout1[21] at 62.07 fF
-  and lane 0's dout1[0] at 30.01 fF, against 27.56 fF at ss). The ECO
-  stage's electrical round, which cured such pins in run 18, is off since
-  run 21, and no round was run for run 23.
-- 63 antenna nets (run 22: 41): the detailed router runs long segments on
-  met3 where the global route spread them over met2 to met4, so the diodes
-  and jumpers put in against the global routes do not reach them. No round
-  after detailed routing is taken, since diodes there stopped the router
-  at reset pins without access points in three trials.
-- The global routing stage's last incremental route left 3 overflow
-  markers, two on the top edge of lane 1's hit buffer SRAM; its first
-  route had none, and detailed routing ended with no violation. The
-  stage's report file holds the last incremental route, because the later
-  routes write the first route's file whatever name they are given.
+- Functional setup at ss, -0.206 ns on 16 endpoints (TNS -0.696 ns), from
+  seed queue 4's state over the queue's room count, the seed crossbar's
+  fit and a row of repeaters across the crossbar into seed queue 10's
+  entry_valid. The data path takes 12.190 ns, within the period; the path
+  loses 0.444 ns to clock skew, its launch leaf standing behind two delay
+  cells of the tree's drop 19.
+- 72 antenna nets (run 23: 63, run 22: 41), 53 of them on met3: the
+  detailed router runs long segments on met3 where the global route spread
+  them over met2 to met4, so the diodes and jumpers put in against the
+  global routes do not reach them; the global routing stage ended with one
+  net over the ratio. No round after detailed routing is taken: diodes on
+  the routed database stopped the router at reset pins without access
+  points in three trials, and a round in a new router session on run 24's
+  routed database routed the whole block again from its guides and stood
+  at 1,143 violations after 20 minutes.
+- Utilization at the first placement, 48.23% against the floorplan
+  check's 46.0% +/- 2.0 points: the mends since release 1.5 add about
+  30,900 um2 of logic inside the outline locked at RTL freeze. The
+  floorplan check reports the miss as listed while the figure does not
+  grow; the utilization check fails on it.
+- The first global route left 29 overflow markers (run 23: none); the
+  stage's last incremental route left 2, on the top edges of lane 0's and
+  lane 1's hit buffer SRAMs, and detailed routing ended with no
+  violation. The stage's report file holds the last incremental route,
+  because the later routes write the first route's file whatever name
+  they are given.
 
 Earlier runs tried the open items as follows. Setup: one-corner repair
 sessions (run 12), a second repair at global routing (run 13), the ECO
 stage's round on the routed database (run 14, not taken), SRAM pin
 buffers (run 15), resizing on the routed parasitics (run 19, not taken),
 the match loop restructure, a setup margin of 0.10 ns and the leaf match
-(run 22), one-hot counts in the queues (run 23). Antennas: one round after
-detailed routing (run 10, and trials in runs 12 and 17), diodes against
-the global routes only (runs 11 to 23), SRAM pin buffers (runs 15 and
-21), diodes on long scan hops and jumpers at global routing (runs 21 to
-23), diodes on the routed database (run 18 and 19 trials).
+(run 22), one-hot counts in the queues (run 23), the crossbar's pattern
+decisions, the match buffer multiplexer and the queues' room copy (run
+24). Antennas: one round after detailed routing (run 10, and trials in
+runs 12 and 17), diodes against the global routes only (runs 11 to 24),
+SRAM pin buffers (runs 15 and 21), diodes on long scan hops and jumpers at
+global routing (runs 21 to 24), diodes on the routed database (run 18 and
+19 trials), a round in a new router session on run 24's routed database
+(trial, stopped).
 
 The mends leave these weaknesses, found by reasoning and not by a failing
 test:
@@ -284,7 +282,7 @@ placement. Other targets:
 | `make parasitics` | the sign-off command's parasitics check alone on the final layout, whose SPEF files the hand-off and the clock scripts read |
 | `make handoff` | GDS, abstract LEF, a Liberty timing model and the sign-off SPEF of each corner, netlists with and without supply pins and the synthesized one, both modes' SDC, the crossing report and the timing view table in `build/handoff`, each view read back; `handoff-bad` must fail. `RELEASE_RUN` names the run in the generated tables |
 | `make release-views` | the hand-off's LEF and Liberty copied to `views/`, which the sign-off command holds to the built ones |
-| `make signoff` | every result from the checkout to GDS and the hand-off, then `signoff run` in both modes at every corner beside the project's checks below; `SIGNOFF_ARGS=--record` writes `runs/signoff.csv`. Ran as one target from a clean checkout for release 1.0 (1 h 2 min with the stage results in place), release 1.1 (33 min), release 1.2 (29 min), release 1.3 (31 min) and release 1.4 (39 min), and in the main checkout for release 1.5 (40 min) |
+| `make signoff` | every result from the checkout to GDS and the hand-off, then `signoff run` in both modes at every corner beside the project's checks below; `SIGNOFF_ARGS=--record` writes `runs/signoff.csv`. Ran as one target from a clean checkout for release 1.0 (1 h 2 min with the stage results in place), release 1.1 (33 min), release 1.2 (29 min), release 1.3 (31 min) and release 1.4 (39 min), and in the main checkout for release 1.5 (40 min) and release 1.6 (41 min, after `make release-views`) |
 | `make pin-map` | the pin table of the integration datasheet (`doc/pin_map.rst`) from `views/roi_preselector.lef` |
 | `make four-state`, `scan-flush`, `scan-select`, `clock-checks`, `crossing-report`, `utilization` | the project's own checks on the final database and netlist |
 | `make four-state-bad`, `scan-flush-bad`, `scan-select-bad`, `clock-checks-bad`, `clock-checks-fall-bad`, `crossing-report-bad`, `utilization-bad`, `pin-map-bad`, `route-drc-bad`, `eco-report-bad` | each check on its failing case, which must fail; `route-drc-bad` holds the router's violation count, which stops the detailed routing and antenna stages, to a report with three violations; `eco-report-bad` gives the electrical round's reading of the timer's violator report the same lines without their "(VIOLATED)" mark while the timer counts three violations |
