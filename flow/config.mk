@@ -278,6 +278,16 @@ export GRT_CAP_MARGIN         = 30
 # wires shown to the router as special wiring, ended at 604 violations and
 # the router crashed while writing the database, so the round stays off.
 export ANTENNA_ROUNDS  = 0
+# Antenna rounds after detailed routing in the router's own session
+# (detail_route.tcl), with the ratio margin in percent of their repair.
+# Run 24's detailed routing left 72 nets over the ratio (53 on met3, 14 on
+# met1, 5 on met2), of which 16 lie within 10% of it and 40 more than 25%
+# over it.
+# In run 25 the round's repair put in 106 diodes, the router's passes on
+# the changed nets took about 20 minutes on eight threads to no violation,
+# and 2 nets were left over the ratio.
+export DRT_ANTENNA_ROUNDS = 1
+export DRT_ANTENNA_MARGIN = 10
 export ROUTE_THREADS   = 8
 
 # ============================================================================

@@ -44,4 +44,30 @@ detailed_route {*}$route_args
 if {[set violations [router_violations $drc_report]]} {
     error "detailed routing ended with $violations violations ($drc_report)"
 }
+
+# ============================================================================
+# Antenna rounds in the router's own session
+# ============================================================================
+
+# The nets over the antenna ratio after detailed routing get diodes (or
+# jumpers), and the router runs again in this session. The router keeps
+# its own copy of the routed block between calls, so the second call
+# routes the changed nets and their neighbourhoods, where a router started
+# from the saved database routes the whole block again from its guides:
+# such a round on run 24's routed database had not ended after 20 minutes
+# and stood at 1,143 violations. The database of the first pass is saved
+# first, so that the round's result can be set beside it.
+if {$::env(DRT_ANTENNA_ROUNDS) > 0} {
+    save_stage 5_2_route_drt_first
+    check_antennas -report_file [file join $::env(REPORTS_DIR) 5_2_antennas_first.rpt]
+}
+set log_file [stage_log 5_2_route]
+for {set round 0} {$round < $::env(DRT_ANTENNA_ROUNDS) && [check_antennas]} {incr round} {
+    repair_antennas -ratio_margin $::env(DRT_ANTENNA_MARGIN) -allow_congestion
+    set retries [route_taking_off_blocked_nets $route_args $log_file]
+    puts "detailed routing: antenna round [expr {$round + 1}] routed with $retries restarts"
+    if {[set violations [router_violations $drc_report]]} {
+        error "the antenna round's router ended with $violations violations ($drc_report)"
+    }
+}
 save_stage 5_2_route_drt
