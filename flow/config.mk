@@ -277,6 +277,9 @@ export GRT_CAP_MARGIN         = 30
 # nets taking diodes (108, at a margin of 10%), with the trunk and root
 # wires shown to the router as special wiring, ended at 604 violations and
 # the router crashed while writing the database, so the round stays off.
+# Since run 25 the round runs in the detailed routing stage, in the
+# router's own session (DRT_ANTENNA_ROUNDS below), and this stage takes
+# none.
 export ANTENNA_ROUNDS  = 0
 # Antenna rounds after detailed routing in the router's own session
 # (detail_route.tcl), with the ratio margin in percent of their repair.

@@ -64,7 +64,9 @@ elements matched, given as row 18 by the sign-off run of its release
 row 18 by the sign-off run of its release (1.5). Row 24 is run 24, from
 synthesis with the age reference, ring framing and match loop mends,
 given as row 18 by the sign-off run of its release (1.6, the commit tagged
-``v1.6``).
+``v1.6``). Row 25 is run 25, run 24's global routing stage routed again in
+detail with an antenna round in the router's session, given as row 18 by
+the sign-off run of its release (1.7, the commit tagged ``v1.7``).
 
 === ======= ======= ========= ======== ======== ========= ======== ========== ========== =====
 Run Commit  WINDOWS Stage     WNS (ns) TNS (ns) Hold (ns) Overflow DRC        Area (um2) Util.
@@ -99,6 +101,7 @@ Run Commit  WINDOWS Stage     WNS (ns) TNS (ns) Hold (ns) Overflow DRC        Ar
 22  6871ed7 12      sign-off  -0.319   -3.0     +0.041    17       0          2,633,561  51%
 23  9334db6 12      sign-off  -0.451   -3.6     +0.127    0        0          2,702,786  52%
 24  v1.6    12      sign-off  -0.206   -0.7     +0.107    29       0          2,746,021  53%
+25  v1.7    12      sign-off  -0.206   -0.5     +0.107    29       0          2,746,286  53%
 === ======= ======= ========= ======== ======== ========= ======== ========== ========== =====
 
 Run 14's scripts are those of the commit that adds its record; it started
@@ -134,3 +137,4 @@ The records are:
 * ``22_leaf_match.rst``: the restructured match loop, the scan-input false paths and the tree's leaf elements matched, from synthesis to the release 1.4 sign-off.
 * ``23_selection_mends.rst``: the selection mends and the module map's reset rule from synthesis, three shortened paths, and the release 1.5 sign-off.
 * ``24_age_reference.rst``: the age reference, ring framing and match loop restructure from synthesis, utilization 48.23% at the first placement, and the release 1.6 sign-off.
+* ``25_drt_antenna_round.rst``: the antenna round in the detailed router's own session (72 nets to 2), the trial round in a new session that was stopped, and the release 1.7 sign-off.
