@@ -286,7 +286,10 @@ export ANTENNA_ROUNDS  = 0
 # In run 25 the round's repair put in 106 diodes, the router's passes on
 # the changed nets took about 20 minutes on eight threads to no violation,
 # and 2 nets were left over the ratio.
-export DRT_ANTENNA_ROUNDS = 1
+# Those 2 were new: the round's own router passes lengthened them. Run 26
+# takes a second round, which put in 2 diodes and routed to no violation,
+# and no net is left over the ratio.
+export DRT_ANTENNA_ROUNDS = 2
 export DRT_ANTENNA_MARGIN = 10
 export ROUTE_THREADS   = 8
 
