@@ -19,8 +19,8 @@ macro in sky130hd, implemented for 75 MHz at the slow corner (ss, 1.60 V,
 100 C), with seven SRAM macros inside. The ports and registers are defined
 in the interface document and the design behind them in the specification.
 
-Figures marked (run 25) were measured on implementation run 25, the
-release run, and in the sign-off of release 1.7 on its final database. The
+Figures marked (run 26) were measured on implementation run 26, the
+release run, and in the sign-off of release 1.8 on its final database. The
 hand-off views were written from that database with the parasitics that
 sign-off extracted from it. The outline, pins and power grid below are
 those of the release.
@@ -75,7 +75,7 @@ File                                 Content
 Every signal pin lies on the die edge of its interface. West and east pins
 are met3 shapes of 2.0 x 0.3 um, and south and north pins met2 shapes of
 0.28 x 2.0 um, all on the routing track grid. The table below is generated
-from the hand-off abstract (run 25). Positions are pin centres in um from
+from the hand-off abstract (run 26). Positions are pin centres in um from
 the die's south-west corner, y on the west and east edges and x on the
 south and north edges. Count is the number of pins, and for VDD and VSS the
 number of feed pins on that edge.
@@ -156,10 +156,10 @@ Static drop on VSS   0.43% (7.82 mV)      3%
 
 Each SRAM is taken at the power of its typical Liberty view plus 8 mW, as
 the specification's limits require, so the SRAMs' 81.4 mW holds 56.0 mW of
-allowance and 25.4 mW from Liberty (run 25). Power and drop are therefore
+allowance and 25.4 mW from Liberty (run 26). Power and drop are therefore
 estimates. Glitch power is left out, because the activity comes from a
 simulation without cell delays. The worst drop on both nets lies at the
-hit buffer SRAM of lane 1, at (1,274.77, 420.78) um (run 25). The drop of
+hit buffer SRAM of lane 1, at (1,274.77, 420.78) um (run 26). The drop of
 the chip grid up to the feed pins adds to the block's own.
 
 4 Clocks and resets
@@ -191,7 +191,7 @@ mode both exported pins carry scan_clk, and clk_ring is not used.
 
 The latency of each exported clock from the rising edge of clk_core at its
 pin to the rising edge at the exported pin is given below, from early to
-late, with the derates of the functional constraints (run 25). The timing
+late, with the derates of the functional constraints (run 26). The timing
 view in section 6.1 gives both edges.
 
 =================== ============== ============== ==============
@@ -202,7 +202,7 @@ Clock               Slow (ns)      Typical (ns)   Fast (ns)
 =================== ============== ============== ==============
 
 The clock checks on the final database with the sign-off parasitics gave
-the figures listed below (run 25). Latencies run from the clock's input pin
+the figures listed below (run 26). Latencies run from the clock's input pin
 to its sinks, SRAM clock pins included, and from ``clk_core`` for the
 divided clocks.
 
@@ -275,7 +275,7 @@ and ``clk_ring`` low while the chains shift.
 Eight chains run from ``scan_in[c]`` to ``scan_out[c]``, stitched by
 placement (specification, section 4.5). The scan flush simulation of the
 final netlist shifted a pattern through every chain, each in exactly as
-many cycles as it has flops. Their lengths are given below (run 25).
+many cycles as it has flops. Their lengths are given below (run 26).
 
 ===== ===== ===== ===== ===== ===== ===== ===== =====
 Chain 0     1     2     3     4     5     6     7
@@ -285,7 +285,7 @@ Flops 1,334 1,335 1,335 1,335 1,335 1,335 1,335 1,335
 
 The hand-off netlist holds 10,679 scan flops and 18 lockup latches
 (sky130_fd_sc_hd__dlxtn) where a chain passes from one clock tree to the
-next (run 25).
+next (run 26).
 
 6 Interface timing
 ==================
@@ -295,7 +295,7 @@ next (run 25).
 
 The port budgets that the block is timed against are given in the
 interface document, section 1. The timing view below is generated from the
-routed block of run 25 for the owners of the deserializers, the serializer,
+routed block of run 26 for the owners of the deserializers, the serializer,
 the trigger interface and the register ring.
 
 .. include:: timing_view.rst
@@ -304,12 +304,12 @@ the trigger interface and the register ring.
 -----------------------------------------------------
 
 The crossing report (``crossings_slow.rpt``, ``crossings_fast.rpt``, in the
-hand-off and, for release 1.7, in the doc folder) lists
+hand-off and, for release 1.8, in the doc folder) lists
 every path between clk_core and a divided clock with its launch and capture
 latency, skew and setup and hold slack, at the slow and the fast corner.
 Latencies are taken midway between the setup and the hold path, and skew is
 the capture latency less the launch latency. The totals by clock pair are
-given below, with the worst slack and skew of each pair in ns (run 25).
+given below, with the worst slack and skew of each pair in ns (run 26).
 
 =========== =========== ===== ========= ========== ========= ========= ========== ========= =========
 Launch      Capture     Paths Endpoints Slow setup Slow hold Slow skew Fast setup Fast hold Fast skew
@@ -323,7 +323,7 @@ clk_quarter clk_core    0     0
 Every path has positive setup and hold slack at both corners, and every
 path meets the skew target of 0.6 ns at both ends. The worst skew is
 +0.447 ns at the slow corner and +0.135 ns at the fast corner, both from
-clk_core to clk_quarter (run 25). The steps of the scan chains
+clk_core to clk_quarter (run 26). The steps of the scan chains
 from a lockup latch into the scan input of a flop on another clock carry
 data in shift mode only and are false paths of the functional constraints,
 so the report does not list them. Paths that start at an input port or lie under a path delay bound
@@ -343,24 +343,23 @@ timing figure that rests on an SRAM arc is therefore an estimate, and so
 are power and IR drop (section 3.3). The SRAM views also limit the slew
 at address and write mask pins to 0.04 ns, which no cell of the library
 meets, so the constraints hold those pins to the design limit of 0.750 ns.
-DRC checked the SRAMs as black boxes, and density was not checked (run 25).
+DRC checked the SRAMs as black boxes, and density was not checked (run 26).
 
 7.2 Open items
 --------------
 
-The block is not signed off. The sign-off of release 1.7 on the final
-database of run 25 left the items below open, and each stands in the
+The block is not signed off. The sign-off of release 1.8 on the final
+database of run 26 left the item below open, and it stands in the
 sign-off configuration's pending list with its figure. Clock insertion
 delay, clock skew (clk_core 0.593 ns at ss against 0.6 ns, section 4.1),
-crossing skew, clock slew, slew and capacitance meet their limits, and the
-project's clock checks pass at every corner.
+crossing skew, clock slew, slew, capacitance and the antenna rules are
+met, and the project's clock checks pass at every corner.
 
 ================ ================================================================= ======== ======
-Item             Figure (run 25)                                                   Limit    Status
+Item             Figure (run 26)                                                   Limit    Status
 ================ ================================================================= ======== ======
-Setup, func mode -0.206 ns at ss on 7 of 27,945 endpoints (TNS -0.466 ns), in the  0        open
+Setup, func mode -0.206 ns at ss on 7 of 27,945 endpoints (TNS -0.467 ns), in the  0        open
                  match loop
-Antennas         2 nets over the ratio                                             none     open
 ================ ================================================================= ======== ======
 
 The worst setup path lies inside the clk_core domain and runs from a seed
@@ -415,4 +414,4 @@ block's port delays and loads, and compared with the routed block at
 nominal delays on 32 figures: both exported clock latencies, early and late,
 and the setup and hold slack of 14 ports across the interfaces. The
 tolerance is 0.050 ns. The largest difference was +0.002 ns at the slow
-corner, +0.001 ns at the typical and +0.001 ns at the fast corner (run 25).
+corner, +0.001 ns at the typical and +0.001 ns at the fast corner (run 26).

@@ -12,7 +12,7 @@ asynchronous register ring clock and scan_clk in shift mode.
 
 ![Routed layout](doc/images/routed.png)
 
-The picture shows the routed GDS of run 25, the release 1.7 run (`make
+The picture shows the routed GDS of run 26, the release 1.8 run (`make
 gds-picture`): met1 in blue, met2 red, met3 green, met4 brown; the red
 blocks are the SRAMs' own met2. The hit buffer SRAMs and the module map
 copies stand in rows about 200 um from the south and north edges, and the
@@ -22,46 +22,46 @@ its east half, and met1 power rails fill the strips that hold no logic.
 `doc/images/placed.png` (`make picture`) shows the placement of run 08's
 global routing stage, and `doc/images/congestion.png` (`make
 congestion-picture`) the overflow markers of run 24's global routing stage
-report, which holds the stage's last incremental route; run 25 routes
-from that stage's database.
+report, which holds the stage's last incremental route; runs 25 and 26
+route from that stage's database.
 
-## Release 1.7
+## Release 1.8
 
-Release 1.7 is the commit tagged `v1.7`. Its hand-off is built from run
-25's final database (`runs/25_drt_antenna_round.rst`). Run 25 takes run
+Release 1.8 is the commit tagged `v1.8`. Its hand-off is built from run
+26's final database (`runs/26_second_antenna_round.rst`). Run 26 takes run
 24's stages up to global routing (`runs/24_age_reference.rst`, the RTL at
 the head of the repository, with the fourth RTL change below, under RTL
-freeze) and routes again in detail with one antenna round in the router's
-own session, which takes the antenna nets from 72 to 2. Its abstract and
-timing models are committed under `views/`. `make release-views
-RELEASE_RUN=25` and `make signoff SIGNOFF_ARGS=--record` ran once on that
-database, with `build/` holding run 25's stage results, so that no flow
-stage ran again; the sign-off run read the `signoff/pending` rows as
-release 1.6 left them, whose items and keys are those of the tagged
-commit. The tagged commit adds the views, the records of that run (`runs/`,
-`runs/signoff.csv`, `signoff/pending`) and the documents. Release 1.6 (tag
-`v1.6`, run 24, 72 antenna nets) is the previous release, and releases 1.5
-(run 23), 1.4 (run 22), 1.3 (run 18), 1.2 (run 17), 1.1 (run 16d) and 1.0
-(run 13) the ones before. No ECO script or metal patch of an earlier
-layout exists, so none is kept outside the build.
+freeze) and routes again in detail with two antenna rounds in the
+router's own session, which take the antenna nets from 72 to 2 and then
+to none. Its abstract and timing models are committed under `views/`.
+`make release-views RELEASE_RUN=26` and `make signoff
+SIGNOFF_ARGS=--record` ran once on that database, with `build/` holding
+run 26's stage results, so that no flow stage ran again; the antenna row
+left `signoff/pending` before that run read it. The tagged commit adds
+the views, the records of that run (`runs/`, `runs/signoff.csv`,
+`signoff/pending`) and the documents. Release 1.7 (tag `v1.7`, run 25, one
+round, 2 antenna nets) and release 1.6 (tag `v1.6`, run 24, 72 antenna
+nets) came before it on the same RTL, and releases 1.5 (run 23), 1.4 (run
+22), 1.3 (run 18), 1.2 (run 17), 1.1 (run 16d) and 1.0 (run 13) on
+earlier RTL. No ECO script or metal patch of an earlier layout exists, so
+none is kept outside the build.
 
 **The block is not signed off.** The sign-off command's verdict on the
-release run was SIGNOFF OPEN: 28 checks passed, DRC, LVS, electrical,
-clocks, crossings, rebuilt, rtl, gatesim, equiv and IR drop among them;
-antenna (2 nets) and slack (setup at ss) stayed open on their pending
-rows. Frozen, levels, faults and record had nothing to judge. Every
-project check passed but the utilization check, which fails at 48.23%
-against 46.0% +/- 2.0 points (a listed miss, below), and every failing
-case behaved as it must; `make signoff` ended with an error because of
-these verdicts. The datasheet for chip integration is
-`doc/integration.rst`.
+release run was SIGNOFF OPEN: 29 checks passed, DRC, LVS, antenna,
+electrical, clocks, crossings, rebuilt, rtl, gatesim, equiv and IR drop
+among them; slack (setup at ss) stayed open on its pending row. Frozen,
+levels, faults and record had nothing to judge. Every project check
+passed but the utilization check, which fails at 48.23% against 46.0% +/-
+2.0 points (a listed miss, below), and every failing case behaved as it
+must; `make signoff` ended with an error because of these verdicts. The
+datasheet for chip integration is `doc/integration.rst`.
 
 ## Targets and results
 
 The figures below come from the runs named in the last column: "release"
-is the `make signoff` of release 1.7 on run 25's final database, "run 25"
+is the `make signoff` of release 1.8 on run 26's final database, "run 26"
 the flow run itself, and "run 24" the run whose stages up to global
-routing run 25 shares. Figures that rest on the
+routing run 26 shares. Figures that rest on the
 SRAMs' typical-only timing views are estimates.
 
 | Target | Limit | Measured | Run |
@@ -71,7 +71,7 @@ SRAMs' typical-only timing views are estimates.
 | Coverage, lines and branches | 90% each | 100% (1,117 lines, 470 branches) | release |
 | Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20; the survivor, the window loader's fill_valid never reset, is equivalent to the design (`runs/11_clock_tap.rst`) | release |
 | Logic cells at synthesis | about 37,000 (estimate), at most 74,000 | 57,205 without buffers and ties | run 24 |
-| Utilization at first placement | 46% | 48.23% at the first placement (`scripts/utilization.tcl`), 0.23 points beyond the check's 2 (missed, listed in `signoff/pending`); 53% on the final database | run 24, run 25 |
+| Utilization at first placement | 46% | 48.23% at the first placement (`scripts/utilization.tcl`), 0.23 points beyond the check's 2 (missed, listed in `signoff/pending`); 53% on the final database | run 24, run 26 |
 | Placed setup slack, slow corner, ideal clocks | within 0.67 ns of zero | -0.015 ns after detailed placement (setup margin 0.10 ns) | run 24 |
 | Placed hold slack, fast corner | not negative | +0.056 ns | run 24 |
 | Scan chains | eight, balanced, flushed | 8 chains of 1,334 or 1,335 flops, 10,679 flops, 18 lockup latches, flush passed on the final netlist | release, `make scan-flush` |
@@ -84,11 +84,11 @@ SRAMs' typical-only timing views are estimates.
 | Clock pin transition at tt | 150 ps | 0.136 ns | release |
 | Global routing overflow | none | 29 at the first global route (missed); the stage's last incremental route left 2, on the top edges of lane 0's and lane 1's hit buffer SRAMs; detailed routing ended clean | run 24 |
 | Setup and hold at global routing, one corner a session | not negative | setup -0.096 ns (TNS -0.096 ns) at the stage's end at ss (missed); hold met | run 24 |
-| Flow timing against sign-off | the last stage's figures agree | the ECO stage's one-corner views read setup -0.206 ns (TNS -0.466 ns) at ss and hold +0.107 ns at ff, sign-off -0.2061 ns and +0.1067 ns | run 25, release |
+| Flow timing against sign-off | the last stage's figures agree | the ECO stage's one-corner views read setup -0.206 ns (TNS -0.467 ns) at ss and hold +0.107 ns at ff, sign-off -0.2062 ns and +0.1067 ns | run 26, release |
 | Setup and hold with extracted parasitics, both modes | not negative | func: setup -0.206 ns at ss (7 endpoints, TNS -0.47 ns, missed), hold met at every corner (+0.107 ns worst); shift: met at every corner | release, `signoff run --record` |
 | Slew, capacitance, clock pin slew | Liberty and SDC limits; 150 ps at tt on clock pins | met in both modes at every corner | release |
 | Static IR drop | 3% per rail | 0.43% (7.82 mV), passed; power 155.7 mW, the SRAMs' part an estimate from Liberty and the specification's 8 mW each | release |
-| DRC, LVS, antennas | clean | DRC passed with no marker (the SRAMs checked as black boxes, density not checked); LVS and routing clean; antennas: 2 nets after diodes and jumpers against the global routes and one round in the detailed router's session (missed; run 24: 72) | release |
+| DRC, LVS, antennas | clean | DRC passed with no marker (the SRAMs checked as black boxes, density not checked); LVS and routing clean; antennas: none over the ratio, after diodes and jumpers against the global routes and two rounds in the detailed router's session (run 25, one round: 2; run 24: 72) | release |
 | Hand-off views | built and read back | GDS, LEF, three Liberty models (within 0.002 ns of the routed block, tolerance 0.050 ns), SPEF, netlists, SDC, crossing report and timing view; the committed LEF and Liberty equal the built ones (`rebuilt`) | release, `make handoff` |
 
 ## RTL freeze
@@ -180,28 +180,21 @@ bench phases that fail on the RTL before them:
 
 ## Status
 
-Release 1.7 (run 25) lays out the RTL with the fourth change; its stages
+Release 1.8 (run 26) lays out the RTL with the fourth change; its stages
 up to global routing are run 24's. Against release 1.5 (run 23) functional
 setup at ss improves from -0.451 ns to -0.206 ns, every pin now meets its
-capacitance limit, and antenna nets fall from 63 to 2. On this RTL the
-bench gives 11 cycles and 3,937 hits per kcycle, coverage is 100% of lines
-and branches, and the mutants are 29 of 30 (survivor 9, the equivalent
-one) and 20 of 20. Open, each in `signoff/pending` with its attempts:
+capacitance limit, and no net is left over the antenna ratio (63 before).
+On this RTL the bench gives 11 cycles and 3,937 hits per kcycle, coverage
+is 100% of lines and branches, and the mutants are 29 of 30 (survivor 9,
+the equivalent one) and 20 of 20. Open, in `signoff/pending` with its
+attempts, or listed there for the project's checks:
 
-- Functional setup at ss, -0.206 ns on 7 endpoints (TNS -0.466 ns), from
+- Functional setup at ss, -0.206 ns on 7 endpoints (TNS -0.467 ns), from
   seed queue 4's state over the queue's room count, the seed crossbar's
   fit and a row of repeaters across the crossbar into seed queue 10's
   entry_valid. The data path takes 12.19 ns, within the period; the path
   loses 0.444 ns to clock skew, its launch leaf standing behind two delay
-  cells of the tree's drop 19 (`runs/reports/run25_path_summaries.rpt`).
-- 2 antenna nets (run 24: 72, run 23: 63): the detailed router runs long
-  segments on met3 where the global route spread them over met2 to met4,
-  so the diodes and jumpers put in against the global routes do not reach
-  them. Detailed routing now takes one antenna round in the router's own
-  session, which repaired all 72 nets of the first pass with 106 diodes;
-  its own passes pushed two other nets over the ratio (lane 0's hit
-  buffer net `g_stream[1].lag[6]` on met1 and the event packer's `net8673`
-  on met3), and the stage takes no second round.
+  cells of the tree's drop 19 (`runs/reports/run26_path_summaries.rpt`).
 - Utilization at the first placement, 48.23% against the floorplan
   check's 46.0% +/- 2.0 points: the mends since release 1.5 add about
   30,900 um2 of logic inside the outline locked at RTL freeze. The
@@ -214,7 +207,7 @@ one) and 20 of 20. Open, each in `signoff/pending` with its attempts:
   because the later routes write the first route's file whatever name
   they are given.
 
-Earlier runs tried the open items as follows. Setup: one-corner repair
+Earlier runs tried setup and the antenna rule as follows. Setup: one-corner repair
 sessions (run 12), a second repair at global routing (run 13), the ECO
 stage's round on the routed database (run 14, not taken), SRAM pin
 buffers (run 15), resizing on the routed parasitics (run 19, not taken),
@@ -227,7 +220,7 @@ SRAM pin buffers (runs 15 and 21), diodes on long scan hops and jumpers at
 global routing (runs 21 to 24), diodes on the routed database (run 18 and
 19 trials), a round in a new router session on run 24's routed database
 (trial, stopped), one round in the detailed router's own session (run
-25).
+25, 2 nets left), two rounds there (run 26, none left).
 
 The mends leave these weaknesses, found by reasoning and not by a failing
 test:
@@ -281,11 +274,11 @@ placement. Other targets:
 |---|---|
 | `make bench` | sign-off checks lock, design, bench, coverage, mutants, placement (on the legalized first placement) and goals |
 | `make synth`, `floorplan`, `global_place`, `place` | flow stages to detailed placement |
-| `make cts`, `global_route`, `detail_route`, `route`, `eco`, `finish`, `gds` | scan chains and clock trees, global and detailed routing with an antenna round in the router's session, fill, the ECO stage's views and electrical round on the routed database, final database and GDS |
+| `make cts`, `global_route`, `detail_route`, `route`, `eco`, `finish`, `gds` | scan chains and clock trees, global and detailed routing with antenna rounds in the router's session, fill, the ECO stage's views and electrical round on the routed database, final database and GDS |
 | `make parasitics` | the sign-off command's parasitics check alone on the final layout, whose SPEF files the hand-off and the clock scripts read |
 | `make handoff` | GDS, abstract LEF, a Liberty timing model and the sign-off SPEF of each corner, netlists with and without supply pins and the synthesized one, both modes' SDC, the crossing report and the timing view table in `build/handoff`, each view read back; `handoff-bad` must fail. `RELEASE_RUN` names the run in the generated tables |
 | `make release-views` | the hand-off's LEF and Liberty copied to `views/`, which the sign-off command holds to the built ones |
-| `make signoff` | every result from the checkout to GDS and the hand-off, then `signoff run` in both modes at every corner beside the project's checks below; `SIGNOFF_ARGS=--record` writes `runs/signoff.csv`. Ran as one target from a clean checkout for release 1.0 (1 h 2 min with the stage results in place), release 1.1 (33 min), release 1.2 (29 min), release 1.3 (31 min) and release 1.4 (39 min), and in the main checkout for release 1.5 (40 min), release 1.6 (41 min, after `make release-views`) and release 1.7 (51 min, after `make release-views`, beside a detailed routing run) |
+| `make signoff` | every result from the checkout to GDS and the hand-off, then `signoff run` in both modes at every corner beside the project's checks below; `SIGNOFF_ARGS=--record` writes `runs/signoff.csv`. Ran as one target from a clean checkout for release 1.0 (1 h 2 min with the stage results in place), release 1.1 (33 min), release 1.2 (29 min), release 1.3 (31 min) and release 1.4 (39 min), and in the main checkout for release 1.5 (40 min), release 1.6 (41 min, after `make release-views`), release 1.7 (51 min, after `make release-views`, beside a detailed routing run) and release 1.8 (40 min, after `make release-views`) |
 | `make pin-map` | the pin table of the integration datasheet (`doc/pin_map.rst`) from `views/roi_preselector.lef` |
 | `make four-state`, `scan-flush`, `scan-select`, `clock-checks`, `crossing-report`, `utilization` | the project's own checks on the final database and netlist |
 | `make four-state-bad`, `scan-flush-bad`, `scan-select-bad`, `clock-checks-bad`, `clock-checks-fall-bad`, `crossing-report-bad`, `utilization-bad`, `pin-map-bad`, `route-drc-bad`, `eco-report-bad` | each check on its failing case, which must fail; `route-drc-bad` holds the router's violation count, which stops the detailed routing and antenna stages, to a report with three violations; `eco-report-bad` gives the electrical round's reading of the timer's violator report the same lines without their "(VIOLATED)" mark while the timer counts three violations |
