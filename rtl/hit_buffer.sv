@@ -24,10 +24,12 @@ module hit_buffer (
   input  logic [1:0]      event_ready,
   input  logic [1:0]      flush,
 
-  // Newest crossing of the block and its last step
+  // Newest crossing of the block and its last step, and the ring write's
+  // header taken as 128 or more crossings on by its stream
   input  logic            block_known,
   input  logic [7:0]      block_tag,
-  input  logic [6:0]      block_step,
+  input  logic [8:0]      block_step,
+  output logic            write_jump,
 
   // Head crossing of each stream, compared with the crossing of each bank
   output logic [1:0]      head_valid,
@@ -58,6 +60,7 @@ module hit_buffer (
   logic [1:0]      loss_now;
   logic [1:0]      range_loss;
   logic [1:0][1:0] bank_hit;
+  logic [1:0]      stream_jump;
 
   // ==========================================================================
   // Block reference copy
@@ -68,7 +71,7 @@ module hit_buffer (
   logic       block_known_q;
   logic       block_seen;
   logic [7:0] block_tag_q;
-  logic [6:0] block_step_q;
+  logic [8:0] block_step_q;
   logic       block_first;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -76,7 +79,7 @@ module hit_buffer (
       block_known_q <= 1'b0;
       block_seen    <= 1'b0;
       block_tag_q   <= 8'd0;
-      block_step_q  <= 7'd0;
+      block_step_q  <= 9'd0;
     end else begin
       block_known_q <= block_known;
       block_seen    <= block_known_q;
@@ -121,13 +124,14 @@ module hit_buffer (
     logic       rewind;
     logic       expiring;
     logic [7:0] newest_next;
-    logic [8:0] lag;
-    logic [8:0] lag_stepped;
+    logic [8:0] tag_distance;
+    logic [9:0] lag;
+    logic [9:0] lag_stepped;
     logic [7:0] lag_load;
-    logic [9:0] lag_estimate;
+    logic [10:0] lag_estimate;
     logic       step_push;
     logic       aged;
-    logic [9:0] head_age;
+    logic [10:0] head_age;
     logic       head_aged;
     logic       retire;
 
@@ -163,55 +167,63 @@ module hit_buffer (
     // age is lost when the lag is loaded again, so it counts as a rewind.
     assign rewind = push & (record_count != 4'd0) & ((tag_step == 8'd0) | tag_step[7] | aged);
 
+    // A header not newer than the newest lies 128 to 256 crossings on, 256
+    // for the same tag. Where the stream is not aged, the crossing tracker
+    // moves the block's newest crossing to it (a jump).
+    assign tag_distance   = {(tag_step == 8'd0), tag_step};
+    assign stream_jump[s] = rewind & ~aged & ~flush[s];
+
     // ------------------------------------------------------------------------
     // Age against the block's newest crossing
     // ------------------------------------------------------------------------
 
     // The lag is the block reference of the last cycle less the newest tag
-    // of the stream. It is exact while below 128, because the reference
-    // moves by its steps and the lag follows them. A stream 128 or more
-    // behind is aged until a header brings it back.
-    // A header that moves the stream on by its tag rule is checked against
-    // the lag that the step gives. That keeps a stream more than 128 ahead
-    // of the reference, which a tag jump of 128 leaves behind, at -128
-    // rather than reading it 127 behind. Any other header loads the lag
-    // from the reference, read as -128 to 127.
+    // of the stream, as a ten-bit signed value. It is exact while below
+    // 128, because the reference moves by its steps and the lag follows
+    // them. A stream 128 or more behind is aged until a header brings it
+    // back.
+    // A header of a stream that is not aged moves the lag by the header's
+    // distance from the stream's newest, 128 to 256 for a header not newer,
+    // and ages the stream if the lag reaches 128. The lag can lie below
+    // -128 until the reference reaches the header, by at most two headers,
+    // 512 crossings, since a stream writes a word at most every second core
+    // cycle and the reference takes a header four core cycles after its
+    // ring write. Any other header loads the lag from the reference, read
+    // as -128 to 127.
     assign lag_load     = block_tag_q - newest_next;
-    assign lag_stepped  = lag + {2'd0, block_step_q};
-    assign lag_estimate = {lag_stepped[8], lag_stepped} - {2'd0, tag_step};
-    assign step_push    = push & (record_count != 4'd0) & ~rewind & ~block_first;
+    assign lag_stepped  = lag + {1'b0, block_step_q};
+    assign lag_estimate = {lag_stepped[9], lag_stepped} - {2'd0, tag_distance};
+    assign step_push    = push & (record_count != 4'd0) & ~aged & ~block_first;
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        lag  <= 9'd0;
+        lag  <= 10'd0;
         aged <= 1'b0;
       end else if (step_push) begin
-        if (!lag_estimate[9] && (lag_estimate[8] || lag_estimate[7])) begin
+        if (!lag_estimate[10] && (lag_estimate[9] || lag_estimate[8] || lag_estimate[7])) begin
           aged <= 1'b1;
-        end else if (lag_estimate[9] && !(lag_estimate[8] && lag_estimate[7])) begin
-          lag  <= 9'h180;
         end else begin
-          lag  <= {lag_load[7], lag_load};
+          lag  <= lag_estimate[9:0];
         end
       end else if (push || block_first) begin
-        lag  <= {lag_load[7], lag_load};
+        lag  <= {{2{lag_load[7]}}, lag_load};
         aged <= 1'b0;
       end else if (!aged) begin
         lag  <= lag_stepped;
-        aged <= ~lag_stepped[8] & lag_stepped[7];
+        aged <= ~lag_stepped[9] & (lag_stepped[8] | lag_stepped[7]);
       end
     end
 
     // The head's age is registered, so the read choice starts from flops.
     // A pop clears it, and a header leaves the reference less the head tag
     // as it was.
-    assign head_age = {lag[8], lag} + {2'd0, newest_tag - record_tag[0]};
+    assign head_age = {lag[9], lag} + {3'd0, newest_tag - record_tag[0]};
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         head_aged <= 1'b0;
       end else begin
-        head_aged <= (record_count != 4'd0) & ~pop & ~flush[s] & ~head_age[9] & (head_age[8] | head_age[7]);
+        head_aged <= (record_count != 4'd0) & ~pop & ~flush[s] & ~head_age[10] & (head_age[9] | head_age[8] | head_age[7]);
       end
     end
 
@@ -366,8 +378,8 @@ module hit_buffer (
     logic [7:0] wide_newest;
     logic [7:0] wide_oldest;
     logic [7:0] kept_oldest;
-    logic [9:0] loss_age;
-    logic [9:0] range_age;
+    logic [10:0] loss_age;
+    logic [10:0] range_age;
     logic       claim;
     logic       event_lost;
     logic       range_behind;
@@ -387,8 +399,8 @@ module hit_buffer (
     logic [7:0] loss_behind;
 
     assign loss_behind = newest_next - loss_tag;
-    assign loss_age    = {lag[8], lag} + {2'd0, newest_tag - loss_tag};
-    assign range_age   = {lag[8], lag} + {2'd0, newest_tag - loss_newest};
+    assign loss_age    = {lag[9], lag} + {3'd0, newest_tag - loss_tag};
+    assign range_age   = {lag[9], lag} + {3'd0, newest_tag - loss_newest};
 
     // A range 128 or more behind the block's newest crossing is cleared one
     // cycle late, which keeps the lag's adder off the range update. The
@@ -397,7 +409,7 @@ module hit_buffer (
       if (!rst_n) begin
         range_behind <= 1'b0;
       end else begin
-        range_behind <= ~pending & ~range_age[9] & (range_age[8] | range_age[7]);
+        range_behind <= ~pending & ~range_age[10] & (range_age[9] | range_age[8] | range_age[7]);
       end
     end
 
@@ -406,7 +418,7 @@ module hit_buffer (
         pending     <= 1'b0;
         pending_tag <= 8'd0;
       end else begin
-        pending     <= range_loss[s] & ~loss_behind[7] & (loss_age[9] | ~(loss_age[8] | loss_age[7]));
+        pending     <= range_loss[s] & ~loss_behind[7] & (loss_age[10] | ~(loss_age[9] | loss_age[8] | loss_age[7]));
         pending_tag <= loss_tag;
       end
     end
@@ -501,6 +513,7 @@ module hit_buffer (
     end
   end
 
+  assign write_jump    = |stream_jump;
   assign bank_loss_out = bank_loss_in | lane_bank_loss;
   assign loss_inc_out  = loss_inc_in + {2'd0, lane_loss_count};
 

@@ -127,10 +127,11 @@ module roi_preselector #(
   logic [4:0][3:0]  loss_inc_chain;
   logic [3:0]       lane_write_valid;
   logic [3:0]       lane_write_header;
+  logic [3:0]       lane_write_jump;
   logic [3:0][7:0]  lane_write_tag;
   logic             block_known;
   logic [7:0]       block_tag;
-  logic [6:0]       block_step;
+  logic [8:0]       block_step;
 
   assign bank_loss_chain[0] = 2'b00;
   assign loss_inc_chain[0]  = 4'd0;
@@ -236,6 +237,7 @@ module roi_preselector #(
       .block_known   (block_known),
       .block_tag     (block_tag),
       .block_step    (block_step),
+      .write_jump    (lane_write_jump[l]),
       .head_valid    (ring_head_valid),
       .head_same     (ring_head_same),
       .head_older    (ring_head_older),
@@ -328,6 +330,7 @@ module roi_preselector #(
     .rst_n        (rst_core_sync_n),
     .write_valid  (lane_write_valid),
     .write_header (lane_write_header),
+    .write_jump   (lane_write_jump),
     .write_tag    (lane_write_tag),
     .newest_known (block_known),
     .newest_tag   (block_tag),

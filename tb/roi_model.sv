@@ -258,6 +258,7 @@ package roi_model_pkg;
     bit              compared_exact;
     bit              losses_exact;
     longint unsigned missing_hits;
+    logic [7:0]      missing_streams;
     longint unsigned hit_slots;
     longint unsigned captured_hits;
     bit              sent_hits[logic [23:0]];
@@ -292,6 +293,7 @@ package roi_model_pkg;
       compared_exact = 1;
       losses_exact   = 1;
       missing_hits   = 0;
+      missing_streams = '0;
       hit_slots      = 0;
       captured_hits  = 0;
       sent_hits.delete();
@@ -338,6 +340,7 @@ package roi_model_pkg;
       crossing_record crossing;
       logic [31:0]    entry;
       bit             stepped;
+      bit             jump;
       int             step;
       stream = streams[s];
       if (!stream.enabled) return;
@@ -346,9 +349,13 @@ package roi_model_pkg;
 
         // A header not newer than the newest crossing held drops them all.
         // Crossings 128 or more behind the new one leave the ring.
-        stepped = stream.crossings.size() > 0 && stream.crossings[$].flushed_for < 0 && !stream.aged
-                  && tag_newer(word[7:0], stream.crossings[$].tag);
+        // A header of a stream that holds a crossing and is not aged moves
+        // the stream on by its distance from the newest: 1 to 127 when
+        // newer, and 128 to 256 (256 for the same tag) when not, a jump.
+        stepped = stream.crossings.size() > 0 && stream.crossings[$].flushed_for < 0 && !stream.aged;
+        jump = stepped && !tag_newer(word[7:0], stream.crossings[$].tag);
         step = stepped ? int'(8'(word[7:0] - stream.crossings[$].tag)) : 0;
+        if (jump && step == 0) step = 256;
         if (stream.crossings.size() > 0 && stream.crossings[$].flushed_for < 0
             && !tag_newer(word[7:0], stream.crossings[$].tag))
           flush_stream(s);
@@ -358,7 +365,7 @@ package roi_model_pkg;
         crossing.tag = word[7:0];
         stream.crossings.push_back(crossing);
         stream.waiting_header = 0;
-        block_header(s, word[7:0], stepped, step);
+        block_header(s, word[7:0], stepped, step, jump);
       end else if (word[15:14] == 2'b10) begin
         stream.module_id = word[7:0];
       end else if (!stream.waiting_header) begin
@@ -376,14 +383,15 @@ package roi_model_pkg;
     // Age against the block's newest crossing
     // ------------------------------------------------------------------------
 
-    // The block's newest crossing moves with every newer header, and each
-    // stream's lag follows it. A header that moves its stream on by the tag
-    // rule keeps a stream more than 128 ahead at -128. The block learns a
-    // header a few core cycles after its capture, so the bench keeps its
-    // events clear of crossings that are within those cycles of 128 behind.
-    // Where a header moves the block's newest crossing, the model's lag is
-    // exact at once, and the block's reaches it at the stream's next header.
-    function void block_header(int s, logic [7:0] tag, bit stepped, int stream_step);
+    // The block's newest crossing moves with every newer header, and to
+    // the tag of a jump that is not newer, by 128 to 256, and each stream's
+    // lag follows it. A header that moves its stream on keeps the exact lag
+    // of a stream more than 128 ahead. The block learns a header a few core
+    // cycles after its capture, so the bench keeps its events clear of
+    // crossings that are within those cycles of 128 behind. Where a header
+    // moves the block's newest crossing, the model's lag is exact at once,
+    // and the block's reaches it at the stream's next header.
+    function void block_header(int s, logic [7:0] tag, bit stepped, int stream_step, bit jump);
       int step;
       int estimate;
       step = 0;
@@ -397,6 +405,9 @@ package roi_model_pkg;
       end else if (tag_newer(tag, block_tag)) begin
         step = int'(8'(tag - block_tag));
         block_tag = tag;
+      end else if (jump) begin
+        step = (tag == block_tag) ? 256 : int'(8'(tag - block_tag));
+        block_tag = tag;
       end
       foreach (streams[t]) begin
         if (t == s) begin
@@ -404,7 +415,7 @@ package roi_model_pkg;
           if (stepped && step == 0 && estimate >= 128) begin
             streams[t].aged = 1;
           end else if (stepped && step == 0 && estimate < -128) begin
-            streams[t].lag = -128;
+            streams[t].lag = estimate;
           end else begin
             streams[t].lag = int'($signed(8'(block_tag - tag)));
             streams[t].aged = 0;
@@ -685,6 +696,7 @@ package roi_model_pkg;
           if (copies[s][i] == 0) begin
             if (item.lossy_streams[s]) begin
               missing += 1;
+              missing_streams[s] = 1'b1;
             end else begin
               error($sformatf("event %0d (tag %02h): stream %0d hit %06h of seeds %04h never came",
                               item.number, item.tag, s, hits[s][i], vectors[s][i]));

@@ -1502,9 +1502,12 @@ module roi_preselector_tb;
     endtask
 
     // Event tag takes twelve full windows, so its hits leave slowly. While it
-    // reads, stream 1 sends a header back tags behind, which drops the
-    // crossing that the event reads, and then catches up with the others.
-    // The event closes with the loss flag, and the drop counts one loss.
+    // reads, stream 1 sends a header back tags behind, which it takes as
+    // 256 - back crossings on. That drops the crossing that the event reads
+    // on stream 1, and the block's newest crossing follows the header, so
+    // the crossing ages on every other stream too. The streams then catch
+    // up. The event closes with the loss flag, and each stream that lost
+    // hits of the event counts one loss.
     task rewind_under_event(int tag, int back);
       event_record     item;
       longint unsigned missing_before;
@@ -1517,7 +1520,8 @@ module roi_preselector_tb;
       repeat (WINDOWS) item.windows.push_back(WINDOW_ALL);
       item.header_loss = FLAG_EITHER;
       item.final_loss = FLAG_SET;
-      item.lossy_streams = 8'h02;
+      item.lossy_streams = 8'hFF;
+      model.missing_streams = '0;
       push_event(item);
       wait_cycles(100);
       for (int s = 0; s < STREAMS; s++) begin
@@ -1529,15 +1533,18 @@ module roi_preselector_tb;
       for (int s = 0; s < STREAMS; s++) push_header(s, tag + 1);
       release_stage();
       finish_phase($sformatf("overrun rewind %0d behind an open event", back));
-      if (model.missing_hits == missing_before)
+      if (!model.missing_streams[1])
         fail($sformatf("overrun: the event of %02h sent every hit of stream 1 although its crossing was dropped", 8'(tag)));
+      if (model.missing_streams == 8'h02)
+        fail($sformatf("overrun: the event of %02h sent every hit of the other streams although their crossing aged", 8'(tag)));
 
-      // The dropped crossing is one loss, not one for each hit missed
+      // Each dropped crossing is one loss, not one for each hit missed
       model.losses -= model.missing_hits - missing_before;
-      model.losses += 1;
+      model.losses += $countones(model.missing_streams);
       ring_read(ADDRESS_LOSSES, value);
-      if (value - losses_before != 32'd1)
-        fail($sformatf("overrun: loss_count grew by %0d when stream 1 went back %0d tags under an open event", value - losses_before, back));
+      if (value - losses_before != 32'($countones(model.missing_streams)))
+        fail($sformatf("overrun: loss_count grew by %0d when stream 1 went back %0d tags under an open event, with %0d streams short of hits",
+                       value - losses_before, back, $countones(model.missing_streams)));
     endtask
 
     // Stream r holds 200 hits of crossing tag, which event tag takes in
@@ -2626,9 +2633,12 @@ module roi_preselector_tb;
     endtask
 
     // Stream r holds seven crossings up to tag T and sends T again, a wrap
-    // later. An event of T is taken just after that header and becomes ready
-    // while the seven crossings are still being dropped, one a cycle. It
-    // must take the two new hits of T and none of the old ones.
+    // later. The block's newest crossing follows it by 256, so the crossing
+    // T of each other stream, one hit, ages. An event of T is taken just
+    // after that header and becomes ready while the crossings are still
+    // being dropped, one a cycle, so it may close with the loss flag. It
+    // must take the two new hits of T and none of the old ones. The drops
+    // count 14 losses.
     task rewind_with_event(int tag, int r);
       event_record item;
       logic [31:0] losses_before;
@@ -2652,16 +2662,70 @@ module roi_preselector_tb;
       wait_cycles(2);
       item = new(8'(tag), 1);
       item.windows.push_back(WINDOW_ALL);
+      item.final_loss = FLAG_EITHER;
       push_event(item);
       wait_cycles(60);
       for (int s = 0; s < STREAMS; s++) push_header(s, tag + 1);
       release_stage();
       finish_phase("streams rewind with an event waiting");
-      model.losses += 7;
+      model.losses += 14;
       ring_read(ADDRESS_LOSSES, value);
-      if (value - losses_before != 32'd7)
+      if (value - losses_before != 32'd14)
         fail($sformatf("streams: loss_count grew by %0d when stream %0d sent a tag a wrap later over seven crossings",
                        value - losses_before, r));
+    endtask
+
+    // Every stream announces crossings base to base + 3, stream 3 with three
+    // hits in each and the others with one, and stream 3 then sends nothing
+    // more. The others send base + 3 + jump, which they take as 128 or more
+    // crossings on, since it is not newer than base + 3, and count on to
+    // base + 255 with one hit in each. The block's newest crossing follows
+    // the jump, so stream 3's crossings lie 252 or more behind it and are
+    // dropped. The events of base to base + 3, one wrap on, follow while
+    // the others announce those crossings with one hit each, and take none
+    // of stream 3's hits. The drops and the crossings that no event takes
+    // count losses that the phase checks from below and then takes over.
+    task jump_ages_held(int base, int jump);
+      logic [31:0] losses_before;
+      logic [31:0] value;
+      ring_read(ADDRESS_LOSSES, losses_before);
+      for (int s = 0; s < STREAMS; s++) begin
+        push_module(s, module_of(s, 5));
+        for (int c = base; c <= base + 3; c++) begin
+          push_header(s, c);
+          push_hits(s, c, (s == 3) ? 3 : 1, 0);
+        end
+      end
+      release_stage();
+      wait_streams_idle();
+      for (int s = 0; s < STREAMS; s++) begin
+        if (s == 3) continue;
+        for (int c = base + 3 + jump; c <= base + 255; c++) begin
+          push_header(s, c);
+          push_hits(s, c, 1, 0);
+        end
+      end
+      release_stage();
+      wait_streams_idle();
+      model.losses_exact = 0;
+      for (int c = base + 256; c <= base + 259; c++) push_event(full_window_event(c));
+      wait_cycles(40);
+      for (int s = 0; s < STREAMS; s++) begin
+        if (s == 3) continue;
+        for (int c = base + 256; c <= base + 259; c++) begin
+          push_header(s, c);
+          push_hits(s, c, 1, 0);
+        end
+        push_header(s, base + 260);
+      end
+      release_stage();
+      finish_phase($sformatf("streams held crossings behind a jump of %0d", jump));
+      ring_read(ADDRESS_LOSSES, value);
+      if (value - losses_before < 32'd32)
+        fail($sformatf("streams: loss_count grew by %0d over a jump of %0d, below the 28 crossings that the jump headers drop and stream 3's 4",
+                       value - losses_before, jump));
+      model.losses = value;
+      model.losses_exact = 1;
     endtask
 
     // Every stream sends a crossing header on each clk_half cycle while
@@ -2806,6 +2870,10 @@ module roi_preselector_tb;
       release_stage();
       paced_events(3080 + 140 * 8 + 1, 3080 + 140 * 8 + 3, 8'hFF, 3080 + 140 * 8, 3080 + 140 * 8 + 2,
                    "streams after a header in the cycle of the block's step");
+
+      // Crossings held by a silent stream when the others jump 128 or more
+      jump_ages_held(4240, 161);
+      jump_ages_held(4240 + 384, 128);
       final_checks("streams end");
     endtask
 
