@@ -405,6 +405,9 @@ module hit_buffer (
     // A range 128 or more behind the block's newest crossing is cleared one
     // cycle late, which keeps the lag's adder off the range update. The
     // flag is not kept for a range that a loss moves in the same cycle.
+    // A jump clears the range at once, because every tag in it then lies
+    // 128 or more behind the stream's newest crossing, which the tags alone
+    // do not show when the jump passes the range's tags by a wrap.
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         range_behind <= 1'b0;
@@ -418,7 +421,8 @@ module hit_buffer (
         pending     <= 1'b0;
         pending_tag <= 8'd0;
       end else begin
-        pending     <= range_loss[s] & ~loss_behind[7] & (loss_age[10] | ~(loss_age[9] | loss_age[8] | loss_age[7]));
+        pending     <= range_loss[s] & ~stream_jump[s] & ~loss_behind[7]
+                       & (loss_age[10] | ~(loss_age[9] | loss_age[8] | loss_age[7]));
         pending_tag <= loss_tag;
       end
     end
@@ -470,7 +474,7 @@ module hit_buffer (
         loss_valid  <= 1'b0;
         loss_oldest <= 8'd0;
         loss_newest <= 8'd0;
-      end else if (flush[s]) begin
+      end else if (flush[s] || stream_jump[s]) begin
         loss_valid <= 1'b0;
       end else if (pending) begin
         loss_valid <= 1'b1;

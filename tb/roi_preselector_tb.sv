@@ -2728,6 +2728,37 @@ module roi_preselector_tb;
       model.losses_exact = 1;
     endtask
 
+    // Stream r loses crossing T, whose hit the ninth record drops, so its
+    // loss range holds T. It then jumps from T + 8 back to T, 248 crossings
+    // on, where the range's tag lies 256 behind its newest crossing, and
+    // the range is cleared. The event of the new crossing T takes stream
+    // r's two hits and closes with no loss flag.
+    task range_behind_jump(int tag, int r);
+      event_record item;
+      for (int s = 0; s < STREAMS; s++) begin
+        push_module(s, module_of(s, 5));
+        push_header(s, tag);
+      end
+      push_hits(r, tag, 1, 0);
+      for (int c = tag + 1; c <= tag + 8; c++) push_header(r, c);
+      release_stage();
+      wait_streams_idle();
+      wait_cycles(20);
+      model.drop_crossing(r, 8'(tag));
+      model.losses += 1;
+      push_header(r, tag + 256);
+      push_hits(r, tag + 256, 2, 0);
+      release_stage();
+      wait_streams_idle();
+      wait_cycles(20);
+      item = full_window_event(tag + 256);
+      push_event(item);
+      wait_cycles(60);
+      for (int s = 0; s < STREAMS; s++) push_header(s, tag + 257);
+      release_stage();
+      finish_phase("streams loss range behind a jump");
+    endtask
+
     // Every stream sends a crossing header on each clk_half cycle while
     // stream 3 is disabled. The interleaver writes stream 3 a core cycle
     // after stream 2, so when the disable lands on the second core cycle of
@@ -2874,6 +2905,9 @@ module roi_preselector_tb;
       // Crossings held by a silent stream when the others jump 128 or more
       jump_ages_held(4240, 161);
       jump_ages_held(4240 + 384, 128);
+
+      // A loss range behind a jump
+      range_behind_jump(4240 + 768, 2);
       final_checks("streams end");
     endtask
 
