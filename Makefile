@@ -699,6 +699,35 @@ map-reset-check-bad: $(RESULTS_DIR)/1_synth.odb | views
 	@echo "map-reset-check-bad: the check failed as expected"
 
 # ============================================================================
+# Reset pulse
+# ============================================================================
+
+# Shortest low pulse on each reset port that meets the minimum pulse width of
+# every synchronizer pin it clears, at ss with the sign-off parasitics. The
+# failing case slows the fall at the clk_quarter synchronizer to 0.75 ns.
+RESET_PULSE_DIR ?= $(BUILD_DIR)/reset_pulse
+RESET_PULSE_RUN  = RESET_PULSE_ODB=$(FINAL_ODB) RESET_PULSE_SPEF=$(SPEF_DIR)/ss_100C_1v60.spef \
+                   RESET_PULSE_VIEWS_DIR=$(VIEWS_DIR) RESET_PULSE_SDC=$(1) \
+                   $(OPENROAD_SCRIPT) scripts/reset_pulse.tcl
+
+.PHONY: reset-pulse reset-pulse-bad
+reset-pulse: $(FINAL_ODB) $(SIGNOFF_SPEFS)
+	@mkdir -p $(RESET_PULSE_DIR)
+	$(call RESET_PULSE_RUN,constraints/func.sdc) | tee $(RESET_PULSE_DIR)/reset_pulse.log
+
+reset-pulse-bad: $(FINAL_ODB) $(SIGNOFF_SPEFS)
+	@mkdir -p $(RESET_PULSE_DIR)/bad
+	@if $(call RESET_PULSE_RUN,tests/cases/reset_pulse_slow_fall.sdc) > $(RESET_PULSE_DIR)/bad/check.log 2>&1; then \
+	    echo "reset-pulse-bad: the check passed a slow reset fall at the clk_quarter synchronizer"; exit 1; \
+	fi
+	@if ! grep -q '^RESET PULSE CHECK FAIL: rst_core_n needs .*u_quarter_reset' $(RESET_PULSE_DIR)/bad/check.log; then \
+	    tail -20 $(RESET_PULSE_DIR)/bad/check.log; \
+	    echo "reset-pulse-bad: the run stopped before the check judged the core reset"; exit 1; \
+	fi
+	@grep '^FAIL\|^RESET PULSE CHECK' $(RESET_PULSE_DIR)/bad/check.log
+	@echo "reset-pulse-bad: the check failed as expected"
+
+# ============================================================================
 # Sign-off
 # ============================================================================
 

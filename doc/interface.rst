@@ -173,18 +173,29 @@ Bits  Field  Content
 Tags are eight bits and wrap. Tag a is newer than tag b when (a - b) mod 256
 lies in 1 to 127, and older when it lies in 128 to 255. Each stream's tags
 are expected to increase by one per crossing. A stream may skip tags. A
-crossing header that is not newer than the stream's newest crossing is
-taken as 128 or more crossings on, so every crossing that the stream holds
-is dropped (rule 2 of section 5.2).
+crossing header with tag a that is not newer than the stream's newest
+crossing b is a jump: it is taken as (a - b) mod 256 crossings on, 128 to
+255, or 256 when a equals b, so every crossing that the stream holds is
+dropped (rule 2 of section 5.2).
 
-The block's newest crossing is the newest tag that any stream has announced
-since the core reset. It moves only to a newer tag, so one header moves it
-by at most 127. A header counts for it within 11 core cycles of its
-capture. Every crossing held by any stream ages against it, and a crossing
-128 or more behind it is dropped, because its tag can no longer be told
-from the same tag one wrap later. The block learns of new crossings only
-from crossing headers, so crossings that no stream announces do not age
-anything.
+The block's newest crossing is the newest crossing that any stream has
+announced since the core reset. A header newer than it moves it to the
+header's tag, by at most 127. A jump of a stream whose newest crossing
+lies less than 128 behind the block's newest moves it to the jump's tag as
+well where that tag is not newer, by 128 to 255 crossings, or by 256 for
+the same tag, since the jump lies that far beyond it. The crossings that
+every other stream holds then lie 128 or more behind the block's newest
+crossing and are dropped, so one stream's jump drops the crossings of all
+streams. Where jumps of several streams are captured at one clk_half edge
+or at two consecutive ones, the block's newest crossing takes the first of
+them, or the newest by the tag rule of those captured together, as a jump,
+and the others as plain headers, which move it only to a newer tag. So a
+jump that every stream announces moves it once. A header counts for it
+within 11 core cycles of its capture. Every crossing held by any stream
+ages against it, and a crossing 128 or more behind it is dropped, because
+its tag can no longer be told from the same tag one wrap later. The block
+learns of new crossings only from crossing headers, so crossings that no
+stream announces do not age anything.
 
 3.4 Stream control
 ------------------
@@ -311,7 +322,10 @@ The rules below decide every case in which requests meet.
    A crossing header that is not newer than the newest crossing, or that
    comes while the stream's newest crossing lies 128 or more behind the
    block's newest, drops every crossing held the same way, one per core
-   cycle, and no event reads them meanwhile.
+   cycle, and no event reads them meanwhile. Where such a header is a jump
+   that moves the block's newest crossing (section 3.3), the crossings of
+   every other stream then lie 128 or more behind it and are dropped as
+   above.
 3. A stream starting event E skips every crossing older than T in one core
    cycle per crossing, without reading the hits. For a stale event it skips
    nothing.
@@ -353,7 +367,8 @@ but does not enter the range, because its tag cannot be told from the same
 tag one wrap later. A range is cleared when its stream finishes an event
 that is not stale and whose crossing is not older than the range's newest
 tag, or when the stream's newest crossing or the block's newest crossing
-lies 128 or more beyond the range's newest tag. Its oldest tag is moved up
+lies 128 or more beyond the range's newest tag, which a jump of the stream
+always brings (section 3.3). Its oldest tag is moved up
 so that the range never spans 128 tags or more.
 
 A stream that loses a crossing of the event's tag while it is on that event

@@ -293,30 +293,42 @@ records held before it, which are then dropped one a cycle the same way
 while the reader sees no head record. A full ring (255 entries) drops its
 oldest entry on a write, unless a read frees one in the same cycle.
 
-The crossing tracker keeps the block reference G, the newest tag of the
-crossing headers written into any ring. It registers the four lanes'
-headers, registers the newer of each lane pair, and moves G to the newer
-of the two when that tag is newer than G. Its outputs are G, the step that
-G took in the cycle (0 to 127) and a flag that G holds a tag, which the
-first header after reset sets with no step. Each hit buffer registers them
-before use, so a header reaches the lanes' copy four core cycles after its
-ring write.
+The crossing tracker keeps the block reference G, the newest crossing of
+the headers written into any ring. Each hit buffer flags a ring write that
+is a jump: a header not newer than the newest record's tag, of a stream
+that holds a record, is not aged and is not flushed. The tracker registers
+the four lanes' headers with their jump flags, registers one header of
+each lane pair, and takes one of the two. Within a pair and between the
+pairs a jump is taken before a plain header, and the newer by the tag rule
+between two of a kind. G moves to the header taken when its tag is newer
+than G, by 1 to 127, and also when it is a jump that is not newer, by 128
+to 255, or by 256 when the tags are equal. A jump that reaches the pair
+stage while G is making a jump step, or while the step of the cycle or of
+the cycle before is one, counts as a plain header: the lane judged it
+against a G that did not yet hold that step. Its outputs are G, the step
+that G took in the cycle (0 to 256, nine bits) and a flag that G holds a
+tag, which the first header after reset sets with no step. Each hit buffer
+registers them before use, so a header reaches the lanes' copy four core
+cycles after its ring write.
 
 Each stream keeps its lag, the copy of G in the previous cycle less its
-newest tag, as a nine-bit signed value. The lag moves by G's step in every
-cycle and is loaded from the copy of G at a header, read as -128 to 127.
-At a header newer than the stream's newest, the lag that the step gives is
-checked first. If it is 128 or more the stream is aged at once, and if it
-is below -128 the lag is set to -128, so a stream more than 128 ahead of a
-reference that a tag jump left behind is not read as 127 behind. A lag of
-128 or more marks the stream aged until its next header.
+newest tag, as a ten-bit signed value. The lag moves by G's step in every
+cycle. At a header of a stream that holds a record and is not aged, the
+lag is moved by the header's distance from the newest record, 1 to 127 for
+a newer tag and 128 to 256 for a jump, after the cycle's step; if the
+result is 128 or more the stream is aged at once. The lag then lies below
+zero until G reaches the header, by at most 512, because a stream writes a
+word at most every second core cycle, so at most one earlier header of the
+stream is not yet in the copy of G. Any other header loads the lag from
+the copy of G, read as -128 to 127. A lag of 128 or more marks the stream
+aged until its next header.
 
 The registers below keep the age of each stream.
 
 ============= ==== ==============================================================
 Register      Bits Content
 ============= ==== ==============================================================
-``lag``       9    G of the previous cycle less the newest tag, signed
+``lag``       10   G of the previous cycle less the newest tag, signed
 ``aged``      1    newest crossing 128 or more behind G
 ``head_aged`` 1    head record 128 or more behind G, cleared by a pop or flush
 ============= ==== ==============================================================
@@ -339,10 +351,12 @@ silent stream is not flushed, and its records age like any others.
 The loss range holds the oldest and newest tag of the stream's losses. A
 loss enters it one cycle after it happens, unless its tag lies 128 or more
 behind the newest record or behind G, or it was dropped by a rewinding
-header or as aged. The range is cleared when the stream finishes an event
-that is not stale and whose tag is not older than the range's newest, or
-when the newest record or G lies 128 or more beyond the range's newest, or
-when the stream is aged.
+header or as aged, or it happens in the cycle of a jump. The range is
+cleared when the stream finishes an event that is not stale and whose tag
+is not older than the range's newest, or when the newest record or G lies
+128 or more beyond the range's newest, or when the stream is aged. A jump
+clears it at once, since its tags then lie 128 or more behind the newest
+record even where they read as less.
 
 A sticky event flag is set when the stream loses a crossing, by any drop or
 overwrite counted, whose tag is the tag of its event while that event is
@@ -889,7 +903,8 @@ Run            Content
                stale events 127 and 128 tags behind
 ``streams``    disabled and silent streams, crossings held across a tag wrap while disabled,
                silent or awake, by every stream, crossings kept over a silence with no event
-               open, a disable with a header in flight
+               open, a disable with a header in flight, a silent stream's crossings behind a
+               jump of 128 or 161 that the other streams announce
 ``registers``  ring register access and module map writes during traffic, max_latency of hits
                that wait in the ring or the match buffer
 ``reset_core`` core reset alone in mid-traffic after an odd number of ring accesses

@@ -178,6 +178,26 @@ bench phases that fail on the RTL before them:
   induction-based equivalence check and the same bench figures cycle for
   cycle.
 
+Commits 97dc8ea and b95afb5 change the RTL a fifth time, each for bench
+phases that fail on the RTL before it:
+
+* a crossing header that its stream takes as 128 or more crossings on (a
+  jump) moves the block's newest crossing to its tag when that tag is not
+  newer, by 128 to 256 crossings, so the crossings of every other stream
+  age at once instead of meeting the events of their tags one wrap later;
+  each stream's lag follows a jump exactly, as a ten-bit value
+  (`crossing_tracker`, `hit_buffer`; `streams`, phases `jump_ages_held`
+  with jumps of 161 and 128 tags);
+* a jump clears its stream's loss range, whose tags it may pass by a wrap
+  so that they read as recent, and the event of the new crossing of such
+  a tag no longer closes with the loss flag (`hit_buffer`; `streams`,
+  phase `range_behind_jump`).
+
+Two phases of the bench expected the earlier rule, under which one
+stream's jump left the other streams' crossings alone, and now expect
+them dropped (`rewind_under_event` in `overrun`, `rewind_with_event` in
+`streams`).
+
 ## Status
 
 Release 1.8 (run 26) lays out the RTL with the fourth change; its stages
@@ -230,9 +250,17 @@ test:
   and a held crossing can still meet an event of its tag one wrap later.
 - A stream more than 128 crossings behind the others reads as ahead of the
   block's newest crossing, so its header moves that reference and ages the
-  other streams' crossings. After a jump of the whole block by 128 tags or
-  more, crossings are dropped up to 127 crossings later than their age
-  asks, never earlier.
+  other streams' crossings.
+- Jumps of several streams captured at one clk_half edge or at two
+  consecutive ones move the block's newest crossing once, to the first of
+  them (interface 3.3). Where a later one lies 128 or more crossings
+  beyond that first one, the reference trails its stream, whose crossings
+  then age later than their age asks, up to a wrap later.
+- A jump is judged against the block's newest crossing as the lane saw it
+  one core cycle before the jump's ring write. Where other streams' plain
+  headers move that reference, in the three core cycles before the jump
+  counts, by as many crossings as the jump lies beyond it or more, the
+  jump is read a wrap further on, and every crossing held is dropped.
 - A crossing that ages out, or that a rewinding header drops, while its
   event is open but before the stream has reached that event, is counted
   in `loss_count` but does not flag the event, since such tags stay out of
