@@ -763,7 +763,7 @@ SIGNOFF_LOG  := $(BUILD_DIR)/signoff.log
 PROJECT_CHECKS := four-state four-state-bad scan-flush scan-flush-bad scan-select scan-select-bad \
                   map-reset-check-final map-reset-check-bad \
                   clock-checks clock-checks-bad clock-checks-fall-bad crossing-report crossing-report-bad \
-                  utilization utilization-bad pin-map-bad
+                  utilization utilization-bad reset-pulse reset-pulse-bad pin-map-bad
 
 .PHONY: signoff
 signoff: $(RESULTS_DIR)/6_final.gds handoff

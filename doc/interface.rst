@@ -109,10 +109,11 @@ Reset          Effect
 
 A low pulse of 1 ns or longer on either reset resets every domain in its
 row. Inside the block each reset pin clears only the synchronizer flops of
-its domains. Their minimum pulse width at ss, 100 C, with the edge rates and
-pin delays of run 23's layout, asks for at most 0.77 ns at the block's pin
-(the clk_quarter synchronizer). A shorter pulse may leave some domains
-running.
+its domains. Their low pulse width at ss, 100 C, at the fall slew of each
+pin and with the pin's fall and rise delays from the port, asks for at
+most 0.997 ns at ``rst_core_n`` (the clk_half synchronizer) and 0.622 ns at
+``rst_ring_n`` (run 27, ``make reset-pulse``). A shorter pulse may leave
+some domains running.
 
 While a port's logic is in reset the port takes nothing: ``seed_ready`` is
 low, hit words are discarded and ring bytes are dropped. Each reset must be

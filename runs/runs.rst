@@ -67,7 +67,9 @@ given as row 18 by the sign-off run of its release (1.6, the commit tagged
 ``v1.6``). Row 25 is run 25, run 24's global routing stage routed again in
 detail with an antenna round in the router's session, given as row 18 by
 the sign-off run of its release (1.7, the commit tagged ``v1.7``). Row 26 is run 26, the same with a second antenna round, given as row 18
-by the sign-off run of its release (1.8, the commit tagged ``v1.8``).
+by the sign-off run of its release (1.8, the commit tagged ``v1.8``). Row 27 is run 27, from
+synthesis with the jump mends, given as row 18 by its sign-off run (not a
+release).
 
 === ======= ======= ========= ======== ======== ========= ======== ========== ========== =====
 Run Commit  WINDOWS Stage     WNS (ns) TNS (ns) Hold (ns) Overflow DRC        Area (um2) Util.
@@ -104,6 +106,7 @@ Run Commit  WINDOWS Stage     WNS (ns) TNS (ns) Hold (ns) Overflow DRC        Ar
 24  v1.6    12      sign-off  -0.206   -0.7     +0.107    29       0          2,746,021  53%
 25  v1.7    12      sign-off  -0.206   -0.5     +0.107    29       0          2,746,286  53%
 26  v1.8    12      sign-off  -0.206   -0.5     +0.107    29       0          2,746,291  53%
+27  b95afb5 12      sign-off  -0.310   -4.2     +0.117    27       0          2,748,859  53%
 === ======= ======= ========= ======== ======== ========= ======== ========== ========== =====
 
 Run 14's scripts are those of the commit that adds its record; it started
@@ -141,3 +144,4 @@ The records are:
 * ``24_age_reference.rst``: the age reference, ring framing and match loop restructure from synthesis, utilization 48.23% at the first placement, and the release 1.6 sign-off.
 * ``25_drt_antenna_round.rst``: the antenna round in the detailed router's own session (72 nets to 2), the trial round in a new session that was stopped, and the release 1.7 sign-off.
 * ``26_second_antenna_round.rst``: a second antenna round in the router's session (2 nets to none) and the release 1.8 sign-off.
+* ``27_jump_mends.rst``: the jump mends from synthesis (utilization 48.33% at the first placement), the electrical round trial on its routed database (not taken), and its sign-off run.
