@@ -7,97 +7,107 @@ module crossing_tracker (
   input  logic            clk,
   input  logic            rst_n,
 
+  // Ring write of each lane and, for a header, the lag that it gives its
+  // stream against the lane's copy of the reference
   input  logic [3:0]      write_valid,
   input  logic [3:0]      write_header,
-  input  logic [3:0]      write_jump,
-  input  logic [3:0][7:0] write_tag,
+  input  logic [3:0][9:0] write_lag,
 
   output logic            newest_known,
   output logic [7:0]      newest_tag,
   output logic [8:0]      newest_step
 );
 
-  function automatic logic newer(input logic [7:0] a, input logic [7:0] b);
-    logic [7:0] distance;
-    distance = a - b;
-    return (distance != 8'd0) & ~distance[7];
-  endfunction
-
   // ==========================================================================
-  // Header capture
+  // Placement of a header
   // ==========================================================================
 
-  // A jump is a header that its stream takes as 128 or more crossings on,
-  // from a lane whose stream is not aged.
+  // A lane copies the reference one core cycle after this block sets it,
+  // and judges a ring write's header against it. The lag that the header
+  // gives its stream is that copy less the header's place: the stream's
+  // newest crossing plus the header's distance from it (1 to 127 for a
+  // newer tag, 128 to 256 for a jump), or the header's tag by the tag rule
+  // where the stream holds no crossing or is aged. A header lies ahead of
+  // the reference by the negated lag less the steps that the reference has
+  // taken since the lane's copy, three by the time the header reaches the
+  // reference (the lane stage adds two and the last stage one). The lanes
+  // copy the same reference in the same cycle, so the header places of one
+  // cycle share it.
+  //
+  // Before a lane holds a copy of a known reference, its copy is the reset
+  // value 0 and the lag is 0 less the header's tag. Such a header is taken
+  // by the tag rule against the reference that it meets, and the newer of
+  // two by the tag rule: the reference less the tag is the reference plus
+  // that lag.
+
+  logic            known_q1;
+  logic            known_q2;
+  logic [8:0]      step_q;
   logic [3:0]      lane_valid;
-  logic [3:0]      lane_jump;
-  logic [3:0][7:0] lane_tag;
+  logic [3:0][9:0] lane_lag;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      known_q1   <= 1'b0;
+      known_q2   <= 1'b0;
+      step_q     <= 9'd0;
       lane_valid <= 4'd0;
-      lane_jump  <= 4'd0;
-      lane_tag   <= '0;
+      lane_lag   <= '0;
     end else begin
+      known_q1   <= newest_known;
+      known_q2   <= known_q1;
+      step_q     <= newest_step;
       lane_valid <= write_valid & write_header;
-      lane_jump  <= write_valid & write_header & write_jump;
-      lane_tag   <= write_tag;
+      lane_lag   <= write_lag;
     end
   end
 
-  // A jump that is not newer than the reference lies 128 to 256 crossings
-  // beyond it, ahead of any header that moves its stream by the tag rule,
-  // so a jump is preferred to such a header in the same cycle.
-  function automatic logic take_second(input logic       first_valid,
-                                       input logic       first_jump,
-                                       input logic [7:0] first_tag,
-                                       input logic       second_valid,
-                                       input logic       second_jump,
-                                       input logic [7:0] second_tag);
-    return second_valid & (~first_valid | (second_jump & ~first_jump)
-                           | ((second_jump == first_jump) & newer(second_tag, first_tag)));
+  // Of two candidates with lags a and b, the second lies further ahead
+  // when a - b is positive, and its tag is newer by the tag rule when
+  // (a - b) mod 256 lies in 1 to 127.
+  function automatic logic further(input logic placed, input logic [11:0] difference);
+    return placed ? (~difference[11] & (difference != 12'd0))
+                  : (~difference[7] & (difference[7:0] != 8'd0));
   endfunction
 
   // ==========================================================================
-  // Newer of each lane pair
+  // Furthest header of each lane pair
   // ==========================================================================
 
-  // A stream's lane judges its header against the reference that held
-  // one cycle before the ring write, and the reference takes the header
-  // three cycles after it. A jump that the reference made in those three
-  // cycles is not in the lane's judgement, so a jump header that meets one
-  // counts only as a header: it moves the reference only when it is newer.
-  // That is the case of several streams that announce the same jump within
-  // a few core cycles.
-  logic       apply_jump;
-  logic       step_jump_q;
-  logic       recent_jump;
-  logic [3:0] lane_counts;
+  // A placed header is carried as its lag against the reference of this
+  // cycle, or 0 where it lies no further than that reference, which it
+  // cannot move. A header taken by the tag rule is carried as its lag.
+  logic             lane_placed;
+  logic [10:0]      pair_steps;
+  logic [1:0]       pair_valid;
+  logic             pair_placed;
+  logic [1:0][9:0]  pair_lag;
 
-  assign recent_jump = apply_jump | newest_step[8] | newest_step[7] | step_jump_q;
-  assign lane_counts = lane_jump & {4{~recent_jump}};
-
-  logic [1:0]      pair_valid;
-  logic [1:0]      pair_jump;
-  logic [1:0][7:0] pair_tag;
+  assign lane_placed = known_q2;
+  assign pair_steps  = {2'd0, newest_step} + {2'd0, step_q};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pair_valid  <= 2'd0;
-      pair_jump   <= 2'd0;
-      pair_tag    <= '0;
-      step_jump_q <= 1'b0;
+      pair_placed <= 1'b0;
+      pair_lag    <= '0;
     end else begin
-      step_jump_q <= newest_step[8] | newest_step[7];
+      pair_placed <= lane_placed;
       for (int p = 0; p < 2; p++) begin
+        logic [11:0] difference;
+        logic [9:0]  chosen;
+        logic [10:0] moved;
+        difference = {{2{lane_lag[2*p][9]}}, lane_lag[2*p]} - {{2{lane_lag[2*p+1][9]}}, lane_lag[2*p+1]};
+        chosen = (lane_valid[2*p+1] & (~lane_valid[2*p] | further(lane_placed, difference)))
+                 ? lane_lag[2*p+1] : lane_lag[2*p];
+        moved  = {chosen[9], chosen} + pair_steps;
         pair_valid[p] <= lane_valid[2*p] | lane_valid[2*p+1];
-        if (take_second(lane_valid[2*p], lane_counts[2*p], lane_tag[2*p],
-                        lane_valid[2*p+1], lane_counts[2*p+1], lane_tag[2*p+1])) begin
-          pair_jump[p] <= lane_counts[2*p+1];
-          pair_tag[p]  <= lane_tag[2*p+1];
+        if (!lane_placed) begin
+          pair_lag[p] <= chosen;
+        end else if (moved[10]) begin
+          pair_lag[p] <= moved[9:0];
         end else begin
-          pair_jump[p] <= lane_counts[2*p];
-          pair_tag[p]  <= lane_tag[2*p];
+          pair_lag[p] <= 10'd0;
         end
       end
     end
@@ -107,26 +117,33 @@ module crossing_tracker (
   // Block reference
   // ==========================================================================
 
-  logic       best_second;
-  logic       best_valid;
-  logic       best_jump;
-  logic [7:0] best_tag;
-  logic [7:0] best_distance;
-  logic [8:0] best_step;
+  logic [1:0][11:0] ahead_lag;
+  logic [11:0]      pair_difference;
+  logic             best_second;
+  logic             best_valid;
+  logic [11:0]      best_lag;
+  logic [8:0]       best_step;
 
-  assign best_second   = take_second(pair_valid[0], pair_jump[0], pair_tag[0],
-                                     pair_valid[1], pair_jump[1], pair_tag[1]);
-  assign best_valid    = pair_valid[0] | pair_valid[1];
-  assign best_jump     = best_second ? pair_jump[1] : pair_jump[0];
-  assign best_tag      = best_second ? pair_tag[1] : pair_tag[0];
-  assign best_distance = best_tag - newest_tag;
-  assign best_step     = {(best_distance == 8'd0), best_distance};
-  assign apply_jump    = best_valid & newest_known & best_jump & ~newer(best_tag, newest_tag);
+  for (genvar p = 0; p < 2; p++) begin : g_pair
+    logic [10:0] moved;
+    logic [7:0]  tag_lag;
+    assign moved        = {pair_lag[p][9], pair_lag[p]} + {2'd0, newest_step};
+    assign tag_lag      = pair_lag[p][7:0] + newest_tag;
+    assign ahead_lag[p] = pair_placed ? {moved[10], moved} : {{4{tag_lag[7]}}, tag_lag};
+  end
+
+  assign pair_difference = ahead_lag[0] - ahead_lag[1];
+  assign best_second     = pair_valid[1] & (~pair_valid[0] | further(pair_placed, pair_difference));
+  assign best_valid      = pair_valid[0] | pair_valid[1];
+  assign best_lag        = best_second ? ahead_lag[1] : ahead_lag[0];
+  assign best_step       = 9'd0 - best_lag[8:0];
 
   // The first header after a reset sets the reference with no step, since
-  // the lanes load their distances from it. A newer header moves the
-  // reference by 1 to 127. A jump that is not newer moves it by 128 to 255,
-  // or by 256 to its own tag, since its stream lay at most 127 behind.
+  // the lanes load their lags from it. A header that lies ahead of the
+  // reference moves it there: by 1 to 127 for a newer tag, and by up to
+  // 256 for a jump, whose place is its stream's newest crossing plus 128
+  // to 256. Headers of the same crossing that meet the reference in
+  // different cycles then move it once, whichever comes first.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       newest_known <= 1'b0;
@@ -134,10 +151,10 @@ module crossing_tracker (
       newest_step  <= 9'd0;
     end else if (best_valid && !newest_known) begin
       newest_known <= 1'b1;
-      newest_tag   <= best_tag;
+      newest_tag   <= newest_tag - best_lag[7:0];
       newest_step  <= 9'd0;
-    end else if (best_valid && (best_jump || newer(best_tag, newest_tag))) begin
-      newest_tag   <= best_tag;
+    end else if (best_valid && best_lag[11]) begin
+      newest_tag   <= newest_tag - best_lag[7:0];
       newest_step  <= best_step;
     end else begin
       newest_step  <= 9'd0;

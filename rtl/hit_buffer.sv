@@ -24,12 +24,13 @@ module hit_buffer (
   input  logic [1:0]      event_ready,
   input  logic [1:0]      flush,
 
-  // Newest crossing of the block and its last step, and the ring write's
-  // header taken as 128 or more crossings on by its stream
+  // Newest crossing of the block and its last step, and the lag that the
+  // ring write's header gives its stream against the copy of the block's
+  // newest crossing
   input  logic            block_known,
   input  logic [7:0]      block_tag,
   input  logic [8:0]      block_step,
-  output logic            write_jump,
+  output logic [9:0]      write_lag,
 
   // Head crossing of each stream, compared with the crossing of each bank
   output logic [1:0]      head_valid,
@@ -61,6 +62,7 @@ module hit_buffer (
   logic [1:0]      range_loss;
   logic [1:0][1:0] bank_hit;
   logic [1:0]      stream_jump;
+  logic [1:0][9:0] stream_write_lag;
 
   // ==========================================================================
   // Block reference copy
@@ -128,8 +130,11 @@ module hit_buffer (
     logic [9:0] lag;
     logic [9:0] lag_stepped;
     logic [7:0] lag_load;
+    logic       load_behind;
+    logic [9:0] lag_loaded;
     logic [10:0] lag_estimate;
     logic       step_push;
+    logic       estimate_behind;
     logic       aged;
     logic [10:0] head_age;
     logic       head_aged;
@@ -168,8 +173,7 @@ module hit_buffer (
     assign rewind = push & (record_count != 4'd0) & ((tag_step == 8'd0) | tag_step[7] | aged);
 
     // A header not newer than the newest lies 128 to 256 crossings on, 256
-    // for the same tag. Where the stream is not aged, the crossing tracker
-    // moves the block's newest crossing to it (a jump).
+    // for the same tag (a jump), where the stream is not aged.
     assign tag_distance   = {(tag_step == 8'd0), tag_step};
     assign stream_jump[s] = rewind & ~aged & ~flush[s];
 
@@ -188,26 +192,41 @@ module hit_buffer (
     // -128 until the reference reaches the header, by at most two headers,
     // 512 crossings, since a stream writes a word at most every second core
     // cycle and the reference takes a header four core cycles after its
-    // ring write. Any other header loads the lag from the reference, read
-    // as -128 to 127.
+    // ring write. Any other header loads the lag from the reference by the
+    // tag rule, read as -127 to 128, and a header 128 behind it ages the
+    // stream at once, since that tag is not newer than the reference.
     assign lag_load     = block_tag_q - newest_next;
+    assign load_behind  = (lag_load == 8'h80);
+    assign lag_loaded   = load_behind ? 10'd128 : {{2{lag_load[7]}}, lag_load};
     assign lag_stepped  = lag + {1'b0, block_step_q};
     assign lag_estimate = {lag_stepped[9], lag_stepped} - {2'd0, tag_distance};
     assign step_push    = push & (record_count != 4'd0) & ~aged & ~block_first;
+
+    // The crossing tracker places the header by the lag that it gives the
+    // stream: the estimate for a header that moves the stream on, except a
+    // jump of a flushed stream, and otherwise the lag that the reference
+    // loads. A header that ages its stream lies 128 or more behind the
+    // reference and is given lag 0, which moves nothing. Before the copy
+    // holds a known reference, the tracker reads the loaded lag as the
+    // header's tag.
+    assign estimate_behind     = ~lag_estimate[10] & (lag_estimate[9] | lag_estimate[8] | lag_estimate[7]);
+    assign stream_write_lag[s] = (step_push & block_known_q & ~(rewind & flush[s]))
+                                 ? (estimate_behind ? 10'd0 : lag_estimate[9:0])
+                                 : lag_loaded;
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         lag  <= 10'd0;
         aged <= 1'b0;
       end else if (step_push) begin
-        if (!lag_estimate[10] && (lag_estimate[9] || lag_estimate[8] || lag_estimate[7])) begin
+        if (estimate_behind) begin
           aged <= 1'b1;
         end else begin
           lag  <= lag_estimate[9:0];
         end
       end else if (push || block_first) begin
-        lag  <= {{2{lag_load[7]}}, lag_load};
-        aged <= 1'b0;
+        lag  <= lag_loaded;
+        aged <= load_behind;
       end else if (!aged) begin
         lag  <= lag_stepped;
         aged <= ~lag_stepped[9] & (lag_stepped[8] | lag_stepped[7]);
@@ -517,7 +536,7 @@ module hit_buffer (
     end
   end
 
-  assign write_jump    = |stream_jump;
+  assign write_lag     = stream_write_lag[write_stream];
   assign bank_loss_out = bank_loss_in | lane_bank_loss;
   assign loss_inc_out  = loss_inc_in + {2'd0, lane_loss_count};
 

@@ -127,8 +127,7 @@ module roi_preselector #(
   logic [4:0][3:0]  loss_inc_chain;
   logic [3:0]       lane_write_valid;
   logic [3:0]       lane_write_header;
-  logic [3:0]       lane_write_jump;
-  logic [3:0][7:0]  lane_write_tag;
+  logic [3:0][9:0]  lane_write_lag;
   logic             block_known;
   logic [7:0]       block_tag;
   logic [8:0]       block_step;
@@ -237,7 +236,7 @@ module roi_preselector #(
       .block_known   (block_known),
       .block_tag     (block_tag),
       .block_step    (block_step),
-      .write_jump    (lane_write_jump[l]),
+      .write_lag     (lane_write_lag[l]),
       .head_valid    (ring_head_valid),
       .head_same     (ring_head_same),
       .head_older    (ring_head_older),
@@ -258,7 +257,6 @@ module roi_preselector #(
     assign lookup_module[l] = read_data[23:16];
     assign lane_write_valid[l]  = write_valid;
     assign lane_write_header[l] = write_header;
-    assign lane_write_tag[l]    = write_data[7:0];
 
     lane_reader u_lane_reader (
       .clk           (clk_core),
@@ -330,8 +328,7 @@ module roi_preselector #(
     .rst_n        (rst_core_sync_n),
     .write_valid  (lane_write_valid),
     .write_header (lane_write_header),
-    .write_jump   (lane_write_jump),
-    .write_tag    (lane_write_tag),
+    .write_lag    (lane_write_lag),
     .newest_known (block_known),
     .newest_tag   (block_tag),
     .newest_step  (block_step)

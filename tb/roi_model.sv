@@ -383,12 +383,22 @@ package roi_model_pkg;
     // Age against the block's newest crossing
     // ------------------------------------------------------------------------
 
-    // The block's newest crossing moves with every newer header, and to
-    // the tag of a jump that is not newer, by 128 to 256, and each stream's
-    // lag follows it. A header that moves its stream on keeps the exact lag
-    // of a stream more than 128 ahead. The block learns a header a few core
-    // cycles after its capture, so the bench keeps its events clear of
-    // crossings that are within those cycles of 128 behind. Where a header
+    // Lag loaded by the tag rule, -127 to 128
+    function int tag_lag(logic [7:0] reference, logic [7:0] tag);
+      logic [7:0] distance;
+      distance = reference - tag;
+      return (distance == 8'h80) ? 128 : int'($signed(distance));
+    endfunction
+
+    // A header of a stream that holds a crossing and is not aged lies at
+    // the stream's newest crossing plus its distance from it, 1 to 127, or
+    // 128 to 256 for a jump. The block's newest crossing moves there where
+    // that lies beyond it, and each stream's lag follows it. Any other
+    // header moves it only to a newer tag, and loads its stream's lag by
+    // the tag rule, 128 for a tag 128 behind, which ages the stream. The
+    // block learns a header a few core cycles after its capture, so the
+    // bench keeps its events clear of crossings that are within those
+    // cycles of 128 behind. Where a header
     // moves the block's newest crossing, the model's lag is exact at once,
     // and the block's reaches it at the stream's next header.
     function void block_header(int s, logic [7:0] tag, bit stepped, int stream_step, bit jump);
@@ -399,14 +409,16 @@ package roi_model_pkg;
         block_known = 1;
         block_tag = tag;
         foreach (streams[t]) begin
-          streams[t].aged = 0;
-          streams[t].lag = streams[t].crossings.size() > 0 ? int'($signed(8'(tag - streams[t].crossings[$].tag))) : 0;
+          streams[t].lag = streams[t].crossings.size() > 0 ? tag_lag(tag, streams[t].crossings[$].tag) : 0;
+          streams[t].aged = streams[t].lag >= 128;
+        end
+      end else if (stepped) begin
+        if (stream_step > streams[s].lag) begin
+          step = stream_step - streams[s].lag;
+          block_tag = tag;
         end
       end else if (tag_newer(tag, block_tag)) begin
         step = int'(8'(tag - block_tag));
-        block_tag = tag;
-      end else if (jump) begin
-        step = (tag == block_tag) ? 256 : int'(8'(tag - block_tag));
         block_tag = tag;
       end
       foreach (streams[t]) begin
@@ -414,11 +426,9 @@ package roi_model_pkg;
           estimate = streams[t].lag + step - stream_step;
           if (stepped && step == 0 && estimate >= 128) begin
             streams[t].aged = 1;
-          end else if (stepped && step == 0 && estimate < -128) begin
-            streams[t].lag = estimate;
           end else begin
-            streams[t].lag = int'($signed(8'(block_tag - tag)));
-            streams[t].aged = 0;
+            streams[t].lag = tag_lag(block_tag, tag);
+            streams[t].aged = streams[t].lag >= 128;
           end
         end else if (!streams[t].aged) begin
           streams[t].lag += step;

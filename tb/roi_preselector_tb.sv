@@ -2786,6 +2786,48 @@ module roi_preselector_tb;
     // with and before that header, so the header ages the stream in one of
     // them. The crossings carry no hits, because the model takes the step at
     // the capture of its header and keeps base + 1 where the block drops it.
+    // Stream r lies lag crossings behind the others, 118 to 125, and holds
+    // no hit. The others then announce base + 128, newer for them, and
+    // stream r announces it too, delay clk_half edges later: for stream r a
+    // jump of 128. Whichever header the block counts first, its newest
+    // crossing ends at base + 128, so the event of that crossing takes all
+    // ten hits, three of stream r and one of each other stream, and closes
+    // with no loss flag. Events must be newer than the event before, so
+    // the event of base + 64, with no hit, comes first. It stays open
+    // until stream r passes it with its jump.
+    task jump_meets_header(int base, int lag, int r, int delay);
+      logic [31:0] losses_before;
+      logic [31:0] value;
+      for (int s = 0; s < STREAMS; s++) begin
+        push_module(s, module_of(s, 5));
+        push_header(s, base);
+      end
+      release_stage();
+      wait_streams_idle();
+      push_event(full_window_event(base + 64));
+      bare_headers(base + 1, base + lag, ~(8'h01 << r));
+      wait_cycles(40);
+      ring_read(ADDRESS_LOSSES, losses_before);
+      for (int s = 0; s < STREAMS; s++) begin
+        if (s == r) push_idle(s, delay);
+        push_header(s, base + 128);
+        push_hits(s, base + 128, (s == r) ? 3 : 1, 0);
+      end
+      release_stage();
+      wait_streams_idle();
+      wait_cycles(20);
+      push_event(full_window_event(base + 128));
+      wait_cycles(60);
+      for (int s = 0; s < STREAMS; s++) push_header(s, base + 129);
+      release_stage();
+      finish_phase($sformatf("streams jump of stream %0d, %0d behind, %0d edges after the others' header",
+                             r, lag, delay));
+      ring_read(ADDRESS_LOSSES, value);
+      if (value != losses_before)
+        fail($sformatf("streams: loss_count grew by %0d when stream %0d caught up %0d crossings in one header",
+                       value - losses_before, r, lag));
+    endtask
+
     task header_meets_step(int base, int offset);
       logic [31:0] losses_before;
       logic [31:0] value;
@@ -2908,6 +2950,13 @@ module roi_preselector_tb;
 
       // A loss range behind a jump
       range_behind_jump(4240 + 768, 2);
+
+      // A stream 118 to 125 behind that catches up in one header, a jump
+      // for it, with the others' header of the same crossing
+      jump_meets_header(5280, 118, 2, 0);
+      jump_meets_header(5280 + 130, 125, 2, 0);
+      jump_meets_header(5280 + 2 * 130, 121, 5, 1);
+      jump_meets_header(5280 + 3 * 130, 125, 6, 2);
       final_checks("streams end");
     endtask
 
