@@ -180,23 +180,31 @@ crossing b is a jump: it is taken as (a - b) mod 256 crossings on, 128 to
 dropped (rule 2 of section 5.2).
 
 The block's newest crossing is the newest crossing that any stream has
-announced since the core reset. A header newer than it moves it to the
-header's tag, by at most 127. A jump of a stream whose newest crossing
-lies less than 128 behind the block's newest moves it to the jump's tag as
-well where that tag is not newer, by 128 to 255 crossings, or by 256 for
-the same tag, since the jump lies that far beyond it. The crossings that
-every other stream holds then lie 128 or more behind the block's newest
-crossing and are dropped, so one stream's jump drops the crossings of all
-streams. Where jumps of several streams are captured at one clk_half edge
-or at two consecutive ones, the block's newest crossing takes the first of
-them, or the newest by the tag rule of those captured together, as a jump,
-and the others as plain headers, which move it only to a newer tag. So a
-jump that every stream announces moves it once. A header counts for it
-within 11 core cycles of its capture. Every crossing held by any stream
-ages against it, and a crossing 128 or more behind it is dropped, because
-its tag can no longer be told from the same tag one wrap later. The block
-learns of new crossings only from crossing headers, so crossings that no
-stream announces do not age anything.
+announced since the core reset. A header of a stream that holds a crossing
+and is not aged lies at the stream's newest crossing plus the header's
+distance from it: 1 to 127 crossings on for a newer tag, 128 to 256 for a
+jump. It moves the block's newest crossing to that place where the place
+lies beyond it. So a jump of a stream whose newest crossing lies L
+crossings behind the block's newest moves the block's newest by the jump's
+distance less L, where that is positive, up to 256 crossings, to the
+jump's tag. Any other header, of a stream that holds no crossing or is
+aged, moves the block's newest crossing to the header's tag where that tag
+is newer, by at most 127. A header of such a stream that is not newer
+places the stream behind the block's newest crossing by the tag rule, 0 to
+128 crossings, so one 128 behind leaves the stream aged. Headers of
+several streams move the block's newest crossing to the furthest place
+that they announce, whichever counts first: a jump that every stream
+announces moves it once, and a stream that catches up in one jump with the
+other streams' header of the same crossing leaves it at that crossing. A
+jump that moves the block's newest crossing by 128 or more leaves the
+crossings that the other streams hold 128 or more behind it, and they are
+dropped, so one stream's jump drops the crossings of every stream that was
+level with it. A header counts for it within 11 core cycles of its
+capture. Every crossing held by any stream ages against it, and a crossing
+128 or more behind it is dropped, because its tag can no longer be told
+from the same tag one wrap later. The block learns of new crossings only
+from crossing headers, so crossings that no stream announces do not age
+anything.
 
 3.4 Stream control
 ------------------
@@ -323,10 +331,10 @@ The rules below decide every case in which requests meet.
    A crossing header that is not newer than the newest crossing, or that
    comes while the stream's newest crossing lies 128 or more behind the
    block's newest, drops every crossing held the same way, one per core
-   cycle, and no event reads them meanwhile. Where such a header is a jump
-   that moves the block's newest crossing (section 3.3), the crossings of
-   every other stream then lie 128 or more behind it and are dropped as
-   above.
+   cycle, and no event reads them meanwhile. Where such a header is a jump,
+   the block's newest crossing moves to the jump's place (section 3.3), and
+   the crossings of every other stream that then lie 128 or more behind it
+   are dropped as above.
 3. A stream starting event E skips every crossing older than T in one core
    cycle per crossing, without reading the hits. For a stale event it skips
    nothing.

@@ -294,22 +294,28 @@ while the reader sees no head record. A full ring (255 entries) drops its
 oldest entry on a write, unless a read frees one in the same cycle.
 
 The crossing tracker keeps the block reference G, the newest crossing of
-the headers written into any ring. Each hit buffer flags a ring write that
-is a jump: a header not newer than the newest record's tag, of a stream
-that holds a record, is not aged and is not flushed. The tracker registers
-the four lanes' headers with their jump flags, registers one header of
-each lane pair, and takes one of the two. Within a pair and between the
-pairs a jump is taken before a plain header, and the newer by the tag rule
-between two of a kind. G moves to the header taken when its tag is newer
-than G, by 1 to 127, and also when it is a jump that is not newer, by 128
-to 255, or by 256 when the tags are equal. A jump that reaches the pair
-stage while G is making a jump step, or while the step of the cycle or of
-the cycle before is one, counts as a plain header: the lane judged it
-against a G that did not yet hold that step. Its outputs are G, the step
-that G took in the cycle (0 to 256, nine bits) and a flag that G holds a
-tag, which the first header after reset sets with no step. Each hit buffer
-registers them before use, so a header reaches the lanes' copy four core
-cycles after its ring write.
+the headers written into any ring. Each hit buffer passes, with a ring
+write's header, the lag that the header gives its stream against the
+buffer's copy of G, G as it stood in the core cycle before the ring write:
+the stream's lag moved by the header's distance for a header of a stream
+that holds a record and is not aged (except a jump of a flushed stream), 0
+for such a header that ages its stream, and otherwise the lag loaded from
+the copy by the tag rule. The negated lag is how far the header's place
+lies beyond the copy. The tracker registers the four lanes' headers with
+their lags, adds the two steps that G has taken since the copy, and
+registers the furthest header of each lane pair as a ten-bit lag against
+the G of that cycle, or 0 where the header lies no further than that G; in
+the next cycle it adds the cycle's step and takes the furthest of the two
+pairs. G moves by the negated lag where that is positive, to the header's
+tag: by 1 to 127 for a newer tag and by up to 256 for a jump. Headers of
+one crossing that meet G in different cycles therefore move it once. Until
+the lanes hold a copy of a known G, their copy is the reset value 0, the
+loaded lag is 0 less the header's tag, and the tracker takes such headers
+by the tag rule against G, the newer of two by the tag rule. Its outputs
+are G, the step that G took in the cycle (0 to 256, nine bits) and a flag
+that G holds a tag, which the first header after reset sets with no step.
+Each hit buffer registers them before use, so a header reaches the lanes'
+copy four core cycles after its ring write.
 
 Each stream keeps its lag, the copy of G in the previous cycle less its
 newest tag, as a ten-bit signed value. The lag moves by G's step in every
@@ -320,8 +326,9 @@ result is 128 or more the stream is aged at once. The lag then lies below
 zero until G reaches the header, by at most 512, because a stream writes a
 word at most every second core cycle, so at most one earlier header of the
 stream is not yet in the copy of G. Any other header loads the lag from
-the copy of G, read as -128 to 127. A lag of 128 or more marks the stream
-aged until its next header.
+the copy of G by the tag rule, read as -127 to 128, and a lag of 128
+loaded this way ages the stream at once. A lag of 128 or more marks the
+stream aged until its next header.
 
 The registers below keep the age of each stream.
 
@@ -904,7 +911,9 @@ Run            Content
 ``streams``    disabled and silent streams, crossings held across a tag wrap while disabled,
                silent or awake, by every stream, crossings kept over a silence with no event
                open, a disable with a header in flight, a silent stream's crossings behind a
-               jump of 128 or 161 that the other streams announce
+               jump of 128 or 161 that the other streams announce, a loss range behind a jump,
+               a stream 118 to 125 behind that catches up in one jump at the other streams'
+               header of that crossing, at its clk_half edge and one and two edges later
 ``registers``  ring register access and module map writes during traffic, max_latency of hits
                that wait in the ring or the match buffer
 ``reset_core`` core reset alone in mid-traffic after an odd number of ring accesses
