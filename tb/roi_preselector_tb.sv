@@ -3239,6 +3239,40 @@ module roi_preselector_tb;
       wait_streams_idle();
     endtask
 
+    // After a core reset the other streams announce crossing base first,
+    // which sets the block's newest crossing, and stream r then announces
+    // base - 124 with three hits. That crossing lies 124 behind the block's
+    // newest, so the event of base - 124, the first after the reset, takes
+    // the three hits. A block's newest crossing set 4 or more beyond base
+    // would age the stream at once (a header 128 behind).
+    task held_behind_first(int base, int r);
+      wait_streams_idle();
+      wait_events_closed("reset_core before the reset under no traffic");
+      core_reset_pulse(0.3 * core_period, 20, -1);
+      after_reset("reset_core reset under no traffic");
+      for (int s = 0; s < STREAMS; s++) begin
+        push_idle(s, (s == r) ? 12 : 4);
+        push_module(s, module_of(s, 0));
+        if (s == r) begin
+          push_header(s, base - 124);
+          push_hits(s, base - 124, 3, 0);
+        end else begin
+          push_header(s, base);
+        end
+      end
+      release_stage();
+      wait_streams_idle();
+      wait_cycles(40);
+      push_event(full_window_event(base - 124));
+      wait_cycles(40);
+      push_header(r, base - 123);
+      release_stage();
+      wait_streams_idle();
+      for (int s = 0; s < STREAMS; s++) push_header(s, base + 1);
+      release_stage();
+      finish_phase($sformatf("reset_core stream %0d's first crossing 124 behind the first header", r));
+    endtask
+
     task test_reset_core();
       logic [31:0] value;
       setup();
@@ -3284,6 +3318,7 @@ module roi_preselector_tb;
       reset_in_window_load(280, "reset_core window load");
       wait_cycles(20);
       clean_phase(282, 5, 30, 30, 16, "reset_core clean");
+      held_behind_first(304, 6);
       final_checks("reset_core end");
       if (phase_checks < 100) fail("reset_core: too few clock phases were measured");
     endtask

@@ -182,16 +182,23 @@ bench phases that fail on the RTL before them:
   induction-based equivalence check and the same bench figures cycle for
   cycle.
 
-Commits 97dc8ea and b95afb5 change the RTL a fifth time, each for bench
-phases that fail on the RTL before it:
+Commits 97dc8ea, b95afb5 and 1212efc change the RTL a fifth time, each for
+bench phases that fail on the RTL before it:
 
-* a crossing header that its stream takes as 128 or more crossings on (a
-  jump) moves the block's newest crossing to its tag when that tag is not
-  newer, by 128 to 256 crossings, so the crossings of every other stream
-  age at once instead of meeting the events of their tags one wrap later;
-  each stream's lag follows a jump exactly, as a ten-bit value
-  (`crossing_tracker`, `hit_buffer`; `streams`, phases `jump_ages_held`
-  with jumps of 161 and 128 tags);
+* a crossing header of a stream that holds a crossing and is not aged lies
+  at the stream's newest crossing plus its distance from it, 128 to 256
+  crossings for a header that is not newer (a jump), and the block's
+  newest crossing moves to the furthest place that any header announces
+  (interface 3.3). The crossings of the other streams then age against it
+  at once instead of meeting the events of their tags one wrap later, and
+  headers of one crossing move it once, whichever counts first. Each
+  stream's lag follows every header exactly, as a ten-bit value, and a
+  header loaded by the tag rule 128 behind the block's newest crossing
+  ages its stream (`crossing_tracker`, `hit_buffer`; `streams`, phases
+  `jump_ages_held` with jumps of 161 and 128 tags, and
+  `jump_meets_header`, a stream 118 to 125 behind that catches up in one
+  jump at the other streams' header of that crossing, at the same clk_half
+  edge and one and two edges later);
 * a jump clears its stream's loss range, whose tags it may pass by a wrap
   so that they read as recent, and the event of the new crossing of such
   a tag no longer closes with the loss flag (`hit_buffer`; `streams`,
@@ -264,16 +271,6 @@ test:
 - A stream more than 128 crossings behind the others reads as ahead of the
   block's newest crossing, so its header moves that reference and ages the
   other streams' crossings.
-- Jumps of several streams captured at one clk_half edge or at two
-  consecutive ones move the block's newest crossing once, to the first of
-  them (interface 3.3). Where a later one lies 128 or more crossings
-  beyond that first one, the reference trails its stream, whose crossings
-  then age later than their age asks, up to a wrap later.
-- A jump is judged against the block's newest crossing as the lane saw it
-  one core cycle before the jump's ring write. Where other streams' plain
-  headers move that reference, in the three core cycles before the jump
-  counts, by as many crossings as the jump lies beyond it or more, the
-  jump is read a wrap further on, and every crossing held is dropped.
 - A crossing that ages out, or that a rewinding header drops, while its
   event is open but before the stream has reached that event, is counted
   in `loss_count` but does not flag the event, since such tags stay out of
