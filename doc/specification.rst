@@ -916,7 +916,8 @@ Run            Content
                header of that crossing, at its clk_half edge and one and two edges later
 ``registers``  ring register access and module map writes during traffic, max_latency of hits
                that wait in the ring or the match buffer
-``reset_core`` core reset alone in mid-traffic after an odd number of ring accesses
+``reset_core`` core reset alone in mid-traffic after an odd number of ring accesses, a stream's
+               first crossing 124 behind the first header after a reset under no traffic
 ``reset_ring`` ring reset alone in mid-traffic, ring access in the first cycle after release,
                release inside a run of packets at every byte position
 ``random``     long random traffic
