@@ -94,12 +94,16 @@ module crossing_tracker (
     end else begin
       pair_placed <= lane_placed;
       for (int p = 0; p < 2; p++) begin
+        logic [9:0]  lag_first;
+        logic [9:0]  lag_second;
         logic [11:0] difference;
         logic [9:0]  chosen;
         logic [10:0] moved;
-        difference = {{2{lane_lag[2*p][9]}}, lane_lag[2*p]} - {{2{lane_lag[2*p+1][9]}}, lane_lag[2*p+1]};
+        lag_first  = lane_lag[2*p];
+        lag_second = lane_lag[2*p+1];
+        difference = {{2{lag_first[9]}}, lag_first} - {{2{lag_second[9]}}, lag_second};
         chosen = (lane_valid[2*p+1] & (~lane_valid[2*p] | further(lane_placed, difference)))
-                 ? lane_lag[2*p+1] : lane_lag[2*p];
+                 ? lag_second : lag_first;
         moved  = {chosen[9], chosen} + pair_steps;
         pair_valid[p] <= lane_valid[2*p] | lane_valid[2*p+1];
         if (!lane_placed) begin
