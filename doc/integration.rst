@@ -19,9 +19,9 @@ macro in sky130hd, implemented for 75 MHz at the slow corner (ss, 1.60 V,
 100 C), with seven SRAM macros inside. The ports and registers are defined
 in the interface document and the design behind them in the specification.
 
-Figures marked (run 27) were measured on implementation run 27, the
-layout of the RTL with the jump mends, and in the sign-off run on its
-final database. Run 27 is not a release (section 7.2). The
+Figures marked (run 28) were measured on implementation run 28, the
+layout of the RTL with the header places, and in the sign-off run on its
+final database. Run 28 is not a release (section 7.2). The
 hand-off views were written from that database with the parasitics that
 sign-off extracted from it. The outline, pins and power grid below are
 those of the release.
@@ -76,7 +76,7 @@ File                                 Content
 Every signal pin lies on the die edge of its interface. West and east pins
 are met3 shapes of 2.0 x 0.3 um, and south and north pins met2 shapes of
 0.28 x 2.0 um, all on the routing track grid. The table below is generated
-from the hand-off abstract (run 27). Positions are pin centres in um from
+from the hand-off abstract (run 28). Positions are pin centres in um from
 the die's south-west corner, y on the west and east edges and x on the
 south and north edges. Count is the number of pins, and for VDD and VSS the
 number of feed pins on that edge.
@@ -147,20 +147,20 @@ sustained workload run simulated on the final netlist at the sign-off
 period.
 
 ==================== ==================== =====
-Figure               Run 27               Limit
+Figure               Run 28               Limit
 ==================== ==================== =====
-Power                157.1 mW
+Power                156.7 mW
 Power of the SRAMs   81.4 mW
-Static drop on VDD   0.44% (7.84 mV)      3%
-Static drop on VSS   0.44% (7.87 mV)      3%
+Static drop on VDD   0.43% (7.80 mV)      3%
+Static drop on VSS   0.43% (7.82 mV)      3%
 ==================== ==================== =====
 
 Each SRAM is taken at the power of its typical Liberty view plus 8 mW, as
 the specification's limits require, so the SRAMs' 81.4 mW holds 56.0 mW of
-allowance and 25.4 mW from Liberty (run 27). Power and drop are therefore
+allowance and 25.4 mW from Liberty (run 28). Power and drop are therefore
 estimates. Glitch power is left out, because the activity comes from a
 simulation without cell delays. The worst drop on both nets lies at the
-hit buffer SRAM of lane 1, at (1,274.77, 420.78) um (run 27). The drop of
+hit buffer SRAM of lane 1, at (1,274.77, 420.78) um (run 28). The drop of
 the chip grid up to the feed pins adds to the block's own.
 
 4 Clocks and resets
@@ -192,31 +192,31 @@ mode both exported pins carry scan_clk, and clk_ring is not used.
 
 The latency of each exported clock from the rising edge of clk_core at its
 pin to the rising edge at the exported pin is given below, from early to
-late, with the derates of the functional constraints (run 27). The timing
+late, with the derates of the functional constraints (run 28). The timing
 view in section 6.1 gives both edges.
 
 =================== ============== ============== ==============
 Clock               Slow (ns)      Typical (ns)   Fast (ns)
 =================== ============== ============== ==============
-``clk_half_out``    3.087 to 3.414 1.677 to 1.854 1.123 to 1.242
-``clk_quarter_out`` 3.510 to 3.881 1.931 to 2.135 1.291 to 1.427
+``clk_half_out``    3.165 to 3.500 1.726 to 1.908 1.156 to 1.278
+``clk_quarter_out`` 3.472 to 3.840 1.903 to 2.104 1.273 to 1.407
 =================== ============== ============== ==============
 
 The clock checks on the final database with the sign-off parasitics gave
-the figures listed below (run 27). Latencies run from the clock's input pin
+the figures listed below (run 28). Latencies run from the clock's input pin
 to its sinks, SRAM clock pins included, and from ``clk_core`` for the
 divided clocks.
 
 ========================================== ============== ============== ============== ======
 Figure (ns)                                Slow           Typical        Fast           Target
 ========================================== ============== ============== ============== ======
-clk_core latency                           2.894 to 3.505 1.623 to 1.985 1.092 to 1.331 3.5
-clk_half latency                           3.215 to 3.392 1.743 to 1.852 1.166 to 1.242 4.0
-clk_quarter latency                        3.710 to 3.770 2.038 to 2.077 1.360 to 1.389 4.0
-clk_ring latency                           1.794 to 2.034 0.976 to 1.122 0.644 to 0.745
-clk_core skew                              0.610          0.362          0.239          0.6
-``clk_half_out`` against port registers    0.101          0.055          0.038          0.5
-``clk_quarter_out`` against port registers 0.081          0.046          0.032          0.5
+clk_core latency                           2.890 to 3.552 1.623 to 2.007 1.100 to 1.343 3.5
+clk_half latency                           3.264 to 3.420 1.773 to 1.867 1.187 to 1.253 4.0
+clk_quarter latency                        3.663 to 3.732 2.005 to 2.048 1.339 to 1.370 4.0
+clk_ring latency                           1.871 to 2.135 1.007 to 1.171 0.665 to 0.774
+clk_core skew                              0.662          0.384          0.244          0.6
+``clk_half_out`` against port registers    0.165          0.093          0.063          0.5
+``clk_quarter_out`` against port registers 0.092          0.052          0.036          0.5
 ========================================== ============== ============== ============== ======
 
 4.2 Resets
@@ -276,17 +276,17 @@ and ``clk_ring`` low while the chains shift.
 Eight chains run from ``scan_in[c]`` to ``scan_out[c]``, stitched by
 placement (specification, section 4.5). The scan flush simulation of the
 final netlist shifted a pattern through every chain, each in exactly as
-many cycles as it has flops. Their lengths are given below (run 27).
+many cycles as it has flops. Their lengths are given below (run 28).
 
 ===== ===== ===== ===== ===== ===== ===== ===== =====
 Chain 0     1     2     3     4     5     6     7
 ===== ===== ===== ===== ===== ===== ===== ===== =====
-Flops 1,338 1,338 1,338 1,338 1,338 1,338 1,338 1,338
+Flops 1,340 1,340 1,340 1,340 1,340 1,340 1,340 1,341
 ===== ===== ===== ===== ===== ===== ===== ===== =====
 
-The hand-off netlist holds 10,704 scan flops and 18 lockup latches
+The hand-off netlist holds 10,721 scan flops and 18 lockup latches
 (sky130_fd_sc_hd__dlxtn) where a chain passes from one clock tree to the
-next (run 27).
+next (run 28).
 
 6 Interface timing
 ==================
@@ -296,7 +296,7 @@ next (run 27).
 
 The port budgets that the block is timed against are given in the
 interface document, section 1. The timing view below is generated from the
-routed block of run 27 for the owners of the deserializers, the serializer,
+routed block of run 28 for the owners of the deserializers, the serializer,
 the trigger interface and the register ring.
 
 .. include:: timing_view.rst
@@ -305,26 +305,26 @@ the trigger interface and the register ring.
 -----------------------------------------------------
 
 The crossing report (``crossings_slow.rpt``, ``crossings_fast.rpt``, in the
-hand-off and, for run 27, in the doc folder) lists
+hand-off and, for run 28, in the doc folder) lists
 every path between clk_core and a divided clock with its launch and capture
 latency, skew and setup and hold slack, at the slow and the fast corner.
 Latencies are taken midway between the setup and the hold path, and skew is
 the capture latency less the launch latency. The totals by clock pair are
-given below, with the worst slack and skew of each pair in ns (run 27).
+given below, with the worst slack and skew of each pair in ns (run 28).
 
 =========== =========== ===== ========= ========== ========= ========= ========== ========= =========
 Launch      Capture     Paths Endpoints Slow setup Slow hold Slow skew Fast setup Fast hold Fast skew
 =========== =========== ===== ========= ========== ========= ========= ========== ========= =========
-clk_core    clk_half    291   291       +3.597     +0.953    -0.136    +5.072     +0.327    -0.106
-clk_core    clk_quarter 61    61        +8.919     +0.515    +0.501    +10.877    +0.117    +0.145
-clk_half    clk_core    232   216       +9.393     +0.995    -0.456    +11.824    +0.219    -0.144
+clk_core    clk_half    291   291       +3.680     +0.865    +0.242    +5.105     +0.293    -0.098
+clk_core    clk_quarter 61    61        +8.952     +1.203    +0.527    +10.889    +0.367    +0.159
+clk_half    clk_core    232   216       +9.097     +1.011    -0.404    +11.750    +0.211    -0.114
 clk_quarter clk_core    0     0
 =========== =========== ===== ========= ========== ========= ========= ========== ========= =========
 
 Every path has positive setup and hold slack at both corners, and every
 path meets the skew target of 0.6 ns at both ends. The worst skew is
-+0.501 ns at the slow corner and +0.145 ns at the fast corner, both from
-clk_core to clk_quarter (run 27). The steps of the scan chains
++0.527 ns at the slow corner and +0.159 ns at the fast corner, both from
+clk_core to clk_quarter (run 28). The steps of the scan chains
 from a lockup latch into the scan input of a flop on another clock carry
 data in shift mode only and are false paths of the functional constraints,
 so the report does not list them. Paths that start at an input port or lie under a path delay bound
@@ -344,39 +344,45 @@ timing figure that rests on an SRAM arc is therefore an estimate, and so
 are power and IR drop (section 3.3). The SRAM views also limit the slew
 at address and write mask pins to 0.04 ns, which no cell of the library
 meets, so the constraints hold those pins to the design limit of 0.750 ns.
-DRC checked the SRAMs as black boxes, and density was not checked (run 27).
+DRC checked the SRAMs as black boxes, and density was not checked (run 28).
 
 7.2 Open items
 --------------
 
 The block is not signed off. The sign-off run on the final database of
-run 27 left the items below open, and they stand in the sign-off
+run 28 left the items below open, and they stand in the sign-off
 configuration's pending list with their figures. Release 1.8 (run 26, the
-RTL before the jump mends) met setup to -0.206 ns, slew, and clk_core
-insertion and skew. Crossing skew, clock slew, capacitance and the
-antenna rules are met, and the project's clock checks pass at tt and ff.
+RTL before the jump mends) met setup to -0.206 ns, recovery, slew, and
+clk_core insertion and skew. Crossing skew, clock slew, capacitance and
+the antenna rules are met, and the project's clock checks pass at tt and
+ff.
 
-================ ================================================================= ======== ======
-Item             Figure (run 27)                                                   Limit    Status
-================ ================================================================= ======== ======
-Setup, func mode -0.310 ns at ss on 64 of 28,018 endpoints (TNS -4.22 ns), at the  0        open
-                 enables of cloned seed queue clock gates
-Slew, ss         12 pins over on two nets, worst 1.053 ns at antenna diode pins,   0.75 ns  open
-                 in both modes
-clk_core, ss     insertion 3.505 ns, skew 0.610 ns (project clock checks)          3.5, 0.6 open
-================ ================================================================= ======== ======
+=================== ============================================================== ======== ======
+Item                Figure (run 28)                                                Limit    Status
+=================== ============================================================== ======== ======
+Setup, func mode    -0.414 ns at ss on 24 of 28,017 endpoints (TNS -1.62 ns), at   0        open
+                    the end of lane 2's match loop
+Recovery, func mode -0.234 ns at ss on 28 of 3,525 reset endpoints (-5.28 ns in    0        open
+                    all), core reset release to seed and window loader registers
+Slew, ss            3 pins over in lane 1's hit buffer, worst 0.783 ns, in both    0.75 ns  open
+                    modes
+clk_core, ss        insertion 3.552 ns, skew 0.662 ns (project clock checks)       3.5, 0.6 open
+=================== ============================================================== ======== ======
 
-The worst setup path lies inside the clk_core domain and runs from a seed
-queue's state (``g_seed[9].u_queue/entry_valid[2]``) to the enables of the
-cloned clock gates ``ctree_core_gate_8_12`` to ``_15``, whose clock pins
-stand 0.79 ns earlier in the tree than the launch flop. Hold in the
-functional mode is met at every corner, the worst at +0.117 ns at ff, and
-shift mode meets setup and hold at every corner.
+The worst setup path lies inside the clk_core domain and runs from lane
+2's coordinate (``g_lane[2].u_coordinate/tok_phi[3]``) through the match
+loop to ``u_window_compare/g_lane[2].head_front[13]``, whose clock pin
+stands 0.583 ns earlier in the tree than the launch flop's. The recovery
+misses follow the release of the core reset from its clk_core
+synchronizer over 13.08 ns of delay cell and repeaters, so at the slow
+corner those registers are not timed to leave reset in the same core
+cycle as the others. Hold in the functional mode is met at every corner,
+the worst at +0.077 ns at ff, and shift mode meets setup and hold at every
+corner.
 
-The first global route left 27 overflow markers, and the last incremental
-route of the global routing stage 3, on the top edge of the hit buffer
-SRAM of lane 1 and on module map copy A. Detailed routing ended with no
-violation.
+The first global route left 20 overflow markers, and the last incremental
+route of the global routing stage 4, on the top edges of the hit buffer
+SRAMs of lanes 0 and 1. Detailed routing ended with no violation.
 
 8 Timing model
 ==============
@@ -418,5 +424,5 @@ Each model is read back into OpenSTA under a parent design that carries the
 block's port delays and loads, and compared with the routed block at
 nominal delays on 32 figures: both exported clock latencies, early and late,
 and the setup and hold slack of 14 ports across the interfaces. The
-tolerance is 0.050 ns. The largest difference was -0.002 ns at the slow
-corner, +0.001 ns at the typical and +0.001 ns at the fast corner (run 27).
+tolerance is 0.050 ns. The largest difference was +0.002 ns at the slow
+corner, +0.001 ns at the typical and +0.001 ns at the fast corner (run 28).

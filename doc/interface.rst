@@ -111,8 +111,8 @@ A low pulse of 1 ns or longer on either reset resets every domain in its
 row. Inside the block each reset pin clears only the synchronizer flops of
 its domains. Their low pulse width at ss, 100 C, at the fall slew of each
 pin and with the pin's fall and rise delays from the port, asks for at
-most 0.997 ns at ``rst_core_n`` (the clk_half synchronizer) and 0.622 ns at
-``rst_ring_n`` (run 27, ``make reset-pulse``). A shorter pulse may leave
+most 0.889 ns at ``rst_core_n`` (the clk_core synchronizer) and 0.625 ns at
+``rst_ring_n`` (run 28, ``make reset-pulse``). A shorter pulse may leave
 some domains running.
 
 While a port's logic is in reset the port takes nothing: ``seed_ready`` is

@@ -145,3 +145,4 @@ The records are:
 * ``25_drt_antenna_round.rst``: the antenna round in the detailed router's own session (72 nets to 2), the trial round in a new session that was stopped, and the release 1.7 sign-off.
 * ``26_second_antenna_round.rst``: a second antenna round in the router's session (2 nets to none) and the release 1.8 sign-off.
 * ``27_jump_mends.rst``: the jump mends from synthesis (utilization 48.33% at the first placement), the electrical round trial on its routed database (not taken), and its sign-off run.
+* ``28_header_places.rst``: the header places from synthesis (utilization 48.40% at the first placement), global routing at the maximum extraction rules (run 28b, trial, not taken), and its sign-off runs.

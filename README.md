@@ -12,7 +12,7 @@ asynchronous register ring clock and scan_clk in shift mode.
 
 ![Routed layout](doc/images/routed.png)
 
-The picture shows the routed GDS of run 27, the layout of the RTL at the
+The picture shows the routed GDS of run 28, the layout of the RTL at the
 head of the repository (`make gds-picture`): met1 in blue, met2 red, met3
 green, met4 brown; the red blocks are the SRAMs' own met2. The hit buffer
 SRAMs and the module map copies stand in rows about 200 um from the south
@@ -22,31 +22,34 @@ between the rows, densest in its east half, and met1 power rails fill the
 strips that hold no logic. `doc/images/placed.png` (`make picture`) shows
 the placement of run 08's global routing stage, and
 `doc/images/congestion.png` (`make congestion-picture`) the overflow
-markers of run 27's global routing stage report, which holds the stage's
+markers of run 28's global routing stage report, which holds the stage's
 last incremental route.
 
 ## Layout of the RTL at the head
 
-Run 27 (`runs/27_jump_mends.rst`) lays out the RTL at the head of the
-repository, with the fifth RTL change below, from synthesis with run 26's
+Run 28 (`runs/28_header_places.rst`) lays out the RTL at the head of the
+repository, with the fifth RTL change below, from synthesis with run 27's
 flow. Its abstract and timing models are committed under `views/`. `make
-release-views RELEASE_RUN=27` and `make signoff SIGNOFF_ARGS=--record`
-ran once on its final database, with `build/` holding run 27's stage
-results, so that no flow stage ran again; `runs/signoff.csv` and
-`signoff/pending` hold that run. Run 27 is not a release: against release
-1.8 its setup at ss, slew at ss, clk_core insertion and skew at ss,
-utilization at the first placement and the global routing stage's last
-overflow are worse (Status, below). No ECO script or metal patch of an
-earlier layout exists, so none is kept outside the build.
+release-views RELEASE_RUN=28` and `make signoff SIGNOFF_ARGS=--record`
+ran on its final database, with `build/` holding run 28's stage results,
+so that no flow stage ran again, and `signoff run --record` ran once more
+after the recovery row was added to `signoff/pending`; `runs/signoff.csv`
+and `signoff/pending` hold that run. Run 28 is not a release: against
+release 1.8 its setup at ss (and now recovery at ss), slew at ss, clk_core
+insertion and skew at ss, utilization at the first placement and the
+global routing stage's last overflow are worse (Status, below). No ECO
+script or metal patch of an earlier layout exists, so none is kept
+outside the build.
 
-**The block is not signed off.** The sign-off command's verdict on run 27
+**The block is not signed off.** The sign-off command's verdict on run 28
 was SIGNOFF OPEN: 28 checks passed, DRC, LVS, antenna, clocks, crossings,
-rebuilt, rtl, gatesim, equiv and IR drop among them; slack (setup at ss)
-and electrical (slew at ss) stayed open on their pending rows. Frozen,
-levels, faults and record had nothing to judge. The project's clock
-checks failed at ss and its utilization check failed (listed misses,
-below); every other project check passed and every failing case behaved
-as it must, so `make signoff` ended with an error. The datasheet for chip
+rebuilt, rtl, gatesim, equiv and IR drop among them; slack (setup and
+recovery at ss) and electrical (slew at ss) stayed open on their pending
+rows. Frozen, levels, faults and record had nothing to judge. The
+project's clock checks
+failed at ss and its utilization check failed (listed misses, below);
+every other project check passed and every failing case behaved as it
+must, so `make signoff` ended with an error. The datasheet for chip
 integration is `doc/integration.rst`.
 
 ## Release 1.8
@@ -63,36 +66,36 @@ before it.
 ## Targets and results
 
 The figures below come from the runs named in the last column: "sign-off"
-is the `make signoff` on run 27's final database and "run 27" the flow
-run itself. Figures that rest on the SRAMs' typical-only timing views are
+is the sign-off on run 28's final database and "run 28" the flow run
+itself. Figures that rest on the SRAMs' typical-only timing views are
 estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Compare throughput, sustained workload | at least 3,900 hits per kcycle | 3,937 | sign-off, `make bench` |
 | Port capture to queue latency | at most 12 core cycles | 11 (10 for the first stream of a lane) | sign-off |
-| Coverage, lines and branches | 90% each | 100% (1,128 lines, 471 branches) | sign-off |
+| Coverage, lines and branches | 90% each | 100% (1,141 lines, 482 branches) | sign-off |
 | Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20; the survivor, the window loader's fill_valid never reset, is equivalent to the design (`runs/11_clock_tap.rst`) | sign-off |
-| Logic cells at synthesis | about 37,000 (estimate), at most 74,000 | 58,655 without buffers and ties | run 27 |
-| Utilization at first placement | 46% | 48.33% at the first placement (`scripts/utilization.tcl`), 0.33 points beyond the check's 2 (missed, listed in `signoff/pending`; release 1.8: 48.23%); 53% on the final database | run 27 |
-| Placed setup slack, slow corner, ideal clocks | within 0.67 ns of zero | +0.029 ns after detailed placement (setup margin 0.10 ns) | run 27 |
-| Placed hold slack, fast corner | not negative | +0.052 ns | run 27 |
-| Scan chains | eight, balanced, flushed | 8 chains of 1,338 flops, 10,704 flops, 18 lockup latches, flush passed on the final netlist | sign-off, `make scan-flush` |
+| Logic cells at synthesis | about 37,000 (estimate), at most 74,000 | 58,656 without buffers and ties | run 28 |
+| Utilization at first placement | 46% | 48.40% at the first placement (`scripts/utilization.tcl`), 0.40 points beyond the check's 2 (missed, listed in `signoff/pending`; release 1.8: 48.23%); 53.43% on the final database | run 28 |
+| Placed setup slack, slow corner, ideal clocks | within 0.67 ns of zero | -0.154 ns after detailed placement (setup margin 0.10 ns) | run 28 |
+| Placed hold slack, fast corner | not negative | +0.051 ns | run 28 |
+| Scan chains | eight, balanced, flushed | 8 chains of 1,340 flops (one of 1,341), 10,721 flops, 18 lockup latches, flush passed on the final netlist | sign-off, `make scan-flush` |
 | Four-state simulation after reset | no unknown control output | passed on the RTL and on the final netlist | sign-off |
 | Module map port 0 under reset | no reset changes an input between edges | passed on the synthesized netlist and the final database | sign-off, `make map-reset-check` |
-| Shortest reset pulse (interface 2.2) | 1 ns | 0.997 ns at `rst_core_n`, 0.622 ns at `rst_ring_n`, at ss | sign-off, `make reset-pulse` |
-| Insertion delay, slow corner | 3.5 ns clk_core, 4.0 ns divided | clk_core 3.505 ns at ss (missed; release 1.8: 3.433 ns), met at tt and ff; clk_half 3.392 ns, clk_quarter 3.770 ns | sign-off, `make clock-checks` |
-| Skew in each domain | 0.6 ns | clk_core 0.610 ns at ss (missed; release 1.8: 0.593 ns), 0.362 ns at tt, 0.239 ns at ff; clk_half, clk_quarter and clk_ring met at every corner | sign-off |
-| Crossing skew, both ends | 0.6 ns | met at every corner, largest +0.501 ns at ss (clk_core to clk_quarter) | sign-off, `make crossing-report` |
-| Exported clock against port registers | 0.5 ns | clk_half_out 0.101 ns at ss, 0.055 at tt, 0.038 at ff; clk_quarter_out 0.081, 0.046, 0.032 ns (met) | sign-off |
-| Clock pin transition at tt | 150 ps | 0.133 ns | sign-off |
-| Global routing overflow | none | 27 at the first global route (missed; release 1.8: 29); the stage's last incremental route left 3 (release 1.8: 2), on the top edge of lane 1's hit buffer SRAM and on module map copy A; detailed routing ended clean | run 27 |
-| Setup and hold at global routing, one corner a session | not negative | setup -0.075 ns (TNS -0.694 ns) at the stage's end at ss (missed); hold met | run 27 |
-| Flow timing against sign-off | the last stage's figures agree | the ECO stage's one-corner views read setup -0.310 ns (TNS -4.220 ns) at ss and hold +0.117 ns at ff, sign-off -0.3099 ns and +0.1166 ns | run 27, sign-off |
-| Setup and hold with extracted parasitics, both modes | not negative | func: setup -0.310 ns at ss (64 endpoints, TNS -4.22 ns, missed; release 1.8: -0.206 ns), hold met at every corner (+0.117 ns worst); shift: met at every corner | sign-off, `signoff run --record` |
-| Slew, capacitance, clock pin slew | Liberty and SDC limits; 150 ps at tt on clock pins | slew: 12 pins over at ss in both modes, worst 1.053 ns (missed; release 1.8: met); capacitance and clock pin slew met | sign-off |
-| Static IR drop | 3% per rail | 0.44% (7.87 mV), passed; power 157.1 mW, the SRAMs' part an estimate from Liberty and the specification's 8 mW each | sign-off |
-| DRC, LVS, antennas | clean | DRC passed with no marker (the SRAMs checked as black boxes, density not checked); LVS and routing clean; antennas: none over the ratio, after diodes against the global routes and two rounds in the detailed router's session (74 nets after the first pass, 2 after the first round) | sign-off |
+| Shortest reset pulse (interface 2.2) | 1 ns | 0.889 ns at `rst_core_n`, 0.625 ns at `rst_ring_n`, at ss | sign-off, `make reset-pulse` |
+| Insertion delay, slow corner | 3.5 ns clk_core, 4.0 ns divided | clk_core 3.552 ns at ss (missed, listed in `signoff/pending`; release 1.8: 3.433 ns), met at tt and ff; clk_half 3.420 ns, clk_quarter 3.732 ns | sign-off, `make clock-checks` |
+| Skew in each domain | 0.6 ns | clk_core 0.662 ns at ss (missed, listed; release 1.8: 0.593 ns), 0.384 ns at tt, 0.244 ns at ff; clk_half, clk_quarter and clk_ring met at every corner | sign-off |
+| Crossing skew, both ends | 0.6 ns | met at every corner, largest +0.527 ns at ss (clk_core to clk_quarter) | sign-off, `make crossing-report` |
+| Exported clock against port registers | 0.5 ns | clk_half_out 0.165 ns at ss, 0.093 at tt, 0.063 at ff; clk_quarter_out 0.092, 0.052, 0.036 ns (met) | sign-off |
+| Clock pin transition at tt | 150 ps | 0.138 ns | sign-off |
+| Global routing overflow | none | 20 at the first global route (missed; release 1.8: 29); the stage's last incremental route left 4 (missed; release 1.8: 2), on the top edges of lane 0's and lane 1's hit buffer SRAMs; detailed routing ended clean | run 28 |
+| Setup and hold at global routing, one corner a session | not negative | setup -0.477 ns (TNS -1.048 ns) at the stage's end at ss (missed), worst inside the crossing tracker; hold met | run 28 |
+| Flow timing against sign-off | the last stage's figures agree | the ECO stage's one-corner views read setup -0.414 ns (TNS -6.903 ns with the recovery checks) at ss and hold +0.077 ns at ff, sign-off -0.4142 ns (setup), -0.2342 ns (recovery) and +0.077 ns | run 28, sign-off |
+| Setup and hold with extracted parasitics, both modes | not negative | func: setup -0.414 ns at ss (24 endpoints, TNS -1.62 ns, missed; release 1.8: -0.206 ns), recovery -0.234 ns at ss (28 reset endpoints, missed; release 1.8: met), hold met at every corner (+0.077 ns worst); shift: met at every corner | sign-off, `signoff run --record` |
+| Slew, capacitance, clock pin slew | Liberty and SDC limits; 150 ps at tt on clock pins | slew: 3 pins over at ss in both modes, worst 0.783 ns (missed; release 1.8: met); capacitance and clock pin slew met | sign-off |
+| Static IR drop | 3% per rail | 0.43% (7.82 mV), passed; power 156.7 mW, the SRAMs' part an estimate from Liberty and the specification's 8 mW each | sign-off |
+| DRC, LVS, antennas | clean | DRC passed with no marker (the SRAMs checked as black boxes, density not checked); LVS and routing clean; antennas: none over the ratio, after diodes against the global routes and two rounds in the detailed router's session (77 nets after the first pass, 3 after the first round) | sign-off |
 | Hand-off views | built and read back | GDS, LEF, three Liberty models (within 0.002 ns of the routed block, tolerance 0.050 ns), SPEF, netlists, SDC, crossing report and timing view; the committed LEF and Liberty equal the built ones (`rebuilt`) | sign-off, `make handoff` |
 
 ## RTL freeze
@@ -211,41 +214,48 @@ them dropped (`rewind_under_event` in `overrun`, `rewind_with_event` in
 
 ## Status
 
-Run 27 lays out the RTL with the fifth change from synthesis. On this RTL
+Run 28 lays out the RTL with the fifth change from synthesis. On this RTL
 the bench gives 11 cycles and 3,937 hits per kcycle, coverage is 100% of
-lines (1,128) and branches (471), and the mutants are 29 of 30 (survivor
-9, the equivalent one) and 20 of 20. Its layout is worse than release
+lines (1,141) and branches (482), and the mutants are 29 of 30 (survivor 10, the
+equivalent `fill_valid` one) and 20 of 20. Its layout is worse than release
 1.8's (run 26) in the figures below, which are open in `signoff/pending`
-with their causes, or listed there for the project's checks. The next
-attempt is an ECO on run 27's routed database as a scripted stage, for
-the clock gate enables and the slew pins.
+with their causes, or listed there for the project's checks. A trial of
+global routing with the slow corner's layers at the kit's maximum
+extraction rules (run 28b) ended its stage worse in the same view and was
+not taken.
 
-- Functional setup at ss, -0.310 ns (TNS -4.220 ns in the ECO stage's
-  view; release 1.8: -0.206 ns). The worst endpoints are the enables of
-  the cloned seed queue clock gates `ctree_core_gate_8_12` to `_15`,
-  launched from `g_seed[9].u_queue/entry_valid[2]` at 3.365 ns and
-  captured at the gates' clock pins at 2.577 ns, then seed queue state
-  (`runs/reports/run27_path_summaries.rpt`). The global routing stage had
-  ended at -0.075 ns.
-- Slew at ss: 12 pins on two nets (drivers `u_seed_crossbar/wire12918`
-  and `u_control_registers/_1413_`). The ECO stage's electrical round
-  repaired them on a copy but left one net over the antenna ratio, so its
-  own check stopped it (run 27's record).
-- clk_core at ss: insertion 3.505 ns against 3.5 ns and skew 0.610 ns
-  against 0.6 ns (release 1.8: 3.433 ns and 0.593 ns); the project's
-  clock checks fail at ss and pass at tt and ff.
-- Utilization at the first placement, 48.33% against the floorplan
+- Functional setup at ss, -0.414 ns on 24 endpoints (release 1.8: -0.206
+  ns). The worst endpoints are lane 2's `head_front[13]` and
+  `front_even[13]` at the end of the match loop, launched from lane 2's
+  coordinate (`runs/reports/run28_path_summaries.rpt`). The global routing
+  stage had ended at -0.477 ns, worst on the crossing tracker's
+  `newest_tag[7]`: its reference stage compares the two pairs after adding
+  the step that both pairs share, a path of 27 cells. Comparing the pairs'
+  lags as they stand gives the same behaviour with the comparison beside
+  the sums; that change needs synthesis again and is not in run 28.
+- Recovery at ss, -0.234 ns on 28 reset endpoints of the seed loader and
+  the window loader (release 1.8 and run 27 met it): the core reset reaches
+  them through a 1.22 ns hold delay cell at the synchronizer's output and a
+  serial chain of 26 repeaters.
+- Slew at ss: 3 pins in lane 1's hit buffer at 0.783 ns against 0.75 ns
+  (release 1.8: none). The ECO stage's electrical round is off, since its
+  trial on run 27 left a net over the antenna ratio.
+- clk_core at ss: insertion 3.552 ns against 3.5 ns and skew 0.662 ns
+  against 0.6 ns (release 1.8: 3.433 ns and 0.593 ns); the project's clock
+  checks fail at ss and pass at tt and ff.
+- Utilization at the first placement, 48.40% against the floorplan
   check's 46.0% +/- 2.0 points (release 1.8: 48.23%): the mends since
-  release 1.5 add about 34,700 um2 of logic inside the outline locked at
-  RTL freeze, 3,855 um2 of it the jump mends. The floorplan check reports
-  the miss as listed while the figure does not grow; the utilization
-  check fails on it.
-- The first global route left 27 overflow markers (release 1.8: 29); the
-  stage's last incremental route left 3 (release 1.8: 2), two on the top
-  edge of lane 1's hit buffer SRAM and one on module map copy A, and
-  detailed routing ended with no violation. The stage's report file holds
-  the last incremental route, because the later routes write the first
-  route's file whatever name they are given.
+  release 1.5 add about 38,000 um2 of logic inside the outline locked at
+  RTL freeze, 7,416 um2 of it the jump mends and header places. No
+  synthesis run of this RTL can keep 48.23%. The floorplan check reports
+  the miss as listed while the figure does not grow; the utilization check
+  fails on it.
+- The first global route left 20 overflow markers (release 1.8: 29); the
+  stage's last incremental route left 4 (release 1.8: 2), on the top edges
+  of lane 0's and lane 1's hit buffer SRAMs, and detailed routing ended
+  with no violation. The stage's report file holds the last incremental
+  route, because the later routes write the first route's file whatever
+  name they are given.
 
 Earlier runs tried setup and the antenna rule as follows. Setup: one-corner repair
 sessions (run 12), a second repair at global routing (run 13), the ECO
@@ -316,7 +326,7 @@ placement. Other targets:
 | `make parasitics` | the sign-off command's parasitics check alone on the final layout, whose SPEF files the hand-off and the clock scripts read |
 | `make handoff` | GDS, abstract LEF, a Liberty timing model and the sign-off SPEF of each corner, netlists with and without supply pins and the synthesized one, both modes' SDC, the crossing report and the timing view table in `build/handoff`, each view read back; `handoff-bad` must fail. `RELEASE_RUN` names the run in the generated tables |
 | `make release-views` | the hand-off's LEF and Liberty copied to `views/`, which the sign-off command holds to the built ones |
-| `make signoff` | every result from the checkout to GDS and the hand-off, then `signoff run` in both modes at every corner beside the project's checks below; `SIGNOFF_ARGS=--record` writes `runs/signoff.csv`. Ran as one target from a clean checkout for release 1.0 (1 h 2 min with the stage results in place), release 1.1 (33 min), release 1.2 (29 min), release 1.3 (31 min) and release 1.4 (39 min), and in the main checkout for release 1.5 (40 min), release 1.6 (41 min, after `make release-views`), release 1.7 (51 min, after `make release-views`, beside a detailed routing run), release 1.8 (40 min, after `make release-views`) and run 27 (about 40 min, after `make release-views`) |
+| `make signoff` | every result from the checkout to GDS and the hand-off, then `signoff run` in both modes at every corner beside the project's checks below; `SIGNOFF_ARGS=--record` writes `runs/signoff.csv`. Ran as one target from a clean checkout for release 1.0 (1 h 2 min with the stage results in place), release 1.1 (33 min), release 1.2 (29 min), release 1.3 (31 min) and release 1.4 (39 min), and in the main checkout for release 1.5 (40 min), release 1.6 (41 min, after `make release-views`), release 1.7 (51 min, after `make release-views`, beside a detailed routing run), release 1.8 (40 min, after `make release-views`), run 27 (about 40 min, after `make release-views`) and run 28 (33 min for the sign-off command alone, run again after a pending row was added) |
 | `make pin-map` | the pin table of the integration datasheet (`doc/pin_map.rst`) from `views/roi_preselector.lef` |
 | `make four-state`, `scan-flush`, `scan-select`, `clock-checks`, `crossing-report`, `utilization`, `reset-pulse` | the project's own checks on the final database and netlist; `reset-pulse` gives the shortest pulse on each reset port that meets the low pulse width of every flop it clears, at ss, against the 1 ns of interface 2.2 |
 | `make four-state-bad`, `scan-flush-bad`, `scan-select-bad`, `clock-checks-bad`, `clock-checks-fall-bad`, `crossing-report-bad`, `utilization-bad`, `reset-pulse-bad`, `pin-map-bad`, `route-drc-bad`, `eco-report-bad` | each check on its failing case, which must fail; `route-drc-bad` holds the router's violation count, which stops the detailed routing and antenna stages, to a report with three violations; `eco-report-bad` gives the electrical round's reading of the timer's violator report the same lines without their "(VIOLATED)" mark while the timer counts three violations |
