@@ -29,7 +29,7 @@ later, moved it a whole wrap on when the plain headers counted first, so
 every stream's crossings were dropped. The new ``streams`` phases
 ``jump_meets_header`` (lags 118 and 125 at the same edge, 121 one edge
 later and 125 two edges later) fail on run 27's RTL, the later two with
-all ten hits of the event lost and 8 and 9 losses counted, and pass on
+all ten hits of the event lost and 8 losses counted in each, and pass on
 commit 5dbf537. Each lane now passes the lag that a header gives its
 stream, the tracker subtracts the steps that the reference took since the
 lane's copy and moves to the furthest place, and a header loaded by the
